@@ -1,0 +1,442 @@
+module cap_walker (
+    input              clk,
+    input              rst_n,
+
+    input              tq_valid,
+    input      [31:0]  tq_hash,
+    input      [295:0] tq_tuple,
+    output reg         tq_take,
+
+    output reg         look_valid,
+    output     [31:0]  look_hash,
+    input              look_done,
+    input              look_hit,
+    input      [2:0]   look_lane,
+    input      [8:0]   look_addr,
+    input      [47:0]  look_lap,
+
+    input      [455:0] wptr,
+
+    input      [7:0]   open_valid,
+    input      [71:0]  open_addr,
+    input      [383:0] open_lap,
+    input      [255:0] open_hash,
+    input      [7:0]   open_bp_valid,
+    input      [23:0]  open_bp_lane,
+    input      [71:0]  open_bp_addr,
+    input      [383:0] open_bp_lap,
+
+    output reg [7:0]   rd_select,
+    output     [8:0]   rd_addr,
+
+    input              centre_valid,
+    input      [255:0] centre_data,
+
+    output reg         wk_valid,
+    output reg [255:0] wk_data,
+    output reg [31:0]  wk_keep,
+    output reg         wk_last,
+    input              wk_credit,
+
+    input      [15:0]  walk_limit,
+    output reg         walk_exported
+);
+
+localparam IDLE = 2'd0;
+localparam START = 2'd1;
+localparam WALK = 2'd2;
+
+localparam END_NULL = 3'd0;
+localparam END_LAPPED = 3'd1;
+localparam END_MISMATCH = 3'd2;
+localparam END_LIMIT = 3'd3;
+localparam END_NO_BUCKET = 3'd4;
+
+reg [1:0] state;
+reg phase;
+reg [4:0] credits;
+
+reg [15:0] trigger_number;
+reg [31:0] trigger_hash;
+reg [1:0] start_sent;
+
+reg walk_stop;
+reg [2:0] walk_reason;
+reg [15:0] exported_count;
+reg [15:0] open_count;
+reg [15:0] aborted_count;
+
+reg link_valid;
+reg [2:0] link_lane;
+reg [8:0] link_addr;
+reg [47:0] link_lap;
+
+reg issue_valid;
+reg issue_armed;
+reg issue_open;
+reg issue_desc;
+reg [2:0] issue_lane;
+reg [8:0] issue_addr;
+reg [47:0] issue_lap;
+reg [9:0] issue_index;
+reg [9:0] stream_last;
+
+reg [2:0] desc_lane;
+reg [8:0] desc_addr;
+reg [47:0] desc_lap;
+
+reg s1_valid;
+reg s1_desc;
+reg [9:0] s1_index;
+reg [2:0] s1_lane;
+reg [56:0] s1_position;
+
+reg s2_valid;
+reg s2_desc;
+reg [9:0] s2_index;
+reg [9:0] lap_low;
+reg lap_borrow;
+reg [46:0] lap_write_high;
+reg [46:0] lap_read_high;
+
+reg s3_desc;
+reg [9:0] s3_index;
+reg s3_lapped;
+
+reg packet_export;
+reg [9:0] packet_words;
+reg [31:0] packet_tail_keep;
+
+assign look_hash = trigger_hash;
+assign rd_addr = issue_addr;
+
+wire walking = state == WALK;
+wire credit_ok = credits != 5'd0;
+
+// issue stage
+wire fire = issue_valid & issue_armed & (issue_addr[0] == phase);
+wire pass = issue_valid & issue_open;
+
+// descriptor fields
+wire [7:0] desc_type = centre_data[7:0];
+wire [1:0] desc_state = centre_data[9:8];
+wire [2:0] desc_own_lane = centre_data[13:11];
+wire [8:0] desc_own_addr = centre_data[22:14];
+wire [47:0] desc_own_lap = centre_data[70:23];
+wire [31:0] desc_hash = centre_data[102:71];
+wire desc_bp_valid = centre_data[103];
+wire [2:0] desc_bp_lane = centre_data[106:104];
+wire [8:0] desc_bp_addr = centre_data[115:107];
+wire [47:0] desc_bp_lap = centre_data[163:116];
+wire [13:0] desc_stored = centre_data[241:228];
+
+// descriptor check
+wire check = centre_valid & s3_desc;
+wire desc_closed = desc_state == 2'd1;
+wire desc_aborted = desc_state == 2'd2;
+wire desc_same = desc_own_lane == desc_lane && desc_own_addr == desc_addr && desc_own_lap == desc_lap && desc_hash == trigger_hash;
+wire desc_good = desc_type == 8'h02 && (desc_closed || desc_aborted) && desc_same;
+wire check_lapped = check & s3_lapped;
+wire check_bad = check & ~s3_lapped & ~desc_good;
+wire check_abort = check & ~s3_lapped & desc_good & desc_aborted;
+wire check_export = check & ~s3_lapped & desc_good & desc_closed;
+wire [14:0] stored_round = {1'b0, desc_stored} + 15'd31;
+wire [9:0] check_words = stored_round[14:5];
+wire [16:0] exported_next = {1'b0, exported_count} + 17'd1;
+wire limit_hit = walk_limit != 16'd0 && exported_next >= {1'b0, walk_limit};
+
+// data words
+wire data_word = centre_valid & ~s3_desc;
+wire data_out = data_word & packet_export & (s3_index <= packet_words);
+wire data_last = s3_index == packet_words;
+
+// an open packet is the newest of its lane, so a passed link needs no lap check
+wire [31:0] pass_hash = open_hash[32*issue_lane +: 32];
+wire pass_hash_ok = pass_hash == trigger_hash;
+wire pass_bp_valid = open_bp_valid[issue_lane];
+wire [2:0] pass_bp_lane = open_bp_lane[3*issue_lane +: 3];
+wire [8:0] pass_bp_addr = open_bp_addr[9*issue_lane +: 9];
+wire [47:0] pass_bp_lap = open_bp_lap[48*issue_lane +: 48];
+wire pass_ok = pass & pass_hash_ok;
+
+// walk end decisions
+wire stop_now = check_lapped | check_bad | (check_abort & ~desc_bp_valid) | (check_export & (~desc_bp_valid | limit_hit)) | (pass & ~pass_hash_ok) | (pass_ok & ~pass_bp_valid);
+wire [2:0] stop_reason = check_lapped ? END_LAPPED :
+                         check_bad ? END_MISMATCH :
+                         (pass & ~pass_hash_ok) ? END_MISMATCH :
+                         (check_export & desc_bp_valid) ? END_LIMIT :
+                         END_NULL;
+
+// next link, from the descriptor, the open entry or the link register
+wire link_from_check = (check_abort | check_export) & desc_bp_valid & ~(check_export & limit_hit);
+wire link_from_pass = pass_ok & pass_bp_valid;
+wire candidate_valid = (link_from_check | link_from_pass | link_valid) & ~walk_stop;
+wire [2:0] candidate_lane = check ? desc_bp_lane : pass ? pass_bp_lane : link_lane;
+wire [8:0] candidate_addr = check ? desc_bp_addr : pass ? pass_bp_addr : link_addr;
+wire [47:0] candidate_lap = check ? desc_bp_lap : pass ? pass_bp_lap : link_lap;
+
+// each source is compared on its own, so the descriptor check and the compare run side by side
+wire check_bp_open = open_valid[desc_bp_lane] && open_addr[9*desc_bp_lane +: 9] == desc_bp_addr && open_lap[48*desc_bp_lane +: 48] == desc_bp_lap;
+wire pass_bp_open = open_valid[pass_bp_lane] && open_addr[9*pass_bp_lane +: 9] == pass_bp_addr && open_lap[48*pass_bp_lane +: 48] == pass_bp_lap;
+wire link_open = open_valid[link_lane] && open_addr[9*link_lane +: 9] == link_addr && open_lap[48*link_lane +: 48] == link_lap;
+wire candidate_open = check ? check_bp_open : pass ? pass_bp_open : link_open;
+
+// three data reads follow a descriptor before its check tells how many the packet has
+wire [9:0] stream_limit = check ? (check_export ? check_words : 10'd0) : stream_last;
+wire stream_more = issue_desc | (issue_index < stream_limit);
+wire kill_issue = issue_valid & ~issue_desc & check & (~check_export | issue_index > check_words);
+wire issue_free = ~issue_valid | fire | pass | kill_issue;
+wire continue_data = fire & stream_more;
+wire take_link = walking & issue_free & ~continue_data & candidate_valid;
+wire arm_held = issue_valid & ~issue_armed & ~issue_open & ~kill_issue & credit_ok;
+wire load_armed = continue_data ? credit_ok : take_link & ~candidate_open & credit_ok;
+
+// records
+wire start_word = state == START && start_sent != 2'd2 && credit_ok;
+wire pipeline_empty = ~issue_valid & ~link_valid & ~s1_valid & ~s2_valid & ~centre_valid;
+wire end_word = walking & walk_stop & pipeline_empty & credit_ok;
+
+// credits
+wire spend = (issue_free & load_armed) | arm_held | start_word | end_word;
+wire refund_check = check & ~check_export;
+wire refund_data = data_word & ~data_out;
+wire refund_issue = kill_issue & issue_armed & ~fire;
+wire [4:0] credits_next = credits - {4'd0, spend} + {4'd0, wk_credit} + {4'd0, refund_check | refund_data} + {4'd0, refund_issue};
+
+wire [56:0] next_position = {issue_lap, issue_addr} + 57'd1;
+
+always @(posedge clk) begin
+    if (!rst_n)
+        phase <= 1'b0;
+    else
+        phase <= ~phase;
+end
+
+always @(posedge clk) begin
+    if (!rst_n)
+        credits <= 5'd16;
+    else
+        credits <= credits_next;
+end
+
+// trigger and lookup
+always @(posedge clk) begin
+    if (!rst_n) begin
+        state <= IDLE;
+        trigger_number <= 16'd0;
+        start_sent <= 2'd0;
+        look_valid <= 1'b0;
+        tq_take <= 1'b0;
+    end else begin
+        tq_take <= start_word && start_sent == 2'd1;
+        if (state == IDLE && tq_valid) begin
+            state <= START;
+            trigger_number <= trigger_number + 16'd1;
+            start_sent <= 2'd0;
+            look_valid <= 1'b1;
+        end
+        if (start_word)
+            start_sent <= start_sent + 2'd1;
+        if (look_done)
+            look_valid <= 1'b0;
+        if (state == START && start_sent == 2'd2)
+            state <= WALK;
+        if (end_word)
+            state <= IDLE;
+    end
+end
+
+always @(posedge clk)
+    if (state == IDLE && tq_valid)
+        trigger_hash <= tq_hash;
+
+// walk result
+always @(posedge clk) begin
+    if (!rst_n) begin
+        walk_stop <= 1'b0;
+        walk_reason <= END_NULL;
+        exported_count <= 16'd0;
+        open_count <= 16'd0;
+        aborted_count <= 16'd0;
+    end else if (state == IDLE) begin
+        walk_stop <= 1'b0;
+        exported_count <= 16'd0;
+        open_count <= 16'd0;
+        aborted_count <= 16'd0;
+    end else begin
+        if (look_done && !look_hit) begin
+            walk_stop <= 1'b1;
+            walk_reason <= END_NO_BUCKET;
+        end
+        if (stop_now) begin
+            walk_stop <= 1'b1;
+            walk_reason <= stop_reason;
+        end
+        if (check_export)
+            exported_count <= exported_next[15:0];
+        if (check_abort)
+            aborted_count <= aborted_count + 16'd1;
+        if (pass_ok)
+            open_count <= open_count + 16'd1;
+    end
+end
+
+// link register
+always @(posedge clk) begin
+    if (!rst_n)
+        link_valid <= 1'b0;
+    else if (look_done)
+        link_valid <= look_hit;
+    else if (stop_now || take_link)
+        link_valid <= 1'b0;
+    else if (candidate_valid)
+        link_valid <= 1'b1;
+end
+
+always @(posedge clk) begin
+    if (look_done) begin
+        link_lane <= look_lane;
+        link_addr <= look_addr;
+        link_lap <= look_lap;
+    end else if (candidate_valid && !take_link) begin
+        link_lane <= candidate_lane;
+        link_addr <= candidate_addr;
+        link_lap <= candidate_lap;
+    end
+end
+
+// issue register, which drives the shared read address
+always @(posedge clk) begin
+    if (!rst_n) begin
+        issue_valid <= 1'b0;
+        issue_armed <= 1'b0;
+        issue_open <= 1'b0;
+        rd_select <= 8'd0;
+    end else if (issue_free) begin
+        issue_valid <= continue_data | take_link;
+        issue_armed <= load_armed;
+        issue_open <= ~continue_data & take_link & candidate_open;
+        if (continue_data)
+            rd_select <= {7'd0, load_armed} << issue_lane;
+        else
+            rd_select <= {7'd0, load_armed} << candidate_lane;
+    end else if (arm_held) begin
+        issue_armed <= 1'b1;
+        rd_select <= 8'd1 << issue_lane;
+    end
+end
+
+always @(posedge clk) begin
+    if (issue_free && continue_data) begin
+        issue_desc <= 1'b0;
+        issue_addr <= next_position[8:0];
+        issue_lap <= next_position[56:9];
+        issue_index <= issue_index + 10'd1;
+    end else if (issue_free && take_link) begin
+        issue_desc <= 1'b1;
+        issue_lane <= candidate_lane;
+        issue_addr <= candidate_addr;
+        issue_lap <= candidate_lap;
+        issue_index <= 10'd0;
+    end
+end
+
+always @(posedge clk) begin
+    if (fire && issue_desc)
+        stream_last <= 10'd3;
+    else if (check)
+        stream_last <= stream_limit;
+end
+
+always @(posedge clk) begin
+    if (fire && issue_desc) begin
+        desc_lane <= issue_lane;
+        desc_addr <= issue_addr;
+        desc_lap <= issue_lap;
+    end
+end
+
+// the lap compare is split over two cycles and takes the pointer of the cycle after the read, which
+// covers every earlier write to the bank while the pointers reach here through at most two registers
+always @(posedge clk) begin
+    if (!rst_n) begin
+        s1_valid <= 1'b0;
+        s2_valid <= 1'b0;
+    end else begin
+        s1_valid <= fire;
+        s2_valid <= s1_valid;
+    end
+end
+
+wire [56:0] write_position = wptr[57*s1_lane +: 57];
+wire [10:0] low_difference = {1'b0, write_position[9:0]} - {1'b0, s1_position[9:0]};
+wire [46:0] high_difference = lap_write_high - lap_read_high - {46'd0, lap_borrow};
+wire lapped = (|high_difference) | (lap_low > 10'd512);
+
+always @(posedge clk) begin
+    s1_desc <= issue_desc;
+    s1_index <= issue_index;
+    s1_lane <= issue_lane;
+    s1_position <= {issue_lap, issue_addr};
+    s2_desc <= s1_desc;
+    s2_index <= s1_index;
+    lap_low <= low_difference[9:0];
+    lap_borrow <= low_difference[10];
+    lap_write_high <= write_position[56:10];
+    lap_read_high <= s1_position[56:10];
+    s3_desc <= s2_desc;
+    s3_index <= s2_index;
+    s3_lapped <= lapped;
+end
+
+// packet being exported
+always @(posedge clk) begin
+    if (!rst_n)
+        packet_export <= 1'b0;
+    else if (check)
+        packet_export <= check_export;
+end
+
+always @(posedge clk) begin
+    if (check_export) begin
+        packet_words <= check_words;
+        packet_tail_keep <= desc_stored[4:0] == 5'd0 ? 32'hffffffff : ~(32'hffffffff << desc_stored[4:0]);
+    end
+end
+
+// record words
+always @(posedge clk) begin
+    if (!rst_n) begin
+        wk_valid <= 1'b0;
+        walk_exported <= 1'b0;
+    end else begin
+        wk_valid <= start_word | end_word | check_export | data_out;
+        walk_exported <= check_export;
+    end
+end
+
+always @(posedge clk) begin
+    if (start_word && start_sent == 2'd0) begin
+        wk_data <= {152'd0, tq_tuple[295:256], trigger_hash, 8'd0, trigger_number, 8'h01};
+        wk_keep <= 32'hffffffff;
+        wk_last <= 1'b0;
+    end else if (start_word) begin
+        wk_data <= tq_tuple[255:0];
+        wk_keep <= 32'hffffffff;
+        wk_last <= 1'b1;
+    end else if (end_word) begin
+        wk_data <= {181'd0, walk_reason, aborted_count, open_count, exported_count, trigger_number, 8'h03};
+        wk_keep <= 32'hffffffff;
+        wk_last <= 1'b1;
+    end else if (check_export) begin
+        wk_data <= centre_data;
+        wk_keep <= 32'hffffffff;
+        wk_last <= check_words == 10'd0;
+    end else if (data_out) begin
+        wk_data <= centre_data;
+        wk_keep <= s3_lapped ? 32'd0 : data_last ? packet_tail_keep : 32'hffffffff;
+        wk_last <= data_last;
+    end
+end
+
+endmodule
