@@ -1,0 +1,95 @@
+set core_period 941
+set lane_period 2000
+
+# clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name lane_fclk -period $lane_period [get_ports lane_fclk]
+
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks lane_fclk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk lane_fclk}]
+
+# functional mode: the mux passes lane_fclk, and no flop shifts
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+# The tester holds scan_clk low outside shift, so it reaches no flop.
+set_case_analysis 0 [get_ports scan_clk]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# lane: ddr inputs, centre-aligned against the pin on both edges
+set ddr_inputs [get_ports {lane_data[*] lane_frame}]
+set_input_delay -clock lane_fclk -max 680 $ddr_inputs
+set_input_delay -clock lane_fclk -min 320 $ddr_inputs
+set_input_delay -clock lane_fclk -clock_fall -max 680 -add_delay $ddr_inputs
+set_input_delay -clock lane_fclk -clock_fall -min 320 -add_delay $ddr_inputs
+
+# A half-word launched on one edge is captured by the flop of the opposite edge, one bit time later.
+# The check against the same edge a whole period later is no path of the interface, so cut its setup.
+set_false_path -setup -rise_from [get_clocks lane_fclk] -through [get_nets -of_objects $ddr_inputs] -rise_to [get_clocks lane_fclk]
+# Same as above, for the falling edge.
+set_false_path -setup -fall_from [get_clocks lane_fclk] -through [get_nets -of_objects $ddr_inputs] -fall_to [get_clocks lane_fclk]
+
+# The lane reset is the raw pin of the top and asynchronous; it enters through a reset synchronizer of the lane clock.
+# Bound it to one lane period and leave out hold, which has no meaning for an asynchronous edge.
+set_input_delay -clock lane_fclk 0 [get_ports lane_rst_n]
+set_max_delay $lane_period -ignore_clock_latency -from [get_ports lane_rst_n]
+# Same as above.
+set_false_path -hold -from [get_ports lane_rst_n]
+
+# core ports
+# Every core port meets a flop just inside the pin. The partition keeps 38% of the period for that flop
+# and its buffers, and leaves 62% to the top, whose wires run up to several hundred microns to the centre.
+set budget [expr {0.62 * $core_period}]
+set core_inputs [get_ports {core_rst_n ring_phase flow_ready flow_rsp_* reg_req_*}]
+set core_outputs [get_ports {ring_wr_* ring_wptr[*] flow_req_* cfg_req_* reg_rsp_*}]
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max $budget $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max $budget $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# crossings between lane_fclk and core_clk
+# Each crossing lands on a synchronizer's first stage, or on a register that a synchronized pointer qualifies.
+# Bound each to one core period, which keeps the skew between pointer bits and words under a cycle; hold has no meaning across the two clocks.
+proc crossing {from to} {
+    set_max_delay $::core_period -ignore_clock_latency -from [get_clocks $from] -to $to
+    set_false_path -hold -from [get_clocks $from] -to $to
+}
+
+# fifo storage to read register
+crossing lane_fclk [get_cells {u_front.fifo_word*}]
+# write pointer, gray coded
+crossing lane_fclk [get_cells {u_front.u_write_sync.stage1*}]
+# read pointer, gray coded
+crossing core_clk [get_cells {u_front.u_read_sync.stage1*}]
+# reset handshake, lane side up
+crossing lane_fclk [get_cells {u_front.u_up_sync.stage1*}]
+# flow_ready into the lane clock
+crossing core_clk [get_cells {u_front.u_ready_sync.stage1*}]
+
+# scan ports
+# Chains 0 and 1 run on the lane clock's rising and falling edges and chains 2 and 3 on the core clock;
+# in functional mode their ports are timed against those edges, at 40% of the period like any registered port.
+set_input_delay -clock lane_fclk -max [expr {0.4 * $lane_period}] [get_ports {scan_in[0]}]
+set_input_delay -clock lane_fclk -min 0 [get_ports {scan_in[0]}]
+set_input_delay -clock lane_fclk -clock_fall -max [expr {0.4 * $lane_period}] [get_ports {scan_in[1]}]
+set_input_delay -clock lane_fclk -clock_fall -min 0 [get_ports {scan_in[1]}]
+set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[2] scan_in[3]}]
+set_output_delay -clock lane_fclk -max [expr {0.4 * $lane_period}] [get_ports {scan_out[0]}]
+set_output_delay -clock lane_fclk -min 0 [get_ports {scan_out[0]}]
+set_output_delay -clock lane_fclk -clock_fall -max [expr {0.4 * $lane_period}] [get_ports {scan_out[1]}]
+set_output_delay -clock lane_fclk -clock_fall -min 0 [get_ports {scan_out[1]}]
+set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[2] scan_out[3]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[2] scan_out[3]}]

@@ -1,0 +1,114 @@
+set core_period 941
+set lane_period 2000
+
+# clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+for {set lane 0} {$lane < 8} {incr lane} {
+    create_clock -name lane_fclk_$lane -period $lane_period [get_ports "lane_fclk\[$lane\]"]
+}
+
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks lane_fclk_*]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk lane_fclk_*}]
+
+# functional mode: the muxes pass the functional clocks, and no flop shifts
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+# The tester holds scan_clk low outside shift, so it reaches no flop.
+set_case_analysis 0 [get_ports scan_clk]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The banks have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# lanes: ddr inputs, centre-aligned against the pin on both edges
+for {set lane 0} {$lane < 8} {incr lane} {
+    set clock lane_fclk_$lane
+    set ddr_inputs [get_ports [list "lane_data\[[expr {16 * $lane}]\]" "lane_frame\[$lane\]"]]
+    for {set bit 1} {$bit < 16} {incr bit} {
+        lappend ddr_inputs {*}[get_ports "lane_data\[[expr {16 * $lane + $bit}]\]"]
+    }
+    set_input_delay -clock $clock -max 680 $ddr_inputs
+    set_input_delay -clock $clock -min 320 $ddr_inputs
+    set_input_delay -clock $clock -clock_fall -max 680 -add_delay $ddr_inputs
+    set_input_delay -clock $clock -clock_fall -min 320 -add_delay $ddr_inputs
+
+    # A half-word launched on one edge is captured by the flop of the opposite edge, one bit time later.
+    # The check against the same edge a whole period later is no path of the interface, so cut its setup.
+    set_false_path -setup -rise_from [get_clocks $clock] -through [get_nets -of_objects $ddr_inputs] -rise_to [get_clocks $clock]
+    # Same as above, for the falling edge.
+    set_false_path -setup -fall_from [get_clocks $clock] -through [get_nets -of_objects $ddr_inputs] -fall_to [get_clocks $clock]
+
+    # The lane reset is asynchronous and goes straight to the partition's reset synchronizer.
+    # Bound it to one lane period and leave out hold, which has no meaning for an asynchronous edge.
+    set_input_delay -clock $clock 0 [get_ports "lane_rst_n\[$lane\]"]
+    set_max_delay $lane_period -ignore_clock_latency -from [get_ports "lane_rst_n\[$lane\]"]
+    # Same as above.
+    set_false_path -hold -from [get_ports "lane_rst_n\[$lane\]"]
+}
+
+# core reset
+# core_rst_n is asynchronous and enters through the top's reset synchronizer; bound it to one core period.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# Same as above, without hold.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# export and trigger
+# Budgets count from this block's mean register arrival, about 470 to 540 ps. The DMA's and the rule
+# engine's trees are balanced to 595 ps, some 55 to 125 ps later, so outputs gain that much for setup on
+# the far side and lose it for hold, while inputs launch that much later and lose it from their budget.
+set outside [at_mean_arrival core_clk]
+set export_inputs [get_ports exp_tready]
+set export_outputs [get_ports {exp_tdata[*] exp_tkeep[*] exp_tlast exp_tvalid}]
+set_input_delay {*}$outside -max [expr {0.40 * $core_period}] $export_inputs
+set_input_delay {*}$outside -min 0 $export_inputs
+set_output_delay {*}$outside -max [expr {0.40 * $core_period}] $export_outputs
+set_output_delay {*}$outside -min 0 $export_outputs
+
+set trigger_inputs [get_ports {trig_valid trig_hash[*] trig_tuple[*]}]
+set trigger_outputs [get_ports trig_ready]
+set_input_delay {*}$outside -max [expr {0.55 * $core_period}] $trigger_inputs
+set_input_delay {*}$outside -min 0 $trigger_inputs
+set_output_delay {*}$outside -max [expr {0.55 * $core_period}] $trigger_outputs
+set_output_delay {*}$outside -min 0 $trigger_outputs
+
+# neighbours' hold
+# A virtual clock at the neighbours' 595 ps arrival holds the outputs' hold to their flops, which the
+# mean-arrival budget above does not see.
+create_clock -name core_clk_neighbours -period $core_period
+set_clock_latency -source 595 [get_clocks core_clk_neighbours]
+set_clock_uncertainty -hold 8 [get_clocks core_clk_neighbours]
+set_clock_uncertainty -setup 28 [get_clocks core_clk_neighbours]
+set_output_delay -clock core_clk_neighbours -min 0 -add_delay [get_ports {exp_tdata[*] exp_tkeep[*] exp_tlast exp_tvalid trig_ready}]
+
+# scan ports
+# Each partition's chains 0 and 1 run on its lane clock's two edges and chains 2 and 3 on the core clock,
+# as do the top's own chains 32 to 35; in functional mode the ports are timed against those edges at 40%.
+for {set chain 0} {$chain < 36} {incr chain} {
+    set lane [expr {$chain / 4}]
+    set ports [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
+    if {$chain < 32 && $chain % 4 < 2} {
+        set edge [expr {$chain % 4 ? "-clock_fall" : ""}]
+        set_input_delay -clock lane_fclk_$lane {*}$edge -max [expr {0.4 * $lane_period}] [get_ports "scan_in\[$chain\]"]
+        set_input_delay -clock lane_fclk_$lane {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay -clock lane_fclk_$lane {*}$edge -max [expr {0.4 * $lane_period}] [get_ports "scan_out\[$chain\]"]
+        set_output_delay -clock lane_fclk_$lane {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
+    } else {
+        set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+    }
+}

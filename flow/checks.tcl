@@ -1,0 +1,91 @@
+# A gap in the constraints stops the flow: unconstrained endpoints, unclocked registers, ports without delays, loops.
+# Scan inputs that are not stitched yet have no net and so no path; they are listed apart and not counted.
+proc check_constraints {} {
+    tee -variable report {check_setup -verbose}
+    set out [open $::build/check_setup.txt w]
+    puts $out $report
+    set gaps {}
+    set unstitched 0
+    set heading ""
+    foreach line [split $report \n] {
+        if {[regexp {^Warning: (.*)} $line -> heading]} continue
+        set name [string trim $line]
+        if {$name eq "" || $heading eq ""} continue
+        if {[string match "*unconstrained endpoint*" $heading] && [regexp {^(.*)/SI$} $name -> cell]} {
+            set inst [[ord::get_db_block] findInst $cell]
+            if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} { incr unstitched; continue }
+        }
+        lappend gaps "$heading: $name"
+    }
+    puts $out "unstitched scan inputs: $unstitched"
+    close $out
+    if {[llength $gaps]} {
+        error "[llength $gaps] gaps in the constraints, first: [lindex $gaps 0] (see $::build/check_setup.txt)"
+    }
+}
+
+# Every macro and partition is placed, fixed, inside the core, on the manufacturing grid and clear of the others.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            error "macro $name is [$inst getPlacementStatus], not fixed"
+        }
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        if {$grid > 0 && ($x0 % $grid || $y0 % $grid)} { error "macro $name is off the manufacturing grid" }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} { error "macro $name overlaps $other" }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+    puts "macros checked: [expr {[llength $boxes] / 5}]"
+}
+
+# Every supply pin is on its net, and each supply net is one connected grid. Before legalisation the
+# cells' rail shapes lie off their rows, so only the grid itself is checked then.
+proc check_supplies {{stage placed}} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                incr open
+                if {$open <= 10} { puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+            }
+        }
+    }
+    if {$open} { error "$open supply pins are not on a supply net of their kind" }
+    set options [expr {$stage eq "placed" ? {} : {-floorplanning}}]
+    foreach net {VDD VSS} { check_power_grid -net $net -error_file $::build/grid_$net.rpt {*}$options }
+}
+
+# Worst and total negative setup slack of the endpoints that each clock captures.
+proc report_slack_by_clock {file} {
+    set out [open $file w]
+    puts $out [format "%-14s %10s %12s %10s" clock wns_ps tns_ps endpoints]
+    foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
+        with_output_to_variable text [list report_checks -path_delay max -to [get_clocks $clock] -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 2]
+        set worst ""
+        set total 0.0
+        set count 0
+        foreach {line slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+            if {$slack < 0} { set total [expr {$total + $slack}] }
+            incr count
+        }
+        puts $out [format "%-14s %10s %12.1f %10d" $clock $worst $total $count]
+    }
+    close $out
+    puts [exec cat $file]
+}

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_verilog $build/synth.v
+link_design cap_lane
+read_constraints
+
+# outline
+# 86.4 x 54 um is 1,600 sites by 200 rows; eight partitions share the top at a 97.2 um pitch
+initialize_floorplan -die_area {0 0 86.4 54} -core_area {0 0 86.4 54} -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# lane pins
+# The ddr group sits under the capture flops in bit order, with its clock in the middle so that
+# the clock and every bit run alike; the top repeats this pitch under each partition.
+set lane_pitch 0.864
+set lane_pins [list lane_rst_n]
+for {set bit 0} {$bit < 8} {incr bit} { lappend lane_pins "lane_data\[$bit\]" }
+lappend lane_pins lane_fclk
+for {set bit 8} {$bit < 16} {incr bit} { lappend lane_pins "lane_data\[$bit\]" }
+lappend lane_pins lane_frame
+set die_width 86.4
+set first [expr {$die_width / 2 - $lane_pitch * ([llength $lane_pins] - 1) / 2}]
+foreach name $lane_pins {
+    set port [get_ports $name]
+    place_pin -pin_name [get_full_name $port] -layer M5 -location [list $first 0] -force_to_die_boundary
+    set first [expr {$first + $lane_pitch}]
+}
+
+# north pins
+# The ring write bus goes up the channel between the lane's two banks, so it takes the middle
+# of the north edge around the core clock, which comes down that channel.
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] 54] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:26-61
+set_io_pin_constraint -pin_names [get_ports {flow_* core_rst_n}] -region top:1-25
+set_io_pin_constraint -pin_names [get_ports {cfg_* reg_*}] -region top:62-85
+
+# scan pins
+set_io_pin_constraint -pin_names [get_ports {scan_clk scan_mode scan_en scan_in*}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {scan_out*}] -region right:*
+
+place_pins -hor_layers M4 -ver_layers M5
+
+save_stage floorplan

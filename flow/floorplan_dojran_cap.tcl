@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_verilog $build/synth.v
+link_design dojran_cap
+read_constraints
+
+# outline
+# 3.5:1, with eight partitions of 86.4 um at a 97.2 um pitch across the south edge
+set margin 2.16
+initialize_floorplan -die_area {0 0 778.032 221.94} -core_area [list $margin $margin [expr {778.032 - $margin}] [expr {221.94 - $margin}]] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+
+proc lane_of {inst} {
+    regexp {(\d+)} [$inst getName] -> number
+    return $number
+}
+
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    return $found
+}
+
+# partitions in a row along the south edge, in lane order
+set pitch 97.2
+set partition [lindex [instances_of cap_lane] 0]
+set partition_width [ord::dbu_to_microns [[$partition getMaster] getWidth]]
+set partition_height [ord::dbu_to_microns [[$partition getMaster] getHeight]]
+set row_start [expr {($die_width - 7 * $pitch - $partition_width) / 2}]
+foreach inst [instances_of cap_lane] {
+    set lane [lane_of $inst]
+    set x($lane) [expr {$row_start + $lane * $pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x($lane) $margin] -orientation R0
+}
+
+# ring banks above their partition
+# A band of standard cells at least 14 um tall lies between. The left bank is mirrored so that both
+# banks' pins face the channel between them, which holds the lane's column logic and clock tap.
+set band 15.12
+set bank_y [expr {$margin + $partition_height + $band}]
+set bank_width [ord::dbu_to_microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getWidth]]
+set bank_height [ord::dbu_to_microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getHeight]]
+foreach inst [instances_of fakeram7_256x256] { lappend banks([lane_of $inst]) $inst }
+foreach lane [lsort -integer [array names banks]] {
+    lassign [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks($lane)] left right
+    place_macro -macro_name [$left getName] -location [list $x($lane) $bank_y] -orientation MY
+    place_macro -macro_name [$right getName] -location [list [expr {$x($lane) + $partition_width - $bank_width}] $bank_y] -orientation R0
+}
+
+# flow banks in facing pairs at the centre of the north band
+set flow_banks [lsort -command {apply {{a b} {expr {[lane_of $a] - [lane_of $b]}}}} [instances_of fakeram7_256x32]]
+set flow_width [ord::dbu_to_microns [[[lindex $flow_banks 0] getMaster] getWidth]]
+set flow_height [ord::dbu_to_microns [[[lindex $flow_banks 0] getMaster] getHeight]]
+set gap 10.8
+set pair_width [expr {2 * $flow_width + $gap}]
+set pairs [expr {[llength $flow_banks] / 2}]
+set flow_x [expr {($die_width - $pairs * $pair_width - ($pairs - 1) * $gap) / 2}]
+set north_band [expr {$bank_y + $bank_height}]
+set flow_y [expr {$north_band + ($die_height - $margin - $north_band - $flow_height) / 2}]
+foreach {left right} $flow_banks {
+    place_macro -macro_name [$left getName] -location [list $flow_x $flow_y] -orientation MY
+    place_macro -macro_name [$right getName] -location [list [expr {$flow_x + $flow_width + $gap}] $flow_y] -orientation R0
+    set flow_x [expr {$flow_x + $pair_width + $gap}]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# lane pins straight under the partition's own lane pins
+foreach inst [instances_of cap_lane] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match lane_* [[$iterm getMTerm] getName]]} continue
+        foreach bterm [$net getBTerms] {
+            set pin_x [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
+            place_pin -pin_name [$bterm getName] -layer M5 -location [list $pin_x 0] -force_to_die_boundary
+        }
+    }
+}
+
+# other pins
+set centre [expr {$die_width / 2}]
+place_pin -pin_name core_clk -layer M5 -location [list $centre $die_height] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {exp_* core_rst_n}] -region top:[expr {$centre - 20}]-[expr {$centre + 20}]
+set_io_pin_constraint -pin_names [get_ports {trig_*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {scan_*}] -region left:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+save_stage floorplan

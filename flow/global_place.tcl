@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+load_stage pdn
+
+# placement
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+global_placement -density 0.72 -timing_driven -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# electrical repair
+# scan_en reaches every flop, so it gets its buffer tree here.
+repair_design
+global_connect
+
+# gates of the flow
+source [file join [file dirname [info script]] checks.tcl]
+check_constraints
+check_macros
+check_supplies global
+
+write_db $build/global_place.odb
+write_def $build/global_place.def
