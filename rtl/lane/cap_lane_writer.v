@@ -1,0 +1,344 @@
+module cap_lane_writer (
+    input              clk,
+    input              rst_n,
+    input              run,
+    input              phase,
+    input      [2:0]   lane,
+    input              item_valid,
+    input              item_sop,
+    input              item_eop,
+    input              item_cut,
+    input              item_req,
+    input      [5:0]   item_bytes,
+    input      [255:0] item_data,
+    input              item_config,
+    input              decision_valid,
+    input              decision_flow,
+    input      [31:0]  decision_hash,
+    output             request_valid,
+    output     [31:0]  request_hash,
+    output     [8:0]   request_addr,
+    output     [47:0]  request_lap,
+    input              response_valid,
+    input              response_bp_valid,
+    input      [2:0]   response_bp_lane,
+    input      [8:0]   response_bp_addr,
+    input      [47:0]  response_bp_lap,
+    output reg         ring_valid,
+    output reg [8:0]   ring_addr,
+    output reg [255:0] ring_data,
+    output reg [8:0]   wptr_addr,
+    output reg [47:0]  wptr_lap,
+    output             end_valid,
+    output             end_good,
+    output             stored_event,
+    output             aborted_event
+);
+
+localparam [15:0] MIN_FRAME = 16'd60;
+localparam [15:0] MAX_FRAME = 16'd9216;
+
+wire lane_rst_n = rst_n && run;
+wire item_take = item_valid && run;
+wire item_word = item_bytes != 6'd0;
+
+integer c;
+
+// open packet
+reg         in_packet;
+reg         holds_context;
+reg         open_context;
+reg         next_context;
+reg [13:0]  count;
+reg         cut;
+reg         ending;
+reg         sizing;
+reg [15:0]  length;
+reg         length_ok;
+reg [12:0]  half_even;
+reg [12:0]  half_odd;
+reg [3:0]   started;
+reg [3:0]   marks;
+
+// descriptor contexts
+reg [1:0]   busy;
+reg [1:0]   ended;
+reg [1:0]   aborted;
+reg [1:0]   marked;
+reg [1:0]   decided;
+reg [1:0]   linked;
+reg [1:0]   answered;
+reg [3:0]   context_number [0:1];
+reg [8:0]   context_addr [0:1];
+reg [47:0]  context_lap [0:1];
+reg [47:0]  context_time [0:1];
+reg [15:0]  context_length [0:1];
+reg [13:0]  context_size [0:1];
+reg [31:0]  context_hash [0:1];
+reg         context_bp_valid [0:1];
+reg [2:0]   context_bp_lane [0:1];
+reg [8:0]   context_bp_addr [0:1];
+reg [47:0]  context_bp_lap [0:1];
+
+// marks waiting for their decision, oldest first
+reg [1:0]   queue_count;
+reg [1:0]   queue_keep;
+reg [1:0]   queue_target;
+reg         response_target;
+
+reg [47:0]  lap_next;
+reg         hold;
+
+// header fields of the first word, zero beyond its valid bytes
+wire [63:0] header;
+
+genvar b;
+generate
+    for (b = 0; b < 8; b = b + 1) begin : header_byte
+        localparam [5:0] INDEX = b;
+        assign header[63-8*b -: 8] = item_bytes > INDEX ? item_data[8*b +: 8] : 8'd0;
+    end
+endgenerate
+
+// packet events
+wire sop_take = item_take && item_sop;
+wire allocate = sop_take && !item_config && !busy[next_context];
+wire data_load = item_take && item_word && (item_sop ? allocate : holds_context);
+wire mark = item_take && item_req;
+wire decision_keep = decision_valid && queue_keep[0];
+wire [1:0] mark_match;
+wire mark_keep = mark_match != 2'b00;
+wire mark_target = mark_match[1];
+
+assign mark_match[0] = busy[0] && !marked[0] && context_number[0] == marks;
+assign mark_match[1] = busy[1] && !marked[1] && context_number[1] == marks;
+
+// a well-formed packet has at least 67 bytes, so its length checks are settled before its end
+wire [13:0] good_bytes = length[0] ? {half_odd, 1'b1} : {half_even, 1'b0};
+wire        size_match = count[0] ? count[13:1] == half_odd : count[13:1] == half_even;
+wire        good = !cut && length_ok && size_match;
+wire        end_take = ending && run;
+wire        abort = !run && in_packet && holds_context;
+
+assign end_valid = end_take;
+assign end_good = good;
+
+// descriptor selection, older context first
+wire [1:0] ready = busy & ended & decided & (~linked | answered);
+wire       select = ready[next_context] ? next_context : !next_context;
+wire       descriptor_go = ready[select] && context_addr[select][0] == phase && !data_load && !hold;
+
+wire [255:0] descriptor = {
+    14'd0,
+    context_size[select],
+    context_length[select],
+    context_time[select],
+    context_bp_lap[select] & {48{linked[select]}},
+    context_bp_addr[select] & {9{linked[select]}},
+    context_bp_lane[select] & {3{linked[select]}},
+    context_bp_valid[select] && linked[select],
+    context_hash[select] & {32{linked[select]}},
+    context_lap[select],
+    context_addr[select],
+    lane,
+    linked[select],
+    aborted[select],
+    !aborted[select],
+    8'h02
+};
+
+assign stored_event = descriptor_go;
+assign aborted_event = descriptor_go && aborted[select];
+
+// flow request, one cycle after the hash
+assign request_valid = decision_keep && decision_flow;
+assign request_hash = decision_hash;
+assign request_addr = context_addr[queue_target[0]];
+assign request_lap = context_lap[queue_target[0]];
+
+// open packet state
+always @(posedge clk) begin
+    if (!lane_rst_n) begin
+        in_packet <= 1'b0;
+        holds_context <= 1'b0;
+        ending <= 1'b0;
+        sizing <= 1'b0;
+        started <= 4'd0;
+        marks <= 4'd0;
+    end else begin
+        sizing <= sop_take;
+        ending <= item_take && item_eop;
+        if (sop_take) begin
+            in_packet <= 1'b1;
+            holds_context <= allocate;
+            started <= started + 4'd1;
+        end else if (end_take) begin
+            in_packet <= 1'b0;
+            holds_context <= 1'b0;
+        end
+        if (mark)
+            marks <= marks + 4'd1;
+    end
+end
+
+always @(posedge clk) begin
+    if (sop_take) begin
+        open_context <= next_context;
+        length <= header[15:0];
+    end
+    if (item_take && item_word)
+        count <= (item_sop ? 14'd0 : count) + {8'd0, item_bytes};
+    if (item_take && item_eop)
+        cut <= item_cut;
+end
+
+always @(posedge clk) begin
+    if (sizing) begin
+        length_ok <= length >= MIN_FRAME && length <= MAX_FRAME;
+        half_even <= length[13:1] + (length[0] ? 13'd5 : 13'd4);
+        half_odd <= length[13:1] + (length[0] ? 13'd4 : 13'd3);
+    end
+end
+
+// contexts
+always @(posedge clk) begin
+    if (!rst_n) begin
+        next_context <= 1'b0;
+        busy <= 2'b00;
+        ended <= 2'b00;
+        aborted <= 2'b00;
+        marked <= 2'b00;
+        decided <= 2'b00;
+        linked <= 2'b00;
+        answered <= 2'b00;
+    end else begin
+        if (allocate)
+            next_context <= !next_context;
+        for (c = 0; c < 2; c = c + 1) begin
+            if (allocate && next_context == c[0]) begin
+                busy[c] <= 1'b1;
+                ended[c] <= 1'b0;
+                aborted[c] <= 1'b0;
+                marked[c] <= 1'b0;
+                decided[c] <= 1'b0;
+                linked[c] <= 1'b0;
+                answered[c] <= 1'b0;
+            end else begin
+                if (descriptor_go && select == c[0])
+                    busy[c] <= 1'b0;
+                if (((end_take && holds_context) || abort) && open_context == c[0]) begin
+                    ended[c] <= 1'b1;
+                    aborted[c] <= abort || !good;
+                end
+                // marks lost with the fifo at a lane reset never come, so those packets go without a flow
+                if (mark && mark_keep && mark_target == c[0])
+                    marked[c] <= 1'b1;
+                else if (!run && busy[c] && !marked[c]) begin
+                    marked[c] <= 1'b1;
+                    decided[c] <= 1'b1;
+                end
+                if (decision_keep && queue_target[0] == c[0]) begin
+                    decided[c] <= 1'b1;
+                    linked[c] <= decision_flow;
+                end
+                if (response_valid && response_target == c[0])
+                    answered[c] <= 1'b1;
+            end
+        end
+    end
+end
+
+always @(posedge clk) begin
+    for (c = 0; c < 2; c = c + 1) begin
+        if (allocate && next_context == c[0]) begin
+            context_number[c] <= started;
+            context_addr[c] <= wptr_addr;
+            context_lap[c] <= wptr_lap;
+            context_time[c] <= header[63:16];
+            context_length[c] <= header[15:0];
+        end
+        if (end_take && holds_context && open_context == c[0])
+            context_size[c] <= good ? good_bytes : count;
+        else if (abort && open_context == c[0])
+            context_size[c] <= count;
+        if (decision_keep && queue_target[0] == c[0])
+            context_hash[c] <= decision_hash;
+        if (response_valid && response_target == c[0]) begin
+            context_bp_valid[c] <= response_bp_valid;
+            context_bp_lane[c] <= response_bp_lane;
+            context_bp_addr[c] <= response_bp_addr;
+            context_bp_lap[c] <= response_bp_lap;
+        end
+    end
+end
+
+// decision queue
+always @(posedge clk) begin
+    if (!rst_n)
+        queue_count <= 2'd0;
+    else
+        queue_count <= queue_count + {1'b0, mark} - {1'b0, decision_valid};
+end
+
+always @(posedge clk) begin
+    if (decision_valid) begin
+        queue_keep[0] <= queue_keep[1];
+        queue_target[0] <= queue_target[1];
+    end
+    if (mark && (queue_count == 2'd0 || (queue_count == 2'd1 && decision_valid))) begin
+        queue_keep[0] <= mark_keep;
+        queue_target[0] <= mark_target;
+    end else if (mark) begin
+        queue_keep[1] <= mark_keep;
+        queue_target[1] <= mark_target;
+    end
+end
+
+always @(posedge clk) begin
+    if (request_valid)
+        response_target <= queue_target[0];
+end
+
+// write pointer; the lap carry uses lap_next, which trails a change of lap by one cycle, long before the next carry
+wire [9:0] pointer_sum = {1'b0, wptr_addr} + (data_load ? (item_sop ? 10'd2 : 10'd1) : 10'd0);
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        wptr_addr <= 9'd0;
+        wptr_lap <= 48'd0;
+        lap_next <= 48'd1;
+    end else begin
+        wptr_addr <= pointer_sum[8:0];
+        if (pointer_sum[9])
+            wptr_lap <= lap_next;
+        lap_next <= wptr_lap + 48'd1;
+    end
+end
+
+// ring write register; a word whose bank is not open this cycle stays one cycle with valid low
+wire [8:0] data_addr = item_sop ? wptr_addr + 9'd1 : wptr_addr;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        ring_valid <= 1'b0;
+        hold <= 1'b0;
+    end else if (data_load) begin
+        ring_valid <= data_addr[0] == phase;
+        hold <= data_addr[0] != phase;
+    end else begin
+        ring_valid <= hold || descriptor_go;
+        hold <= 1'b0;
+    end
+end
+
+always @(posedge clk) begin
+    if (data_load) begin
+        ring_addr <= data_addr;
+        ring_data <= item_data;
+    end else if (descriptor_go) begin
+        ring_addr <= context_addr[select];
+        ring_data <= descriptor;
+    end
+end
+
+endmodule
