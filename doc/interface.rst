@@ -493,6 +493,10 @@ The ``core_rst_n`` pin of the partition is a synchronous reset in the ``core_clk
      - in
      - 17
      - DDR inputs
+   * - ``lane_id[2:0]``
+     - in
+     - 3
+     - the partition's lane number, tied to a constant by the top; it fills the descriptor's lane field
    * - ``ring_phase``
      - in
      - 1

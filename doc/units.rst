@@ -17,7 +17,7 @@ Wrappers
      - function
    * - ``cap_ring_bank``
      - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[255:0]``, ``rdata[255:0]``
-     - fakeram7_256x256; ``rdata`` holds the word read at the last edge with ``ce`` high and ``we`` low
+     - fakeram7_256x256; ``rdata`` is valid only in the cycle after an edge with ``ce`` high and ``we`` low, and unknown after any other edge
    * - ``cap_flow_bank``
      - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[31:0]``, ``rdata[31:0]``
      - fakeram7_256x32, alike
@@ -78,12 +78,12 @@ Its core-side port is the FIFO's read side.
      - the lane clock side is out of reset, synchronized to ``core_clk``
    * - ``discard_count[15:0]``
      - out
-     - packets discarded whole by the lane side, Gray-coded in the lane domain and synchronized, given in binary
+     - packets discarded whole by the lane side, Gray-coded in the lane domain and synchronized, given in binary; it restarts at zero at every lane reset, so the registers add its increments
    * - ``flow_ready``
      - in
      - the partition's registered ``flow_ready``; crosses into the lane domain through a ``cap_sync``
 
-The gearbox gives at most one data entry every eight lane cycles, so the FIFO never fills while the core side runs.
+A long packet gives one data entry every eight lane cycles. The end of a short packet, its mark-only entry and the next packet's start can come closer, and a burst of two-byte runts gives one entry per lane cycle, which the core side still takes in the cycle after each appears.
 A packet that starts while the lane side is in reset, the FIFO read side is not running, or ``flow_ready`` is low is discarded whole and counted.
 The request mark of a packet shorter than 96 lane bytes leaves in a mark-only entry at lane cycle 24.
 

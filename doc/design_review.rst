@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it.
+Each row gives the failing case as found, its severity, the fix that the Specification now carries or the reason for none, and the test or run that covers it.
+Bench runs are named by their ``+test=`` value in the Verification document.
+Layout runs are named by their record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - The walker's reads had priority over lane writes and the top flagged a busy bank one cycle ahead. With the partition's ports registered on both sides the lane learned of it two edges after presenting its write, so the write was lost and the old word was later exported as valid.
+     - serious
+     - Bank slots by cycle phase: bank b is read only in phase b and written only in phase 1 - b, with ``ring_phase`` from the top. No arbitration, and no write is refused.
+     - ``workload`` (walker streaming a lane under full-rate writes, every exported word checked); the assertion in ``cap_ring_column`` that no bank sees a read and a write at one edge.
+   * - A 60-byte frame (68 lane bytes, three words) ended before its back-pointer returned, so the closing descriptor write (the SRAM has no write mask) either carried a null link or was overwritten by a later provisional write. Every frame up to about 100 bytes was affected.
+     - serious
+     - One descriptor write per packet, once its end and its back-pointer are in, and two descriptor contexts in the writer.
+     - ``mixed`` (60-byte and 100-byte frames, a chain of short same-flow packets exported whole).
+   * - Requests left "after the third word or at the end". A 100-byte frame on lane 0 and a 60-byte frame of the same flow on lane 1 started 6.7 to 9.9 ns later requested in reverse order, so the chain was read out of order.
+     - serious
+     - Every request leaves exactly 24 lane cycles (96 lane bytes) after the packet's start, and every parsed header fits in 94 bytes.
+     - ``order`` (long then short same-flow packets on neighbouring lanes 6.7 ns apart, chain order checked).
+   * - With a FIFO depth of 6 the pointers count 0 to 11, and a plain Gray code changes three bits at the wrap from 11 to 0, so a capture in the skew window decodes to 4 and reads five unwritten entries. Depths 3 and 5 fail alike.
+     - serious
+     - Cyclic Gray code of length 2 x depth, taken from the middle of the reflected code, with full and empty compared on that code.
+     - FIFO unit test at depths 3 to 6 with asynchronous clock ratios, asserting one changed bit per pointer step (``make test``).
+   * - The new head reached the flow table two to three cycles before its descriptor could reach the bank. A trigger on an active flow read the previous lap's word, dropped the head and exported nothing, and with one flow over eight lanes about seven open heads each cost a full hop.
+     - serious
+     - Open-packet entries in the top, from the flow response until the descriptor write reaches the bank; the walker passes an open or aborted packet in one cycle by its back-pointer.
+     - ``order`` (triggers in each cycle just after a flow-table update, a trigger on a flow with packets in progress on all lanes); ``workload`` (``FIGURE export_rate_pct`` at least 97); the flow-table pipeline model.
+   * - A core reset alone cleared the FIFO read pointer while the lane side kept its pointer, so the read side re-read stale entries and the write side overran. A lane reset with its clock stopped left the lane side unreset, because its flops reset synchronously.
+     - serious
+     - The FIFO resets as one unit by a four-phase handshake; the read side stays in reset until the lane side has cleared with its clock running; while a lane clock is stopped its core side accepts nothing.
+     - ``core_reset``, ``lane_reset`` (each reset alone in mid-traffic, a lane reset with its clock stopped, an access in the first cycle after each reset).
+   * - After a core reset the clear sweep held every flow bank for 256 cycles, but the lanes resumed after about 55, so their requests were erased by the sweep or queued past their single request register.
+     - serious
+     - ``flow_ready`` from the top; lanes discard whole packets until the sweep ends, and ``trig_ready`` waits alike.
+     - ``core_reset`` (first stored packet and ``PKT_DISCARDED`` checked after ``flow_ready`` rises).
+   * - In shift mode a lane's flops get ``scan_clk`` through the south mux and its core flops through the core tree, 300 to 500 ps apart, and every FIFO read register and synchronizer first stage failed hold (-467 ps on a two-flop check).
+     - serious
+     - The shift constraints cut the functional paths between a partition's lane-clock and core-clock registers, with the written reason that no flop captures its functional input while ``scan_en`` is high; chains never cross between them.
+     - Planned: sign-off slack in shift mode at the fast corner on both levels, and the scan shift simulation through every chain.
+   * - Top flops hung straight off the column taps arrived at 400 to 450 ps and partition flops at 560 ps, a skew of 110 to 160 ps, and the export registers launched well before the DMA's tree.
+     - serious
+     - Every ``core_clk`` flop arrives between 470 and 540 ps at the slow corner: the top's flops hang on delay leaves matched to the partition branch, which stays at 530 ps or less.
+     - Planned: the flat-timing script's insertion and skew over all ``core_clk`` flops of both levels.
+   * - Sign-off adds the limits' macro power to each macro's Liberty power, which is already about 3.0 mW per bank with its clock running, so 8 and 2 mW counted as 11 and 5 mW per bank and could fail a correct grid on IR drop.
+     - serious
+     - 5.0 mW added for each 256 x 256 bank and nothing for the 256 x 32 bank, whose 3.0 mW exceeds the required 2 mW; SRAM clocks are not gated.
+     - Planned: the top's sign-off ``power`` and ``ir``, with each bank's power read from its instance report.
+   * - Flow-table links were never aged. A bucket idle for as many laps as its lap field counts looked fresh again, and the walker read whatever word sat at the linked address as a descriptor.
+     - serious
+     - The scrubber clears every bucket one lap or more behind its lane, so every link the walker meets lies within two laps; the walker also checks the descriptor's own address, lap and hash.
+     - ``lap`` (a flow idle for many laps, then triggered); the chain model with the lap count wrapping.
+   * - The cell ceilings of the limits (44,000 and 32,000) are twice the estimates, so a partition of 66,000 cells would pass the size check while not fitting its outline.
+     - moderate
+     - No change: synthesis settings alone move the count by half. The planned sizes stay 22,000 and 16,000, and the floorplan and the README's size table hold the design to them.
+     - Cell count at every synthesis, in runs/.
+   * - Lap counts aliased outside the flow table. With a two-bit lap, export held off for 33 us while a lane wrote four laps brought its pointer back to the same word and lap, so a word behind the walker looked intact and another packet's data left with ``exp_tkeep`` high; back-pointers in descriptors repeated alike.
+     - serious
+     - A 48-bit lap in write pointers, descriptors, open-packet entries and the walker, which does not wrap in service; the bucket's two bits are expanded on read.
+     - ``lap`` (data overwritten before it is read leaves with ``exp_tkeep`` low).
+   * - Export registers clocked up to 125 ps before the DMA's, and no hold check covered it: a short register-to-pin path could pass block sign-off and fail hold against the DMA at any frequency, and ``exp_tready`` lost setup alike.
+     - serious
+     - The export constraints add a hold check against a virtual clock with the DMA tree's 595 ps arrival; the export registers' clock or output path is adjusted to meet it.
+     - Planned: sign-off hold at both corners with that constraint, and the flat-timing script's export figures.
+   * - Configuration reads had no flow control while their responses waited for export. During a 290-word record eight lanes could deliver about 60 reads, and without limit while ``exp_tready`` was low, so the decoder either stalled the crossing FIFO or lost reads silently.
+     - serious
+     - A response queue of eight entries, counting reads in progress; a read that finds it full is dropped and counted in ``CFG_READ_DROPS``, which every response carries; the decoder never stalls the FIFO.
+     - ``config`` (a burst of reads with ``exp_tready`` held low, then the drop counter read back).
+   * - A register access to a lane whose clock was stopped blocked all configuration, because that lane's core side stayed in reset and never answered.
+     - serious
+     - The lane's registers and its ``reg_`` port are reset by ``core_rst_n`` alone and answer with a fixed latency; only the FIFO read side and parser wait for the lane clock.
+     - ``lane_reset`` (a register read of a lane whose clock is stopped).
+   * - Later IPv4 fragments had no defined five-tuple, so a parser could take payload bytes as ports and link the fragment to a false flow, while the rule engine computed something else.
+     - moderate
+     - An IPv4 packet with a non-zero fragment offset has no flow and no link; a first fragment is parsed as usual. The Interface states the rule for both sides.
+     - ``mixed`` (first and later fragments); the reference model's fragment cases.

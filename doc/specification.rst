@@ -1,0 +1,324 @@
+Specification
+=============
+
+Dojran-CAP is the pre-trigger packet store of a 100G capture chip.
+The MAC sprays whole timestamped packets round-robin over eight source-synchronous lanes.
+Each lane is captured, parsed and written into its own sub-ring of SRAM, and every packet that has a TCP or UDP five-tuple is linked to the previous packet of its flow through a flow table.
+When the rule engine raises a trigger for a flow, the chain walker follows those links from the newest packet to older ones and exports the packets on an AXI4-Stream port to the DMA engine.
+
+The block is hardened as two levels.
+``cap_lane`` is one hardened partition, placed eight times unmirrored as ``u_lane0`` to ``u_lane7``.
+The top ``dojran_cap`` holds the eight partitions, the 16 ring banks, the eight flow-table banks and the shared core logic.
+The ports, record formats, registers and reset behaviour are given in the Interface document, and the signals between units in the Units document.
+
+Sizes and rates
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - core clock
+     - 941 ps (1.0625 GHz)
+     - requirement
+   * - lane clock
+     - 2 ns (500 MHz), both edges
+     - requirement
+   * - lane rate
+     - 16 Gb/s
+     - 32 bits per lane cycle
+   * - ring word interval on one lane
+     - 16 ns, about 17 core cycles
+     - 256 bits at 32 bits per lane cycle
+   * - sub-ring
+     - 512 words, 16 KB
+     - two 256 x 256 banks
+   * - history per lane
+     - 8.2 us
+     - 512 words at 16 ns
+   * - export rate
+     - 272 Gb/s
+     - one 256-bit word per core cycle
+   * - shortest packet
+     - 68 lane bytes, 17 lane cycles
+     - 8-byte lane header and a 60-byte frame
+   * - flow requests
+     - at most one per lane every 36 ns (38 core cycles)
+     - shortest packet and one idle lane cycle
+   * - flow table
+     - 2,048 buckets of 32 bits
+     - eight 256 x 32 banks
+
+Eight lanes of 16 Gb/s carry 128 Gb/s, which covers the 100G line rate with the lane headers and the round-robin spread.
+A sub-ring takes one word every 17 core cycles while it can take one per cycle, and export moves one word per cycle, so neither needs back-pressure on the lanes.
+
+Lane partition
+--------------
+
+Lane clock side
+~~~~~~~~~~~~~~~
+
+The DDR capture takes the 16 data bits and the frame bit on both edges of ``lane_fclk`` into 34 flops that sit at the south pins.
+A ``cap_clock_mux`` at the ``lane_fclk`` pin selects ``scan_clk`` when ``scan_mode`` is high, and its output clocks all lane-clock logic.
+The falling-edge half-word is re-timed into the rising-edge domain, so that the gearbox sees four bytes per lane cycle.
+
+The gearbox detects the packet start, counts half-words, and packs the bytes into 256-bit words in arrival order.
+It marks the request point, 24 lane cycles (96 lane bytes) after the packet's first half-word.
+A packet of 96 lane bytes or more carries the mark on its third word.
+A shorter packet has ended by then, and the mark leaves in an entry without data at that lane cycle.
+Every header that the parser reads lies in those 96 bytes: 8 + 14 + 8 + 60 + 4 = 94 bytes for IPv4 with full options behind two VLAN tags.
+A packet is accepted or discarded whole, at its first half-word.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+Words with their marks (start, end, valid bytes, cut, request point) cross into ``core_clk`` through a FIFO of ``FIFO_DEPTH`` entries.
+Each entry holds 265 bits, and its flops are written in the lane domain through one clock gate per entry.
+The pointers count modulo 2 x ``FIFO_DEPTH`` in a cyclic Gray code of that length, formed from the middle 2 x ``FIFO_DEPTH`` codes of the reflected Gray code of the next power of two.
+Exactly one bit then changes on every step, the wrap included, at every depth from 3 to 6.
+A plain reflected code of length 2 x ``FIFO_DEPTH`` changes several bits at the wrap when the length is not a power of two, and a capture in that window decodes to a wrong pointer.
+Full and empty are compared on the cyclic code.
+The pointers cross through ``cap_sync``, and the read side selects its word by the read pointer, qualified by the synchronized write pointer.
+
+Since the gearbox writes at most one data entry every eight lane cycles and the core side takes an entry in the cycle after it appears, the FIFO holds at most two entries in service.
+``FIFO_DEPTH`` is therefore an area setting, not a throughput one, and it is set after the first synthesis to bring the partition nearest its planned 22,000 cells.
+
+Core clock side
+~~~~~~~~~~~~~~~
+
+The parser takes every entry in the cycle after it appears and reads the lane header and the first three words.
+It finds zero to two VLAN tags, IPv4 with options or IPv6 with its fixed header, and the TCP or UDP ports, and forms the five-tuple.
+Configuration packets go to the configuration decoder and are not stored.
+
+The flow hash is CRC-32C over the five-tuple, computed in pipeline stages of XOR trees.
+
+The ring writer keeps the sub-ring write pointer, a 9-bit word address and a 48-bit lap.
+At a stored packet's first word it reserves the descriptor word, and each data word is written to the next position as it arrives.
+The flow request leaves a fixed number of core cycles after the request mark leaves the FIFO.
+Every request therefore leaves 24 lane cycles after its packet's start at the pins, plus a fixed latency, whatever the packet's length, and lanes order their requests as the MAC ordered the packets, to within the synchronizer's uncertainty of one core cycle.
+The descriptor word is written once, when both the packet's end and its back-pointer are in, with every field.
+The writer holds two descriptor contexts, because a short packet's back-pointer can return after the next packet has started.
+Once a request has left, the descriptor is always written, as aborted if the packet was cut short.
+
+The configuration decoder turns each configuration packet into one register access and forwards it to the top over ``cfg_``, because the MAC chooses the lane and any lane's packet may address any register.
+The top reaches each lane's own registers over ``reg_``, and the lane answers every access two cycles after it arrives.
+
+Every partition port is registered inside the partition on both sides, except clocks, resets and scan, so that the top can time its paths against flops at the partition's edge.
+
+Top
+---
+
+Ring and bank phases
+~~~~~~~~~~~~~~~~~~~~
+
+The ring is 16 banks of 256 x 256 bits, two per lane.
+A word's bank is its address bit 0, so sequential writes and reads alternate between the pair.
+Bank b of a pair is read only in core cycles of phase b and written only in cycles of phase 1 - b.
+The top drives ``ring_phase`` to each lane, and the lane presents a write to bank b only in a cycle whose phase allows it.
+A read and a write therefore never meet at one bank, there is no arbitration, and no write is ever refused.
+Sequential reads and sequential writes both run at one word per cycle, and a descriptor write, or a hop to a descriptor in the bank of the other phase, waits one cycle.
+The SRAM clocks are not gated.
+
+Flow table
+~~~~~~~~~~
+
+The flow table holds 2,048 buckets in eight 256 x 32 banks, interleaved by hash bits [2:0].
+A bucket holds valid, a 17-bit hash tag, the lane, the word address and the two low bits of the lap.
+A lane request is an atomic read-modify-write.
+The old head is returned as the back-pointer if it is valid with a matching tag, else a null link, and the new head is written two edges after the read.
+The bank takes no other access between the read and the write, so a later request for the same bucket always sees the earlier one's head.
+Each bank has its own round-robin arbiter over the eight lanes, the walker and the scrubber.
+
+After a core reset a sweep clears every bucket in 256 cycles.
+Until it ends, ``trig_ready`` and ``flow_ready`` stay low and the lanes discard whole packets.
+
+The scrubber uses bank cycles that no request takes.
+It clears every bucket whose link is one lap or more behind its lane's write pointer.
+A lane request holds its bank for three cycles (read, compare, write), so with eight lanes sending their shortest packets to one bank 24 cycles in 38 are busy, and a pass over the 256 buckets of a bank takes about 1,400 cycles (1.3 us).
+A bucket that the walker reads is therefore less than 1 lap and 1.3 us behind its lane, well inside the four laps that two lap bits tell apart, so the expansion of the short lap is exact.
+
+Lap counts
+~~~~~~~~~~
+
+Write pointers, descriptors, open-packet entries and the walker carry the full 48-bit lap.
+At 8.2 us per lap it wraps after about 73 years, so an old position can never look fresh however long export is held off or a link is kept in a descriptor.
+Only the flow bucket keeps two lap bits, which the scrubbing above makes unambiguous, and a bucket's lap is expanded on read to the largest lap not above the lane's write-pointer lap with the same two low bits.
+
+Open packets
+~~~~~~~~~~~~
+
+The new head of a flow is written to the flow table two or three cycles before its descriptor can reach its bank, because the descriptor waits for the packet's end and its own back-pointer.
+For each lane the top keeps the link, hash and back-pointer of the packet whose head is in the flow table but whose descriptor is not yet written, taken from the flow response as it passes.
+The entry is cleared when that descriptor write is sampled by its bank.
+A lane has at most one such packet, because its next request leaves at least 24 lane cycles after the next packet's start, after the previous descriptor has been written.
+
+Trigger port and walker
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trigger port is registered at the east edge with a two-entry skid buffer, so ``trig_ready`` comes from a flop.
+One trigger is walked at a time.
+
+The walker looks up the trigger's hash and then follows back-pointers from the newest packet to older ones.
+For each link it first compares the link's position with its lane's write pointer.
+A link is dropped when the write pointer has lapped it, when the descriptor's own lane, address, lap or hash differs from the link and the trigger, or at the configured packet limit.
+A link that names its lane's open packet is passed in one cycle by that packet's back-pointer, without a bank read and without export.
+An aborted descriptor is not exported either, but its back-pointer is followed.
+The next descriptor read is issued right after the current packet's last data read, so long packets stream without a gap.
+Each data word is checked against the write pointer after its read, and a word that the writer has overwritten leaves with ``exp_tkeep`` all low.
+
+Bank read path and export
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16:1 bank read mux is pipelined.
+Each lane column selects between its two banks into a column register in the channel between them, and a registered AND-OR tree along the north band joins the columns at the centre.
+The export stage under the north pins holds a 16-word walker queue, arbitrates read responses into record boundaries, and drives the port from an output register and a skid register.
+
+Configuration
+~~~~~~~~~~~~~
+
+The configuration block holds one pending register per lane and serves one access per cycle in round-robin order, so it never holds up a lane.
+It reaches a lane's registers over that lane's ``reg_`` port, whose fixed latency means an access always completes, also while the lane's clock is stopped.
+Read responses wait in a queue of eight entries, counting reads in progress, and enter export only between records.
+A read that finds the queue full is dropped and counted in ``CFG_READ_DROPS``, which each response also carries, so software can see the loss from any later response.
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycle by cycle
+     - cycles
+     - allowed
+   * - hash to back-pointer
+     - lane ``flow_req`` register; top request register near the flow banks; arbiter and bank read; tag compare into the response register (the new head is written in the next cycle); lane ``flow_rsp`` register
+     - 5
+     - 6
+   * - one chain hop
+     - walker link register loaded; bank address sampled by the SRAM (one more cycle if the bank's phase is wrong); SRAM read and bank select into the column register; column tree into the centre register; lap and descriptor check loads the next link register
+     - 4, 5 with a phase wait
+     - 5
+
+The hop loop is four clock edges from one link register load to the next, five with a phase wait.
+A 1,500-byte packet's record is 49 words, so one phase wait per hop at most costs 2% of the export rate.
+
+Clocks
+------
+
+``core_clk`` enters at the north centre and passes one ``cap_clock_mux``, which selects ``scan_clk`` in shift mode.
+It then feeds an H-tree with eight column taps at the top of the bank channels.
+Each tap clocks its column's registers and banks and runs down its channel to the partition's ``core_clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment, slow corner
+     - budget
+   * - pin to column tap
+     - 300 ps
+   * - tap to partition pin
+     - 60 ps
+   * - partition pin to flop
+     - 170 ps at most
+   * - total
+     - 530 ps
+   * - total with the 5% late derate
+     - 557 ps, against the 595 ps cap
+
+The top's own flops hang below the taps on delay leaves matched to the partition branch, so every ``core_clk`` flop of the top and of the partitions arrives between 470 and 540 ps.
+That holds the skew to 70 ps against the 100 ps limit, and it keeps the export and trigger registers close to the DMA's and the rule engine's trees.
+
+The DMA engine's tree is balanced to 595 ps.
+An export flop that launches at 470 ps feeds a DMA flop that captures the same edge at 595 ps, so the export path needs 125 ps plus the hold time and the 8 ps hold uncertainty from clock to the DMA's pin.
+The export output constraints therefore carry, besides the 40% budget against the block's mean arrival, a hold check against a virtual clock arriving at 595 ps at the slow corner, and the export registers' clock or the output path is adjusted to meet it.
+In the other direction ``exp_tready`` loses up to 125 ps of its setup budget, which the input register at the pin absorbs.
+
+Each ``lane_fclk`` is used only inside its own partition.
+The DDR capture flops sit by the south pins on a short branch, and each data and frame path carries matched delay, so that its pin-to-D delay equals the clock's pin-to-CK delay within 60 ps on both edges.
+The MAC center-aligns the clock and holds the data valid from 320 ps before to 320 ps after each edge, so after the 30 ps half-cycle uncertainty and the 60 ps matching on each side, about 460 ps of the 640 ps window remain for the setup and hold of the capture flops.
+Top wiring from each die pin to its partition pin is matched for clock and data.
+
+The lanes' clocks are asynchronous to ``core_clk`` and to each other.
+The only crossings are the FIFO (pointers through synchronizers, words qualified by them), the reset handshakes, the discard counter (Gray-coded) and ``flow_ready``.
+
+Resets
+------
+
+Functional flops use a synchronous reset from a ``cap_reset_sync`` of their domain, so every chain flop is a plain scan flop.
+The top synchronizes ``core_rst_n`` once and drives each partition's ``core_rst_n`` pin from a flop.
+Each partition synchronizes its raw ``lane_rst_n`` in the lane domain, and a synchronized copy in the core domain resets its FIFO read side and parser.
+
+The crossing FIFO is reset as one unit by a four-phase handshake.
+After any reset, the core side raises a request into the lane domain.
+The lane side holds its write side in reset while the request or its own lane reset is high, and returns an acknowledge that is high while it is in reset.
+The core side waits for the acknowledge to rise, which shows that the lane clock ran while in reset, drops its request, waits for the acknowledge to fall, and only then lets its read side run.
+While a lane clock is stopped the core side stays in reset and accepts nothing, and its registers still answer, because they and the ``reg_`` port are reset by ``core_rst_n`` alone.
+
+Modes
+-----
+
+In functional mode every flop runs on its own clock.
+In shift mode ``scan_mode`` and ``scan_en`` are high and every flop runs on ``scan_clk``.
+Chains are kept within one clock domain and edge, and no chain ends on a synchronizer's first stage.
+Clock gates take ``scan_en`` on their test input.
+A partition's lane-clock and core-clock registers reach ``scan_clk`` through different trees, hundreds of picoseconds apart, and no chain crosses between them.
+The shift constraints therefore cut the functional paths between the two groups, because with ``scan_en`` high no flop captures its functional input.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - partition
+     - 86.4 x 54 um
+     - about 2,700 um2 of cells at 58% utilization
+   * - partition pitch
+     - 97.2 um
+     - eight across the 778 um die
+   * - channel between partitions
+     - 10.8 um
+     - pitch less width, under the 12 um limit; under 14 um it gets no tap cells and carries routing only
+   * - ring bank
+     - 33.25 x 84 um
+     - fakeram7_256x256
+   * - bank pair with its channel
+     - 86.5 um
+     - two banks and a channel of about 20 um, over one partition
+   * - flow bank
+     - 8.36 x 42 um
+     - fakeram7_256x32
+   * - die
+     - about 778 x 222 um (3.5:1)
+     - 54 um partitions, a 14 um cell band, 84 um banks and a 66 um north band, with margins
+
+The partitions sit in a row along the south edge, with the lanes' pins in lane order facing the MAC.
+Above them runs a band of standard-cell rows at least 14 um tall.
+Each lane's two banks sit directly above its partition, the left bank mirrored, so both banks' pins face the channel between them, which holds the column logic.
+The north band holds the flow-table banks in facing pairs at the centre, the walker, the export stage under the export pins, the configuration block, and the trigger block at the east end.
+
+Top utilization, counting standard cells, SRAMs and partition outlines over the core, starts at 52%.
+The partitions take 37,300 um2, the ring banks 44,700 um2, the flow banks 2,800 um2 and the top's cells about 2,500 um2, 87,300 um2 in all over a core of about 168,000 um2.
+
+Layers and power
+----------------
+
+The partitions route on M1 to M5, with their power pins on M5.
+The top routes signals up to M7 (over the partitions on M6 and M7, over the banks on M5 to M7) and uses M8 and M9 for power.
+
+The static IR drop limit of 3% per rail is shared between the levels, because their drops add: 0.8% inside a partition and 2.2% at the top.
+Each 256 x 256 bank counts 8 mW (3.0 mW from its Liberty view with its clock running and 5.0 mW added in the limits), and each 256 x 32 bank 3.0 mW from its Liberty view, above the required 2 mW.
+The SRAM figures rest on a typical-only abstract model, so the power and IR results are estimates.
+
+Size
+----
+
+The partition is planned at 22,000 cells and the top's own logic at 16,000, 192,000 cells in all.
+The locked cell ceilings (44,000 and 32,000) are twice these on purpose, because synthesis settings alone move the count by half.
+The planned sizes are the ones the floorplan is drawn for, and each synthesis's count is recorded with its run.
