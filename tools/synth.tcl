@@ -25,10 +25,19 @@ set_dont_use {
     DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF*
 }
 
-read_rtl -top $level {*}[lsort [glob $rtl/common/*.v]] {*}[lsort [glob $rtl/lane/*.v]]
+# trial values of the top's parameters, such as FIFO_DEPTH=6
+set overrides {}
+if {[info exists ::env(PARAMETERS)]} {
+    foreach setting $::env(PARAMETERS) { lappend overrides -parameter $setting }
+}
+
+read_rtl -top $level {*}$overrides {*}[lsort [glob $rtl/common/*.v]] {*}[lsort [glob $rtl/lane/*.v]]
 if {$level eq "dojran_cap"} {
     read_rtl -blackbox cap_lane {*}[lsort [glob $rtl/top/*.v]]
 }
+
+# The export queue of the top, 4,624 bits, is built of flops like every other store outside the banks.
+set_memory_limit 8192
 
 set_register_policy keep
 set_keep_registers
