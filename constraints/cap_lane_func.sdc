@@ -36,11 +36,11 @@ set_input_delay -clock lane_fclk -clock_fall -min 320 -add_delay $ddr_inputs
 
 # A half-word launched on one edge is captured by the flop of the opposite edge, one bit time later.
 # The check against the same edge a whole period later is no path of the interface, so cut its setup.
-set_false_path -setup -rise_from [get_clocks lane_fclk] -through [get_nets -of_objects $ddr_inputs] -rise_to [get_clocks lane_fclk]
+set_false_path -setup -rise_from [get_clocks lane_fclk] -through $ddr_inputs -rise_to [get_clocks lane_fclk]
 # Same as above, for the falling edge.
-set_false_path -setup -fall_from [get_clocks lane_fclk] -through [get_nets -of_objects $ddr_inputs] -fall_to [get_clocks lane_fclk]
+set_false_path -setup -fall_from [get_clocks lane_fclk] -through $ddr_inputs -fall_to [get_clocks lane_fclk]
 
-# The lane reset is the raw pin of the top and asynchronous; it enters through a reset synchronizer of the lane clock.
+# The lane reset is the raw pin of the top and asynchronous; it enters through one reset synchronizer of each clock.
 # Bound it to one lane period and leave out hold, which has no meaning for an asynchronous edge.
 set_input_delay -clock lane_fclk 0 [get_ports lane_rst_n]
 set_max_delay $lane_period -ignore_clock_latency -from [get_ports lane_rst_n]
@@ -51,7 +51,7 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # Every core port meets a flop just inside the pin. The partition keeps 38% of the period for that flop
 # and its buffers, and leaves 62% to the top, whose wires run up to several hundred microns to the centre.
 set budget [expr {0.62 * $core_period}]
-set core_inputs [get_ports {core_rst_n ring_phase flow_ready flow_rsp_* reg_req_*}]
+set core_inputs [get_ports {core_rst_n lane_id[*] ring_phase flow_ready flow_rsp_* reg_req_*}]
 set core_outputs [get_ports {ring_wr_* ring_wptr[*] flow_req_* cfg_req_* reg_rsp_*}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max $budget $core_inputs
@@ -60,23 +60,32 @@ set_output_delay {*}$outside -max $budget $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # crossings between lane_fclk and core_clk
-# Each crossing lands on a synchronizer's first stage, or on a register that a synchronized pointer qualifies.
+# Each crossing lands on a synchronizer's first stage, or leaves a fifo word that a synchronized pointer qualifies.
 # Bound each to one core period, which keeps the skew between pointer bits and words under a cycle; hold has no meaning across the two clocks.
 proc crossing {from to} {
-    set_max_delay $::core_period -ignore_clock_latency -from [get_clocks $from] -to $to
-    set_false_path -hold -from [get_clocks $from] -to $to
+    set_max_delay $::core_period -ignore_clock_latency -from $from -to $to
+    set_false_path -hold -from $from -to $to
 }
 
-# fifo storage to read register
-crossing lane_fclk [get_cells {u_front.fifo_word*}]
+# lane to core
+# A word is written two core cycles or more before the write pointer that announces it leaves the synchronizer.
+crossing [get_cells {u_front.u_fifo.entry*word*}] [get_clocks core_clk]
 # write pointer, gray coded
-crossing lane_fclk [get_cells {u_front.u_write_sync.stage1*}]
+crossing [get_clocks lane_fclk] [get_cells {u_front.u_fifo.u_write_sync.stage1*}]
+# acknowledge of the reset handshake
+crossing [get_clocks lane_fclk] [get_cells {u_front.u_acknowledge_sync.stage1*}]
+# discard count, gray coded
+crossing [get_clocks lane_fclk] [get_cells {u_front.u_discard_sync.stage1*}]
+
+# core to lane
 # read pointer, gray coded
-crossing core_clk [get_cells {u_front.u_read_sync.stage1*}]
-# reset handshake, lane side up
-crossing lane_fclk [get_cells {u_front.u_up_sync.stage1*}]
-# flow_ready into the lane clock
-crossing core_clk [get_cells {u_front.u_ready_sync.stage1*}]
+crossing [get_clocks core_clk] [get_cells {u_front.u_fifo.u_read_sync.stage1*}]
+# request of the reset handshake
+crossing [get_clocks core_clk] [get_cells {u_front.u_request_sync.stage1*}]
+# run flag of the read side
+crossing [get_clocks core_clk] [get_cells {u_front.u_core_run_sync.stage1*}]
+# flow_ready from the port
+crossing [get_clocks core_clk] [get_cells {u_front.u_flow_ready_sync.stage1*}]
 
 # scan ports
 # Chains 0 and 1 run on the lane clock's rising and falling edges and chains 2 and 3 on the core clock;

@@ -33,7 +33,7 @@ set_output_delay {*}$outside -max [expr {0.4 * $scan_period}] [get_ports {scan_o
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # functional ports, held by the tester
-set functional_inputs [get_ports {core_rst_n lane_rst_n lane_data[*] lane_frame ring_phase flow_ready flow_rsp_* reg_req_*}]
+set functional_inputs [get_ports {core_rst_n lane_rst_n lane_id[*] lane_data[*] lane_frame ring_phase flow_ready flow_rsp_* reg_req_*}]
 set functional_outputs [get_ports {ring_wr_* ring_wptr[*] flow_req_* cfg_req_* reg_rsp_*}]
 set_input_delay {*}$outside -max [expr {0.4 * $scan_period}] $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
@@ -46,12 +46,12 @@ set_output_delay {*}$outside -min 0 $functional_outputs
 # so the functional paths between them are cut both ways.
 proc clock_sinks {port} {
     set found {}
-    set pins [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+    set pins [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"]
     while {[llength $pins]} {
         set next {}
         foreach pin $pins {
             set cell [get_cells -of_objects $pin]
-            if {[get_property $cell is_sequential] || [get_property $cell is_macro]} {
+            if {[get_property $pin is_register_clock]} {
                 lappend found $cell
             } else {
                 foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {

@@ -46,9 +46,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
     # A half-word launched on one edge is captured by the flop of the opposite edge, one bit time later.
     # The check against the same edge a whole period later is no path of the interface, so cut its setup.
-    set_false_path -setup -rise_from [get_clocks $clock] -through [get_nets -of_objects $ddr_inputs] -rise_to [get_clocks $clock]
+    set_false_path -setup -rise_from [get_clocks $clock] -through $ddr_inputs -rise_to [get_clocks $clock]
     # Same as above, for the falling edge.
-    set_false_path -setup -fall_from [get_clocks $clock] -through [get_nets -of_objects $ddr_inputs] -fall_to [get_clocks $clock]
+    set_false_path -setup -fall_from [get_clocks $clock] -through $ddr_inputs -fall_to [get_clocks $clock]
 
     # The lane reset is asynchronous and goes straight to the partition's reset synchronizer.
     # Bound it to one lane period and leave out hold, which has no meaning for an asynchronous edge.

@@ -1,5 +1,26 @@
 # A gap in the constraints stops the flow: unconstrained endpoints, unclocked registers, ports without delays, loops.
-# Scan inputs that are not stitched yet have no net and so no path; they are listed apart and not counted.
+# Scan inputs that are not stitched yet have no net and so no path, and a scan output fed by a partition's
+# unstitched chain has no arc in its view; both are listed apart and not counted.
+proc unstitched_output {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} { return 0 }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return 0 }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} { return 1 }
+        # through the repair's buffers back to their source
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1 || ![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
+
 proc check_constraints {} {
     tee -variable report {check_setup -verbose}
     set out [open $::build/check_setup.txt w]
@@ -15,12 +36,44 @@ proc check_constraints {} {
             set inst [[ord::get_db_block] findInst $cell]
             if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} { incr unstitched; continue }
         }
+        if {[string match "*unconstrained endpoint*" $heading] && [string match scan_out* $name] && [unstitched_output $name]} {
+            incr unstitched
+            continue
+        }
         lappend gaps "$heading: $name"
     }
-    puts $out "unstitched scan inputs: $unstitched"
+    puts $out "unstitched scan pins: $unstitched"
     close $out
     if {[llength $gaps]} {
         error "[llength $gaps] gaps in the constraints, first: [lindex $gaps 0] (see $::build/check_setup.txt)"
+    }
+}
+
+# Every path from one clock to another carries a bound of its own, and none keeps a hold check.
+# Virtual clocks stand for a real clock's far end, not for a domain, so they are left out.
+proc check_crossings {} {
+    set out [open $::build/crossings.txt w]
+    set faults {}
+    set clocks [lmap clock [all_clocks] {expr {[llength [get_property $clock sources]] ? $clock : [continue]}}]
+    foreach from $clocks {
+        foreach to $clocks {
+            if {[get_name $from] eq [get_name $to]} continue
+            with_output_to_variable setup {report_checks -path_delay max -from $from -to $to -group_path_count 1000000 -endpoint_path_count 1 -format full -digits 1}
+            with_output_to_variable hold {report_checks -path_delay min -from $from -to $to -group_path_count 1000000 -endpoint_path_count 1 -format full -digits 1}
+            set paths [regexp -all {Path Group: } $setup]
+            set bounded [regexp -all {Path Group: path delay\n} $setup]
+            set held [regexp -all {Path Group: } $hold]
+            puts $out [format "%-14s %-14s %8d paths %8d bounded %8d hold" [get_name $from] [get_name $to] $paths $bounded $held]
+            if {$paths != $bounded || $held} {
+                lappend faults "[get_name $from] to [get_name $to]: [expr {$paths - $bounded}] unbounded, $held with hold"
+                puts $out $setup
+                puts $out $hold
+            }
+        }
+    }
+    close $out
+    if {[llength $faults]} {
+        error "[llength $faults] clock crossings without their bound, first: [lindex $faults 0] (see $::build/crossings.txt)"
     }
 }
 

@@ -12,6 +12,7 @@ check_placement -verbose
 # gates of the flow
 source [file join [file dirname [info script]] checks.tcl]
 check_constraints
+check_crossings
 check_macros
 check_supplies
 

@@ -5,9 +5,16 @@ link_design dojran_cap
 read_constraints
 
 # outline
-# 3.5:1, with eight partitions of 86.4 um at a 97.2 um pitch across the south edge
+# Eight partitions at a 97.2 um pitch set the width. The height stacks the partition, the cell band,
+# the ring banks and the north band, which gives about 3.5:1.
 set margin 2.16
-initialize_floorplan -die_area {0 0 778.032 221.94} -core_area [list $margin $margin [expr {778.032 - $margin}] [expr {221.94 - $margin}]] -site asap7sc7p5t
+set band 15.12
+set north_band 64.8
+set lane_master [[ord::get_db] findMaster cap_lane]
+set ring_master [[ord::get_db] findMaster fakeram7_256x256]
+set stack [expr {[ord::dbu_to_microns [$lane_master getHeight]] + $band + [ord::dbu_to_microns [$ring_master getHeight]] + $north_band}]
+set outline_height [expr {ceil((2 * $margin + $stack) / 0.27) * 0.27}]
+initialize_floorplan -die_area [list 0 0 778.032 $outline_height] -core_area [list $margin $margin [expr {778.032 - $margin}] [expr {$outline_height - $margin}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
@@ -41,7 +48,6 @@ foreach inst [instances_of cap_lane] {
 # ring banks above their partition
 # A band of standard cells at least 14 um tall lies between. The left bank is mirrored so that both
 # banks' pins face the channel between them, which holds the lane's column logic and clock tap.
-set band 15.12
 set bank_y [expr {$margin + $partition_height + $band}]
 set bank_width [ord::dbu_to_microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getHeight]]

@@ -83,6 +83,6 @@ early-cap_lane: build/cap_lane/place.odb
 early-dojran_cap: build/dojran_cap/synth.v
 	$(SIGNOFF) run signoff/dojran_cap.toml --early build/dojran_cap/synth.v --out build/signoff/dojran_cap.early
 
-check-floorplan: build/cap_lane/place.odb $(if $(wildcard build/dojran_cap/place.odb),build/dojran_cap/place.odb)
+check-floorplan: build/cap_lane/place.odb build/dojran_cap/place.odb
 	$(PYTHON_EXE) scripts/check_floorplan.py cap_lane build/cap_lane/place.def
-	$(if $(wildcard build/dojran_cap/place.odb),$(PYTHON_EXE) scripts/check_floorplan.py dojran_cap build/dojran_cap/place.def)
+	$(PYTHON_EXE) scripts/check_floorplan.py dojran_cap build/dojran_cap/place.def

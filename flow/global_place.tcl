@@ -10,13 +10,19 @@ estimate_parasitics -placement
 # electrical repair
 # scan_en reaches every flop, so it gets its buffer tree here.
 repair_design
+
+# timing repair
+# Long wires across the top are judged here with their buffers in, so that the RTL is held to paths it can fix.
+repair_timing -setup -skip_pin_swap
 global_connect
 
 # gates of the flow
 source [file join [file dirname [info script]] checks.tcl]
 check_constraints
+check_crossings
 check_macros
 check_supplies global
 
 write_db $build/global_place.odb
 write_def $build/global_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/global_place.v

@@ -14,7 +14,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 HALO = 1.08
 
 TARGETS = {
-    "cap_lane": {"utilization": 58.0, "die": (86.4, 54.0), "signal_top": "M5", "supply_top": "M5"},
+    "cap_lane": {"utilization": 58.0, "die": (86.4, 56.7), "signal_top": "M5", "supply_top": "M5"},
     "dojran_cap": {"utilization": 52.0, "aspect": 3.5, "signal_top": "M7", "supply_top": "M9"},
 }
 
@@ -115,13 +115,13 @@ def common(level, design, sizes, findings):
 def check_cap_lane(design, sizes, findings):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    findings.check(abs(width - 86.4) < 0.5 and abs(height - 54.0) < 0.5, f"outline {width:.2f} x {height:.2f} um")
+    findings.check(abs(width - 86.4) < 0.5 and abs(height - 56.7) < 0.5, f"outline {width:.2f} x {height:.2f} um")
     cells = sum(sizes[m][0] * sizes[m][1] for m, *_ in design["components"].values() if m in sizes)
     core = width * height
     percent = 100 * cells / core
     findings.check(abs(percent - 58.0) <= 2.0, f"utilization {percent:.1f}% (58 +- 2)")
     pins = design["pins"]
-    lane = [name for name in pins if name.startswith("lane_")]
+    lane = [name for name in pins if name.startswith("lane_") and not name.startswith("lane_id")]
     findings.check(bool(lane) and all(side(die, *pins[n][1:]) == "south" for n in lane), "lane_ pins on the south edge")
     data = sorted((n for n in lane if n.startswith("lane_data")), key=bit)
     xs = [pins[n][1] for n in data]
@@ -129,8 +129,8 @@ def check_cap_lane(design, sizes, findings):
     if data:
         clock = pins.get("lane_fclk", (None, -1, -1))[1]
         findings.check(xs[7] < clock < xs[8], f"lane_fclk between lane_data[7] and lane_data[8] ({clock:.2f})")
-    north = [n for n in pins if n.split("_")[0] in ("ring", "flow", "cfg", "reg") or n == "core_clk"]
-    findings.check(len(north) > 0 and all(side(die, *pins[n][1:]) == "north" for n in north), f"ring_, flow_, cfg_, reg_ and core_clk on the north edge ({len(north)})")
+    north = [n for n in pins if n.split("_")[0] in ("ring", "flow", "cfg", "reg") or n in ("core_clk", "core_rst_n") or n.startswith("lane_id")]
+    findings.check(len(north) > 0 and all(side(die, *pins[n][1:]) == "north" for n in north), f"ring_, flow_, cfg_, reg_, lane_id, core_clk and core_rst_n on the north edge ({len(north)})")
     scan = [n for n in pins if n.startswith("scan_")]
     findings.check(len(scan) > 0 and all(side(die, *pins[n][1:]) in ("west", "east") for n in scan), "scan_ pins on the west and east edges")
     macros = [n for n, (m, *_) in design["components"].items() if m.startswith("fakeram")]

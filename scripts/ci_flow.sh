@@ -1,13 +1,10 @@
 #!/bin/sh
-# Layout gates of CI: the partition through placement, both floorplans, and the early sign-off of both levels.
+# Layout gates of CI: both levels through detailed placement, their floorplans, equivalence of the placed
+# partition, and the early sign-off of both levels. Any failure stops the run.
 set -eu
 cd "$(dirname "$0")/.."
 
 threads=4
-
-make THREADS=$threads place-cap_lane
-make THREADS=$threads synth-dojran_cap
-make THREADS=$threads check-floorplan
 
 for level in cap_lane dojran_cap; do
     if [ ! -f signoff/$level.toml ]; then
@@ -16,5 +13,11 @@ for level in cap_lane dojran_cap; do
     fi
 done
 
-signoff run signoff/cap_lane.toml --early build/cap_lane/place.def --out build/signoff/cap_lane.early
-signoff run signoff/dojran_cap.toml --early build/dojran_cap/synth.v --out build/signoff/dojran_cap.early
+make THREADS=$threads place-cap_lane views-cap_lane place-dojran_cap
+make THREADS=$threads check-floorplan
+make THREADS=$threads equiv-cap_lane
+
+# each early run gets a folder of its own, cleared first so that no old verdict stands
+rm -rf build/signoff/cap_lane.early build/signoff/dojran_cap.early
+make early-cap_lane
+make early-dojran_cap
