@@ -1,5 +1,5 @@
 module cap_lane #(
-    parameter FIFO_DEPTH = 4
+    parameter FIFO_DEPTH = 6
 ) (
     input          core_clk,
     input          lane_fclk,
