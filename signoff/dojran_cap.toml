@@ -1,0 +1,52 @@
+include = "signoff/dojran_cap.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dojran_cap/synth.v"
+def = "build/dojran_cap/final.def"
+gds = "build/dojran_cap/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dojran_cap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dojran_cap_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains are stitched after the first global placement"
+
+[[macro]]
+name = "cap_lane"
+lef = "build/cap_lane/cap_lane.lef"
+gds = "build/cap_lane/final.gds"
+lib = { slow = "build/cap_lane/cap_lane_SS.lib", typical = "build/cap_lane/cap_lane_TT.lib", fast = "build/cap_lane/cap_lane_FF.lib" }
+
+[[timing.clock]]
+name = "core_clk_neighbours"
+modes = ["func"]
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
