@@ -214,7 +214,8 @@ Byte 0 of a record's first word gives its type.
      - configuration read response
      - 1
 
-Trigger start, word 0: [7:0] 0x01, [23:8] trigger number (counts accepted triggers from core reset, wrapping), [63:32] hash, [103:64] tuple[295:256]; other bits zero.
+Trigger start, word 0: [7:0] 0x01, [23:8] trigger number, [63:32] hash, [103:64] tuple[295:256]; other bits zero.
+The trigger number is the value of ``TRIG_COUNT`` once that trigger has been accepted, so the first trigger after a core reset is number 1.
 Word 1: tuple[255:0].
 
 Packet descriptor, stored at the packet's reserved ring word and exported as the first word of its record:
@@ -257,11 +258,14 @@ Packet descriptor, stored at the packet's reserved ring word and exported as the
 
 Data words follow the descriptor at the next positions of the same sub-ring and hold the lane bytes as they arrived, the lane header included.
 The last data word has ``exp_tkeep`` high for its valid bytes only.
-A data word whose position the lane has written again by the time it is read leaves with ``exp_tkeep`` all low.
+A data word whose position the lane has written again by the time it is read leaves with ``exp_tkeep`` all low, and its data bits are not defined.
 
 Trigger end: [7:0] 0x03, [23:8] trigger number, [39:24] packets exported, [55:40] open packets passed, [71:56] aborted packets passed, [74:72] end reason (0 null back-pointer, 1 link lapped, 2 descriptor mismatch, 3 packet limit, 4 no bucket); other bits zero.
+A link is lapped when its lane's write pointer W and the link's position P give W - P > 512, or when P is not below W.
+An open packet whose hash differs from the trigger's ends the walk as a mismatch.
+When the limit has been reached, the walk ends with reason 0 if the next back-pointer is null and with reason 3 otherwise.
 
-Configuration read response: [7:0] 0x04, [10:8] lane on which the request arrived, [11] no such register, [23:16] tag, [47:32] address, [79:48] data, [95:80] reads dropped since core reset; other bits zero.
+Configuration read response: [7:0] 0x04, [10:8] lane on which the request arrived, [11] no such register, [23:16] tag, [47:32] address, [79:48] data, [95:80] ``CFG_READ_DROPS[15:0]`` when the response enters export; other bits zero.
 
 Records never interleave.
 A configuration read response enters only between records.
@@ -292,6 +296,7 @@ Configuration packets
 
 A packet whose EtherType, after zero to two VLAN tags, is 0x88B5 is a configuration packet.
 It is decoded by the lane and never stored in the ring.
+Only a well-formed configuration packet is carried out and counted in ``CFG_PACKETS``; one that arrives while the lane discards is discarded and counted like any other packet.
 It carries one register access, in the first eight bytes after the EtherType:
 
 .. list-table::
@@ -320,7 +325,9 @@ Registers
 
 Registers are 32 bits wide and addressed by byte.
 Lane i's registers lie at 0x0100 x i, the top's at 0x0800.
+Only word-aligned addresses are mapped.
 An address outside the map reads as zero with the "no such register" bit set in the response, and a write to it is ignored.
+Unused bits of a register read as zero.
 Counters are reset by ``core_rst_n`` and wrap.
 
 .. list-table::
@@ -442,7 +449,7 @@ Ordering on shared resources
      - never meet: bank b is read only in cycles of phase b and written only in cycles of phase 1 - b
    * - flow bank
      - two lane requests for one bank in one cycle
-     - round-robin over the eight lanes, the walker and the scrubber; each request is an atomic read-modify-write, and the later one returns the earlier one's head as its back-pointer
+     - round-robin over the eight lanes and the walker, with the scrubber in cycles that none of them asks for; each lane request is an atomic read-modify-write, and the later one returns the earlier one's head as its back-pointer
    * - flow bucket
      - a lane's head update and a trigger lookup
      - the lookup sees the bucket either before or after the update; if after, the new head is an open packet and is passed by its back-pointer
@@ -542,5 +549,7 @@ The ``core_rst_n`` pin of the partition is a synchronous reset in the ``core_clk
      - 8
      - chain 0 lane clock rising edge, chain 1 lane clock falling edge, chains 2 and 3 core clock
 
-A lane has at most one flow request outstanding, and the response returns within six core cycles of the request leaving the lane's ``flow_req`` register.
+A lane has at most one flow request outstanding.
+Without contention, the response register loads four edges after the lane's ``flow_req`` register, five stages in all against the six allowed.
+Requests of other lanes waiting for the same bank delay it by up to three cycles each, about 28 cycles at worst, which is still inside the 30 cycles between two requests of one lane.
 The request of every packet leaves exactly 24 lane cycles after the packet's first half-word at the pins, plus a fixed latency, whatever its length.
