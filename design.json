@@ -103,13 +103,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=2",
       "+test=mixed",
+      "+test=mixed +seed=2",
       "+test=config",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=lap",
       "+test=core_reset",
       "+test=lane_reset",
-      "+test=order"
+      "+test=order",
+      "+test=order +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,120 @@
+Verification
+============
+
+The top of Dojran-CAP is verified by one self-checking SystemVerilog testbench, ``dojran_cap_tb``, which drives every top port and checks every exported word against a model of its own.
+The model follows the Interface document only, and the ports' meaning from the Units document, so the bench sees the design as the MAC, the rule engine and the DMA engine do.
+The design stands once in the bench, as ``dut``, with no parameter override and no reference into it.
+
+Stimulus
+--------
+
+``core_clk`` runs at the period given by ``+period_ns`` (0.941 ns by default).
+The eight lane clocks run at 2.000 ns with offsets between -250 and +310 ppm and with different phases, so they are asynchronous to ``core_clk`` and to each other.
+Lanes 2 and 3, 4 and 5, and 6 and 7 are set 0.7 ns apart in phase, which the order run uses for packets that start 6.7 ns apart.
+``scan_clk`` toggles at 10 ns in every run except the workload, and ``scan_mode`` and ``scan_en`` are held low.
+
+Each lane driver sends the stream of the Interface document, section Lane stream, on both clock edges, and changes data and frame midway between edges.
+A packet carries the 8-byte lane header (timestamp and ``wire_len``) and an Ethernet frame built field by field: zero to two VLAN tags (TPID 0x8100 or 0x88A8), IPv4 with options or IPv6, TCP or UDP, with random addresses and ports.
+Packets without a flow (later fragments, other IP protocols, other EtherTypes) still carry the addresses and ports of a flow at the usual offsets, so that a parser which links them is caught.
+Configuration packets carry EtherType 0x88B5 behind zero to two tags.
+
+Model
+-----
+
+The model keeps, per lane, the next ring position, and gives each stored packet its descriptor position at the packet's start and its data words after it.
+Configuration packets and discarded packets reserve nothing.
+Each packet's flow request is placed at its 24th lane cycle at the pins.
+At that point the model updates its own flow table: the packet becomes the new head of its bucket, and its back-pointer is the old head when the tags agree and null otherwise.
+The flow hash is the bench's own CRC-32C, which is checked against 0xE3069283 for ``123456789`` at the start of every run.
+
+The bench never lets two lanes' requests to one bucket fall closer than 6.5 ns, because the Interface document gives no order for them, and it fails a run that would.
+Where the outcome depends on timing, the bench accepts exactly the outcomes the Interface document allows, with the bounds below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - accepted
+   * - trigger lookup
+     - any head that the bucket held from 80 ns before the trigger was taken until the start record left
+   * - open packet
+     - passed without export if its end or its request was less than 150 ns before the trigger was taken, or it had not ended
+   * - aborted packet
+     - never exported, counted as aborted or, while it may still be open, as open
+   * - lapped link
+     - end reason 1 only where the lane had reserved the position 512 words later by the end record
+   * - data word
+     - exact bytes and ``exp_tkeep``, or ``exp_tkeep`` all low where the lane had reserved the position 512 words later
+   * - stale bucket
+     - a null back-pointer or the old link, where the old head was one lap behind at the request
+   * - counters
+     - events that ended 300 ns or more before the reading packet started, up to all events started before the response
+   * - scratch registers
+     - the last write that certainly came before the read (same lane, or 300 ns apart), or any write that may have overlapped it
+   * - packet at a reset
+     - stored or discarded, resolved by reading ``WPTR_ADDR`` and ``WPTR_LAP`` back
+
+The chain order is checked strictly: each exported packet must be the next closed packet of the model's chain from the accepted head.
+
+Checks
+------
+
+Every exported word is checked for its record type, length, ``exp_tlast`` and ``exp_tkeep``.
+Trigger start and end records are checked field by field, including the trigger number, which counts the accepted triggers from core reset with the first trigger numbered 1.
+Packet descriptors are compared with the model in every field; the back-pointer's lane, address and lap are compared only where it is valid.
+The end record's counts and reason must match the walk that the model allows.
+Read responses are matched by lane and tag, in order per lane, and their data are checked against the register model, with the no-register bit for addresses outside the map.
+An export word that changes or is withdrawn while ``exp_tready`` is low fails.
+During core reset, after three cycles, ``exp_tvalid`` and ``trig_ready`` must be low, and ``trig_ready`` must stay low for 256 cycles after the release.
+After the first reset, ``trig_ready``, ``exp_tvalid``, ``exp_tlast``, ``exp_tkeep`` and every valid byte of ``exp_tdata`` must be known.
+
+Runs
+----
+
+A run is chosen by ``+test=NAME`` and ``+seed=N`` (1 by default).
+Every run has a watchdog, and ends with ``BENCH PASS``, or with an error and ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks beyond the common ones
+   * - ``workload``
+     - all eight lanes at full rate with 1,500-byte frames of two flows, staggered by 94.5 ns, ``exp_tready`` high, two triggers while the lanes write
+     - each walk exports at least 16 packets; prints ``FIGURE export_rate_pct N`` over those walks
+   * - ``mixed``
+     - zero to two tags, IPv4 with and without options, IPv6, TCP, UDP, first and later fragments, other protocols, non-IP, runts, longer and shorter frames than ``wire_len``, one oversize frame, odd lengths, 60 and 100-byte frames, two flows in one bucket
+     - a chain of twelve short packets exported whole, a trigger on an unused flow ends with reason 4, ``WALK_LIMIT`` of 3 ends a walk with reason 3, and 0 removes the limit
+   * - ``config``
+     - reads of every lane and top register from other lanes, unmapped addresses, writes from any lane, writes to read-only and unmapped registers, ignored operation codes, a burst of 16 reads with ``exp_tready`` held low
+     - response records, eight to ten reads held in the stall, ``CFG_READ_DROPS`` and the responses' drop count equal to the reads dropped
+   * - ``backpressure``
+     - random traffic of five flows, ten triggers, random ``exp_tready`` and a 300 ns stall
+     - export stability and all walks
+   * - ``lap``
+     - lane 0 only: a flow held by ``exp_tready`` low while lane 0 writes a lap over it, then a flow left idle for more than four laps
+     - data words with ``exp_tkeep`` low, reason 1, and no export from the stale buckets
+   * - ``core_reset``
+     - a core reset alone in mid-traffic and mid-walk, a trigger offered during the reset and packets offered in the first cycle after it, packets during the sweep
+     - ``trig_ready`` timing, the first trigger ends with reason 4 and number 1, the first packet after the sweep at position 0, ``PKT_DISCARDED``, ``PKT_STORED``, ``WPTR_ADDR``, ``STATUS``, ``TRIG_COUNT``
+   * - ``lane_reset``
+     - each lane's reset alone, 80 cycles into a packet, a packet in the first cycle after each release, then lane 5 reset with its clock stopped and released before the clock returns
+     - the cut packet passed as aborted, ``LANE_STATUS`` during and after each reset, every lane 5 register answering while its clock is stopped, ``PKT_ABORTED``
+   * - ``order``
+     - long then short packets of one flow on lanes 2 and 3, 4 and 5, 6 and 7, started 6.7 ns apart, 48 triggers at each cycle offset from a flow-table update, one flow in progress on all lanes
+     - chain order, open packets passed, eight open and eight exported on the last walk
+
+The runs are listed for the bench check as ``+test=workload``, ``+test=workload +seed=2``, ``+test=mixed``, ``+test=mixed +seed=2``, ``+test=config``, ``+test=backpressure``, ``+test=backpressure +seed=2``, ``+test=lap``, ``+test=core_reset``, ``+test=lane_reset``, ``+test=order`` and ``+test=order +seed=2``.
+Together they take about 7 seconds in a Verilator build of the RTL.
+
+Not covered
+-----------
+
+The bench does not cover scan shift, because ``scan_mode`` and ``scan_en`` stay low; a separate shift simulation covers the chains.
+Two flows whose hashes share bits [27:0] and differ above them, which would end a walk with reason 2, are not constructed.
+Counter wrap, the trigger number's wrap and laps beyond 2\ :sup:`32` are not reached.
+A frame whose length disagrees with ``wire_len`` is driven only with even lengths, so the pad byte of an odd aborted packet is not exercised.
+A runt whose headers would give a flow, and a lane clock stopped within a few cycles after a packet, are left out, because the Interface document does not fix their outcome.
+Unaligned register addresses are not accessed.
+The latency bounds in the model (80 ns to a bucket update, 150 ns to a descriptor write and 300 ns for a register to count an event) are the bench's, not the design's, and a design slower than them fails.

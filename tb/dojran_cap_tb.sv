@@ -1,0 +1,2362 @@
+`timescale 1ns/1ps
+
+module dojran_cap_tb;
+
+  localparam int LANES = 8;
+  localparam int RING_WORDS = 512;
+
+  // bounds on latencies that the interface leaves open, allowed by the bench and no more
+  localparam real FLOW_LATENCY_NS = 80.0;
+  localparam real DESCRIPTOR_LATENCY_NS = 150.0;
+  localparam real SETTLE_NS = 300.0;
+
+  // same-bucket requests from two lanes closer than this have no defined order, so the bench never makes them
+  localparam real REQUEST_GUARD_NS = 6.5;
+
+  localparam int FATE_PENDING = 0;
+  localparam int FATE_STORED = 1;
+  localparam int FATE_DISCARDED = 2;
+  localparam int FATE_MAYBE = 3;
+  localparam int FATE_DECODED = 4;
+
+  localparam int MODE_STORE = 0;
+  localparam int MODE_DISCARD = 1;
+  localparam int MODE_DISCARD_UNCOUNTED = 2;
+  localparam int MODE_MAYBE = 3;
+
+  localparam int KIND_FLOW = 0;
+  localparam int KIND_FRAGMENT = 1;
+  localparam int KIND_OTHER_PROTOCOL = 2;
+  localparam int KIND_NON_IP = 3;
+  localparam int KIND_CONFIG = 4;
+
+  localparam int SHAPE_GOOD = 0;
+  localparam int SHAPE_RUNT = 1;
+  localparam int SHAPE_LONGER = 2;
+  localparam int SHAPE_SHORTER = 3;
+  localparam int SHAPE_OVERSIZE = 4;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  wire  [7:0]   lane_fclk;
+  wire  [127:0] lane_data;
+  wire  [7:0]   lane_frame;
+  logic [7:0]   lane_rst_n = 8'h00;
+  logic         trig_valid = 1'b0;
+  wire          trig_ready;
+  logic [31:0]  trig_hash = 32'd0;
+  logic [295:0] trig_tuple = 296'd0;
+  wire  [255:0] exp_tdata;
+  wire  [31:0]  exp_tkeep;
+  wire          exp_tlast;
+  wire          exp_tvalid;
+  logic         exp_tready = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [35:0]  scan_in = 36'd0;
+  wire  [35:0]  scan_out;
+
+  dojran_cap dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .lane_fclk  (lane_fclk),
+    .lane_data  (lane_data),
+    .lane_frame (lane_frame),
+    .lane_rst_n (lane_rst_n),
+    .trig_valid (trig_valid),
+    .trig_ready (trig_ready),
+    .trig_hash  (trig_hash),
+    .trig_tuple (trig_tuple),
+    .exp_tdata  (exp_tdata),
+    .exp_tkeep  (exp_tkeep),
+    .exp_tlast  (exp_tlast),
+    .exp_tvalid (exp_tvalid),
+    .exp_tready (exp_tready),
+    .scan_clk   (scan_clk),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  typedef class Packet;
+  typedef class Access;
+
+  class Flow;
+    bit ipv6;
+    bit udp;
+    logic [127:0] source;
+    logic [127:0] destination;
+    logic [15:0] source_port;
+    logic [15:0] destination_port;
+    logic [295:0] tuple;
+    logic [31:0] hash;
+  endclass
+
+  class Spec;
+    int kind = KIND_FLOW;
+    int shape = SHAPE_GOOD;
+    Flow flow;
+    int wire_len = 60;
+    int frame_len = -1;
+    int vlans = 0;
+    logic [15:0] tpid0 = 16'h8100;
+    logic [15:0] tpid1 = 16'h8100;
+    int ihl = 5;
+    int fragment = 0;
+    logic [7:0] protocol = 8'd1;
+    logic [15:0] ethertype = 16'h88CC;
+    logic [7:0] op = 8'h02;
+    logic [7:0] tag = 8'h00;
+    logic [15:0] address = 16'h0000;
+    logic [31:0] data = 32'h0;
+  endclass
+
+  class Packet;
+    int id;
+    int lane;
+    int epoch;
+    byte unsigned bytes[$];
+    int wire_len;
+    logic [47:0] timestamp;
+    bit is_config;
+    bit has_flow;
+    logic [31:0] hash;
+    bit aborted;
+    int stored_bytes;
+    bit cut;
+    int max_words;
+    int fate;
+    bit counted;
+    longint pos;
+    bit started;
+    bit ended;
+    real t_start;
+    real t_end;
+    int start_cycle;
+    bit linked;
+    real t_request;
+    Packet bp;
+    bit bp_null_allowed;
+    Access access;
+  endclass
+
+  class Access;
+    int lane_in;
+    bit write;
+    bit valid_op;
+    logic [7:0] tag;
+    logic [15:0] address;
+    logic [31:0] data;
+    Packet packet;
+    int epoch;
+    bit responded;
+    bit droppable;
+    bit optional;
+    real t_response;
+    logic [31:0] read_data;
+    logic [15:0] read_drops;
+    int status_mask = -1;
+  endclass
+
+  class Record;
+    logic [255:0] words[$];
+    logic [31:0] keeps[$];
+    bit lap_possible[$];
+  endclass
+
+  class Walk;
+    int number;
+    logic [31:0] hash;
+    logic [295:0] tuple;
+    int limit;
+    int epoch;
+    real t_accept;
+    real t_start_record;
+    real t_end_record;
+    longint first_cycle;
+    longint last_cycle;
+    longint transfers_before;
+    longint transfers;
+    bit accepted;
+    bit started;
+    bit done;
+    Record records[$];
+    int exported;
+    int open_passed;
+    int aborted_passed;
+    int reason;
+  endclass
+
+  typedef struct {
+    logic [15:0] h0;
+    logic [15:0] h1;
+    bit f0;
+    bit f1;
+    int id;
+    bit first;
+    bit last;
+  } slot_t;
+
+  typedef struct {
+    real t;
+    longint wptr;
+  } checkpoint_t;
+
+  typedef struct {
+    real t;
+    int lane;
+    int bucket;
+  } plan_t;
+
+  class Model;
+
+  logic s_core_rst_n;
+  logic s_tvalid;
+  logic s_tready;
+  logic [255:0] s_tdata;
+  logic [31:0] s_tkeep;
+  logic s_tlast;
+  logic s_trig_valid;
+  logic s_trig_ready;
+
+    longint unsigned rng_state;
+    int errors;
+    bit checks_armed;
+    int epoch;
+    bit quiet_log;
+    bit debug_plans;
+
+    Packet packets[$];
+    Access accesses[$];
+    Packet linked[$];
+    Packet bucket_head[int];
+    plan_t plans[$];
+
+    slot_t lane_queue[LANES][$];
+    Packet lane_current[LANES];
+    Packet lane_requests[LANES][$];
+    checkpoint_t lane_checkpoints[LANES][$];
+    Access reads_pending[LANES][$];
+    real lane_period[LANES];
+    real lane_phase[LANES];
+    real lane_next_rise[LANES];
+    int lane_cycle[LANES];
+    bit lane_stop[LANES];
+    bit lane_stopped[LANES];
+    int lane_mode[LANES];
+    longint lane_wptr[LANES];
+    bit lane_synced[LANES];
+    longint lane_hi[LANES];
+    Packet lane_cut[LANES];
+    Packet lane_maybe[LANES];
+    int lane_status_mask[LANES];
+    bit generator_on[LANES];
+    int generator_policy;
+
+    Walk trigger_queue[$];
+    Walk trigger_driving;
+    bit trigger_taken;
+    Walk walks_waiting[$];
+    Walk walk_current;
+    Walk walks_done[$];
+    int trigger_count;
+    real accept_times[$];
+    real last_walk_end;
+
+    int ready_mode;
+    int ready_percent;
+    int walk_limit_model;
+    int next_tag;
+    int drops_expected;
+
+    logic [255:0] record_words[$];
+    logic [31:0] record_keeps[$];
+    bit record_lap[$];
+    longint record_first_cycle;
+    longint core_cycle;
+    longint transfers_total;
+    int packet_records_seen;
+    int reset_cycles;
+    int release_cycles;
+    bit ready_seen;
+    real t_ready;
+    real t_core_release;
+    bit prev_valid;
+    bit prev_ready;
+    logic [255:0] prev_data;
+    logic [31:0] prev_keep;
+    bit prev_last;
+    int last_drops_field;
+
+    Flow flows[$];
+
+    // reporting
+
+    function void fail(string message);
+      errors++;
+      if (errors <= 40) $display("%10.3f ns  ERROR %s", $realtime, message);
+    endfunction
+
+    function void note(string message);
+      if (!quiet_log) $display("%10.3f ns  %s", $realtime, message);
+    endfunction
+
+    // random numbers
+
+    function int unsigned rand32();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 7;
+      rng_state ^= rng_state << 17;
+      return rng_state[47:16];
+    endfunction
+
+    function int rand_range(int low, int high);
+      return low + int'(rand32() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return (rand32() % 100) < percent;
+    endfunction
+
+    // flow hash
+
+    function logic [31:0] crc32c(byte unsigned data[$]);
+      logic [31:0] crc;
+      crc = 32'hFFFFFFFF;
+      foreach (data[i]) begin
+        crc ^= {24'd0, data[i]};
+        for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'h82F63B78 : crc >> 1;
+      end
+      return ~crc;
+    endfunction
+
+    function logic [31:0] tuple_hash(logic [295:0] tuple);
+      byte unsigned data[$];
+      for (int i = 36; i >= 0; i--) data.push_back(tuple[8*i +: 8]);
+      return crc32c(data);
+    endfunction
+
+    function void check_crc();
+      byte unsigned data[$];
+      string text = "123456789";
+      logic [31:0] value;
+      for (int i = 0; i < text.len(); i++) data.push_back(text[i]);
+      value = crc32c(data);
+      if (value !== 32'hE3069283) fail($sformatf("crc32c check value %08h, expected e3069283", value));
+    endfunction
+
+    // flows
+
+    function void finish_flow(Flow f);
+      logic [7:0] protocol;
+      protocol = f.udp ? 8'd17 : 8'd6;
+      if (f.ipv6) f.tuple = {f.source, f.destination, f.source_port, f.destination_port, protocol};
+      else f.tuple = {80'd0, 16'hFFFF, f.source[31:0], 80'd0, 16'hFFFF, f.destination[31:0], f.source_port, f.destination_port, protocol};
+      f.hash = tuple_hash(f.tuple);
+    endfunction
+
+    function Flow new_flow(bit ipv6, bit udp);
+      Flow f = new;
+      f.ipv6 = ipv6;
+      f.udp = udp;
+      f.source = {rand32(), rand32(), rand32(), rand32()};
+      f.destination = {rand32(), rand32(), rand32(), rand32()};
+      if (!ipv6) begin
+        f.source[127:32] = 0;
+        f.destination[127:32] = 0;
+      end
+      f.source_port = 16'(rand32());
+      f.destination_port = 16'(rand32());
+      finish_flow(f);
+      return f;
+    endfunction
+
+    function Flow new_flow_in_bucket(bit ipv6, bit udp, logic [31:0] other);
+      Flow f;
+      for (int tries = 0; tries < 100000; tries++) begin
+        f = new_flow(ipv6, udp);
+        if (f.hash[10:0] == other[10:0] && f.hash[27:11] != other[27:11]) return f;
+      end
+      fail("bench: no colliding flow found");
+      return f;
+    endfunction
+
+    // frames
+
+    function void put16(ref byte unsigned q[$], input logic [15:0] value);
+      q.push_back(value[15:8]);
+      q.push_back(value[7:0]);
+    endfunction
+
+    function void put32(ref byte unsigned q[$], input logic [31:0] value);
+      put16(q, value[31:16]);
+      put16(q, value[15:0]);
+    endfunction
+
+    function int header_bytes(Spec s);
+      int n = 14 + 4 * s.vlans;
+      if (s.kind == KIND_CONFIG) return n + 8;
+      if (s.kind == KIND_NON_IP) return n;
+      if (s.flow != null && s.flow.ipv6) n += 40;
+      else n += 4 * s.ihl;
+      return n + 4;
+    endfunction
+
+    function Packet build_packet(int lane, Spec s);
+      Packet p = new;
+      byte unsigned frame[$];
+      int frame_len;
+      bit ipv6;
+      bit udp;
+      logic [7:0] protocol;
+      logic [127:0] source;
+      logic [127:0] destination;
+      logic [15:0] source_port;
+      logic [15:0] destination_port;
+      int ip_start;
+
+      p.id = packets.size();
+      p.lane = lane;
+      p.wire_len = s.wire_len;
+      p.timestamp = 48'h0100_0000_0000 + 48'(longint'($realtime)) + 48'(rand32() & 32'hFF);
+      p.is_config = (s.kind == KIND_CONFIG);
+      frame_len = s.frame_len >= 0 ? s.frame_len : s.wire_len;
+
+      ipv6 = s.flow != null ? s.flow.ipv6 : 1'b0;
+      udp = s.flow != null ? s.flow.udp : 1'b0;
+      source = s.flow != null ? s.flow.source : {rand32(), rand32(), rand32(), rand32()};
+      destination = s.flow != null ? s.flow.destination : {rand32(), rand32(), rand32(), rand32()};
+      source_port = s.flow != null ? s.flow.source_port : 16'(rand32());
+      destination_port = s.flow != null ? s.flow.destination_port : 16'(rand32());
+      protocol = udp ? 8'd17 : 8'd6;
+      if (s.kind == KIND_OTHER_PROTOCOL) protocol = s.protocol;
+
+      // ethernet and tags
+      put32(frame, {8'h02, 24'(rand32())});
+      put16(frame, 16'(rand32()));
+      put32(frame, {8'h06, 24'(rand32())});
+      put16(frame, 16'(rand32()));
+      if (s.vlans > 0) begin
+        put16(frame, s.tpid0);
+        put16(frame, {4'd0, 12'(rand32())});
+      end
+      if (s.vlans > 1) begin
+        put16(frame, s.tpid1);
+        put16(frame, {4'd0, 12'(rand32())});
+      end
+
+      if (s.kind == KIND_CONFIG) begin
+        put16(frame, 16'h88B5);
+        frame.push_back(s.op);
+        frame.push_back(s.tag);
+        put16(frame, s.address);
+        put32(frame, s.data);
+      end else if (s.kind == KIND_NON_IP) begin
+        put16(frame, s.ethertype);
+      end else if (ipv6) begin
+        put16(frame, 16'h86DD);
+        put32(frame, {4'h6, 8'h00, 20'(rand32())});
+        put16(frame, 16'(frame_len - frame.size() - 36));
+        frame.push_back(protocol);
+        frame.push_back(8'd64);
+        for (int i = 15; i >= 0; i--) frame.push_back(source[8*i +: 8]);
+        for (int i = 15; i >= 0; i--) frame.push_back(destination[8*i +: 8]);
+      end else begin
+        logic [15:0] fragment_field;
+        logic [31:0] checksum;
+        put16(frame, 16'h0800);
+        ip_start = frame.size();
+        fragment_field = 16'h4000;
+        if (s.fragment == 1) fragment_field = 16'h2000;
+        if (s.fragment == 2) fragment_field = {3'b001, 13'd0} | rand_range(1, 8000);
+        frame.push_back({4'h4, 4'(s.ihl)});
+        frame.push_back(8'h00);
+        put16(frame, 16'(frame_len - ip_start));
+        put16(frame, 16'(rand32()));
+        put16(frame, fragment_field);
+        frame.push_back(8'd64);
+        frame.push_back(protocol);
+        put16(frame, 16'h0000);
+        put32(frame, source[31:0]);
+        put32(frame, destination[31:0]);
+        for (int i = 5; i < s.ihl; i++) put32(frame, {8'h01, 8'h01, 8'h01, 8'h01});
+        checksum = 0;
+        for (int i = 0; i < 4 * s.ihl; i += 2) checksum += {frame[ip_start + i], frame[ip_start + i + 1]};
+        checksum = (checksum & 32'hFFFF) + (checksum >> 16);
+        checksum = (checksum & 32'hFFFF) + (checksum >> 16);
+        frame[ip_start + 10] = ~checksum[15:8];
+        frame[ip_start + 11] = ~checksum[7:0];
+      end
+
+      // transport, also written where the packet has no flow so that a parser which ignores the rules links it
+      if (s.kind == KIND_FLOW || s.kind == KIND_FRAGMENT || s.kind == KIND_OTHER_PROTOCOL) begin
+        put16(frame, source_port);
+        put16(frame, destination_port);
+        if (udp) begin
+          put16(frame, 16'(frame_len - frame.size() + 4));
+          put16(frame, 16'h0000);
+        end else begin
+          put32(frame, rand32());
+          put32(frame, rand32());
+          put16(frame, 16'h5018);
+          put16(frame, 16'(rand32()));
+          put32(frame, rand32());
+        end
+      end
+
+      while (frame.size() < frame_len) frame.push_back(8'(rand32()));
+      while (frame.size() > frame_len) void'(frame.pop_back());
+
+      for (int i = 5; i >= 0; i--) p.bytes.push_back(p.timestamp[8*i +: 8]);
+      put16(p.bytes, 16'(s.wire_len));
+      foreach (frame[i]) p.bytes.push_back(frame[i]);
+      if (p.bytes.size() % 2) p.bytes.push_back(8'(rand32()));
+
+      p.has_flow = (s.kind == KIND_FLOW) && s.shape != SHAPE_RUNT;
+      p.hash = p.has_flow ? s.flow.hash : 32'd0;
+      p.aborted = (s.shape != SHAPE_GOOD);
+      p.stored_bytes = (s.shape == SHAPE_OVERSIZE) ? 9224 : 8 + frame_len;
+      if (s.shape == SHAPE_OVERSIZE && 8 + frame_len < 9224) p.stored_bytes = 8 + frame_len;
+      p.fate = FATE_PENDING;
+      packets.push_back(p);
+      return p;
+    endfunction
+
+    function Spec flow_spec(Flow f, int wire_len);
+      Spec s = new;
+      s.kind = KIND_FLOW;
+      s.flow = f;
+      s.vlans = rand_range(0, 2);
+      s.tpid0 = chance(50) ? 16'h8100 : 16'h88A8;
+      s.tpid1 = chance(50) ? 16'h8100 : 16'h88A8;
+      s.ihl = chance(60) ? 5 : rand_range(6, 15);
+      if (!f.ipv6 && chance(10)) s.fragment = 1;
+      s.wire_len = wire_len;
+      if (header_bytes(s) > wire_len) begin
+        s.vlans = 0;
+        s.ihl = 5;
+      end
+      return s;
+    endfunction
+
+    function Spec plain_spec(int wire_len);
+      Spec s = new;
+      s.kind = KIND_NON_IP;
+      s.ethertype = chance(50) ? 16'h0806 : 16'h88CC;
+      s.vlans = rand_range(0, 2);
+      s.tpid0 = chance(50) ? 16'h8100 : 16'h88A8;
+      s.tpid1 = chance(50) ? 16'h8100 : 16'h88A8;
+      s.wire_len = wire_len;
+      return s;
+    endfunction
+
+    function int words_of(int bytes);
+      return (bytes + 31) / 32;
+    endfunction
+
+    // lane queues
+
+    function real projected_start(int lane, int extra_slots);
+      return lane_next_rise[lane] + (lane_queue[lane].size() + extra_slots) * lane_period[lane];
+    endfunction
+
+    function bit plan_conflict(int lane, int bucket, real t);
+      foreach (plans[i])
+        if (plans[i].bucket == bucket && plans[i].lane != lane && plans[i].t > t - 12.0 && plans[i].t < t + 12.0) return 1;
+      return 0;
+    endfunction
+
+    function void push_slots(Packet p);
+      slot_t s;
+      int n = p.bytes.size() / 2;
+      for (int h = 0; h < n; h += 2) begin
+        s.h0 = {p.bytes[2*h], p.bytes[2*h + 1]};
+        s.f0 = 1;
+        if (h + 1 < n) begin
+          s.h1 = {p.bytes[2*h + 2], p.bytes[2*h + 3]};
+          s.f1 = 1;
+        end else begin
+          s.h1 = rand32();
+          s.f1 = 0;
+        end
+        s.id = p.id;
+        s.first = (h == 0);
+        s.last = (h + 2 >= n);
+        lane_queue[p.lane].push_back(s);
+      end
+      s.h0 = rand32();
+      s.h1 = rand32();
+      s.f0 = 0;
+      s.f1 = 0;
+      s.first = 0;
+      s.last = 0;
+      s.id = -1;
+      lane_queue[p.lane].push_back(s);
+    endfunction
+
+    function void push_idle(int lane, int cycles);
+      slot_t s;
+      s.f0 = 0;
+      s.f1 = 0;
+      s.first = 0;
+      s.last = 0;
+      s.id = -1;
+      for (int i = 0; i < cycles; i++) begin
+        s.h0 = rand32();
+        s.h1 = rand32();
+        lane_queue[lane].push_back(s);
+      end
+    endfunction
+
+    // a flow packet waits for idle cycles until its request lies clear of other lanes' requests to the same bucket
+    function void send(Packet p);
+      plan_t plan;
+      if (p.has_flow) begin
+        int wait_slots = 0;
+        while (plan_conflict(p.lane, p.hash[10:0], projected_start(p.lane, wait_slots) + 24 * lane_period[p.lane]) && wait_slots < 400)
+          wait_slots++;
+        push_idle(p.lane, wait_slots);
+        plan.t = projected_start(p.lane, 0) + 24 * lane_period[p.lane];
+        plan.lane = p.lane;
+        plan.bucket = p.hash[10:0];
+        plans.push_back(plan);
+        if (debug_plans) note($sformatf("plan packet %0d lane %0d bucket %0d request %.3f after %0d idle", p.id, p.lane, plan.bucket, plan.t, wait_slots));
+        while (plans.size() > 0 && plans[0].t < $realtime - 100.0) void'(plans.pop_front());
+      end
+      push_slots(p);
+    endfunction
+
+    function void send_now(Packet p);
+      push_slots(p);
+    endfunction
+
+    function bit lane_idle(int lane);
+      return lane_queue[lane].size() == 0 && lane_current[lane] == null;
+    endfunction
+
+    // lane model
+
+    function bit possibly_lapped(Packet p);
+      return lane_hi[p.lane] >= p.pos + RING_WORDS;
+    endfunction
+
+    function void packet_start(Packet p, real t);
+      int mode = lane_mode[p.lane];
+      p.started = 1;
+      p.t_start = t;
+      p.epoch = epoch;
+      p.start_cycle = lane_cycle[p.lane];
+      lane_current[p.lane] = p;
+      if (mode == MODE_STORE) p.fate = p.is_config ? FATE_DECODED : FATE_STORED;
+      else if (mode == MODE_MAYBE) p.fate = FATE_MAYBE;
+      else begin
+        p.fate = FATE_DISCARDED;
+        p.counted = (mode == MODE_DISCARD);
+      end
+
+      if (p.is_config) begin
+        Access a = p.access;
+        a.epoch = epoch;
+        if (!a.write && a.valid_op && p.fate != FATE_DISCARDED) begin
+          a.optional = (p.fate == FATE_MAYBE);
+          reads_pending[p.lane].push_back(a);
+        end
+        return;
+      end
+
+      if (p.fate == FATE_STORED) begin
+        if (!lane_synced[p.lane]) fail($sformatf("bench: packet %0d stored on lane %0d before its write pointer was read back", p.id, p.lane));
+        p.pos = lane_wptr[p.lane];
+        lane_wptr[p.lane] += 1 + words_of(p.stored_bytes);
+        if (p.pos + 1 > lane_hi[p.lane]) lane_hi[p.lane] = p.pos + 1;
+        if (p.has_flow) lane_requests[p.lane].push_back(p);
+      end else if (p.fate == FATE_MAYBE) begin
+        if (p.has_flow) fail($sformatf("bench: packet %0d with a flow sent while lane %0d may discard", p.id, p.lane));
+        p.pos = lane_wptr[p.lane];
+        lane_maybe[p.lane] = p;
+        lane_synced[p.lane] = 0;
+      end
+    endfunction
+
+    function void packet_end(Packet p, real t);
+      checkpoint_t c;
+      if (p == null) return;
+      if (lane_current[p.lane] == p) lane_current[p.lane] = null;
+      if (p.cut || p.epoch != epoch) return;
+      p.ended = 1;
+      p.t_end = t;
+      if (p.fate == FATE_STORED && lane_synced[p.lane]) begin
+        c.t = t;
+        c.wptr = p.pos + 1 + words_of(p.stored_bytes);
+        lane_checkpoints[p.lane].push_back(c);
+      end
+    endfunction
+
+    function void flow_request(Packet p);
+      Packet old;
+      int bucket;
+      if (p.epoch != epoch || p.fate != FATE_STORED || p.cut) return;
+      bucket = p.hash[10:0];
+      old = bucket_head.exists(bucket) ? bucket_head[bucket] : null;
+      if (old != null && old.epoch != epoch) old = null;
+      if (old != null && old.lane != p.lane && $realtime - old.t_request < REQUEST_GUARD_NS)
+        fail($sformatf("bench: requests of packets %0d and %0d to one bucket %.2f ns apart", old.id, p.id, $realtime - old.t_request));
+      p.bp = null;
+      p.bp_null_allowed = 0;
+      if (old != null && old.hash[27:11] == p.hash[27:11]) begin
+        p.bp = old;
+        p.bp_null_allowed = possibly_lapped(old);
+      end
+      p.linked = 1;
+      p.t_request = $realtime;
+      if (debug_plans) note($sformatf("request packet %0d lane %0d bucket %0d", p.id, p.lane, bucket));
+      bucket_head[bucket] = p;
+      linked.push_back(p);
+    endfunction
+
+    function void lane_rise(int lane, slot_t s, real t);
+      Packet p;
+      if (s.first) packet_start(packets[s.id], t);
+      if (lane_requests[lane].size() > 0 && lane_cycle[lane] == lane_requests[lane][0].start_cycle + 24)
+        flow_request(lane_requests[lane].pop_front());
+      p = lane_current[lane];
+      if (p != null && s.f0 && s.id == p.id && !p.cut && p.epoch == epoch && (p.fate == FATE_STORED || p.fate == FATE_MAYBE)) begin
+        int bytes = 4 * (lane_cycle[lane] - p.start_cycle + 1);
+        longint hi;
+        if (bytes > p.stored_bytes) bytes = p.stored_bytes;
+        hi = p.pos + 1 + words_of(bytes);
+        if (hi > lane_hi[lane]) lane_hi[lane] = hi;
+      end
+      if (s.last && !s.f1 && s.id >= 0) packet_end(packets[s.id], t);
+    endfunction
+
+    // background traffic
+
+    int generator_round[LANES];
+    int generator_min_len;
+    int generator_max_len;
+    int generator_plain_percent;
+
+    function Packet generated_packet(int lane);
+      Flow f;
+      int length;
+      generator_round[lane]++;
+      length = rand_range(generator_min_len, generator_max_len);
+      if (generator_policy == 0) begin
+        f = flows[(lane + generator_round[lane]) % 2];
+        return build_packet(lane, flow_spec(f, length));
+      end
+      if (chance(generator_plain_percent) || flows.size() == 0) return build_packet(lane, plain_spec(length));
+      f = flows[rand_range(0, flows.size() - 1)];
+      return build_packet(lane, flow_spec(f, length));
+    endfunction
+
+    // triggers
+
+    function Walk trigger_tuple(logic [295:0] tuple);
+      Walk w = new;
+      w.tuple = tuple;
+      w.hash = tuple_hash(tuple);
+      trigger_queue.push_back(w);
+      return w;
+    endfunction
+
+    function Walk trigger_flow(Flow f);
+      return trigger_tuple(f.tuple);
+    endfunction
+
+    function void accept_trigger();
+      Walk w = trigger_driving;
+      w.accepted = 1;
+      w.number = (trigger_count + 1) & 16'hFFFF;
+      w.t_accept = $realtime;
+      w.limit = walk_limit_model;
+      w.epoch = epoch;
+      trigger_count++;
+      accept_times.push_back($realtime);
+      walks_waiting.push_back(w);
+      trigger_taken = 1;
+    endfunction
+
+    // configuration accesses
+
+    function Access config_access(int lane_in, bit write, logic [15:0] address, logic [31:0] data, logic [7:0] op);
+      Access a = new;
+      Spec s = new;
+      Packet p;
+      a.lane_in = lane_in;
+      a.write = write;
+      a.address = address;
+      a.data = data;
+      a.tag = next_tag[7:0];
+      a.valid_op = (op == 8'h01 || op == 8'h02);
+      next_tag++;
+      s.kind = KIND_CONFIG;
+      s.op = op;
+      s.tag = a.tag;
+      s.address = address;
+      s.data = data;
+      s.vlans = rand_range(0, 2);
+      s.tpid0 = chance(50) ? 16'h8100 : 16'h88A8;
+      s.tpid1 = chance(50) ? 16'h8100 : 16'h88A8;
+      s.wire_len = 60;
+      p = build_packet(lane_in, s);
+      p.access = a;
+      a.packet = p;
+      accesses.push_back(a);
+      send(p);
+      return a;
+    endfunction
+
+    function Access config_read(int lane_in, logic [15:0] address);
+      return config_access(lane_in, 1'b0, address, rand32(), 8'h02);
+    endfunction
+
+    function Access config_write(int lane_in, logic [15:0] address, logic [31:0] data);
+      return config_access(lane_in, 1'b1, address, data, 8'h01);
+    endfunction
+
+    // register expectations
+
+    function void count_range(int lane, int what, Access a, output int low, output int high);
+      real threshold = a.packet.t_start - SETTLE_NS;
+      low = 0;
+      high = 0;
+      foreach (packets[i]) begin
+        Packet p = packets[i];
+        bit certain;
+        bit possible;
+        if (p.lane != lane || !p.started || p.epoch != epoch) continue;
+        certain = 0;
+        possible = 0;
+        case (what)
+          0: begin
+            certain = p.fate == FATE_STORED && p.ended && p.t_end <= threshold;
+            possible = (p.fate == FATE_STORED || p.fate == FATE_MAYBE) && !p.is_config;
+          end
+          1: begin
+            certain = p.fate == FATE_DISCARDED && p.counted && p.t_start <= threshold;
+            possible = p.fate == FATE_DISCARDED || p.fate == FATE_MAYBE;
+          end
+          2: begin
+            certain = p.fate == FATE_STORED && p.aborted && p.ended && p.t_end <= threshold;
+            possible = (p.fate == FATE_STORED || p.fate == FATE_MAYBE) && p.aborted;
+          end
+          3: begin
+            certain = p.fate == FATE_DECODED && p.access.valid_op && p.ended && p.t_end <= threshold;
+            possible = p.is_config && (p.fate == FATE_DECODED || p.fate == FATE_MAYBE);
+          end
+        endcase
+        if (certain) low++;
+        if (possible) high++;
+      end
+    endfunction
+
+    // values a register can hold at a read, from the writes that may have come before it
+    function void value_set(logic [15:0] address, logic [31:0] reset_value, Access a, ref logic [31:0] values[$]);
+      Access earlier[$];
+      Access maybe[$];
+      foreach (accesses[i]) begin
+        Access w = accesses[i];
+        if (!w.write || !w.valid_op || w.address != address || w.epoch != epoch || !w.packet.started) continue;
+        if (w.packet.fate == FATE_DISCARDED) continue;
+        if (w.packet.fate == FATE_DECODED && ((w.lane_in == a.lane_in && w.packet.id < a.packet.id) || (w.packet.ended && w.packet.t_end <= a.packet.t_start - SETTLE_NS)))
+          earlier.push_back(w);
+        else if (w.packet.t_start < $realtime)
+          maybe.push_back(w);
+      end
+      values.delete();
+      if (earlier.size() == 0) values.push_back(reset_value);
+      foreach (earlier[i]) begin
+        bit shadowed = 0;
+        foreach (earlier[j]) begin
+          if (i == j) continue;
+          if ((earlier[i].lane_in == earlier[j].lane_in && earlier[i].packet.id < earlier[j].packet.id) ||
+              (earlier[i].packet.t_end <= earlier[j].packet.t_start - SETTLE_NS)) shadowed = 1;
+        end
+        if (!shadowed) values.push_back(earlier[i].data);
+      end
+      foreach (maybe[i]) values.push_back(maybe[i].data);
+    endfunction
+
+    function void check_value(Access a, logic [31:0] data, logic [31:0] values[$], string name);
+      foreach (values[i]) if (values[i] === data) return;
+      fail($sformatf("%s read %08h from lane %0d, expected one of %p", name, data, a.lane_in, values));
+    endfunction
+
+    function void check_count(Access a, logic [31:0] data, int low, int high, string name);
+      if (data < low || data > high)
+        fail($sformatf("%s read %0d from lane %0d, expected %0d to %0d", name, data, a.lane_in, low, high));
+    endfunction
+
+    function void check_read(Access a, logic [31:0] data, bit no_register, logic [15:0] drops);
+      logic [15:0] address = a.address;
+      int lane = address[15:8];
+      int offset = address[7:0];
+      int low;
+      int high;
+      logic [31:0] values[$];
+      bit lane_register = lane < LANES && offset <= 'h1C && offset[1:0] == 0;
+      bit top_register = address >= 16'h0800 && address <= 16'h0818 && address[1:0] == 0;
+
+      if (!lane_register && !top_register) begin
+        if (!no_register || data !== 0) fail($sformatf("unmapped address %04h answered %08h with no-register %0d", address, data, no_register));
+        return;
+      end
+      if (no_register) fail($sformatf("register %04h answered with the no-register bit", address));
+
+      if (lane_register) begin
+        case (offset)
+          'h00: begin
+            int mask = a.status_mask >= 0 ? a.status_mask : lane_status_mask[lane];
+            if (data > 3 || !mask[data]) fail($sformatf("LANE_STATUS of lane %0d read %0d, allowed mask %04b", lane, data, mask[3:0]));
+          end
+          'h04: begin
+            count_range(lane, 0, a, low, high);
+            check_count(a, data, low, high, $sformatf("PKT_STORED of lane %0d", lane));
+          end
+          'h08: begin
+            count_range(lane, 1, a, low, high);
+            check_count(a, data, low, high, $sformatf("PKT_DISCARDED of lane %0d", lane));
+          end
+          'h0C: begin
+            count_range(lane, 2, a, low, high);
+            check_count(a, data, low, high, $sformatf("PKT_ABORTED of lane %0d", lane));
+          end
+          'h10: begin
+            count_range(lane, 3, a, low, high);
+            check_count(a, data, low, high, $sformatf("CFG_PACKETS of lane %0d", lane));
+          end
+          'h14: begin
+            value_set(address, 32'd0, a, values);
+            check_value(a, data, values, $sformatf("LANE_SCRATCH of lane %0d", lane));
+          end
+          'h18, 'h1C: begin
+            longint low_pointer = 0;
+            longint high_pointer = lane_wptr[lane];
+            bit found = 0;
+            if (!lane_synced[lane]) return;
+            for (int i = 0; i < lane_checkpoints[lane].size(); i++)
+              if (lane_checkpoints[lane][i].t <= a.packet.t_start - SETTLE_NS) low_pointer = lane_checkpoints[lane][i].wptr;
+            for (longint w = low_pointer; w <= high_pointer && !found; w++)
+              found = offset == 'h18 ? data == {23'd0, w[8:0]} : data == 32'(w >> 9);
+            if (!found) fail($sformatf("%s of lane %0d read %0d, expected the write pointer between %0d and %0d",
+                                       offset == 'h18 ? "WPTR_ADDR" : "WPTR_LAP", lane, data, low_pointer, high_pointer));
+          end
+        endcase
+        return;
+      end
+
+      case (address)
+        16'h0800: if (data !== 32'h44434150) fail($sformatf("ID read %08h", data));
+        16'h0804: begin
+          value_set(address, 32'd1024, a, values);
+          check_value(a, data, values, "WALK_LIMIT");
+        end
+        16'h0808: if (data !== 32'd1) fail($sformatf("STATUS read %08h", data));
+        16'h080C: begin
+          low = 0;
+          foreach (accept_times[i]) if (accept_times[i] <= a.packet.t_start) low++;
+          check_count(a, data, low, trigger_count, "TRIG_COUNT");
+        end
+        16'h0810: begin
+          high = packet_records_seen + ((walk_current != null || walks_waiting.size() > 0) ? 16 : 0);
+          check_count(a, data, 0, high, "EXPORT_PACKETS");
+          if (walk_current == null && walks_waiting.size() == 0 && last_walk_end < a.packet.t_start && data != packet_records_seen)
+            fail($sformatf("EXPORT_PACKETS read %0d with no walk running, %0d packet records seen", data, packet_records_seen));
+        end
+        16'h0814: if (data !== {16'd0, drops}) fail($sformatf("CFG_READ_DROPS read %0d, the response carries %0d", data, drops));
+        16'h0818: begin
+          value_set(address, 32'd0, a, values);
+          check_value(a, data, values, "TOP_SCRATCH");
+        end
+        default: fail($sformatf("bench: register %04h without an expectation", address));
+      endcase
+    endfunction
+
+    function void response_record(logic [255:0] w);
+      int lane = w[10:8];
+      bit no_register = w[11];
+      logic [7:0] tag = w[23:16];
+      logic [15:0] address = w[47:32];
+      logic [31:0] data = w[79:48];
+      logic [15:0] drops = w[95:80];
+      Access a;
+      int index = -1;
+
+      if (w[15:12] !== 0 || w[31:24] !== 0 || w[255:96] !== 0) fail($sformatf("read response with reserved bits set: %064h", w));
+      if (drops < last_drops_field) fail($sformatf("reads dropped went back from %0d to %0d", last_drops_field, drops));
+      last_drops_field = drops;
+      for (int i = 0; i < reads_pending[lane].size(); i++) if (index < 0 && reads_pending[lane][i].tag == tag) index = i;
+      if (index < 0) begin
+        fail($sformatf("read response from lane %0d with tag %02h, address %04h, that no read asked for", lane, tag, address));
+        return;
+      end
+      for (int i = 0; i < index; i++) begin
+        a = reads_pending[lane].pop_front();
+        if (a.droppable) drops_expected++;
+        else if (!a.optional) fail($sformatf("read of %04h (tag %02h) from lane %0d got no response before a later one", a.address, a.tag, lane));
+      end
+      a = reads_pending[lane].pop_front();
+      a.responded = 1;
+      a.t_response = $realtime;
+      a.read_data = data;
+      a.read_drops = drops;
+      if (address !== a.address) fail($sformatf("read response for tag %02h names address %04h, the read asked for %04h", tag, address, a.address));
+      check_read(a, data, no_register, drops);
+    endfunction
+
+    // export records
+
+    function logic [255:0] expected_descriptor(Packet p, bit with_link);
+      logic [255:0] d = 0;
+      d[7:0] = 8'h02;
+      d[9:8] = p.aborted ? 2'd2 : 2'd1;
+      d[10] = p.linked;
+      d[13:11] = p.lane;
+      d[22:14] = p.pos[8:0];
+      d[70:23] = p.pos >> 9;
+      d[102:71] = p.linked ? p.hash : 32'd0;
+      if (with_link && p.bp != null) begin
+        d[103] = 1'b1;
+        d[106:104] = p.bp.lane;
+        d[115:107] = p.bp.pos[8:0];
+        d[163:116] = p.bp.pos >> 9;
+      end
+      d[211:164] = p.timestamp;
+      d[227:212] = p.wire_len;
+      d[241:228] = p.stored_bytes;
+      return d;
+    endfunction
+
+    // with the back-pointer invalid, its other fields are left unspecified and are not compared
+    function bit descriptor_equal(logic [255:0] seen, logic [255:0] expected);
+      logic [255:0] mask = {256{1'b1}};
+      if (!expected[103]) mask[163:104] = 0;
+      return (seen & mask) === (expected & mask);
+    endfunction
+
+    function string descriptor_text(logic [255:0] d);
+      return $sformatf("state %0d flow %0d lane %0d pos %0d:%0d hash %08h bp %0d lane %0d pos %0d:%0d ts %012h wire_len %0d stored %0d",
+                       d[9:8], d[10], d[13:11], d[70:23], d[22:14], d[102:71], d[103], d[106:104], d[163:116], d[115:107],
+                       d[211:164], d[227:212], d[241:228]);
+    endfunction
+
+    function bit record_matches(Packet p, Record r, output string why);
+      logic [255:0] seen = r.words[0];
+      logic [255:0] expected = expected_descriptor(p, 1'b1);
+      int n = words_of(p.stored_bytes);
+      bit good = descriptor_equal(seen, expected);
+      if (!good && p.bp_null_allowed) begin
+        expected = expected_descriptor(p, 1'b0);
+        good = descriptor_equal(seen, expected);
+      end
+      if (!good) begin
+        why = $sformatf("packet %0d descriptor\n    seen     %s\n    expected %s", p.id, descriptor_text(seen), descriptor_text(expected_descriptor(p, 1'b1)));
+        return 0;
+      end
+      if (r.words.size() != 1 + n) begin
+        why = $sformatf("packet %0d record has %0d data words, expected %0d", p.id, r.words.size() - 1, n);
+        return 0;
+      end
+      for (int k = 0; k < n; k++) begin
+        int valid = p.stored_bytes - 32 * k;
+        logic [31:0] keep = valid >= 32 ? 32'hFFFFFFFF : (32'd1 << valid) - 1;
+        logic [31:0] seen_keep = r.keeps[k + 1];
+        logic [255:0] seen_data = r.words[k + 1];
+        if (seen_keep === 32'd0) begin
+          if (!r.lap_possible[k + 1]) begin
+            why = $sformatf("packet %0d data word %0d left with tkeep low, but its position %0d was not written again", p.id, k, p.pos + 1 + k);
+            return 0;
+          end
+          continue;
+        end
+        if (seen_keep !== keep) begin
+          why = $sformatf("packet %0d data word %0d tkeep %08h, expected %08h", p.id, k, seen_keep, keep);
+          return 0;
+        end
+        for (int b = 0; b < 32 && b < valid; b++) begin
+          if (seen_data[8*b +: 8] !== p.bytes[32*k + b]) begin
+            why = $sformatf("packet %0d data word %0d byte %0d is %02h, expected %02h", p.id, k, b, seen_data[8*b +: 8], p.bytes[32*k + b]);
+            return 0;
+          end
+        end
+      end
+      return 1;
+    endfunction
+
+    function bit possibly_open(Packet p, Walk w);
+      real closed;
+      if (!p.ended) return 1;
+      closed = p.t_end > p.t_request ? p.t_end : p.t_request;
+      return closed + DESCRIPTOR_LATENCY_NS > w.t_accept;
+    endfunction
+
+    function bit counts_match(Walk w, int exported, int open_fixed, int aborted_fixed, int flexible);
+      return w.exported == exported && w.open_passed >= open_fixed && w.aborted_passed >= aborted_fixed &&
+             w.open_passed + w.aborted_passed == open_fixed + aborted_fixed + flexible;
+    endfunction
+
+    // follows the model's chain from one head and accepts the walk if every step is one the interface allows
+    function bit walk_from(Walk w, Packet head, output string why);
+      Packet link = head;
+      bit link_may_be_null = 0;
+      int exported = 0;
+      int open_fixed = 0;
+      int aborted_fixed = 0;
+      int flexible = 0;
+      int index = 0;
+      int records = w.records.size();
+
+      if (head == null || head.hash[27:11] != w.hash[27:11]) begin
+        if (records == 0 && w.reason == 4 && counts_match(w, 0, 0, 0, 0)) return 1;
+        why = "head none: expected reason 4 with nothing passed";
+        return 0;
+      end
+
+      for (int steps = 0; steps < 100000; steps++) begin
+        Packet p;
+        Record r;
+        bit at_end = index == records;
+        if (w.limit != 0 && exported == w.limit && at_end && w.reason == 3 && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
+        if (link == null || link_may_be_null) begin
+          if (at_end && (w.reason == 0 || (w.reason == 3 && exported == w.limit)) && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
+          if (link == null) begin
+            why = $sformatf("chain ends after %0d exported, walk shows %0d records, reason %0d, open %0d, aborted %0d (expected open+aborted %0d)",
+                            exported, records, w.reason, w.open_passed, w.aborted_passed, open_fixed + aborted_fixed + flexible);
+            return 0;
+          end
+          if (at_end && w.reason == 1 && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
+        end
+        p = link;
+        link_may_be_null = 0;
+
+        if (!at_end) begin
+          r = w.records[index];
+          if (r.words[0][13:11] == p.lane && {r.words[0][70:23], r.words[0][22:14]} == 57'(p.pos)) begin
+            if (w.limit != 0 && exported == w.limit) begin
+              why = $sformatf("packet %0d exported beyond the walk limit %0d", p.id, w.limit);
+              return 0;
+            end
+            if (!record_matches(p, r, why)) return 0;
+            exported++;
+            index++;
+            link = r.words[0][103] ? p.bp : null;
+            if (r.words[0][103] && p.bp == null) begin
+              why = $sformatf("packet %0d exported with a back-pointer, the chain has none", p.id);
+              return 0;
+            end
+            continue;
+          end
+        end
+
+        if (p.hash != w.hash && at_end && w.reason == 2 && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
+        if (at_end && w.reason == 1 && possibly_lapped(p) && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
+        if (p.aborted) begin
+          if (possibly_open(p, w)) flexible++;
+          else aborted_fixed++;
+        end else if (possibly_open(p, w)) begin
+          open_fixed++;
+        end else begin
+          why = $sformatf("packet %0d (lane %0d pos %0d, ended %.1f ns) neither exported nor passed; next record %s",
+                          p.id, p.lane, p.pos, p.t_end, at_end ? "none" : descriptor_text(w.records[index].words[0]));
+          return 0;
+        end
+        link_may_be_null = p.bp_null_allowed;
+        link = p.bp;
+      end
+      why = "bench: walk did not end";
+      return 0;
+    endfunction
+
+    function void check_walk(Walk w);
+      Packet candidates[$];
+      Packet previous = null;
+      bit none_possible = 0;
+      string reasons[$];
+      string why;
+      real low = w.t_accept - FLOW_LATENCY_NS;
+
+      foreach (linked[i]) begin
+        Packet p = linked[i];
+        if (p.epoch != epoch || p.hash[10:0] != w.hash[10:0]) continue;
+        if (p.t_request < low) previous = p;
+        else if (p.t_request <= w.t_start_record) candidates.push_back(p);
+      end
+      if (previous == null) none_possible = 1;
+      else candidates.push_front(previous);
+      foreach (candidates[i]) if (possibly_lapped(candidates[i])) none_possible = 1;
+
+      if (none_possible) begin
+        if (walk_from(w, null, why)) begin
+          walk_passed(w, "none");
+          return;
+        end
+        reasons.push_back(why);
+      end
+      foreach (candidates[i]) begin
+        if (walk_from(w, candidates[i], why)) begin
+          walk_passed(w, $sformatf("packet %0d", candidates[i].id));
+          return;
+        end
+        reasons.push_back($sformatf("from packet %0d: %s", candidates[i].id, why));
+      end
+      fail($sformatf("walk %0d (hash %08h) exported %0d, open %0d, aborted %0d, reason %0d matches no chain the model allows",
+                     w.number, w.hash, w.exported, w.open_passed, w.aborted_passed, w.reason));
+      foreach (reasons[i]) if (i < 4) $display("    %s", reasons[i]);
+    endfunction
+
+    function int keep_low_words(Walk w);
+      int n = 0;
+      foreach (w.records[i]) foreach (w.records[i].keeps[k]) if (w.records[i].keeps[k] === 32'd0) n++;
+      return n;
+    endfunction
+
+    function void walk_passed(Walk w, string head);
+      note($sformatf("walk %0d: head %s, exported %0d, open %0d, aborted %0d, reason %0d, %0d words in %0d cycles, %0d with tkeep low",
+                     w.number, head, w.exported, w.open_passed, w.aborted_passed, w.reason, w.transfers,
+                     w.last_cycle - w.first_cycle + 1, keep_low_words(w)));
+    endfunction
+
+    function void record_done();
+      logic [255:0] w0 = record_words[0];
+      logic [7:0] kind = w0[7:0];
+      int n = record_words.size();
+      for (int i = 0; i < n; i++)
+        if ((kind != 8'h02 || i == 0) && record_keeps[i] !== 32'hFFFFFFFF) fail($sformatf("record type %0d word %0d with tkeep %08h", kind, i, record_keeps[i]));
+
+      case (kind)
+        8'h01: begin
+          Walk w;
+          if (n != 2) fail($sformatf("trigger start record of %0d words", n));
+          if (walk_current != null) fail("trigger start record inside a walk");
+          if (walks_waiting.size() == 0) begin
+            fail("trigger start record with no trigger accepted");
+            return;
+          end
+          w = walks_waiting.pop_front();
+          if (w0[23:8] !== 16'(w.number) || w0[63:32] !== w.hash || w0[103:64] !== w.tuple[295:256] || w0[31:24] !== 0 || w0[255:104] !== 0)
+            fail($sformatf("trigger start record %064h, expected number %0d hash %08h", w0, w.number, w.hash));
+          if (n == 2 && record_words[1] !== w.tuple[255:0]) fail("trigger start record with a wrong tuple");
+          w.started = 1;
+          w.t_start_record = $realtime;
+          w.first_cycle = record_first_cycle;
+          w.transfers_before = transfers_total - n;
+          walk_current = w;
+        end
+        8'h02: begin
+          Record r = new;
+          int stored = w0[241:228];
+          if (walk_current == null) fail("packet record outside a walk");
+          if (n != 1 + words_of(stored)) fail($sformatf("packet record of %0d words with %0d bytes stored", n, stored));
+          foreach (record_words[i]) begin
+            r.words.push_back(record_words[i]);
+            r.keeps.push_back(record_keeps[i]);
+            r.lap_possible.push_back(record_lap[i]);
+          end
+          if (walk_current != null) walk_current.records.push_back(r);
+          packet_records_seen++;
+        end
+        8'h03: begin
+          Walk w = walk_current;
+          if (n != 1) fail($sformatf("trigger end record of %0d words", n));
+          if (w == null) begin
+            fail("trigger end record outside a walk");
+            return;
+          end
+          if (w0[23:8] !== 16'(w.number) || w0[255:75] !== 0) fail($sformatf("trigger end record %064h for walk %0d", w0, w.number));
+          w.exported = w0[39:24];
+          w.open_passed = w0[55:40];
+          w.aborted_passed = w0[71:56];
+          w.reason = w0[74:72];
+          w.t_end_record = $realtime;
+          w.last_cycle = core_cycle;
+          w.transfers = transfers_total - w.transfers_before;
+          if (w.exported != w.records.size()) fail($sformatf("walk %0d end record counts %0d packets, %0d were exported", w.number, w.exported, w.records.size()));
+          check_walk(w);
+          w.done = 1;
+          walks_done.push_back(w);
+          last_walk_end = $realtime;
+          walk_current = null;
+        end
+        8'h04: begin
+          if (n != 1) fail($sformatf("read response record of %0d words", n));
+          response_record(w0);
+        end
+        default: fail($sformatf("record of unknown type %02h", kind));
+      endcase
+    endfunction
+
+    function void take_word();
+      bit lap = 0;
+      if (record_words.size() == 0) record_first_cycle = core_cycle;
+      if (record_words.size() > 0 && record_words[0][7:0] == 8'h02) begin
+        int lane = record_words[0][13:11];
+        longint pos = {record_words[0][70:23], record_words[0][22:14]};
+        lap = lane_hi[lane] >= pos + record_words.size() + RING_WORDS;
+      end
+      record_words.push_back(s_tdata);
+      record_keeps.push_back(s_tkeep);
+      record_lap.push_back(lap);
+      transfers_total++;
+      if (s_tlast) begin
+        record_done();
+        record_words.delete();
+        record_keeps.delete();
+        record_lap.delete();
+      end
+    endfunction
+
+    function void monitor_edge();
+      core_cycle++;
+      if (!s_core_rst_n) begin
+        reset_cycles++;
+        release_cycles = 0;
+        if (reset_cycles > 3) begin
+          if (s_tvalid !== 1'b0) fail("exp_tvalid not low during core reset");
+          if (s_trig_ready !== 1'b0) fail("trig_ready not low during core reset");
+        end
+        record_words.delete();
+        record_keeps.delete();
+        record_lap.delete();
+        prev_valid = 0;
+        return;
+      end
+      reset_cycles = 0;
+      release_cycles++;
+      if (!checks_armed) return;
+
+      if (s_trig_ready === 1'b1 && !ready_seen) begin
+        ready_seen = 1;
+        t_ready = $realtime;
+        note($sformatf("trig_ready after %0d cycles", release_cycles));
+        if (release_cycles <= 256) fail($sformatf("trig_ready high %0d cycles after core reset, before the sweep can end", release_cycles));
+      end
+      if ($isunknown(s_trig_ready) || $isunknown(s_tvalid)) fail($sformatf("trig_ready %b or exp_tvalid %b unknown", s_trig_ready, s_tvalid));
+      if (s_tvalid === 1'b1) begin
+        if ($isunknown(s_tlast) || $isunknown(s_tkeep)) fail("exp_tlast or exp_tkeep unknown");
+        for (int b = 0; b < 32; b++) if (s_tkeep[b] && $isunknown(s_tdata[8*b +: 8])) fail($sformatf("exp_tdata byte %0d unknown", b));
+      end
+      if (prev_valid && !prev_ready) begin
+        if (s_tvalid !== 1'b1 || s_tdata !== prev_data || s_tkeep !== prev_keep || s_tlast !== prev_last)
+          fail("export word changed or withdrawn while exp_tready was low");
+      end
+
+      if (s_trig_valid && s_trig_ready === 1'b1) accept_trigger();
+      if (s_tvalid === 1'b1 && s_tready) take_word();
+
+      prev_valid = s_tvalid === 1'b1;
+      prev_ready = s_tready;
+      prev_data = s_tdata;
+      prev_keep = s_tkeep;
+      prev_last = s_tlast;
+    endfunction
+  endclass
+
+  Model model;
+
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  bit bench_started;
+
+  // clocks
+
+  task automatic wait_until(real t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  initial begin : core_clock
+    real t;
+    wait (bench_started);
+    t = 0.0;
+    forever begin
+      t += period_ns / 2.0;
+      wait_until(t);
+      core_clk = ~core_clk;
+    end
+  end
+
+  bit scan_clock_on;
+
+  initial begin : scan_clock
+    real t;
+    wait (bench_started);
+    t = 0.0;
+    forever begin
+      wait (scan_clock_on);
+      t += 5.0;
+      wait_until(t);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  for (genvar g = 0; g < LANES; g++) begin : lane
+    logic clock = 1'b0;
+    logic [15:0] data = 16'd0;
+    logic frame = 1'b0;
+
+    assign lane_fclk[g] = clock;
+    assign lane_data[16*g +: 16] = data;
+    assign lane_frame[g] = frame;
+
+    initial begin : drive
+      real rise;
+      slot_t s;
+      wait (bench_started);
+      rise = model.lane_phase[g];
+      forever begin
+        model.lane_next_rise[g] = rise;
+        wait_until(rise - model.lane_period[g] / 4.0);
+        if (model.lane_stop[g] && model.lane_queue[g].size() == 0) begin
+          model.lane_stopped[g] = 1;
+          while (model.lane_stop[g]) #1;
+          model.lane_stopped[g] = 0;
+          rise = $realtime + model.lane_period[g];
+        end else begin
+          if (model.lane_queue[g].size() > 0) s = model.lane_queue[g].pop_front();
+          else begin
+            s.h0 = 16'(model.lane_cycle[g] * 40503 + g);
+            s.h1 = ~s.h0;
+            s.f0 = 0;
+            s.f1 = 0;
+            s.first = 0;
+            s.last = 0;
+            s.id = -1;
+          end
+          model.lane_next_rise[g] = rise + model.lane_period[g];
+          data = s.h0;
+          frame = s.f0;
+          wait_until(rise);
+          clock = 1'b1;
+          model.lane_cycle[g]++;
+          model.lane_rise(g, s, rise);
+          wait_until(rise + model.lane_period[g] / 4.0);
+          data = s.h1;
+          frame = s.f1;
+          wait_until(rise + model.lane_period[g] / 2.0);
+          clock = 1'b0;
+          if (s.last && s.f1 && s.id >= 0) model.packet_end(model.packets[s.id], $realtime);
+          rise += model.lane_period[g];
+        end
+      end
+    end
+
+    initial begin : generate_traffic
+      Packet p;
+      wait (bench_started);
+      forever begin
+        if (model.generator_on[g] && model.lane_queue[g].size() < 48) begin
+          p = model.generated_packet(g);
+          model.send(p);
+        end else begin
+          #4;
+        end
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (trig_valid && model.trigger_taken) begin
+      trig_valid = 1'b0;
+      model.trigger_driving = null;
+    end
+    model.trigger_taken = 0;
+    if (!trig_valid && model.trigger_queue.size() > 0) begin
+      model.trigger_driving = model.trigger_queue.pop_front();
+      trig_hash = model.trigger_driving.hash;
+      trig_tuple = model.trigger_driving.tuple;
+      trig_valid = 1'b1;
+    end
+    case (model.ready_mode)
+      READY_HIGH: exp_tready = 1'b1;
+      READY_LOW: exp_tready = 1'b0;
+      default: exp_tready = model.chance(model.ready_percent);
+    endcase
+  end
+
+  task automatic wait_access(Access a, real timeout_ns);
+    real limit = $realtime + timeout_ns;
+    while (!a.responded && $realtime < limit) #5;
+    if (!a.responded) model.fail($sformatf("no response to the read of %04h (tag %02h) from lane %0d", a.address, a.tag, a.lane_in));
+  endtask
+
+  task automatic read_wait(int lane_in, logic [15:0] address, output logic [31:0] data);
+    Access a = model.config_read(lane_in, address);
+    wait_access(a, 3000.0);
+    data = a.read_data;
+  endtask
+
+  // write pointer read back, after a lane reset has left its ring position open
+  task automatic resync(int lane, int via);
+    Access a_lap;
+    Access a_addr;
+    longint w;
+    bit ok;
+    a_lap = model.config_read(via, 16'(256 * lane + 'h1C));
+    a_addr = model.config_read(via, 16'(256 * lane + 'h18));
+    wait_access(a_lap, 3000.0);
+    wait_access(a_addr, 3000.0);
+    if (!a_lap.responded || !a_addr.responded) return;
+    w = (longint'(a_lap.read_data) << 9) | a_addr.read_data[8:0];
+    if (model.lane_synced[lane]) begin
+      if (w != model.lane_wptr[lane]) model.fail($sformatf("lane %0d write pointer %0d, expected %0d", lane, w, model.lane_wptr[lane]));
+      return;
+    end
+    ok = 0;
+    if (model.lane_cut[lane] != null && model.lane_maybe[lane] == null) begin
+      Packet c = model.lane_cut[lane];
+      ok = (w >= c.pos + 1 && w <= c.pos + 1 + c.max_words);
+      if (!ok) model.fail($sformatf("lane %0d write pointer %0d after packet %0d was cut, expected %0d to %0d", lane, w, c.id, c.pos + 1, c.pos + 1 + c.max_words));
+      else model.note($sformatf("lane %0d cut packet %0d kept %0d words", lane, c.id, w - c.pos - 1));
+    end else if (model.lane_maybe[lane] != null && model.lane_cut[lane] == null) begin
+      Packet later = model.lane_maybe[lane];
+      if (w == later.pos) begin
+        later.fate = FATE_DISCARDED;
+        later.counted = 0;
+        ok = 1;
+        model.note($sformatf("lane %0d packet %0d after reset was discarded", lane, later.id));
+      end else if (w == later.pos + 1 + model.words_of(later.stored_bytes)) begin
+        later.fate = FATE_STORED;
+        ok = 1;
+        model.note($sformatf("lane %0d packet %0d after reset was stored", lane, later.id));
+      end else begin
+        model.fail($sformatf("lane %0d write pointer %0d, expected %0d or %0d", lane, w, later.pos, later.pos + 1 + model.words_of(later.stored_bytes)));
+      end
+    end else begin
+      model.fail($sformatf("bench: lane %0d has more than one open position", lane));
+    end
+    model.lane_wptr[lane] = w;
+    model.lane_synced[lane] = 1;
+    model.lane_cut[lane] = null;
+    model.lane_maybe[lane] = null;
+    if (w > model.lane_hi[lane]) model.lane_hi[lane] = w;
+    begin
+      checkpoint_t c;
+      c.t = $realtime;
+      c.wptr = w;
+      model.lane_checkpoints[lane].push_back(c);
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    model.s_core_rst_n = core_rst_n;
+    model.s_tvalid = exp_tvalid;
+    model.s_tready = exp_tready;
+    model.s_tdata = exp_tdata;
+    model.s_tkeep = exp_tkeep;
+    model.s_tlast = exp_tlast;
+    model.s_trig_valid = trig_valid;
+    model.s_trig_ready = trig_ready;
+    model.monitor_edge();
+  end
+
+  // resets
+
+  function automatic void clear_core_state();
+    model.epoch++;
+    model.bucket_head.delete();
+    for (int i = 0; i < LANES; i++) begin
+      model.lane_wptr[i] = 0;
+      model.lane_hi[i] = 0;
+      model.lane_synced[i] = 1;
+      model.lane_cut[i] = null;
+      model.lane_maybe[i] = null;
+      model.lane_requests[i].delete();
+      model.lane_checkpoints[i].delete();
+      model.reads_pending[i].delete();
+      if (model.lane_current[i] != null) model.lane_current[i].cut = 1;
+    end
+    model.walks_waiting.delete();
+    model.walk_current = null;
+    model.trigger_count = 0;
+    model.accept_times.delete();
+    model.last_walk_end = 0.0;
+    model.walk_limit_model = 1024;
+    model.packet_records_seen = 0;
+    model.last_drops_field = 0;
+    model.drops_expected = 0;
+    model.ready_seen = 0;
+  endfunction
+
+  task automatic set_modes(int mode);
+    for (int i = 0; i < LANES; i++) model.lane_mode[i] = mode;
+  endtask
+
+  task automatic core_reset_assert();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    set_modes(MODE_DISCARD_UNCOUNTED);
+    clear_core_state();
+    model.note("core reset asserted");
+  endtask
+
+  // lanes discard from the release until the sweep has ended, and may store or discard just around its end
+  task automatic core_reset_release();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    model.t_core_release = $realtime;
+    model.note("core reset released");
+    fork
+      begin
+        #60;
+        if (!model.ready_seen) set_modes(MODE_DISCARD);
+        while (!model.ready_seen) #1;
+        set_modes(MODE_MAYBE);
+        #40;
+        set_modes(MODE_STORE);
+      end
+    join_none
+  endtask
+
+  task automatic wait_ready();
+    real limit = $realtime + 3000.0;
+    while (!(model.ready_seen && model.lane_mode[0] == MODE_STORE) && $realtime < limit) #5;
+    if (!model.ready_seen) model.fail("trig_ready did not rise after core reset");
+  endtask
+
+  task automatic lane_reset_assert(int lane);
+    Packet p = model.lane_current[lane];
+    lane_rst_n[lane] = 1'b0;
+    model.lane_mode[lane] = MODE_DISCARD_UNCOUNTED;
+    model.lane_status_mask[lane] = 4'b1111;
+    if (p != null && p.fate == FATE_STORED && !p.ended) begin
+      int cycles = model.lane_cycle[lane] - p.start_cycle + 1;
+      if (p.has_flow && !p.linked) model.fail($sformatf("bench: lane %0d reset before the request of packet %0d", lane, p.id));
+      if (cycles < 40) model.fail($sformatf("bench: lane %0d reset only %0d cycles into packet %0d", lane, cycles, p.id));
+      p.cut = 1;
+      p.aborted = 1;
+      p.ended = 1;
+      p.t_end = $realtime;
+      p.max_words = model.words_of(4 * cycles) + 1;
+      model.lane_cut[lane] = p;
+      model.lane_synced[lane] = 0;
+      model.note($sformatf("lane %0d reset %0d cycles into packet %0d", lane, cycles, p.id));
+    end else begin
+      model.note($sformatf("lane %0d reset", lane));
+    end
+  endtask
+
+  task automatic lane_reset_release(int lane);
+    lane_rst_n[lane] = 1'b1;
+    model.lane_mode[lane] = MODE_MAYBE;
+    model.lane_status_mask[lane] = 4'b1111;
+    model.note($sformatf("lane %0d reset released", lane));
+    fork
+      begin
+        #150;
+        model.lane_mode[lane] = MODE_STORE;
+        model.lane_status_mask[lane] = 4'b1000;
+      end
+    join_none
+  endtask
+
+  // waiting
+
+  task automatic wait_lanes_idle(real timeout_ns);
+    real limit = $realtime + timeout_ns;
+    bit idle;
+    do begin
+      idle = 1;
+      for (int i = 0; i < LANES; i++) if (!model.lane_idle(i) && !model.lane_stopped[i]) idle = 0;
+      if (!idle) #10;
+    end while (!idle && $realtime < limit);
+    if (!idle) model.fail("lanes did not go idle");
+  endtask
+
+  task automatic wait_walks(real timeout_ns);
+    real limit = $realtime + timeout_ns;
+    while ((model.trigger_queue.size() > 0 || trig_valid || model.walks_waiting.size() > 0 || model.walk_current != null) && $realtime < limit) #10;
+    if (model.trigger_queue.size() > 0 || trig_valid) model.fail($sformatf("%0d triggers not accepted", model.trigger_queue.size() + trig_valid));
+    if (model.walks_waiting.size() > 0 || model.walk_current != null) model.fail("walks not finished");
+  endtask
+
+  task automatic wait_reads(real timeout_ns);
+    real limit = $realtime + timeout_ns;
+    bit open;
+    do begin
+      open = 0;
+      for (int i = 0; i < LANES; i++)
+        for (int j = 0; j < model.reads_pending[i].size(); j++) if (!model.reads_pending[i][j].droppable && !model.reads_pending[i][j].optional) open = 1;
+      if (open) #10;
+    end while (open && $realtime < limit);
+    for (int i = 0; i < LANES; i++)
+      for (int j = 0; j < model.reads_pending[i].size(); j++) if (!model.reads_pending[i][j].droppable && !model.reads_pending[i][j].optional)
+        model.fail($sformatf("read of %04h (tag %02h) from lane %0d never answered", model.reads_pending[i][j].address, model.reads_pending[i][j].tag, i));
+  endtask
+
+  task automatic wait_walk(Walk w, real timeout_ns);
+    real limit = $realtime + timeout_ns;
+    while (!w.done && $realtime < limit) #10;
+    if (!w.done) model.fail($sformatf("walk for hash %08h not finished", w.hash));
+  endtask
+
+  task automatic send_wait(Packet p);
+    model.send(p);
+    while (!p.ended && !p.cut) #2;
+  endtask
+
+  task automatic generators(bit on);
+    for (int i = 0; i < LANES; i++) model.generator_on[i] = on;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    Walk first;
+    Walk second;
+    longint transfers = 0;
+    longint cycles = 0;
+    model.flows.push_back(model.new_flow(1'b0, 1'b0));
+    model.flows.push_back(model.new_flow(1'b1, 1'b1));
+    model.generator_policy = 0;
+    model.generator_min_len = 1500;
+    model.generator_max_len = 1500;
+    model.ready_mode = READY_HIGH;
+    for (int i = 0; i < LANES; i++) begin
+      model.generator_on[i] = 1;
+      #94.5;
+    end
+    #3600;
+    first = model.trigger_flow(model.flows[0]);
+    wait_walk(first, 4000.0);
+    second = model.trigger_flow(model.flows[1]);
+    wait_walk(second, 4000.0);
+    foreach (model.walks_done[i]) begin
+      if (model.walks_done[i].exported >= 16) begin
+        transfers += model.walks_done[i].transfers;
+        cycles += model.walks_done[i].last_cycle - model.walks_done[i].first_cycle + 1;
+      end else begin
+        model.fail($sformatf("workload walk %0d exported %0d packets, fewer than 16", model.walks_done[i].number, model.walks_done[i].exported));
+      end
+    end
+    if (cycles > 0) $display("FIGURE export_rate_pct %0d", (100 * transfers) / cycles);
+    else model.fail("no walk to measure the export rate");
+    generators(0);
+  endtask
+
+  task automatic run_mixed();
+    Flow f1 = model.new_flow(1'b0, 1'b0);
+    Flow f2 = model.new_flow(1'b0, 1'b1);
+    Flow f3 = model.new_flow(1'b1, 1'b0);
+    Flow f4 = model.new_flow(1'b1, 1'b1);
+    Flow short_flow = model.new_flow(1'b0, 1'b1);
+    Flow c1 = model.new_flow(1'b0, 1'b0);
+    Flow c2 = model.new_flow_in_bucket(1'b1, 1'b0, c1.hash);
+    Flow chain[$];
+    Walk w;
+    Spec s;
+    Access a;
+    int lengths[$] = '{60, 61, 99, 100, 101, 128, 255, 512, 777, 1023, 1500, 1517, 64, 65};
+
+    chain.push_back(f1);
+    chain.push_back(f2);
+    chain.push_back(f3);
+    chain.push_back(f4);
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+
+    // every kind of packet on every lane
+    for (int round = 0; round < 10; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        Packet p;
+        int pick = model.rand_range(0, 99);
+        int length = lengths[model.rand_range(0, lengths.size() - 1)];
+        if (pick < 45) begin
+          p = model.build_packet(lane, model.flow_spec(chain[model.rand_range(0, 3)], length));
+        end else if (pick < 52) begin
+          s = model.flow_spec(f1, length < 100 ? 100 : length);
+          s.kind = KIND_FRAGMENT;
+          s.fragment = 2;
+          p = model.build_packet(lane, s);
+        end else if (pick < 60) begin
+          s = model.flow_spec(chain[model.rand_range(0, 3)], length);
+          s.kind = KIND_OTHER_PROTOCOL;
+          s.protocol = s.flow.ipv6 ? (model.chance(50) ? 8'd58 : 8'd0) : (model.chance(50) ? 8'd1 : 8'd47);
+          p = model.build_packet(lane, s);
+        end else if (pick < 68) begin
+          p = model.build_packet(lane, model.plain_spec(length));
+        end else if (pick < 74) begin
+          s = model.plain_spec(2 * model.rand_range(10, 29));
+          s.shape = SHAPE_RUNT;
+          p = model.build_packet(lane, s);
+        end else if (pick < 80) begin
+          s = model.flow_spec(f2, 2 * model.rand_range(60, 300));
+          s.shape = SHAPE_LONGER;
+          s.frame_len = s.wire_len + 2 * model.rand_range(1, 40);
+          p = model.build_packet(lane, s);
+        end else if (pick < 86) begin
+          s = model.flow_spec(f2, 2 * model.rand_range(100, 300));
+          s.shape = SHAPE_SHORTER;
+          s.frame_len = s.wire_len - 2 * model.rand_range(1, 40);
+          p = model.build_packet(lane, s);
+        end else begin
+          p = model.build_packet(lane, model.flow_spec(chain[model.rand_range(0, 3)], 60));
+        end
+        model.send(p);
+      end
+      if (round == 2) begin
+        s = model.flow_spec(f3, 9220);
+        s.shape = SHAPE_OVERSIZE;
+        model.send(model.build_packet(3, s));
+      end
+      #(model.rand_range(50, 300));
+    end
+
+    // a bucket shared by two flows with different tags
+    send_wait(model.build_packet(0, model.flow_spec(c1, 200)));
+    #100;
+    send_wait(model.build_packet(5, model.flow_spec(c2, 200)));
+    #100;
+    send_wait(model.build_packet(2, model.flow_spec(c1, 200)));
+
+    // short packets of one flow, all to be exported
+    for (int k = 0; k < 12; k++) begin
+      model.send(model.build_packet(k % LANES, model.flow_spec(short_flow, k % 3 == 0 ? 100 : 60)));
+      #20;
+    end
+    wait_lanes_idle(8000.0);
+    #400;
+
+    foreach (chain[i]) w = model.trigger_flow(chain[i]);
+    w = model.trigger_flow(short_flow);
+    w = model.trigger_flow(c1);
+    w = model.trigger_flow(c2);
+    c1 = model.new_flow(1'b1, 1'b0);
+    w = model.trigger_tuple(c1.tuple);
+    wait_walks(20000.0);
+    if (w.reason != 4) model.fail("trigger on a flow that never ran did not end with reason 4");
+
+    // walk limit
+    a = model.config_write(6, 16'h0804, 32'd3);
+    a = model.config_read(6, 16'h0804);
+    wait_access(a, 3000.0);
+    model.walk_limit_model = 3;
+    #200;
+    w = model.trigger_flow(f1);
+    wait_walk(w, 4000.0);
+    if (w.reason != 3 || w.exported != 3) model.fail($sformatf("walk limit 3: exported %0d with reason %0d", w.exported, w.reason));
+    a = model.config_write(1, 16'h0804, 32'd0);
+    a = model.config_read(1, 16'h0804);
+    wait_access(a, 3000.0);
+    model.walk_limit_model = 0;
+    #200;
+    w = model.trigger_flow(short_flow);
+    wait_walk(w, 4000.0);
+    if (w.exported != 12 || w.reason != 0) model.fail($sformatf("short chain: exported %0d of 12 with reason %0d", w.exported, w.reason));
+  endtask
+
+  task automatic run_config();
+    Access a;
+    Access burst[$];
+    logic [31:0] data;
+    int answered;
+    int lane_values[LANES];
+    scan_clock_on = 1;
+    model.ready_mode = READY_HIGH;
+    model.flows.push_back(model.new_flow(1'b0, 1'b1));
+
+    // traffic for the counters
+    for (int lane = 0; lane < LANES; lane++) begin
+      Spec s;
+      model.send(model.build_packet(lane, model.flow_spec(model.flows[0], 100 + 10 * lane)));
+      model.send(model.build_packet(lane, model.plain_spec(64 + lane)));
+      s = model.plain_spec(40);
+      s.shape = SHAPE_RUNT;
+      model.send(model.build_packet(lane, s));
+    end
+    wait_lanes_idle(3000.0);
+    #SETTLE_NS;
+
+    // every register from some lane, and unmapped addresses
+    for (int lane = 0; lane < LANES; lane++)
+      for (int offset = 0; offset <= 'h1C; offset += 4)
+        a = model.config_read((lane + offset / 4 + 1) % LANES, 16'(256 * lane + offset));
+    for (int offset = 0; offset <= 'h18; offset += 4) a = model.config_read(offset / 4, 16'(16'h0800 + offset));
+    a = model.config_read(0, 16'h0020);
+    a = model.config_read(1, 16'h07FC);
+    a = model.config_read(2, 16'h081C);
+    a = model.config_read(3, 16'h0900);
+    a = model.config_read(4, 16'h1000);
+    a = model.config_read(5, 16'hFFFC);
+    wait_reads(5000.0);
+    #SETTLE_NS;
+
+    // writes from any lane to any register
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_values[lane] = model.rand32();
+      a = model.config_write((lane + 3) % LANES, 16'(256 * lane + 'h14), lane_values[lane]);
+    end
+    a = model.config_write(2, 16'h0818, 32'hC0FFEE01);
+    a = model.config_write(5, 16'h0804, 32'd77);
+    a = model.config_write(6, 16'h0800, 32'h12345678);
+    a = model.config_write(7, 16'h0900, 32'h87654321);
+    a = model.config_write(0, 16'h0104, 32'hFFFFFFFF);
+    a = model.config_access(1, 1'b0, 16'h0818, 32'h0, 8'h03);
+    a = model.config_access(4, 1'b1, 16'h0818, 32'hBAD0BAD0, 8'h00);
+    a = model.config_read(2, 16'h0818);
+    a = model.config_read(5, 16'h0804);
+    wait_reads(5000.0);
+    #SETTLE_NS;
+    for (int lane = 0; lane < LANES; lane++) a = model.config_read((lane + 5) % LANES, 16'(256 * lane + 'h14));
+    a = model.config_read(0, 16'h0800);
+    a = model.config_read(1, 16'h0818);
+    a = model.config_read(3, 16'h0804);
+    a = model.config_read(4, 16'h0900);
+    a = model.config_read(6, 16'h0104);
+    a = model.config_read(7, 16'h0210);
+    wait_reads(5000.0);
+
+    // write then read on one lane, back to back
+    for (int lane = 0; lane < LANES; lane++) begin
+      a = model.config_write(lane, 16'h0818, 32'(lane * 'h01010101));
+      a = model.config_read(lane, 16'h0818);
+    end
+    wait_reads(5000.0);
+    a = model.config_write(5, 16'h0804, 32'd1024);
+    a = model.config_read(5, 16'h0804);
+    wait_reads(5000.0);
+    model.walk_limit_model = 1024;
+    #SETTLE_NS;
+
+    // reads dropped while export is held
+    model.ready_mode = READY_LOW;
+    #20;
+    for (int k = 0; k < 16; k++) begin
+      a = model.config_read(k % LANES, k % 2 ? 16'h0800 : 16'(256 * (k % LANES) + 'h14));
+      a.droppable = 1;
+      burst.push_back(a);
+    end
+    wait_lanes_idle(2000.0);
+    #600;
+    model.ready_mode = READY_HIGH;
+    #400;
+    answered = 0;
+    foreach (burst[i]) if (burst[i].responded) answered++;
+    model.note($sformatf("%0d of 16 reads answered with export held", answered));
+    if (answered < 8) model.fail($sformatf("only %0d reads held while export was stalled, eight expected", answered));
+    if (answered > 10) model.fail($sformatf("%0d reads answered while export was stalled, at most eight held", answered));
+    for (int i = 0; i < LANES; i++) begin
+      while (model.reads_pending[i].size() > 0 && model.reads_pending[i][0].droppable) begin
+        void'(model.reads_pending[i].pop_front());
+        model.drops_expected++;
+      end
+    end
+    a = model.config_read(3, 16'h0814);
+    wait_access(a, 3000.0);
+    if (a.read_data != model.drops_expected) model.fail($sformatf("CFG_READ_DROPS read %0d, %0d reads were dropped", a.read_data, model.drops_expected));
+    if (a.read_drops != model.drops_expected) model.fail($sformatf("read response carries %0d drops, %0d reads were dropped", a.read_drops, model.drops_expected));
+  endtask
+
+  task automatic run_backpressure();
+    Walk w;
+    Access a;
+    for (int i = 0; i < 5; i++) model.flows.push_back(model.new_flow(i % 2, i > 2));
+    model.generator_policy = 1;
+    model.generator_min_len = 60;
+    model.generator_max_len = 900;
+    model.generator_plain_percent = 15;
+    model.ready_mode = READY_RANDOM;
+    model.ready_percent = 50;
+    scan_clock_on = 1;
+    generators(1);
+    #1500;
+    for (int k = 0; k < 10; k++) begin
+      w = model.trigger_flow(model.flows[k % model.flows.size()]);
+      if (k % 3 == 0) a = model.config_read(k % LANES, 16'h080C);
+      model.ready_percent = k % 2 ? 30 : 70;
+      if (k == 6) begin
+        model.ready_mode = READY_LOW;
+        #300;
+        model.ready_mode = READY_RANDOM;
+      end
+      #(model.rand_range(150, 400));
+    end
+    wait_walks(20000.0);
+    generators(0);
+    wait_lanes_idle(3000.0);
+    #SETTLE_NS;
+    w = model.trigger_flow(model.flows[0]);
+    w = model.trigger_flow(model.flows[1]);
+    wait_walks(10000.0);
+  endtask
+
+  task automatic run_lap();
+    Flow stale = model.new_flow(1'b0, 1'b0);
+    Flow held = model.new_flow(1'b1, 1'b1);
+    Walk w;
+    Walk late;
+    longint start_pointer;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    model.send(model.build_packet(0, model.flow_spec(stale, 1500)));
+    model.send(model.build_packet(0, model.flow_spec(stale, 1500)));
+    for (int k = 0; k < 4; k++) model.send(model.build_packet(0, model.flow_spec(held, 1500)));
+    wait_lanes_idle(6000.0);
+    #SETTLE_NS;
+
+    // the walker stalls inside the newest packet while the lane writes a lap over it
+    model.ready_mode = READY_LOW;
+    w = model.trigger_flow(held);
+    #200;
+    start_pointer = model.lane_wptr[0];
+    while (model.lane_wptr[0] < start_pointer + RING_WORDS + 80) send_wait(model.build_packet(0, model.plain_spec(9216)));
+    model.ready_mode = READY_HIGH;
+    wait_walk(w, 4000.0);
+    if (model.keep_low_words(w) == 0) model.fail("no data word left with tkeep low after the lane wrote a lap over it");
+
+    // the stale flow stays idle for more than four laps of lane 0
+    while (model.lane_wptr[0] < model.packets[0].pos + 4 * RING_WORDS + 100) send_wait(model.build_packet(0, model.plain_spec(9216)));
+    #SETTLE_NS;
+    w = model.trigger_flow(stale);
+    late = model.trigger_flow(held);
+    wait_walks(4000.0);
+    if (w.exported != 0 || late.exported != 0) model.fail("a lapped flow exported packets");
+  endtask
+
+  task automatic run_core_reset();
+    Walk w;
+    Walk early;
+    Access a;
+    Packet first_stored[LANES];
+    for (int i = 0; i < 4; i++) model.flows.push_back(model.new_flow(i % 2, i / 2));
+    model.generator_policy = 1;
+    model.generator_min_len = 200;
+    model.generator_max_len = 600;
+    model.generator_plain_percent = 10;
+    model.ready_mode = READY_RANDOM;
+    model.ready_percent = 60;
+    generators(1);
+    #1200;
+    w = model.trigger_flow(model.flows[0]);
+    while (!w.accepted) #1;
+    #30;
+
+    // reset in the middle of traffic and of a walk
+    core_reset_assert();
+    #60;
+    generators(0);
+    wait_lanes_idle(2000.0);
+    early = model.trigger_flow(model.flows[0]);
+    #20;
+    core_reset_release();
+    for (int lane = 0; lane < LANES; lane++) model.send_now(model.build_packet(lane, model.flow_spec(model.flows[lane % 4], 100)));
+    #70;
+    for (int k = 0; k < 3; k++) begin
+      for (int lane = 0; lane < LANES; lane++) model.send_now(model.build_packet(lane, model.flow_spec(model.flows[(lane + k) % 4], 100)));
+      #35;
+    end
+    wait_ready();
+    model.ready_mode = READY_HIGH;
+    wait_walk(early, 2000.0);
+    if (early.number != 1 || early.reason != 4) model.fail($sformatf("first trigger after core reset: number %0d, reason %0d", early.number, early.reason));
+
+    // the first packets stored after the sweep start each sub-ring again
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_stored[lane] = model.build_packet(lane, model.flow_spec(model.flows[lane % 4], 300));
+      model.send(first_stored[lane]);
+      #12;
+    end
+    wait_lanes_idle(2000.0);
+    #SETTLE_NS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first_stored[lane].fate != FATE_STORED || first_stored[lane].pos != 0)
+        model.fail($sformatf("bench: lane %0d first packet after the sweep not at position 0", lane));
+      a = model.config_read((lane + 1) % LANES, 16'(256 * lane + 'h08));
+      a = model.config_read((lane + 2) % LANES, 16'(256 * lane + 'h04));
+      a = model.config_read((lane + 3) % LANES, 16'(256 * lane + 'h18));
+      a = model.config_read((lane + 4) % LANES, 16'(256 * lane + 'h00));
+    end
+    a = model.config_read(0, 16'h0808);
+    a = model.config_read(1, 16'h080C);
+    wait_reads(4000.0);
+    for (int i = 0; i < 4; i++) w = model.trigger_flow(model.flows[i]);
+    wait_walks(4000.0);
+    foreach (model.walks_done[i]) if (model.walks_done[i].epoch == model.epoch && model.walks_done[i].number > 1 && model.walks_done[i].exported != 2)
+      model.fail($sformatf("walk %0d after core reset exported %0d packets, two were stored", model.walks_done[i].number, model.walks_done[i].exported));
+  endtask
+
+  task automatic run_lane_reset();
+    Walk w;
+    Access a;
+    for (int i = 0; i < 4; i++) model.flows.push_back(model.new_flow(i % 2, i / 2));
+    model.generator_policy = 1;
+    model.generator_min_len = 200;
+    model.generator_max_len = 600;
+    model.generator_plain_percent = 10;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    generators(1);
+    #800;
+
+    // each lane's reset alone, in the middle of a packet
+    for (int lane = 0; lane < LANES; lane++) begin
+      Packet p;
+      model.generator_on[lane] = 0;
+      while (!model.lane_idle(lane)) #2;
+      p = model.build_packet(lane, model.flow_spec(model.flows[0], 400));
+      model.send(p);
+      while (!p.started) #1;
+      wait_until(p.t_start + 80 * model.lane_period[lane]);
+      lane_reset_assert(lane);
+      #60;
+      model.lane_status_mask[lane] = 4'b0001;
+      #60;
+      a = model.config_read((lane + 1) % LANES, 16'(256 * lane));
+      resync(lane, (lane + 2) % LANES);
+      lane_reset_release(lane);
+      model.send_now(model.build_packet(lane, model.plain_spec(60)));
+      #200;
+      resync(lane, (lane + 3) % LANES);
+      model.generator_on[lane] = 1;
+      w = model.trigger_flow(model.flows[0]);
+      wait_walk(w, 4000.0);
+      if (w.aborted_passed < 1) model.fail($sformatf("walk %0d after the reset of lane %0d passed no aborted packet", w.number, lane));
+    end
+
+    // a lane reset with its clock stopped
+    model.generator_on[5] = 0;
+    while (!model.lane_idle(5)) #2;
+    // the lane side needs clock edges to deliver a packet's last word, so the clock stops only after idle cycles
+    model.push_idle(5, 64);
+    while (!model.lane_idle(5)) #2;
+    model.lane_stop[5] = 1;
+    while (!model.lane_stopped[5]) #1;
+    #20;
+    lane_rst_n[5] = 1'b0;
+    model.lane_mode[5] = MODE_DISCARD_UNCOUNTED;
+    model.lane_status_mask[5] = 4'b1111;
+    model.note("lane 5 reset with its clock stopped");
+    #60;
+    model.lane_status_mask[5] = 4'b0101;
+    #60;
+    for (int offset = 0; offset <= 'h1C; offset += 4) a = model.config_read(6, 16'(16'h0500 + offset));
+    a = model.config_write(6, 16'h0514, 32'h5A5A0005);
+    a = model.config_read(6, 16'h0514);
+    wait_reads(3000.0);
+    lane_rst_n[5] = 1'b1;
+    model.note("lane 5 reset released with its clock stopped");
+    #200;
+    a = model.config_read(7, 16'h0500);
+    a = model.config_read(7, 16'h0504);
+    wait_reads(3000.0);
+    model.lane_status_mask[5] = 4'b1111;
+    model.lane_mode[5] = MODE_MAYBE;
+    model.lane_stop[5] = 0;
+    model.send_now(model.build_packet(5, model.plain_spec(60)));
+    #150;
+    model.lane_mode[5] = MODE_STORE;
+    model.lane_status_mask[5] = 4'b1000;
+    #100;
+    resync(5, 0);
+    a = model.config_read(1, 16'h0500);
+    model.generator_on[5] = 1;
+    #600;
+    generators(0);
+    wait_lanes_idle(3000.0);
+    #SETTLE_NS;
+    for (int i = 0; i < 4; i++) w = model.trigger_flow(model.flows[i]);
+    wait_walks(8000.0);
+    for (int lane = 0; lane < LANES; lane++) a = model.config_read(lane, 16'(256 * lane + 'h0C));
+    wait_reads(3000.0);
+  endtask
+
+  task automatic pair(int first_lane, int second_lane, int first_len, int second_len, Flow f);
+    Packet first;
+    Packet second;
+    real target;
+    real rise;
+    while (!model.lane_idle(first_lane) || !model.lane_idle(second_lane)) #2;
+    #10;
+    first = model.build_packet(first_lane, model.flow_spec(f, first_len));
+    second = model.build_packet(second_lane, model.flow_spec(f, second_len));
+    target = model.lane_next_rise[first_lane] + 6.7;
+    rise = model.lane_next_rise[second_lane];
+    while (rise < target - model.lane_period[second_lane] / 2.0) rise += model.lane_period[second_lane];
+    model.send_now(first);
+    wait_until(rise - model.lane_period[second_lane] * 0.6);
+    model.send_now(second);
+    while (!second.started) #1;
+    model.note($sformatf("packets %0d (%0d bytes, lane %0d) and %0d (%0d bytes, lane %0d) start %.3f ns apart",
+                   first.id, first_len, first_lane, second.id, second_len, second_lane, second.t_start - first.t_start));
+    if (second.t_start - first.t_start < 6.5 || second.t_start - first.t_start > 6.9)
+      model.fail($sformatf("bench: pair started %.3f ns apart", second.t_start - first.t_start));
+  endtask
+
+  task automatic run_order();
+    Flow pair_flow = model.new_flow(1'b0, 1'b0);
+    Flow wide = model.new_flow(1'b1, 1'b0);
+    Walk w;
+    Walk middle;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+
+    // long then short on neighbouring lanes, 6.7 ns apart
+    pair(2, 3, 1500, 60, pair_flow);
+    pair(4, 5, 100, 60, pair_flow);
+    pair(6, 7, 600, 60, pair_flow);
+    wait_lanes_idle(3000.0);
+    #SETTLE_NS;
+    w = model.trigger_flow(pair_flow);
+    wait_walk(w, 3000.0);
+    if (w.exported != 6) model.fail($sformatf("pair chain exported %0d of 6", w.exported));
+
+    // triggers in each cycle after the flow-table update
+    for (int k = 0; k < 48; k++) begin
+      fork
+        begin
+          automatic int offset = k;
+          automatic Flow f = model.new_flow(offset % 2, offset % 3 == 0);
+          automatic Packet old_packet = model.build_packet(offset % LANES, model.flow_spec(f, 100));
+          automatic Packet new_packet;
+          model.send(old_packet);
+          while (!old_packet.ended) #1;
+          #40;
+          new_packet = model.build_packet((offset + 3) % LANES, model.flow_spec(f, 300));
+          model.send(new_packet);
+          while (!new_packet.started) #1;
+          wait_until(new_packet.t_start + 24 * model.lane_period[new_packet.lane] + offset * period_ns - period_ns / 2.0);
+          void'(model.trigger_flow(f));
+        end
+      join_none
+      #55;
+    end
+    #600;
+    wait_walks(8000.0);
+
+    // a flow in progress on every lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      model.send(model.build_packet(lane, model.flow_spec(wide, 200)));
+      #30;
+    end
+    wait_lanes_idle(2000.0);
+    #SETTLE_NS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      model.send(model.build_packet(lane, model.flow_spec(wide, 1500)));
+      #10;
+      if (lane == 3) middle = model.trigger_flow(wide);
+    end
+    #(48 * 2.0 + FLOW_LATENCY_NS + 60);
+    w = model.trigger_flow(wide);
+    wait_walks(4000.0);
+    if (w.open_passed != 8 || w.exported != 8) model.fail($sformatf("flow in progress on all lanes: open %0d, exported %0d", w.open_passed, w.exported));
+  endtask
+
+  // setup
+
+  task automatic start_run();
+    real ppm[LANES] = '{120.0, -250.0, 310.0, 260.0, -80.0, -130.0, 200.0, 150.0};
+    real phase[LANES] = '{0.33, 1.47, 0.15, 0.85, 1.10, 1.80, 0.61, 1.31};
+    for (int i = 0; i < LANES; i++) begin
+      model.lane_period[i] = 2.0 * (1.0 + ppm[i] * 1.0e-6);
+      model.lane_phase[i] = phase[i];
+      model.lane_mode[i] = MODE_DISCARD_UNCOUNTED;
+      model.lane_status_mask[i] = 4'b1000;
+      model.lane_synced[i] = 1;
+      model.lane_cycle[i] = 0;
+      model.lane_current[i] = null;
+      model.generator_on[i] = 0;
+      model.generator_round[i] = 0;
+    end
+    model.epoch = 0;
+    bench_started = 1;
+    #10;
+    clear_core_state();
+    #20;
+    lane_rst_n = 8'hFF;
+    #20;
+    model.checks_armed = 1;
+    core_reset_release();
+    wait_ready();
+  endtask
+
+  task automatic finish_run();
+    wait_walks(20000.0);
+    wait_reads(5000.0);
+    for (int i = 0; i < LANES; i++) if (model.reads_pending[i].size() > 0 && !model.reads_pending[i][0].optional && !model.reads_pending[i][0].droppable)
+      model.fail($sformatf("lane %0d has reads without response", i));
+    if (model.trigger_count == 0 && test_name != "config") model.fail("no trigger was walked");
+    $display("%0d packets sent, %0d walks checked, %0d packet records, %0d errors", model.packets.size(), model.walks_done.size(), model.packet_records_seen, model.errors);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d checks failed", model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    real watchdog_ns;
+    model = new;
+    model.errors = 0;
+    bench_started = 0;
+    model.checks_armed = 0;
+    model.quiet_log = 0;
+    scan_clock_on = 0;
+    model.trigger_taken = 0;
+    model.trigger_count = 0;
+    model.core_cycle = 0;
+    model.transfers_total = 0;
+    model.reset_cycles = 0;
+    model.release_cycles = 0;
+    model.ready_mode = READY_HIGH;
+    model.ready_percent = 100;
+    model.walk_limit_model = 1024;
+    model.next_tag = 0;
+    model.drops_expected = 0;
+    model.generator_policy = 1;
+    model.generator_min_len = 60;
+    model.generator_max_len = 1500;
+    model.generator_plain_percent = 0;
+    model.prev_valid = 0;
+    model.prev_ready = 0;
+    model.ready_seen = 0;
+    for (int i = 0; i < LANES; i++) begin
+      model.lane_stop[i] = 0;
+      model.lane_stopped[i] = 0;
+      model.lane_next_rise[i] = 0.0;
+      model.lane_wptr[i] = 0;
+      model.lane_hi[i] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    model.debug_plans = $test$plusargs("debug_plans");
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    model.rng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hD1B54A32D192ED03);
+    if (model.rng_state == 0) model.rng_state = 1;
+    $display("test %s, seed %0d, core period %.3f ns", test_name, seed, period_ns);
+    model.check_crc();
+
+    watchdog_ns = test_name == "lap" ? 80000.0 : test_name == "lane_reset" ? 50000.0 : 30000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        model.fail($sformatf("watchdog: run %s not finished after %.0f ns", test_name, watchdog_ns));
+        $error("%0d checks failed", model.errors);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    start_run();
+    case (test_name)
+      "workload": run_workload();
+      "mixed": run_mixed();
+      "config": run_config();
+      "backpressure": run_backpressure();
+      "lap": run_lap();
+      "core_reset": run_core_reset();
+      "lane_reset": run_lane_reset();
+      "order": run_order();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+endmodule
