@@ -46,7 +46,9 @@ set_keep_hierarchy -none
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize
+# inner stages, read by the equivalence check as hints
+file delete -force $out/stages
+synthesize -stages $out/stages
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_estimate -path_count 4 > $out/synth_estimate.txt
