@@ -21,14 +21,15 @@ module cap_export (
 );
 
     // walker queue
-    reg [288:0] queue_word [0:15];
-    reg [3:0]   write_index;
-    reg [3:0]   read_index;
-    reg [4:0]   queue_count;
+    // eight entries cover the walker's credit loop of eight cycles from spend to reuse
+    reg [288:0] queue_word [0:7];
+    reg [2:0]   write_index;
+    reg [2:0]   read_index;
+    reg [3:0]   queue_count;
 
     wire [288:0] head_word = queue_word[read_index];
     wire         head_last = head_word[288];
-    wire         queue_ready = queue_count != 5'd0;
+    wire         queue_ready = queue_count != 4'd0;
 
     // record boundary arbitration
     reg  in_record;
@@ -50,17 +51,17 @@ module cap_export (
 
     always @(posedge clk)
         if (!rst_n) begin
-            write_index <= 4'd0;
-            read_index <= 4'd0;
-            queue_count <= 5'd0;
+            write_index <= 3'd0;
+            read_index <= 3'd0;
+            queue_count <= 4'd0;
             in_record <= 1'b0;
             wk_credit <= 1'b0;
         end else begin
             if (wk_valid)
-                write_index <= write_index + 4'd1;
+                write_index <= write_index + 3'd1;
             if (take_queue)
-                read_index <= read_index + 4'd1;
-            queue_count <= queue_count + {4'd0, wk_valid} - {4'd0, take_queue};
+                read_index <= read_index + 3'd1;
+            queue_count <= queue_count + {3'd0, wk_valid} - {3'd0, take_queue};
             if (take_queue)
                 in_record <= ~head_last;
             wk_credit <= take_queue;
@@ -129,6 +130,6 @@ module cap_export (
     assign rsp_sent = ready_held & response_offered;
 
     // protocol checks
-    queue_bound: assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == 5'd16));
+    queue_bound: assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == 4'd8));
 
 endmodule

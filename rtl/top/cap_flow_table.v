@@ -62,6 +62,8 @@ module cap_flow_table (
     genvar b;
     integer lane;
     integer bank;
+    integer source;
+    integer target;
 
     // write pointers by lane
     wire [47:0] pointer_lap [0:7];
@@ -133,11 +135,15 @@ module cap_flow_table (
 
     // banks
     wire [31:0] bank_word [0:7];
+    wire [47:0] bank_lap [0:7];
     wire [79:0] bank_grant;
+    wire [63:0] bank_read_lane;
+    wire [7:0] bank_read_walker;
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             reg [7:0] read_lane;
+            reg read_walker;
             reg read_scrub;
             reg [7:0] write_lane;
             reg write_scrub;
@@ -178,11 +184,13 @@ module cap_flow_table (
             always @(posedge clk) begin
                 if (!rst_n) begin
                     read_lane <= 8'd0;
+                    read_walker <= 1'b0;
                     read_scrub <= 1'b0;
                     write_lane <= 8'd0;
                     write_scrub <= 1'b0;
                 end else begin
                     read_lane <= grant[7:0];
+                    read_walker <= grant[8];
                     read_scrub <= grant[9];
                     write_lane <= read_lane;
                     write_scrub <= read_scrub & scrub_clear & stale;
@@ -228,8 +236,12 @@ module cap_flow_table (
                 .rdata(rdata)
             );
 
+            // the lap is expanded once per bank, and the responses pick it by the registered grants
             assign bank_word[b] = rdata;
+            assign bank_lap[b] = expand_lap(rdata[LAP_HIGH:LAP_LOW], pointer_lap[rdata[LANE_HIGH:LANE_LOW]]);
             assign bank_grant[10*b+9:10*b] = grant;
+            assign bank_read_lane[8*b+7:8*b] = read_lane;
+            assign bank_read_walker[b] = read_walker;
         end
     endgenerate
 
@@ -244,19 +256,40 @@ module cap_flow_table (
 
     // lane responses
     reg [7:0] lane_stage1;
+    reg [31:0] response_bucket [0:7];
+    reg [47:0] response_bucket_lap [0:7];
+    reg [31:0] look_bucket;
+    reg [47:0] look_bucket_lap;
     wire [7:0] response_hit;
     wire [23:0] response_lane;
     wire [71:0] response_addr;
     wire [383:0] response_lap;
 
+    always @* begin
+        look_bucket = 32'd0;
+        look_bucket_lap = 48'd0;
+        for (target = 0; target < 8; target = target + 1) begin
+            response_bucket[target] = 32'd0;
+            response_bucket_lap[target] = 48'd0;
+        end
+        for (source = 0; source < 8; source = source + 1) begin
+            look_bucket = look_bucket | ({32{bank_read_walker[source]}} & bank_word[source]);
+            look_bucket_lap = look_bucket_lap | ({48{bank_read_walker[source]}} & bank_lap[source]);
+            for (target = 0; target < 8; target = target + 1) begin
+                response_bucket[target] = response_bucket[target] | ({32{bank_read_lane[8*source+target]}} & bank_word[source]);
+                response_bucket_lap[target] = response_bucket_lap[target] | ({48{bank_read_lane[8*source+target]}} & bank_lap[source]);
+            end
+        end
+    end
+
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_response
-            wire [31:0] bucket = bank_word[request_hash[32*i+2:32*i]];
+            wire [31:0] bucket = response_bucket[i];
 
             assign response_hit[i] = bucket[VALID] & (bucket[TAG_HIGH:TAG_LOW] == request_hash[32*i+27:32*i+11]);
             assign response_lane[3*i+2:3*i] = bucket[LANE_HIGH:LANE_LOW];
             assign response_addr[9*i+8:9*i] = bucket[ADDR_HIGH:ADDR_LOW];
-            assign response_lap[48*i+47:48*i] = expand_lap(bucket[LAP_HIGH:LAP_LOW], pointer_lap[bucket[LANE_HIGH:LANE_LOW]]);
+            assign response_lap[48*i+47:48*i] = response_bucket_lap[i];
         end
     endgenerate
 
@@ -279,7 +312,6 @@ module cap_flow_table (
     end
 
     // walker result
-    wire [31:0] look_bucket = bank_word[look_hash[2:0]];
     wire look_match = look_bucket[VALID] & (look_bucket[TAG_HIGH:TAG_LOW] == look_hash[27:11]);
 
     always @(posedge clk) begin
@@ -297,7 +329,7 @@ module cap_flow_table (
     always @(posedge clk) begin
         look_lane <= look_bucket[LANE_HIGH:LANE_LOW];
         look_addr <= look_bucket[ADDR_HIGH:ADDR_LOW];
-        look_lap <= expand_lap(look_bucket[LAP_HIGH:LAP_LOW], pointer_lap[look_bucket[LANE_HIGH:LANE_LOW]]);
+        look_lap <= look_bucket_lap;
     end
 
 endmodule

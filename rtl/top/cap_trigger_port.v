@@ -13,49 +13,46 @@ module cap_trigger_port (
     output reg trig_accepted
 );
 
-    reg skid_valid;
-    reg [31:0] skid_hash;
-    reg [295:0] skid_tuple;
+    reg land_valid;
+    reg [31:0] land_hash;
+    reg [295:0] land_tuple;
 
+    // the port reaches only the landing register and its valid flop; every load enable comes from flops
     wire accept = trig_valid & trig_ready;
     wire head_free = ~tq_valid | tq_take;
-    wire head_from_skid = head_free & skid_valid;
-    wire head_from_port = head_free & ~skid_valid & accept;
-    wire skid_load = accept & ~head_from_port;
-    wire head_next = ~head_free | skid_valid | accept;
-    wire skid_next = skid_load | (skid_valid & ~head_free);
+    wire land_free = ~land_valid | head_free;
+    wire head_load = head_free & land_valid;
+    wire head_next = ~head_free | land_valid;
+    wire land_next = (land_valid & ~head_free) | accept;
 
     // occupancy and ready
     always @(posedge clk) begin
         if (!rst_n) begin
             tq_valid <= 1'b0;
-            skid_valid <= 1'b0;
+            land_valid <= 1'b0;
             trig_ready <= 1'b0;
             trig_accepted <= 1'b0;
         end else begin
             tq_valid <= head_next;
-            skid_valid <= skid_next;
-            trig_ready <= ready_in & ~(head_next & skid_next);
+            land_valid <= land_next;
+            trig_ready <= ready_in & ~(head_next & land_next);
             trig_accepted <= accept;
+        end
+    end
+
+    // landing entry, newest trigger
+    always @(posedge clk) begin
+        if (land_free) begin
+            land_hash <= trig_hash;
+            land_tuple <= trig_tuple;
         end
     end
 
     // head entry, oldest trigger
     always @(posedge clk) begin
-        if (head_from_skid) begin
-            tq_hash <= skid_hash;
-            tq_tuple <= skid_tuple;
-        end else if (head_from_port) begin
-            tq_hash <= trig_hash;
-            tq_tuple <= trig_tuple;
-        end
-    end
-
-    // skid entry
-    always @(posedge clk) begin
-        if (skid_load) begin
-            skid_hash <= trig_hash;
-            skid_tuple <= trig_tuple;
+        if (head_load) begin
+            tq_hash <= land_hash;
+            tq_tuple <= land_tuple;
         end
     end
 

@@ -54,7 +54,7 @@ localparam END_NO_BUCKET = 3'd4;
 
 reg [1:0] state;
 reg phase;
-reg [4:0] credits;
+reg [3:0] credits;
 
 reg [15:0] trigger_number;
 reg [31:0] trigger_hash;
@@ -76,6 +76,7 @@ reg issue_armed;
 reg issue_open;
 reg issue_desc;
 reg [2:0] issue_lane;
+reg [7:0] issue_hot;
 reg [8:0] issue_addr;
 reg [47:0] issue_lap;
 reg [9:0] issue_index;
@@ -105,13 +106,15 @@ reg s3_lapped;
 
 reg packet_export;
 reg [9:0] packet_words;
-reg [31:0] packet_tail_keep;
+reg [4:0] packet_tail;
+
+reg [7:0] open_hash_ok;
 
 assign look_hash = trigger_hash;
 assign rd_addr = issue_addr;
 
 wire walking = state == WALK;
-wire credit_ok = credits != 5'd0;
+wire credit_ok = credits != 4'd0;
 
 // issue stage
 wire fire = issue_valid & issue_armed & (issue_addr[0] == phase);
@@ -142,21 +145,53 @@ wire check_abort = check & ~s3_lapped & desc_good & desc_aborted;
 wire check_export = check & ~s3_lapped & desc_good & desc_closed;
 wire [14:0] stored_round = {1'b0, desc_stored} + 15'd31;
 wire [9:0] check_words = stored_round[14:5];
+
+// a data issue at check time holds index 1 to 3, so its compares with the word count reduce to these
+wire stored_above_0 = |desc_stored;
+wire stored_above_32 = (|desc_stored[13:6]) | (desc_stored[5] & (|desc_stored[4:0]));
+wire stored_above_64 = (|desc_stored[13:7]) | (desc_stored[6] & (|desc_stored[5:0]));
+wire stored_above_96 = (|desc_stored[13:7]) | (desc_stored[6] & desc_stored[5] & (|desc_stored[4:0]));
+wire index_beyond = issue_index[1:0] == 2'd1 ? ~stored_above_0 : issue_index[1:0] == 2'd2 ? ~stored_above_32 : ~stored_above_64;
+wire index_within = issue_index[1:0] == 2'd1 ? stored_above_32 : issue_index[1:0] == 2'd2 ? stored_above_64 : stored_above_96;
 wire [16:0] exported_next = {1'b0, exported_count} + 17'd1;
-wire limit_hit = walk_limit != 16'd0 && exported_next >= {1'b0, walk_limit};
+wire limit_next = walk_limit != 16'd0 && exported_next >= {1'b0, walk_limit};
+
+// registered a cycle ahead: descriptor checks are at least four cycles apart
+reg limit_hit;
+
+always @(posedge clk)
+    limit_hit <= limit_next;
 
 // data words
 wire data_word = centre_valid & ~s3_desc;
 wire data_out = data_word & packet_export & (s3_index <= packet_words);
 wire data_last = s3_index == packet_words;
+wire [31:0] packet_tail_keep = packet_tail == 5'd0 ? 32'hffffffff : ~(32'hffffffff << packet_tail);
 
 // an open packet is the newest of its lane, so a passed link needs no lap check
-wire [31:0] pass_hash = open_hash[32*issue_lane +: 32];
-wire pass_hash_ok = pass_hash == trigger_hash;
-wire pass_bp_valid = open_bp_valid[issue_lane];
-wire [2:0] pass_bp_lane = open_bp_lane[3*issue_lane +: 3];
-wire [8:0] pass_bp_addr = open_bp_addr[9*issue_lane +: 9];
-wire [47:0] pass_bp_lap = open_bp_lap[48*issue_lane +: 48];
+// the hash compare is registered per lane: an entry that a link names stays loaded for many cycles
+reg pass_hash_ok;
+reg pass_bp_valid;
+reg [2:0] pass_bp_lane;
+reg [8:0] pass_bp_addr;
+reg [47:0] pass_bp_lap;
+integer lane;
+
+always @* begin
+    pass_hash_ok = 1'b0;
+    pass_bp_valid = 1'b0;
+    pass_bp_lane = 3'd0;
+    pass_bp_addr = 9'd0;
+    pass_bp_lap = 48'd0;
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+        pass_hash_ok = pass_hash_ok | (issue_hot[lane] & open_hash_ok[lane]);
+        pass_bp_valid = pass_bp_valid | (issue_hot[lane] & open_bp_valid[lane]);
+        pass_bp_lane = pass_bp_lane | ({3{issue_hot[lane]}} & open_bp_lane[3*lane +: 3]);
+        pass_bp_addr = pass_bp_addr | ({9{issue_hot[lane]}} & open_bp_addr[9*lane +: 9]);
+        pass_bp_lap = pass_bp_lap | ({48{issue_hot[lane]}} & open_bp_lap[48*lane +: 48]);
+    end
+end
+
 wire pass_ok = pass & pass_hash_ok;
 
 // walk end decisions
@@ -183,8 +218,8 @@ wire candidate_open = check ? check_bp_open : pass ? pass_bp_open : link_open;
 
 // three data reads follow a descriptor before its check tells how many the packet has
 wire [9:0] stream_limit = check ? (check_export ? check_words : 10'd0) : stream_last;
-wire stream_more = issue_desc | (issue_index < stream_limit);
-wire kill_issue = issue_valid & ~issue_desc & check & (~check_export | issue_index > check_words);
+wire stream_more = issue_desc | (check ? check_export & index_within : issue_index < stream_last);
+wire kill_issue = issue_valid & ~issue_desc & check & (~check_export | index_beyond);
 wire issue_free = ~issue_valid | fire | pass | kill_issue;
 wire continue_data = fire & stream_more;
 wire take_link = walking & issue_free & ~continue_data & candidate_valid;
@@ -201,7 +236,7 @@ wire spend = (issue_free & load_armed) | arm_held | start_word | end_word;
 wire refund_check = check & ~check_export;
 wire refund_data = data_word & ~data_out;
 wire refund_issue = kill_issue & issue_armed & ~fire;
-wire [4:0] credits_next = credits - {4'd0, spend} + {4'd0, wk_credit} + {4'd0, refund_check | refund_data} + {4'd0, refund_issue};
+wire [3:0] credits_next = credits - {3'd0, spend} + {3'd0, wk_credit} + {3'd0, refund_check | refund_data} + {3'd0, refund_issue};
 
 wire [56:0] next_position = {issue_lap, issue_addr} + 57'd1;
 
@@ -214,7 +249,7 @@ end
 
 always @(posedge clk) begin
     if (!rst_n)
-        credits <= 5'd16;
+        credits <= 4'd8;
     else
         credits <= credits_next;
 end
@@ -335,6 +370,7 @@ always @(posedge clk) begin
     end else if (issue_free && take_link) begin
         issue_desc <= 1'b1;
         issue_lane <= candidate_lane;
+        issue_hot <= 8'd1 << candidate_lane;
         issue_addr <= candidate_addr;
         issue_lap <= candidate_lap;
         issue_index <= 10'd0;
@@ -389,6 +425,12 @@ always @(posedge clk) begin
     s3_lapped <= lapped;
 end
 
+integer entry;
+
+always @(posedge clk)
+    for (entry = 0; entry < 8; entry = entry + 1)
+        open_hash_ok[entry] <= open_hash[32*entry +: 32] == trigger_hash;
+
 // packet being exported
 always @(posedge clk) begin
     if (!rst_n)
@@ -400,7 +442,7 @@ end
 always @(posedge clk) begin
     if (check_export) begin
         packet_words <= check_words;
-        packet_tail_keep <= desc_stored[4:0] == 5'd0 ? 32'hffffffff : ~(32'hffffffff << desc_stored[4:0]);
+        packet_tail <= desc_stored[4:0];
     end
 end
 
@@ -438,5 +480,10 @@ always @(posedge clk) begin
         wk_last <= data_last;
     end
 end
+
+// the narrowed compares and the registered hash compare rely on these
+check_index: assert property (@(posedge clk) disable iff (!rst_n) check && issue_valid && !issue_desc |-> issue_index != 10'd0 && issue_index <= 10'd3);
+limit_ahead: assert property (@(posedge clk) disable iff (!rst_n) check_export |-> limit_hit == limit_next);
+pass_hash: assert property (@(posedge clk) disable iff (!rst_n) pass |-> pass_hash_ok == (open_hash[32*issue_lane +: 32] == trigger_hash));
 
 endmodule

@@ -259,16 +259,18 @@ module tb_export;
     logic [288:0] walker_pending [$];
     logic [288:0] expected_walk [$];
     int           walker_rate = 100;
-    int           credits = 16;
+    localparam int WALKER_CREDITS = 8;
+
+    int           credits = WALKER_CREDITS;
     int           credits_seen;
 
     always @(posedge clk)
         if (!rst_n) begin
-            credits <= 16;
+            credits <= WALKER_CREDITS;
             wk_valid <= 1'b0;
         end else begin
             credits_seen = credits - int'(wk_valid) + int'(wk_credit);
-            if (credits_seen > 16 || credits_seen < 0)
+            if (credits_seen > WALKER_CREDITS || credits_seen < 0)
                 fail($sformatf("walker credits at %0d", credits_seen));
             if (credits_seen > 0 && walker_pending.size() > 0 && $urandom_range(99) < walker_rate) begin
                 {wk_last, wk_keep, wk_data} <= walker_pending.pop_front();
@@ -620,7 +622,7 @@ module tb_export;
         // credits returned
         begin_test("credits");
         wait_cycles(20);
-        if (credits != 16 || wk_valid)
+        if (credits != WALKER_CREDITS || wk_valid)
             fail($sformatf("walker holds %0d credits when idle", credits));
         if (u_config.held_count != 0)
             fail("responses still counted as held");

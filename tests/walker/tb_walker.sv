@@ -28,6 +28,7 @@ localparam int STORED = 8 + WIRE_LEN;
 localparam int CHAIN = 25;
 localparam int ABORTED = 12;
 localparam int LOOK_LATENCY = 4;
+localparam int CREDITS = 8;
 
 logic clk = 1'b0;
 logic rst_n = 1'b0;
@@ -222,17 +223,22 @@ always @(posedge clk)
     for (int i = 0; i < 8; i++)
         wptr[57*i +: 57] <= lane_w[i];
 
-// credits, returned at once unless held
+// credits, returned as the export queue returns them unless held: a word written at one edge leaves the
+// queue in the next cycle and its credit is registered at the edge after
 bit credit_hold = 1'b0;
 int credit_delay = 0;
 int owed = 0;
 int delay_line [$];
+logic word_queued = 1'b0;
+
+always @(posedge clk)
+    word_queued <= wk_valid;
 
 always @(posedge clk) begin
     int total;
-    total = owed + (wk_valid ? 1 : 0);
+    total = owed + (word_queued ? 1 : 0);
     if (credit_delay > 0) begin
-        delay_line.push_back(wk_valid ? 1 : 0);
+        delay_line.push_back(word_queued ? 1 : 0);
         total = owed;
         if (delay_line.size() > credit_delay)
             total = total + delay_line.pop_front();
@@ -686,7 +692,7 @@ initial begin
     fork
         walk(flow_two, tuple_one, "lapped", rate);
         begin
-            wait (walk_words == 16);
+            wait (walk_words == CREDITS);
             repeat (20) @(posedge clk);
             while (next_position[3] < position_of(newer) + 57'd542) begin
                 queue_write(3, next_position[3], random_word());
