@@ -90,19 +90,93 @@ The scrubber visits the bucket at least once while a lane writes four words, so 
 Pipeline model
 --------------
 
-``model/murphi/flow_pipeline.m`` has one flow bank with two buckets, two lanes, the walker and the scrubber, and two flows that map to the two buckets.
-Each rule firing is one rising edge of ``core_clk``.
-It holds the lanes' request registers, the round-robin arbiter, the read stage with the bank data, the compare stage, the response registers, the write register, the open-packet entries and the walker's link register.
-A bank is not read in the cycle of its write.
-Open entries load at the edge after the response and clear at the edge at which the descriptor write is sampled, which may come at any edge after that.
-The walker's hop compares its link with the open entries in the cycle after the link loads, and otherwise the ring samples the read at the next edge or one edge later.
-A lane's lap is one bit, and a head is one lap or more behind when its lap differs from its lane's.
+``model/murphi/flow_pipeline.m`` follows one flow bank cycle by cycle, with the pipeline that Units states for ``cap_flow_table`` in its section Top.
+Each rule firing is one rising edge of ``core_clk``, and the rule's parameters are the inputs of the cycle before it.
+The model has two lanes, the walker, the scrubber and two buckets of the bank.
+Flow 0 uses the tracked bucket, whose heads the model keeps.
+Flow 1 uses another bucket of the same bank, whose contents the model does not keep, so its requests only take bank cycles and a scrubber read of it finds a stale link or not at will.
+The model holds the lanes' request registers, the round-robin arbiter, the read stage, the compare stage, the response registers, the write at the bank's pins, the scrubber's address and clear flag, the open entries and the walker's lookup and link registers.
 
-The model checks that every lane request returns the head of the request linked before it, that a lookup sees the bucket either before or after each update, that a hop either passes an open packet or reads a written descriptor, that the scrubber never writes over a head of its lane's current lap, that the bank holds the linearized heads whenever the pipeline is empty, that the arbiter never idles with a request pending outside a write cycle, and that the response register loads within eight edges of the request register.
+A lane request or a scrubber clear holds its bank for three cycles, and a lookup or a scrubber scan for one.
+The bank takes no grant in the cycle after a lane's or a clear's grant and none while a write is at its pins.
+The walker asks while its lookup waits and is masked for the two cycles after its grant.
+The scrubber takes only cycles that no lane and no lookup asks for, and never the cycle after its own grant.
+A scan that finds a stale link makes the scrubber's next access a clear at that address, which reads the bucket again and writes only if the link is still stale.
+Open entries load at the edge after the response register and clear at the edge that samples the lane's descriptor write, which may be any edge after they load.
+The walker's link register loads at the edge after ``look_done`` and is compared with the open entries in that cycle or any later one.
+A link found open passes to the entry's back-pointer, which is compared in the next cycle or later.
+A link not found open is taken as a descriptor read, and the walk ends there.
 
-The model adds one bypass that the documents do not state: the compare stage takes the head presented for writing in the same cycle when both name the same bucket.
-Without it, a request granted in the cycle after another request to the same bucket reads the bank before the first head is written, and the model fails.
-With the bypass and a bound of five edges from request register to response register, the model fails too: a lane request can wait behind the scrubber and another lane, and behind the write cycles of both, and its response register loads seven edges after its request register.
+A packet is named by its lane and a one-bit count of its lane's requests, which stands for its address and lap.
+A lane's lap is one bit, and a head is one lap or more behind when its lap bit differs from its lane's.
+The model counts latency from the request register and adds the lane's ``flow_req`` register one edge before it and the lane's ``flow_rsp`` register one edge after the response register.
+A request is uncontended when in its first cycle the bank takes grants and no other lane and no lookup asks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - order
+     - every lane request to the tracked bucket returns the head of the request linked before it
+   * - lookup
+     - a lookup reads the head linked last, or the one before it while that update has not yet been written
+   * - open packets
+     - a hop either passes an open packet or meets a descriptor whose write the ring has sampled
+   * - scrubber
+     - a clear never writes over a head of its lane's current lap
+   * - idle bank
+     - the bank holds the head linked last whenever no access to the tracked bucket is in flight
+   * - response latency
+     - an uncontended request's ``flow_rsp`` register loads four edges after its ``flow_req`` register, which is five stages, and every request's within ten edges, which is eleven stages
+   * - lookup latency
+     - ``look_done`` loads within ten edges of ``look_valid``
+   * - deadlock
+     - every state has a successor, and the two latency bounds hold for every request and for the lookup
+
+Both bounds are the worst cases that the model reaches, and a bound one edge lower fails.
+The worst response starts with a scrubber clear of the other bucket, granted in the cycle before both lanes' request registers load.
+The clear keeps the bank for two more cycles, the lookup then wins the round robin, and the other lane's request takes three cycles, so the request is granted in its seventh cycle.
+The worst lookup waits in the same way for a clear and for both lanes' requests.
+
+Each check was run once on a bad input and fails on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - the bank takes a grant in the cycle after a lane's grant
+     - order fails four edges in, as described below
+   * - response bound of nine edges
+     - response latency fails on the worst case above
+   * - lookup bound of nine edges
+     - lookup latency fails on the worst case above
+   * - uncontended response in four stages
+     - response latency fails on the first request
+   * - a clear writes without checking the link again
+     - scrubber fails when a lane links a fresh head between the scan and the clear
+   * - lookups take any cycle, and a read in a write cycle returns the word before the write
+     - lookup fails when a lookup reads at the edge that writes the head linked before it
+   * - an open entry clears when the descriptor write is at the pins, an edge before the ring samples it
+     - open packets fails when the walker compares its link in that cycle
+   * - a lane's head is written with its lane's lap at the write instead of its request's lap
+     - idle bank fails when the lap steps between the request and the write
+
+Without the free cycle after a grant, both lanes' request registers load at edge 0 with requests for the empty tracked bucket.
+Lane 0 is granted in cycle 0 and lane 1 in cycle 1, so both read the bucket empty, at edges 1 and 2.
+Lane 0's response register loads at edge 2 and its head is written at edge 3.
+Lane 1's response register loads at edge 3 without a back-pointer although lane 0's packet was linked before it, and its head would then overwrite lane 0's and drop that packet from the chain.
+
+The model leaves out the following to finish within five minutes.
+
+* Only one bucket is checked. Requests to the other bucket get no checked back-pointer, and tag mismatches inside a bucket are not modelled.
+* A run has a single lookup, and the walk ends at its first descriptor read, so links from a descriptor's back-pointer are not followed.
+* An edge carries at most one lane event, either one descriptor write or one lap step. Two lanes' descriptor writes, or a descriptor write and a lap step, never meet at one edge.
+* A lane sends its next request only after its open entry has cleared, as in the chain model, and only once nothing still names the packet two requests back.
+* A lap bit steps only when no head of that lane is a lap behind, so no head is ever two laps behind.
+* The scrubber alternates between the two buckets, so it returns to the tracked bucket after one scan of the other bucket instead of 255.
+* The clear sweep, the ring banks' phase and reset are not modelled.
 
 Sizes and run times
 -------------------
@@ -117,15 +191,14 @@ Sizes and run times
    * - ``chain.m``
      - 2 lanes, 4 words, 1 flow, 1 bucket, limit 2
      - 26,089,914
-     - 127 s
+     - 108 s
    * - ``flow_pipeline.m``
-     - 2 lanes, 2 buckets, 2 flows, walker, scrubber
-     - more than 3,660,000, not finished
-     - more than 290 s
+     - 2 lanes, 1 tracked and 1 other bucket, 2 flows, 1 lookup, scrubber
+     - 2,639,764
+     - 46 s
 
 Both run with four threads from ``model/murphi/run.sh``, which fails on any error and on a run longer than five minutes.
-The pipeline model does not finish within that limit at its present size, so the script fails on it and the pipeline's properties are not yet shown for the whole state space.
-Its runs so far found the two counterexamples below before reaching the limit.
+Both passed in the runs that the table lists.
 
 Limits
 ------
@@ -133,5 +206,5 @@ Limits
 The chain model keeps a single flow: with two flows sharing the bucket it did not finish in five minutes.
 Tag mismatches are therefore checked only by the reference model.
 It has no packets without a flow and no lane reset.
-The pipeline model has one bank, so the phase of the ring banks and the other seven flow banks are not in it, and it does not model the clear sweep.
+The pipeline model has one bank, so the other seven flow banks are not in it, and its other cuts are listed with it above.
 The reference model does not model lane resets, the crossing FIFO, the trigger skid buffer or the export back-pressure.

@@ -1,37 +1,34 @@
--- one flow bank, cycle by cycle. each rule firing is one rising edge of core_clk
--- with the inputs of the cycle before it chosen by the ruleset. flow f uses
--- bucket f, so two lanes meet on one bucket and the bypass address compare
--- is exercised; tag mismatches are left to the chain model.
--- a packet is named by its lane and a one-bit count of that lane's requests,
--- which stands for its address and lap. a lane's lap is one bit here: a head is
--- one lap or more behind when its lap differs from its lane's.
-
 const
   LANES: 2;
-  BUCKETS: 2;
-  FLOWS: 2;
-  NONE: FLOWS;
-  REQUESTERS: LANES + 2;
   WALKER: LANES;
   SCRUBBER: LANES + 1;
-  BYPASS: true;
-  RESPONSE_BOUND: 8;
+  SHARED: LANES + 1;
+  -- flow 0 uses the tracked bucket and flow 1 another bucket of the bank,
+  -- whose contents are not kept, so its requests only take bank cycles
+  TRACKED: 0;
+  OTHER: 1;
+  NONE: 2;
+  GAP_AFTER_GRANT: true;
+  UNCONTENDED: 4;
+  RESPONSE_BOUND: 10;
+  LOOKUP_BOUND: 10;
 
 type
   lane_t: 0..LANES-1;
-  bucket_t: 0..BUCKETS-1;
-  flow_t: 0..FLOWS-1;
-  choice_t: 0..FLOWS;
-  who_t: 0..REQUESTERS-1;
+  bucket_t: 0..1;
+  choice_t: 0..NONE;
+  who_t: 0..SCRUBBER;
+  shared_t: 0..SHARED-1;
   sq_t: 0..1;
-  tag_t: 0..1;
   wait_t: 0..RESPONSE_BOUND;
-  bits_t: 0..3;
-  flip_t: 0..LANES;
+  look_wait_t: 0..LOOKUP_BOUND;
+  event_t: 0..2 * LANES;
 
+  -- a packet is named by its lane and a one-bit count of the lane's requests,
+  -- which stands for its address and lap. a head is a lap or more behind when
+  -- its lap bit differs from its lane's
   head_t: record
     valid: boolean;
-    tag: tag_t;
     lane: lane_t;
     sq: sq_t;
     lap: boolean;
@@ -43,99 +40,60 @@ type
     sq: sq_t;
   end;
 
-  op_t: record
+  request_t: record
+    valid: boolean;
+    granted: boolean;
+    bucket: bucket_t;
+    sq: sq_t;
+    lap: boolean;
+    wait: wait_t;
+    contended: boolean;
+  end;
+
+  read_t: record
     valid: boolean;
     who: who_t;
     bucket: bucket_t;
-    tag: tag_t;
-    flow: flow_t;
-    sq: sq_t;
-    lap: boolean;
+    clearing: boolean;
     rdata: head_t;
   end;
 
   write_t: record
     valid: boolean;
     bucket: bucket_t;
-    data: head_t;
     scrub: boolean;
+    data: head_t;
   end;
 
-  request_t: record
+  entry_t: record
     valid: boolean;
-    flow: flow_t;
-    sq: sq_t;
-    lap: boolean;
-    granted: boolean;
-    wait: wait_t;
-  end;
-
-  response_t: record
-    valid: boolean;
-    flow: flow_t;
+    bucket: bucket_t;
     sq: sq_t;
     bp: link_t;
   end;
 
-  open_t: record
-    valid: boolean;
-    flow: flow_t;
-    sq: sq_t;
-    bp: link_t;
-  end;
-
-  walk_phase_t: enum { IDLE, LOOK, HOP, READ };
+  walk_phase_t: enum { IDLE, LOOK, READ, DONE, HOP, FINISHED };
 
 var
-  bank: array [bucket_t] of head_t;
-  ghost: array [bucket_t] of head_t;
-  ghost_before: array [bucket_t] of head_t;
+  bank: head_t;
+  ghost: head_t;
+  before: head_t;
+  updating: boolean;
   lap: array [lane_t] of boolean;
   next_sq: array [lane_t] of sq_t;
-  written: array [lane_t] of boolean;
   request: array [lane_t] of request_t;
-  response: array [lane_t] of response_t;
-  open: array [lane_t] of open_t;
-  stage1: op_t;
+  response: array [lane_t] of entry_t;
+  open: array [lane_t] of entry_t;
+  stage1: read_t;
   stage2: write_t;
-  last_grant: who_t;
-  scrub_bucket: bucket_t;
+  last_grant: shared_t;
+  scrub_address: bucket_t;
+  scrub_clear: boolean;
   walker: record
     phase: walk_phase_t;
-    flow: flow_t;
-    granted: boolean;
+    wait: look_wait_t;
     link: link_t;
   end;
-
-function bucket_of(f: flow_t): bucket_t;
-begin
-  return f;
-end;
-
-function tag_of(f: flow_t): tag_t;
-begin
-  return 0;
-end;
-
-function same_link(a: link_t; b: link_t): boolean;
-begin
-  if a.valid != b.valid then return false; endif;
-  return !a.valid | (a.lane = b.lane & a.sq = b.sq);
-end;
-
-function head_link(h: head_t; tag: tag_t): link_t;
-var link: link_t;
-begin
-  link.valid := h.valid & h.tag = tag;
-  if link.valid then
-    link.lane := h.lane;
-    link.sq := h.sq;
-  else
-    undefine link.lane;
-    undefine link.sq;
-  endif;
-  return link;
-end;
 
 function names(h: head_t; l: lane_t; s: sq_t): boolean;
 begin
@@ -147,22 +105,47 @@ begin
   return k.valid & k.lane = l & k.sq = s;
 end;
 
--- a new request may reuse a count only once nothing still names the old packet
+function same_link(a: link_t; b: link_t): boolean;
+begin
+  if a.valid != b.valid then return false; endif;
+  return !a.valid | (a.lane = b.lane & a.sq = b.sq);
+end;
+
+function head_link(h: head_t): link_t;
+var k: link_t;
+begin
+  k.valid := h.valid;
+  if h.valid then
+    k.lane := h.lane;
+    k.sq := h.sq;
+  else
+    undefine k.lane;
+    undefine k.sq;
+  endif;
+  return k;
+end;
+
+function tracked_read(): boolean;
+begin
+  return stage1.valid & stage1.bucket = TRACKED;
+end;
+
+function tracked_write(): boolean;
+begin
+  return stage2.valid & stage2.bucket = TRACKED;
+end;
+
+-- a new request may reuse a count only once nothing names the old packet
 function named(l: lane_t; s: sq_t): boolean;
 begin
-  for b: bucket_t do
-    if names(bank[b], l, s) | names(ghost[b], l, s) | names(ghost_before[b], l, s) then return true; endif;
-  endfor;
-  if stage1.valid & names(stage1.rdata, l, s) then return true; endif;
-  if stage2.valid & names(stage2.data, l, s) then return true; endif;
+  if names(bank, l, s) | names(ghost, l, s) | (updating & names(before, l, s)) then return true; endif;
+  if tracked_read() & names(stage1.rdata, l, s) then return true; endif;
+  if tracked_write() & names(stage2.data, l, s) then return true; endif;
   for m: lane_t do
     if response[m].valid & link_names(response[m].bp, l, s) then return true; endif;
     if open[m].valid & link_names(open[m].bp, l, s) then return true; endif;
   endfor;
-  if walker.phase = HOP | walker.phase = READ then
-    if link_names(walker.link, l, s) then return true; endif;
-  endif;
-  return false;
+  return (walker.phase = DONE | walker.phase = HOP) & link_names(walker.link, l, s);
 end;
 
 function stale(h: head_t): boolean;
@@ -170,48 +153,43 @@ begin
   return h.valid & h.lap != lap[h.lane];
 end;
 
--- a lap bit flips only once no head of the lane is left behind, so one bit
--- never aliases; the scrubber bound of the chain model covers the rest
+function lane_stale(h: head_t; l: lane_t): boolean;
+begin
+  return stale(h) & h.lane = l;
+end;
+
+-- a lap bit flips only once nothing of the lane is left a lap behind, so one
+-- bit never aliases
 function settled(l: lane_t): boolean;
 begin
-  for b: bucket_t do
-    if stale(bank[b]) & bank[b].lane = l then return false; endif;
-    if stale(ghost[b]) & ghost[b].lane = l then return false; endif;
-    if stale(ghost_before[b]) & ghost_before[b].lane = l then return false; endif;
-  endfor;
-  if stage1.valid & stale(stage1.rdata) then
-    if stage1.rdata.lane = l then return false; endif;
-  endif;
-  if stage2.valid & stale(stage2.data) then
-    if stage2.data.lane = l then return false; endif;
-  endif;
+  if lane_stale(bank, l) | lane_stale(ghost, l) | (updating & lane_stale(before, l)) then return false; endif;
+  if tracked_read() & lane_stale(stage1.rdata, l) then return false; endif;
+  if tracked_write() & lane_stale(stage2.data, l) then return false; endif;
   return !request[l].valid | request[l].lap = lap[l];
 end;
 
 function lane_busy(l: lane_t): boolean;
 begin
-  return request[l].valid | response[l].valid | open[l].valid
-       | (stage1.valid & stage1.who = l);
+  return request[l].valid | response[l].valid | open[l].valid;
 end;
 
-function requesting(w: who_t): boolean;
+function asks(w: shared_t): boolean;
 begin
   if w < LANES then return request[w].valid & !request[w].granted; endif;
-  if w = WALKER then return walker.phase = LOOK & !walker.granted; endif;
-  return true;
+  return walker.phase = LOOK;
 end;
 
--- a link names a written descriptor unless it is the lane's newest packet and
--- that descriptor has not been sampled by the ring bank
-function descriptor_written(k: link_t): boolean;
+-- the lane writes its descriptor once the open entry is loaded, and the
+-- entry clears at the edge that samples the write
+function written(k: link_t): boolean;
 begin
-  return k.sq != (next_sq[k.lane] + 1) % 2 | written[k.lane];
+  return k.sq != (next_sq[k.lane] + 1) % 2 | !lane_busy(k.lane);
 end;
 
+-- idle fields
 procedure clear_head(var h: head_t);
 begin
   h.valid := false;
-  undefine h.tag;
   undefine h.lane;
   undefine h.sq;
   undefine h.lap;
@@ -224,279 +202,303 @@ begin
   undefine k.sq;
 end;
 
+procedure clear_entry(var e: entry_t);
+begin
+  e.valid := false;
+  undefine e.bucket;
+  undefine e.sq;
+  undefine e.bp;
+end;
+
+procedure clear_request(var r: request_t);
+begin
+  r.valid := false;
+  undefine r.granted;
+  undefine r.bucket;
+  undefine r.sq;
+  undefine r.lap;
+  undefine r.wait;
+  undefine r.contended;
+end;
+
+procedure clear_read(var r: read_t);
+begin
+  r.valid := false;
+  undefine r.who;
+  undefine r.bucket;
+  undefine r.clearing;
+  undefine r.rdata;
+end;
+
+procedure clear_write(var w: write_t);
+begin
+  w.valid := false;
+  undefine w.bucket;
+  undefine w.scrub;
+  undefine w.data;
+end;
+
 procedure end_walk();
 begin
-  walker.phase := IDLE;
-  undefine walker.flow;
-  undefine walker.granted;
+  walker.phase := FINISHED;
+  undefine walker.wait;
   undefine walker.link;
 end;
 
-ruleset r0: choice_t; r1: choice_t; descs: bits_t; flip: flip_t; trigger: choice_t; phase_wait: boolean do
+-- each firing is one rising edge of core_clk, with the inputs of the cycle
+-- before it. event is 0 for none, 1 + lane for a descriptor write sampled and
+-- 1 + LANES + lane for a lap step. look starts the lookup when the walker is
+-- idle and holds its link for a cycle when it has one
+ruleset r0: choice_t; r1: choice_t; event: event_t; look: boolean; other_stale: boolean do
   rule "edge"
     (r0 = NONE | (!lane_busy(0) & !named(0, next_sq[0])))
     & (r1 = NONE | (!lane_busy(1) & !named(1, next_sq[1])))
-    & forall l: lane_t do
-        ((descs / (l + 1)) % 2 = 0 | open[l].valid)
-        & (flip != l + 1 | settled(l))
-      endforall
-    & (trigger = NONE | walker.phase = IDLE)
-    & (!phase_wait | walker.phase = HOP)
+    & (event = 0
+       | (event <= LANES & open[event - 1].valid)
+       | (event > LANES & settled(event - LANES - 1)))
+    & (!look | walker.phase = IDLE | walker.phase = HOP)
+    & (!other_stale | (stage1.valid & stage1.who = SCRUBBER & stage1.bucket = OTHER))
   ==>
-  var grant: who_t;
+  var enable: boolean;
       found: boolean;
-      w: who_t;
-      current: head_t;
-      new_stage1: op_t;
-      new_stage2: write_t;
-      bp: link_t;
-      expected: link_t;
-      result: link_t;
+      grant: who_t;
+      w: shared_t;
       l: lane_t;
-      s: sq_t;
+      bp: link_t;
+      result: link_t;
+      is_stale: boolean;
+      new_stage1: read_t;
+      new_stage2: write_t;
+      latency: 0..RESPONSE_BOUND + 2;
+      trigger: boolean;
+      hold: boolean;
   begin
-    -- bank write of the head presented in this cycle
-    if stage2.valid then
+    trigger := look & walker.phase = IDLE;
+    hold := look & walker.phase = HOP;
+
+    -- bank write
+    if stage2.valid & stage2.bucket = TRACKED then
       if stage2.scrub then
-        assert !(bank[stage2.bucket].valid & !stale(bank[stage2.bucket]))
-          "scrubber clears a fresh head";
+        assert !(bank.valid & !stale(bank)) "scrubber clears a fresh head";
       endif;
-      bank[stage2.bucket] := stage2.data;
+      bank := stage2.data;
+      updating := false;
+      undefine before;
     endif;
 
-    -- walker: open-packet pass or ring read of the linked descriptor
-    if walker.phase = READ then
-      assert descriptor_written(walker.link) "hop met neither an open packet nor a written descriptor";
-      end_walk();
-    elsif walker.phase = HOP then
+    -- walker hop, an open-packet pass or a descriptor read
+    if walker.phase = HOP & !hold then
       if !walker.link.valid then
         end_walk();
       else
         l := walker.link.lane;
         if open[l].valid & open[l].sq = walker.link.sq then
-          if open[l].flow != walker.flow then
+          if open[l].bucket != TRACKED then
             end_walk();
           else
             walker.link := open[l].bp;
           endif;
-        elsif phase_wait then
-          walker.phase := READ;
         else
-          assert descriptor_written(walker.link) "hop met neither an open packet nor a written descriptor";
+          assert written(walker.link) "hop meets neither an open packet nor a written descriptor";
           end_walk();
         endif;
       endif;
+    elsif walker.phase = DONE then
+      walker.phase := HOP;
     endif;
 
-    -- open packets: loaded at the edge after the response, cleared when the descriptor write is sampled
+    -- open entries
     for m: lane_t do
-      if (descs / (m + 1)) % 2 = 1 then
-        open[m].valid := false;
-        undefine open[m].flow;
-        undefine open[m].sq;
-        undefine open[m].bp;
-        written[m] := true;
+      if event = m + 1 then
+        clear_entry(open[m]);
       endif;
       if response[m].valid then
-        open[m].valid := true;
-        open[m].flow := response[m].flow;
-        open[m].sq := response[m].sq;
-        open[m].bp := response[m].bp;
-        response[m].valid := false;
-        undefine response[m].flow;
-        undefine response[m].sq;
-        undefine response[m].bp;
+        open[m] := response[m];
+        clear_entry(response[m]);
       endif;
     endfor;
 
-    -- compare stage: tag compare, new head, response register
-    clear_head(current);
-    new_stage2.valid := false;
-    undefine new_stage2.bucket;
-    undefine new_stage2.data;
-    undefine new_stage2.scrub;
+    -- compare stage
+    clear_write(new_stage2);
     if stage1.valid then
-      current := stage1.rdata;
-      if BYPASS & stage2.valid then
-        if stage2.bucket = stage1.bucket then current := stage2.data; endif;
-      endif;
-
       if stage1.who < LANES then
+        -- lane request
         l := stage1.who;
-        bp := head_link(current, stage1.tag);
-        expected := head_link(ghost[stage1.bucket], stage1.tag);
-        assert same_link(bp, expected) "later request does not get the earlier head";
-        ghost_before[stage1.bucket] := ghost[stage1.bucket];
-        ghost[stage1.bucket].valid := true;
-        ghost[stage1.bucket].tag := stage1.tag;
-        ghost[stage1.bucket].lane := l;
-        ghost[stage1.bucket].sq := stage1.sq;
-        ghost[stage1.bucket].lap := stage1.lap;
+        response[l].valid := true;
+        response[l].bucket := stage1.bucket;
+        response[l].sq := request[l].sq;
+        latency := request[l].wait + 2;
+        assert latency <= RESPONSE_BOUND "flow response later than the bound";
+        assert request[l].contended | latency = UNCONTENDED "uncontended flow response not in five stages";
         new_stage2.valid := true;
         new_stage2.bucket := stage1.bucket;
-        new_stage2.data := ghost[stage1.bucket];
         new_stage2.scrub := false;
-        response[l].valid := true;
-        response[l].flow := stage1.flow;
-        response[l].sq := stage1.sq;
-        response[l].bp := bp;
-        request[l].valid := false;
-        undefine request[l].flow;
-        undefine request[l].sq;
-        undefine request[l].lap;
-        undefine request[l].granted;
-        undefine request[l].wait;
+        if stage1.bucket = TRACKED then
+          bp := head_link(stage1.rdata);
+          assert same_link(bp, head_link(ghost)) "request does not get the head linked before it";
+          response[l].bp := bp;
+          updating := true;
+          before := ghost;
+          ghost.valid := true;
+          ghost.lane := l;
+          ghost.sq := request[l].sq;
+          ghost.lap := request[l].lap;
+          new_stage2.data := ghost;
+        else
+          clear_link(response[l].bp);
+        endif;
+        clear_request(request[l]);
       elsif stage1.who = WALKER then
-        result := head_link(current, stage1.tag);
-        assert same_link(result, head_link(ghost[stage1.bucket], stage1.tag))
-             | same_link(result, head_link(ghost_before[stage1.bucket], stage1.tag))
-          "lookup sees neither the bucket before nor after an update";
-        walker.phase := HOP;
-        walker.link := result;
-        undefine walker.granted;
+        -- lookup
+        walker.phase := DONE;
+        walker.link := head_link(stage1.rdata);
+        undefine walker.wait;
       else
-        if stale(current) then
-          new_stage2.valid := true;
-          new_stage2.bucket := stage1.bucket;
-          clear_head(new_stage2.data);
-          new_stage2.scrub := true;
-          if stale(ghost[stage1.bucket]) then
-            ghost_before[stage1.bucket] := ghost[stage1.bucket];
-            clear_head(ghost[stage1.bucket]);
+        -- scrubber scan or clear
+        if stage1.bucket = TRACKED then
+          is_stale := stale(stage1.rdata);
+        else
+          is_stale := other_stale;
+        endif;
+        if stage1.clearing then
+          scrub_clear := false;
+          if is_stale then
+            new_stage2.valid := true;
+            new_stage2.bucket := stage1.bucket;
+            new_stage2.scrub := true;
+            if stage1.bucket = TRACKED then
+              clear_head(new_stage2.data);
+              if stale(ghost) then
+                updating := true;
+                before := ghost;
+                clear_head(ghost);
+              endif;
+            endif;
           endif;
+        elsif is_stale then
+          scrub_clear := true;
+        else
+          scrub_address := (scrub_address + 1) % 2;
         endif;
       endif;
     endif;
 
-    -- grant and bank read, never in the cycle of a bank write
+    -- arbiter
+    enable := !stage2.valid;
+    if GAP_AFTER_GRANT then
+      enable := enable & !(stage1.valid & (stage1.who < LANES | (stage1.who = SCRUBBER & stage1.clearing)));
+    endif;
     found := false;
-    grant := last_grant;
-    if !stage2.valid then
-      for i := 1 to REQUESTERS do
-        w := (last_grant + i) % REQUESTERS;
-        if !found & requesting(w) then
+    grant := SCRUBBER;
+    if enable then
+      for i := 1 to SHARED do
+        w := (last_grant + i) % SHARED;
+        if !found & asks(w) then
           found := true;
           grant := w;
         endif;
       endfor;
+      if !found & !(stage1.valid & stage1.who = SCRUBBER) then
+        found := true;
+      endif;
     endif;
-    if !found then
-      assert !exists v: who_t do requesting(v) endexists | stage2.valid "arbiter idles with a request pending";
-    endif;
+
+    -- lane wait
     for m: lane_t do
       if request[m].valid then
-        assert request[m].wait < RESPONSE_BOUND "flow response later than six cycles";
+        if !request[m].granted & request[m].wait = 1 then
+          request[m].contended := !enable | exists v: shared_t do v != m & asks(v) endexists;
+        endif;
         request[m].wait := request[m].wait + 1;
+        if !request[m].granted & !(found & grant = m) then
+          assert request[m].wait + 3 <= RESPONSE_BOUND "flow response later than the bound";
+        endif;
       endif;
     endfor;
 
-    new_stage1.valid := false;
-    undefine new_stage1.who;
-    undefine new_stage1.bucket;
-    undefine new_stage1.tag;
-    undefine new_stage1.flow;
-    undefine new_stage1.sq;
-    undefine new_stage1.lap;
-    undefine new_stage1.rdata;
+    -- bank read
+    clear_read(new_stage1);
     if found then
-      last_grant := grant;
       new_stage1.valid := true;
       new_stage1.who := grant;
       if grant < LANES then
         l := grant;
-        new_stage1.flow := request[l].flow;
-        new_stage1.bucket := bucket_of(request[l].flow);
-        new_stage1.tag := tag_of(request[l].flow);
-        new_stage1.sq := request[l].sq;
-        new_stage1.lap := request[l].lap;
+        last_grant := grant;
+        new_stage1.bucket := request[l].bucket;
         request[l].granted := true;
       elsif grant = WALKER then
-        new_stage1.flow := walker.flow;
-        new_stage1.bucket := bucket_of(walker.flow);
-        new_stage1.tag := tag_of(walker.flow);
-        walker.granted := true;
+        last_grant := grant;
+        new_stage1.bucket := TRACKED;
+        walker.phase := READ;
       else
-        new_stage1.bucket := scrub_bucket;
-        scrub_bucket := (scrub_bucket + 1) % BUCKETS;
+        new_stage1.bucket := scrub_address;
+        new_stage1.clearing := scrub_clear;
       endif;
-      new_stage1.rdata := bank[new_stage1.bucket];
+      if new_stage1.bucket = TRACKED then
+        new_stage1.rdata := bank;
+      endif;
+      if grant = WALKER then
+        result := head_link(new_stage1.rdata);
+        assert same_link(result, head_link(ghost))
+             | (updating & same_link(result, head_link(before)))
+          "lookup sees neither the bucket before nor after an update";
+      endif;
     endif;
     stage1 := new_stage1;
     stage2 := new_stage2;
 
-    -- request registers and lane laps
+    -- lookup wait
+    if walker.phase = LOOK then
+      assert walker.wait + 3 <= LOOKUP_BOUND "lookup later than the bound";
+      walker.wait := walker.wait + 1;
+    endif;
+
+    -- request registers, lap steps and trigger
     for m: lane_t do
       if (m = 0 & r0 != NONE) | (m = 1 & r1 != NONE) then
-        s := next_sq[m];
         request[m].valid := true;
-        if m = 0 then request[m].flow := r0; else request[m].flow := r1; endif;
-        request[m].sq := s;
-        request[m].lap := lap[m];
         request[m].granted := false;
-        request[m].wait := 0;
-        next_sq[m] := (s + 1) % 2;
-        written[m] := false;
+        if m = 0 then request[m].bucket := r0; else request[m].bucket := r1; endif;
+        request[m].sq := next_sq[m];
+        request[m].lap := lap[m];
+        request[m].wait := 1;
+        request[m].contended := true;
+        next_sq[m] := (next_sq[m] + 1) % 2;
       endif;
-      if flip = m + 1 then
+      if event = LANES + m + 1 then
         lap[m] := !lap[m];
       endif;
     endfor;
-
-    -- trigger
-    if trigger != NONE then
+    if trigger then
       walker.phase := LOOK;
-      walker.flow := trigger;
-      walker.granted := false;
-      clear_link(walker.link);
+      walker.wait := 0;
     endif;
   end;
 endruleset;
 
 startstate
 begin
-  for b: bucket_t do
-    clear_head(bank[b]);
-    clear_head(ghost[b]);
-    clear_head(ghost_before[b]);
-  endfor;
+  clear_head(bank);
+  clear_head(ghost);
+  updating := false;
+  undefine before;
   for l: lane_t do
     lap[l] := false;
     next_sq[l] := 0;
-    written[l] := true;
-    request[l].valid := false;
-    undefine request[l].flow;
-    undefine request[l].sq;
-    undefine request[l].lap;
-    undefine request[l].granted;
-    undefine request[l].wait;
-    response[l].valid := false;
-    undefine response[l].flow;
-    undefine response[l].sq;
-    undefine response[l].bp;
-    open[l].valid := false;
-    undefine open[l].flow;
-    undefine open[l].sq;
-    undefine open[l].bp;
+    clear_request(request[l]);
+    clear_entry(response[l]);
+    clear_entry(open[l]);
   endfor;
-  stage1.valid := false;
-  undefine stage1.who;
-  undefine stage1.bucket;
-  undefine stage1.tag;
-  undefine stage1.flow;
-  undefine stage1.sq;
-  undefine stage1.lap;
-  undefine stage1.rdata;
-  stage2.valid := false;
-  undefine stage2.bucket;
-  undefine stage2.data;
-  undefine stage2.scrub;
-  last_grant := REQUESTERS - 1;
-  scrub_bucket := 0;
-  end_walk();
+  clear_read(stage1);
+  clear_write(stage2);
+  last_grant := SHARED - 1;
+  scrub_address := TRACKED;
+  scrub_clear := false;
+  walker.phase := IDLE;
+  undefine walker.wait;
+  undefine walker.link;
 end;
 
-invariant "bank holds the linearized heads when idle"
-  stage1.valid | stage2.valid | forall b: bucket_t do
-    bank[b].valid = ghost[b].valid
-    & (!bank[b].valid | (bank[b].tag = ghost[b].tag & bank[b].lane = ghost[b].lane & bank[b].sq = ghost[b].sq))
-  endforall;
+invariant "bank holds the linearized head when no update is in flight"
+  tracked_read() | tracked_write()
+  | (bank.valid = ghost.valid & (!bank.valid | (bank.lane = ghost.lane & bank.sq = ghost.sq & bank.lap = ghost.lap)));
