@@ -157,7 +157,8 @@ A lane has at most one such packet, because its next request leaves at least 24 
 Trigger port and walker
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The trigger port is registered at the east edge with a two-entry skid buffer, so ``trig_ready`` comes from a flop.
+The trigger port is registered at the east edge.
+The trigger pins land in a plain register without an enable, so that ``trig_valid`` drives no wide load enable from the pin, and a two-entry buffer behind it keeps ``trig_ready`` a flop without losing a trigger.
 One trigger is walked at a time.
 
 The walker looks up the trigger's hash and then follows back-pointers from the newest packet to older ones.
@@ -173,7 +174,9 @@ Bank read path and export
 
 The 16:1 bank read mux is pipelined.
 Each lane column selects between its two banks into a column register in the channel between them, and a registered AND-OR tree along the north band joins the columns at the centre.
-The export stage under the north pins holds a 16-word walker queue, arbitrates read responses into record boundaries, and drives the port from an output register and a skid register.
+The export stage under the north pins holds an 8-word walker queue, arbitrates read responses into record boundaries, and drives the port from an output register and a skid register.
+The walker holds one credit for each queue word and spends one for each read it issues.
+A credit comes back eight cycles after it is spent (issue, bank read, column register, centre register, check, queue write, queue read, credit count), so eight credits just cover one word per cycle.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -277,8 +280,8 @@ Floorplan
      - size
      - derivation
    * - partition
-     - 86.4 x 54 um
-     - about 2,700 um2 of cells at 58% utilization
+     - 86.4 x 56.7 um
+     - 2,835 um2 of placed cells, scan flops and taps at 58% utilization; the width matches the bank pair above
    * - partition pitch
      - 97.2 um
      - eight across the 778 um die
@@ -295,8 +298,8 @@ Floorplan
      - 8.36 x 42 um
      - fakeram7_256x32
    * - die
-     - about 778 x 222 um (3.5:1)
-     - 54 um partitions, a 14 um cell band, 84 um banks and a 66 um north band, with margins
+     - 778 x 225.2 um (3.46:1)
+     - 56.7 um partitions, a 15.1 um cell band, 84 um banks and a 64.8 um north band, with 2.2 um margins
 
 The partitions sit in a row along the south edge, with the lanes' pins in lane order facing the MAC.
 Above them runs a band of standard-cell rows at least 14 um tall.
@@ -320,5 +323,9 @@ Size
 ----
 
 The partition is planned at 22,000 cells and the top's own logic at 16,000, 192,000 cells in all.
-The locked cell ceilings (44,000 and 32,000) are twice these on purpose, because synthesis settings alone move the count by half.
-The planned sizes are the ones the floorplan is drawn for, and each synthesis's count is recorded with its run.
+The cell ceilings of the limits (44,000 and 32,000) are twice these, because synthesis settings alone move the count by half.
+
+Synthesis gives the partition 14,539 cells at a FIFO depth of 6, the allowed depth nearest the plan, and the top's own logic 45,770.
+The partition is smaller than planned because its parser, hash and writer came out at 2,000 to 5,000 cells each.
+The top is larger than planned for three reasons: every flop of the kit's scan-ready set has only an inverted output, so about 11,000 inverters follow its 13,000 flops; the 48-bit laps that keep positions from aliasing widen the write-pointer copies, the open-packet entries, the walker's checks and the flow table's lap expansion; and the column registers, the export queue and the trigger buffer hold some 4,000 bits of data.
+Nothing was added to reach a size, and the floorplan is drawn for the measured sizes.

@@ -6,18 +6,33 @@ read_constraints
 
 # outline
 # Eight partitions at a 97.2 um pitch set the width. The height stacks the partition, the cell band,
-# the ring banks and the north band, which gives about 3.5:1.
+# the ring banks and a north band of at least 64.8 um, and grows the north band until partitions,
+# SRAMs and cells fill 52% of the core.
 set margin 2.16
 set band 15.12
 set north_band 64.8
+set die_width 778.032
 set lane_master [[ord::get_db] findMaster cap_lane]
 set ring_master [[ord::get_db] findMaster fakeram7_256x256]
 set stack [expr {[ord::dbu_to_microns [$lane_master getHeight]] + $band + [ord::dbu_to_microns [$ring_master getHeight]] + $north_band}]
-set outline_height [expr {ceil((2 * $margin + $stack) / 0.27) * 0.27}]
-initialize_floorplan -die_area [list 0 0 778.032 $outline_height] -core_area [list $margin $margin [expr {778.032 - $margin}] [expr {$outline_height - $margin}]] -site asap7sc7p5t
+
+# Scan flops, taps and repair buffers added about half to the synthesized cell area at placement.
+set cell_growth 1.5
+set filled 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set filled [expr {$filled + $area}]
+    } else {
+        set filled [expr {$filled + $cell_growth * $area}]
+    }
+}
+set core_height [expr {max($stack, $filled / (0.52 * ($die_width - 2 * $margin)))}]
+set outline_height [expr {ceil((2 * $margin + $core_height) / 0.27) * 0.27}]
+initialize_floorplan -die_area [list 0 0 $die_width $outline_height] -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$outline_height - $margin}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
-set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
 proc lane_of {inst} {
