@@ -127,15 +127,15 @@ module cap_flow_table (
         end
     end
 
-    // walker request
+    // walker request, masked until its result
     reg look_stage1;
+    reg look_stage2;
     reg walker_granted;
 
-    wire look_busy = look_stage1 | look_done;
+    wire look_busy = look_stage1 | look_stage2 | look_done;
 
     // banks
     wire [31:0] bank_word [0:7];
-    wire [47:0] bank_lap [0:7];
     wire [79:0] bank_grant;
     wire [63:0] bank_read_lane;
     wire [7:0] bank_read_walker;
@@ -236,9 +236,7 @@ module cap_flow_table (
                 .rdata(rdata)
             );
 
-            // the lap is expanded once per bank, and the responses pick it by the registered grants
             assign bank_word[b] = rdata;
-            assign bank_lap[b] = expand_lap(rdata[LAP_HIGH:LAP_LOW], pointer_lap[rdata[LANE_HIGH:LANE_LOW]]);
             assign bank_grant[10*b+9:10*b] = grant;
             assign bank_read_lane[8*b+7:8*b] = read_lane;
             assign bank_read_walker[b] = read_walker;
@@ -254,82 +252,96 @@ module cap_flow_table (
         end
     end
 
-    // lane responses
-    reg [7:0] lane_stage1;
+    // bucket read by each lane and by the walker, zero without a read, so a hit implies the read
     reg [31:0] response_bucket [0:7];
-    reg [47:0] response_bucket_lap [0:7];
     reg [31:0] look_bucket;
-    reg [47:0] look_bucket_lap;
-    wire [7:0] response_hit;
-    wire [23:0] response_lane;
-    wire [71:0] response_addr;
-    wire [383:0] response_lap;
 
     always @* begin
         look_bucket = 32'd0;
-        look_bucket_lap = 48'd0;
-        for (target = 0; target < 8; target = target + 1) begin
+        for (target = 0; target < 8; target = target + 1)
             response_bucket[target] = 32'd0;
-            response_bucket_lap[target] = 48'd0;
-        end
         for (source = 0; source < 8; source = source + 1) begin
             look_bucket = look_bucket | ({32{bank_read_walker[source]}} & bank_word[source]);
-            look_bucket_lap = look_bucket_lap | ({48{bank_read_walker[source]}} & bank_lap[source]);
-            for (target = 0; target < 8; target = target + 1) begin
+            for (target = 0; target < 8; target = target + 1)
                 response_bucket[target] = response_bucket[target] | ({32{bank_read_lane[8*source+target]}} & bank_word[source]);
-                response_bucket_lap[target] = response_bucket_lap[target] | ({48{bank_read_lane[8*source+target]}} & bank_lap[source]);
-            end
         end
     end
+
+    // lane responses
+    // the bucket fields are registered first and the lap is expanded in the next cycle against a pointer
+    // that is one cycle later, which only grows and keeps a scrubbed link less than two laps behind
+    reg [7:0] lane_stage1;
+    reg [7:0] lane_stage2;
+    reg [7:0] bucket_hit;
+    reg [23:0] bucket_lane;
+    reg [71:0] bucket_addr;
+    reg [15:0] bucket_lap;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_response
             wire [31:0] bucket = response_bucket[i];
+            wire [2:0] link_lane = bucket_lane[3*i+2:3*i];
 
-            assign response_hit[i] = bucket[VALID] & (bucket[TAG_HIGH:TAG_LOW] == request_hash[32*i+27:32*i+11]);
-            assign response_lane[3*i+2:3*i] = bucket[LANE_HIGH:LANE_LOW];
-            assign response_addr[9*i+8:9*i] = bucket[ADDR_HIGH:ADDR_LOW];
-            assign response_lap[48*i+47:48*i] = response_bucket_lap[i];
+            always @(posedge clk) begin
+                bucket_hit[i] <= bucket[VALID] & (bucket[TAG_HIGH:TAG_LOW] == request_hash[32*i+27:32*i+11]);
+                bucket_lane[3*i+2:3*i] <= bucket[LANE_HIGH:LANE_LOW];
+                bucket_addr[9*i+8:9*i] <= bucket[ADDR_HIGH:ADDR_LOW];
+                bucket_lap[2*i+1:2*i] <= bucket[LAP_HIGH:LAP_LOW];
+            end
+
+            always @(posedge clk) begin
+                lane_rsp_bp_lane[3*i+2:3*i] <= link_lane;
+                lane_rsp_bp_addr[9*i+8:9*i] <= bucket_addr[9*i+8:9*i];
+                lane_rsp_bp_lap[48*i+47:48*i] <= expand_lap(bucket_lap[2*i+1:2*i], pointer_lap[link_lane]);
+            end
         end
     endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
             lane_stage1 <= 8'd0;
+            lane_stage2 <= 8'd0;
             lane_rsp_valid <= 8'd0;
             lane_rsp_bp_valid <= 8'd0;
         end else begin
             lane_stage1 <= lane_granted;
-            lane_rsp_valid <= lane_stage1;
-            lane_rsp_bp_valid <= lane_stage1 & response_hit;
+            lane_stage2 <= lane_stage1;
+            lane_rsp_valid <= lane_stage2;
+            lane_rsp_bp_valid <= bucket_hit;
         end
     end
 
-    always @(posedge clk) begin
-        lane_rsp_bp_lane <= response_lane;
-        lane_rsp_bp_addr <= response_addr;
-        lane_rsp_bp_lap <= response_lap;
-    end
+    // walker result, in the same two steps
+    reg look_bucket_hit;
+    reg [2:0] look_bucket_lane;
+    reg [8:0] look_bucket_addr;
+    reg [1:0] look_bucket_lap;
 
-    // walker result
-    wire look_match = look_bucket[VALID] & (look_bucket[TAG_HIGH:TAG_LOW] == look_hash[27:11]);
+    always @(posedge clk) begin
+        look_bucket_hit <= look_bucket[VALID] & (look_bucket[TAG_HIGH:TAG_LOW] == look_hash[27:11]);
+        look_bucket_lane <= look_bucket[LANE_HIGH:LANE_LOW];
+        look_bucket_addr <= look_bucket[ADDR_HIGH:ADDR_LOW];
+        look_bucket_lap <= look_bucket[LAP_HIGH:LAP_LOW];
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             look_stage1 <= 1'b0;
+            look_stage2 <= 1'b0;
             look_done <= 1'b0;
             look_hit <= 1'b0;
         end else begin
             look_stage1 <= walker_granted;
-            look_done <= look_stage1;
-            look_hit <= look_stage1 & look_match;
+            look_stage2 <= look_stage1;
+            look_done <= look_stage2;
+            look_hit <= look_bucket_hit;
         end
     end
 
     always @(posedge clk) begin
-        look_lane <= look_bucket[LANE_HIGH:LANE_LOW];
-        look_addr <= look_bucket[ADDR_HIGH:ADDR_LOW];
-        look_lap <= look_bucket_lap;
+        look_lane <= look_bucket_lane;
+        look_addr <= look_bucket_addr;
+        look_lap <= expand_lap(look_bucket_lap, pointer_lap[look_bucket_lane]);
     end
 
 endmodule

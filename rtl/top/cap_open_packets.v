@@ -19,7 +19,7 @@ module cap_open_packets (
     output reg [383:0] open_lap,
     output reg [255:0] open_hash,
     output reg [7:0]   open_bp_valid,
-    output reg [23:0]  open_bp_lane,
+    output reg [63:0]  open_bp_hot,
     output reg [71:0]  open_bp_addr,
     output reg [383:0] open_bp_lap
 );
@@ -35,19 +35,18 @@ generate
         always @(posedge clk) begin
             if (!rst_n)
                 open_valid[i] <= 1'b0;
-            else if (lane_rsp_valid[i])
-                open_valid[i] <= 1'b1;
-            else if (written)
-                open_valid[i] <= 1'b0;
+            else
+                open_valid[i] <= lane_rsp_valid[i] | (open_valid[i] & ~written);
         end
 
+        // back-pointer lane one-hot for the walker's pass
         always @(posedge clk) begin
             if (lane_rsp_valid[i]) begin
                 open_addr[9*i+8:9*i] <= lane_rsp_addr[9*i+8:9*i];
                 open_lap[48*i+47:48*i] <= lane_rsp_lap[48*i+47:48*i];
                 open_hash[32*i+31:32*i] <= lane_rsp_hash[32*i+31:32*i];
                 open_bp_valid[i] <= lane_rsp_bp_valid[i];
-                open_bp_lane[3*i+2:3*i] <= lane_rsp_bp_lane[3*i+2:3*i];
+                open_bp_hot[8*i+7:8*i] <= 8'd1 << lane_rsp_bp_lane[3*i+2:3*i];
                 open_bp_addr[9*i+8:9*i] <= lane_rsp_bp_addr[9*i+8:9*i];
                 open_bp_lap[48*i+47:48*i] <= lane_rsp_bp_lap[48*i+47:48*i];
             end

@@ -22,7 +22,7 @@ module cap_walker (
     input      [383:0] open_lap,
     input      [255:0] open_hash,
     input      [7:0]   open_bp_valid,
-    input      [23:0]  open_bp_lane,
+    input      [63:0]  open_bp_hot,
     input      [71:0]  open_bp_addr,
     input      [383:0] open_bp_lap,
 
@@ -172,23 +172,32 @@ wire [31:0] packet_tail_keep = packet_tail == 5'd0 ? 32'hffffffff : ~(32'hffffff
 // the hash compare is registered per lane: an entry that a link names stays loaded for many cycles
 reg pass_hash_ok;
 reg pass_bp_valid;
-reg [2:0] pass_bp_lane;
+reg [7:0] pass_bp_hot;
 reg [8:0] pass_bp_addr;
 reg [47:0] pass_bp_lap;
 integer lane;
 
 always @* begin
     pass_hash_ok = 1'b0;
-    pass_bp_valid = 1'b0;
-    pass_bp_lane = 3'd0;
-    pass_bp_addr = 9'd0;
-    pass_bp_lap = 48'd0;
-    for (lane = 0; lane < 8; lane = lane + 1) begin
+    for (lane = 0; lane < 8; lane = lane + 1)
         pass_hash_ok = pass_hash_ok | (issue_hot[lane] & open_hash_ok[lane]);
-        pass_bp_valid = pass_bp_valid | (issue_hot[lane] & open_bp_valid[lane]);
-        pass_bp_lane = pass_bp_lane | ({3{issue_hot[lane]}} & open_bp_lane[3*lane +: 3]);
-        pass_bp_addr = pass_bp_addr | ({9{issue_hot[lane]}} & open_bp_addr[9*lane +: 9]);
-        pass_bp_lap = pass_bp_lap | ({48{issue_hot[lane]}} & open_bp_lap[48*lane +: 48]);
+end
+
+wire [2:0] pass_bp_lane = {|pass_bp_hot[7:4], |(pass_bp_hot & 8'hcc), |(pass_bp_hot & 8'haa)};
+
+// open entry that the passed back-pointer names
+reg pass_named_valid;
+reg [8:0] pass_named_addr;
+reg [47:0] pass_named_lap;
+
+always @* begin
+    pass_named_valid = 1'b0;
+    pass_named_addr = 9'd0;
+    pass_named_lap = 48'd0;
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+        pass_named_valid = pass_named_valid | (pass_bp_hot[lane] & open_valid[lane]);
+        pass_named_addr = pass_named_addr | ({9{pass_bp_hot[lane]}} & open_addr[9*lane +: 9]);
+        pass_named_lap = pass_named_lap | ({48{pass_bp_hot[lane]}} & open_lap[48*lane +: 48]);
     end
 end
 
@@ -209,10 +218,38 @@ wire candidate_valid = (link_from_check | link_from_pass | link_valid) & ~walk_s
 wire [2:0] candidate_lane = check ? desc_bp_lane : pass ? pass_bp_lane : link_lane;
 wire [8:0] candidate_addr = check ? desc_bp_addr : pass ? pass_bp_addr : link_addr;
 wire [47:0] candidate_lap = check ? desc_bp_lap : pass ? pass_bp_lap : link_lap;
+wire [7:0] candidate_hot = check ? 8'd1 << desc_bp_lane : pass ? pass_bp_hot : 8'd1 << link_lane;
+
+// a pass follows its issue load by one cycle, so the back-pointer of the candidate's open entry is registered
+// each cycle; an entry's fields change only when it is loaded, which cannot happen while it is open
+reg candidate_bp_valid;
+reg [7:0] candidate_bp_hot;
+reg [8:0] candidate_bp_addr;
+reg [47:0] candidate_bp_lap;
+
+always @* begin
+    candidate_bp_valid = 1'b0;
+    candidate_bp_hot = 8'd0;
+    candidate_bp_addr = 9'd0;
+    candidate_bp_lap = 48'd0;
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+        candidate_bp_valid = candidate_bp_valid | (candidate_hot[lane] & open_bp_valid[lane]);
+        candidate_bp_hot = candidate_bp_hot | ({8{candidate_hot[lane]}} & open_bp_hot[8*lane +: 8]);
+        candidate_bp_addr = candidate_bp_addr | ({9{candidate_hot[lane]}} & open_bp_addr[9*lane +: 9]);
+        candidate_bp_lap = candidate_bp_lap | ({48{candidate_hot[lane]}} & open_bp_lap[48*lane +: 48]);
+    end
+end
+
+always @(posedge clk) begin
+    pass_bp_valid <= candidate_bp_valid;
+    pass_bp_hot <= candidate_bp_hot;
+    pass_bp_addr <= candidate_bp_addr;
+    pass_bp_lap <= candidate_bp_lap;
+end
 
 // each source is compared on its own, so the descriptor check and the compare run side by side
 wire check_bp_open = open_valid[desc_bp_lane] && open_addr[9*desc_bp_lane +: 9] == desc_bp_addr && open_lap[48*desc_bp_lane +: 48] == desc_bp_lap;
-wire pass_bp_open = open_valid[pass_bp_lane] && open_addr[9*pass_bp_lane +: 9] == pass_bp_addr && open_lap[48*pass_bp_lane +: 48] == pass_bp_lap;
+wire pass_bp_open = pass_named_valid && pass_named_addr == pass_bp_addr && pass_named_lap == pass_bp_lap;
 wire link_open = open_valid[link_lane] && open_addr[9*link_lane +: 9] == link_addr && open_lap[48*link_lane +: 48] == link_lap;
 wire candidate_open = check ? check_bp_open : pass ? pass_bp_open : link_open;
 
@@ -236,7 +273,8 @@ wire spend = (issue_free & load_armed) | arm_held | start_word | end_word;
 wire refund_check = check & ~check_export;
 wire refund_data = data_word & ~data_out;
 wire refund_issue = kill_issue & issue_armed & ~fire;
-wire [3:0] credits_next = credits - {3'd0, spend} + {3'd0, wk_credit} + {3'd0, refund_check | refund_data} + {3'd0, refund_issue};
+wire [3:0] credits_kept = credits + {3'd0, wk_credit} + {3'd0, refund_check | refund_data} + {3'd0, refund_issue};
+wire [3:0] credits_next = spend ? credits_kept - 4'd1 : credits_kept;
 
 wire [56:0] next_position = {issue_lap, issue_addr} + 57'd1;
 
@@ -351,13 +389,15 @@ always @(posedge clk) begin
         issue_valid <= continue_data | take_link;
         issue_armed <= load_armed;
         issue_open <= ~continue_data & take_link & candidate_open;
-        if (continue_data)
-            rd_select <= {7'd0, load_armed} << issue_lane;
+        if (!load_armed)
+            rd_select <= 8'd0;
+        else if (continue_data)
+            rd_select <= issue_hot;
         else
-            rd_select <= {7'd0, load_armed} << candidate_lane;
+            rd_select <= candidate_hot;
     end else if (arm_held) begin
         issue_armed <= 1'b1;
-        rd_select <= 8'd1 << issue_lane;
+        rd_select <= issue_hot;
     end
 end
 
@@ -370,7 +410,7 @@ always @(posedge clk) begin
     end else if (issue_free && take_link) begin
         issue_desc <= 1'b1;
         issue_lane <= candidate_lane;
-        issue_hot <= 8'd1 << candidate_lane;
+        issue_hot <= candidate_hot;
         issue_addr <= candidate_addr;
         issue_lap <= candidate_lap;
         issue_index <= 10'd0;
@@ -481,9 +521,10 @@ always @(posedge clk) begin
     end
 end
 
-// the narrowed compares and the registered hash compare rely on these
-check_index: assert property (@(posedge clk) disable iff (!rst_n) check && issue_valid && !issue_desc |-> issue_index != 10'd0 && issue_index <= 10'd3);
-limit_ahead: assert property (@(posedge clk) disable iff (!rst_n) check_export |-> limit_hit == limit_next);
-pass_hash: assert property (@(posedge clk) disable iff (!rst_n) pass |-> pass_hash_ok == (open_hash[32*issue_lane +: 32] == trigger_hash));
+// the narrowed compares and the registered hash compare and back-pointer rely on these
+check_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) check && issue_valid && !issue_desc |-> issue_index != 10'd0 && issue_index <= 10'd3);
+limit_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) check_export |-> limit_hit == limit_next);
+pass_hash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass |-> pass_hash_ok == (open_hash[32*issue_lane +: 32] == trigger_hash));
+pass_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass |-> pass_bp_valid == open_bp_valid[issue_lane] && pass_bp_hot == open_bp_hot[8*issue_lane +: 8] && pass_bp_addr == open_bp_addr[9*issue_lane +: 9] && pass_bp_lap == open_bp_lap[48*issue_lane +: 48]);
 
 endmodule

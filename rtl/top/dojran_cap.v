@@ -507,7 +507,7 @@ wire [71:0]  open_addr;
 wire [383:0] open_lap;
 wire [255:0] open_hash;
 wire [7:0]   open_bp_valid;
-wire [23:0]  open_bp_lane;
+wire [63:0]  open_bp_hot;
 wire [71:0]  open_bp_addr;
 wire [383:0] open_bp_lap;
 
@@ -529,7 +529,7 @@ cap_open_packets u_open_packets (
     .open_lap          (open_lap),
     .open_hash         (open_hash),
     .open_bp_valid     (open_bp_valid),
-    .open_bp_lane      (open_bp_lane),
+    .open_bp_hot       (open_bp_hot),
     .open_bp_addr      (open_bp_addr),
     .open_bp_lap       (open_bp_lap)
 );
@@ -585,7 +585,7 @@ cap_walker u_walker (
     .open_lap      (open_lap),
     .open_hash     (open_hash),
     .open_bp_valid (open_bp_valid),
-    .open_bp_lane  (open_bp_lane),
+    .open_bp_hot   (open_bp_hot),
     .open_bp_addr  (open_bp_addr),
     .open_bp_lap   (open_bp_lap),
     .rd_select     (rd_select),

@@ -65,6 +65,7 @@ module tb_flow_table;
     bit [31:0] pending_hash [8];
     bit [56:0] pending_link [8];
     longint pending_cycle [8];
+    longint head_cycle [8];
     longint last_request_cycle [8];
 
     // walker
@@ -171,7 +172,7 @@ module tb_flow_table;
 
     task automatic check_order(int bank, int granted);
         longint grant_cycle;
-        grant_cycle = cycle - 2;
+        grant_cycle = cycle - 3;
         for (int j = 0; j < 9; j++) begin
             bit waiting;
             if (j == granted)
@@ -211,6 +212,8 @@ module tb_flow_table;
                     max_latency = latency;
                 pending[i] = 1'b0;
                 check_order(int'(hash[2:0]), i);
+                if (head_cycle[i] != cycle - 1)
+                    fail($sformatf("lane %0d response without its head written in the cycle before", i));
                 if (lane_rsp_hash[32*i +: 32] != hash || lane_rsp_addr[9*i +: 9] != link[8:0] || lane_rsp_lap[48*i +: 48] != link[56:9])
                     fail($sformatf("lane %0d response carries the wrong request link", i));
                 expect_valid = model_valid[index] && model_tag[index] == hash[27:11];
@@ -236,7 +239,7 @@ module tb_flow_table;
         end
     endtask
 
-    // bank writes: lane heads and scrubber clears
+    // bank writes: lane heads, presented in the cycle before the response, and scrubber clears
     task automatic check_writes();
         if (!sweep_done)
             return;
@@ -258,16 +261,15 @@ module tb_flow_table;
                 bit found;
                 found = 1'b0;
                 for (int i = 0; i < 8; i++) begin
-                    if (lane_rsp_valid[i] && pending_hash[i][2:0] == 3'(b)) begin
-                        bit [31:0] head;
-                        head = {1'b1, pending_hash[i][27:11], 3'(i), pending_link[i][8:0], pending_link[i][10:9]};
+                    bit [31:0] head;
+                    head = {1'b1, pending_hash[i][27:11], 3'(i), pending_link[i][8:0], pending_link[i][10:9]};
+                    if (pending[i] && pending_hash[i][2:0] == 3'(b) && bank_addr[b] == pending_hash[i][10:3] && bank_wdata[b] == head) begin
                         found = 1'b1;
-                        if (bank_addr[b] != pending_hash[i][10:3] || bank_wdata[b] != head)
-                            fail($sformatf("bank %0d writes %0h at %0d, lane %0d head is %0h at %0d", b, bank_wdata[b], bank_addr[b], i, head, pending_hash[i][10:3]));
+                        head_cycle[i] = cycle;
                     end
                 end
                 if (!found)
-                    fail($sformatf("bank %0d writes %0h with no lane response", b, bank_wdata[b]));
+                    fail($sformatf("bank %0d writes %0h at %0d, no waiting lane has that head", b, bank_wdata[b], bank_addr[b]));
             end
         end
     endtask
@@ -378,6 +380,7 @@ module tb_flow_table;
             pending[i] = 1'b1;
             pending_link[i] = link;
             pending_cycle[i] = cycle;
+            head_cycle[i] = -1;
             last_request_cycle[i] = cycle;
             last_link[i] = link;
             lane_req_valid[i] = 1'b1;

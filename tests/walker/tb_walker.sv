@@ -68,7 +68,7 @@ logic [71:0]   open_addr;
 logic [383:0]  open_lap;
 logic [255:0]  open_hash;
 logic [7:0]    open_bp_valid;
-logic [23:0]   open_bp_lane;
+logic [63:0]   open_bp_hot;
 logic [71:0]   open_bp_addr;
 logic [383:0]  open_bp_lap;
 
@@ -137,7 +137,7 @@ cap_open_packets u_open (
     .open_lap          (open_lap),
     .open_hash         (open_hash),
     .open_bp_valid     (open_bp_valid),
-    .open_bp_lane      (open_bp_lane),
+    .open_bp_hot       (open_bp_hot),
     .open_bp_addr      (open_bp_addr),
     .open_bp_lap       (open_bp_lap)
 );
@@ -162,7 +162,7 @@ cap_walker u_walker (
     .open_lap      (open_lap),
     .open_hash     (open_hash),
     .open_bp_valid (open_bp_valid),
-    .open_bp_lane  (open_bp_lane),
+    .open_bp_hot   (open_bp_hot),
     .open_bp_addr  (open_bp_addr),
     .open_bp_lap   (open_bp_lap),
     .rd_select     (rd_select),
