@@ -550,6 +550,6 @@ The ``core_rst_n`` pin of the partition is a synchronous reset in the ``core_clk
      - chain 0 lane clock rising edge, chain 1 lane clock falling edge, chains 2 and 3 core clock
 
 A lane has at most one flow request outstanding.
-Without contention, the response register loads four edges after the lane's ``flow_req`` register, five stages in all against the six allowed.
-Requests of other lanes waiting for the same bank delay it by up to three cycles each, about 28 cycles at worst, which is still inside the 30 cycles between two requests of one lane.
+Without contention, the lane's ``flow_rsp`` register loads five edges after its ``flow_req`` register, six stages in all against the six allowed.
+Requests of other lanes waiting for the same bank delay it by up to three cycles each, about 29 cycles at worst, which is still inside the 30 cycles between two requests of one lane.
 The request of every packet leaves exactly 24 lane cycles after the packet's first half-word at the pins, plus a fixed latency, whatever its length.

@@ -197,8 +197,8 @@ Cycle budgets
      - cycles
      - allowed
    * - hash to back-pointer
-     - lane ``flow_req`` register; top request register near the flow banks; arbiter and bank read; tag compare into the response register (the new head is written in the next cycle); lane ``flow_rsp`` register
-     - 5
+     - lane ``flow_req`` register; top request register near the flow banks; arbiter and bank read; tag compare into the bucket register (the new head is presented for writing); lap expansion into the response register; lane ``flow_rsp`` register
+     - 6
      - 6
    * - one chain hop
      - walker link register loaded; bank address sampled by the SRAM (one more cycle if the bank's phase is wrong); SRAM read and bank select into the column register; column tree into the centre register; lap and descriptor check loads the next link register
@@ -206,6 +206,7 @@ Cycle budgets
      - 5
 
 The hop loop is four clock edges from one link register load to the next, five with a phase wait.
+The lap expansion took a stage of its own after placement showed the bank read, the pointer select and the 46-bit decrement 120 ps too long for one cycle, so the flow response uses all six stages that the requirement allows.
 A 1,500-byte packet's record is 49 words, so one phase wait per hop at most costs 2% of the export rate.
 
 Clocks

@@ -149,10 +149,11 @@ The top's units and their owners of each signal:
      - out
      - level; drives ``flow_ready`` and the trigger port's ``ready_in``
 
-Cycles of a lane request: edge 0 the request register loads; cycle 0 arbiter grant and bank address; edge 1 the bank reads; cycle 1 tag compare; edge 2 the response register loads and the new head is presented for writing; edge 3 the bank writes it.
+Cycles of a lane request: edge 0 the request register loads; cycle 0 arbiter grant and bank address; edge 1 the bank reads; cycle 1 tag compare; edge 2 the bucket fields are registered and the new head is presented for writing; edge 3 the bank writes it, and the response register loads with the lap expanded against the lane's write pointer of that cycle.
+The write pointer only grows and a linked position is less than two laps behind it, so the later pointer expands the lap exactly.
 A lane request or a scrubber clear therefore holds its bank for three cycles, and a lookup or a scrubber scan for one.
 After a read-modify-write grant the bank takes no grant in the next cycle, and none while a write is at its pins, so the next read of the bank is at edge 4 or later and sees the new head.
-The walker is masked for the two cycles after its grant, while its ``look_valid`` is still high.
+The walker is masked for the three cycles after its grant, while its ``look_valid`` is still high, and its lookup result loads at edge 3 alike.
 The scrubber takes only bank cycles that no lane and no lookup asks for.
 A scan read that finds a stale link turns the scrubber's next access into a clear at that address, and the clear reads the bucket again in its own read-modify-write slot and writes only if the link is still stale.
 A lookup that reads the bucket at edge 4 or later sees the new head.
