@@ -76,5 +76,62 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 2,835
      - `FIFO depth`_
 
+   * - 5
+     - dojran_cap
+     - detailed placement, trigger landing register, 8-word export queue
+     - 44,200 at synthesis
+     - -215.2
+     - +245.1
+     -
+     - not routed
+     - not routed
+     -
+     - `Top timing in the RTL`_
+   * - 6
+     - dojran_cap
+     - detailed placement, one-hot issue lane, lap expanded once per bank
+     - 45,155 at synthesis
+     - -150.9
+     - +245.1
+     -
+     - not routed
+     - not routed
+     -
+     - `Top timing in the RTL`_
+   * - 7
+     - dojran_cap
+     - detailed placement, registered limit and hash compares
+     - 45,802 at synthesis
+     - -120.2 / -7,613
+     - +245.1
+     -
+     - not routed
+     - not routed
+     -
+     - `Top timing in the RTL`_
+   * - 8
+     - dojran_cap
+     - detailed placement, outline 778 x 245.2 um for 52%
+     - 45,802 at synthesis
+     - -93.7 / -12,872
+     - +245.1
+     -
+     - not routed
+     - not routed
+     -
+     - `Top timing in the RTL`_
+   * - 9
+     - dojran_cap
+     - detailed placement, lap expansion in its own stage, registered open back-pointer
+     - 44,513 at synthesis
+     - +3.3 / 0
+     - +245.1
+     - +47
+     - not routed
+     - not routed
+     -
+     - `Top timing in the RTL`_
+
 .. _FIFO depth: fifo_depth.rst
 .. _First placement: first_placement.rst
+.. _Top timing in the RTL: top_timing.rst
