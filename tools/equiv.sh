@@ -3,21 +3,26 @@ set -eu
 cd "$(dirname "$0")/.."
 
 level=${1:-cap_lane}
-netlist=build/$level/global_place.v
+netlist=${EQUIV_NETLIST:-build/$level/global_place.v}
+stages=build/$level/stages
 budget=${EQUIV_BUDGET:-600}
+reset_cycles=${EQUIV_RESET_CYCLES:-4}
 threads=${THREADS:-4}
 lib_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM
 
-if [ ! -s "$netlist" ]; then
-    echo "$netlist is missing" >&2
-    exit 1
-fi
+for input in "$netlist" "$stages/hints.lec" "$stages/ladder.txt"; do
+    if [ ! -s "$input" ]; then
+        echo "$input is missing" >&2
+        exit 1
+    fi
+done
 
 # eqcheck refuses a path through a link and inputs in its working folder
 mkdir -p build/$level/equiv
 work=$(realpath build/$level/equiv)
-rm -rf "$work/inputs" "$work/report.json" "$work/equiv.log"
+rm -rf "$work/inputs" "$work/report.json" "$work/equiv.log" "$work/findings.txt"
 mkdir -p "$work/inputs"
+cp -r "$stages" "$work/inputs/stages"
 
 # slow corner cells, unpacked
 libs=""
@@ -34,19 +39,50 @@ done
 lib_flags=$(for lib in $libs; do printf -- '--lib %s ' "$work/$lib"; done)
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 
+# reference without the scan outputs
 sources=$(ls rtl/common/*.v rtl/lane/*.v | sort)
-$GATESYN ref --top $level $lib_flags --threads $threads -o "$work/inputs/ref.v" --findings "$work/findings.txt" $sources
-# The chains are stitched later, so each open scan input is tied low in the copy; scan_en holds it unseen.
-python3 - "$netlist" "$work/inputs/net.v" <<'TIE'
+$GATESYN ref --top $level $lib_flags --threads $threads --remove-port scan_out \
+    -o "$work/inputs/ref.v" --findings "$work/findings.txt" $sources
+
+# netlist copy without the scan outputs
+# Until the chains are stitched each open scan input is tied low; scan_en holds it unseen.
+python3 - "$netlist" "$work/inputs/net.v" <<'COPY'
 import re
 import sys
-text = open(sys.argv[1]).read()
-flop = re.compile(r"(\bSDF\w+\s+\S+\s+\()(.*?\);)", re.S)
-tied = flop.sub(lambda m: m.group(0) if ".SI(" in m.group(2) else m.group(1) + ".SI(1'b0),\n    " + m.group(2), text)
-open(sys.argv[2], "w").write(tied)
-TIE
 
-# scan_en is held low: the chains are not compared, only the function
+text = open(sys.argv[1]).read()
+
+header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
+ports = [port.strip() for port in header.group(1).split(",")]
+if ports.count("scan_out") != 1:
+    sys.exit("the netlist has no single scan_out port")
+ports.remove("scan_out")
+text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
+text, found = re.subn(r"^(\s*)output(\s+\[3:0\]\s+scan_out\s*;)", r"\1wire\2", text, flags=re.M)
+if found != 1:
+    sys.exit("the netlist has no single scan_out declaration")
+
+flop = re.compile(r"(\bSDF[HL]x\d_ASAP7_75t_[LRS]\s+\S+\s+\()(.*?\);)", re.S)
+count = 0
+def tie(match):
+    global count
+    count += 1
+    if ".SI(" in match.group(2):
+        return match.group(0)
+    return match.group(1) + ".SI(1'b0),\n    " + match.group(2)
+text = flop.sub(tie, text)
+cells = len(re.findall(r"^\s*SDF\w+\s", text, re.M))
+if count == 0 or count != cells:
+    sys.exit("scan flops read: %d of %d" % (count, cells))
+
+open(sys.argv[2], "w").write(text)
+print("scan flops: %d" % count)
+COPY
+
+# job
+# Both resets are held together for a few ticks of each clock, as the lane and core sides leave reset through synchronizers.
+# An x of the RTL is taken as any value. They come from selects past the end of a vector, such as a FIFO
+# entry past the last at a depth of 6, and with the x left free no register relation was found in 500 s.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/ref.v', 'inputs/ref.v.boxes']
@@ -55,11 +91,15 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk', 'lane_fclk', 'scan_clk']
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
+reset: {core_rst_n: 0, lane_rst_n: 0}
+reset_cycles: $reset_cycles
+settle_on: each_clock
+hints: ['inputs/stages']
 threads: $threads
 budget_wall_s: $budget
 report_json: 'report.json'

@@ -18,3 +18,50 @@ equivalence_rule := 1
 equiv-cap_lane: build/cap_lane/global_place.odb
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) sh tools/equiv.sh cap_lane
 endif
+
+# flat timing of both levels, one corner and mode a session
+# The routed top's netlist and extraction are the default; before routing, pass
+# FLAT_TOP_NETLIST=build/dojran_cap/place.v FLAT_SPEF=build/ft/dojran_cap_place.spef after make flat-estimate.
+ifndef flat_rules
+flat_rules := 1
+FLAT_TOP_NETLIST ?= build/dojran_cap/final.v
+FLAT_SPEF ?= build/dojran_cap/final.spef
+FLAT_BLOCK_NETLIST ?= build/cap_lane/final.v
+FLAT_BLOCK_SPEF ?= build/cap_lane/final.spef
+FLAT_LAYOUT ?= build/dojran_cap/place.def
+FLAT_ESTIMATE ?= build/ft/dojran_cap_place.spef
+FLAT_SESSION = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=dojran_cap FLAT_BLOCK=cap_lane \
+	FLAT_NETLISTS="$(FLAT_BLOCK_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_SPEF=$(FLAT_SPEF) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
+	FLAT_SDC_func=constraints/dojran_cap_flat_func.sdc FLAT_SDC_shift=constraints/dojran_cap_flat_shift.sdc FLAT_REPORTS=build/reports
+
+# one session: script, mode, corner; its report or the log's tail, and its exit status
+flat_run = mkdir -p build/ft build/reports; rm -f build/reports/$(1)_$(2)_$(3).txt build/reports/$(1).txt; \
+	$(flat_env) FLAT_MODE=$(2) FLAT_CORNER=$(3) $(FLAT_SESSION) scripts/$(1).tcl > build/ft/$(1)_$(2)_$(3).log 2>&1 \
+	|| { tail -3 build/ft/$(1)_$(2)_$(3).log; false; }
+
+.PHONY: flat-estimate flat-timing insertion lane-windows slvt
+flat-estimate:
+	mkdir -p build/ft
+	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LAYOUT=$(FLAT_LAYOUT) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
+	FLAT_MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef build/cap_lane/cap_lane.lef" \
+	$(FLAT_SESSION) scripts/estimate_wires.tcl > build/ft/estimate.log 2>&1 || { tail -3 build/ft/estimate.log; exit 1; }
+
+flat-timing:
+	status=0; for mode in func shift; do for corner in SS FF; do \
+		$(call flat_run,flat_timing,$$mode,$$corner) || status=1; \
+		cat build/reports/flat_timing_$${mode}_$$corner.txt 2>/dev/null; \
+	done; done; exit $$status
+
+insertion:
+	$(call flat_run,clock_insertion,func,SS); status=$$?; cat build/reports/clock_insertion_func_SS.txt 2>/dev/null; exit $$status
+
+lane-windows:
+	status=0; for mode in func shift; do for corner in SS FF; do \
+		$(call flat_run,lane_windows,$$mode,$$corner) || status=1; \
+		cat build/reports/lane_windows_$${mode}_$$corner.txt 2>/dev/null; \
+	done; done; exit $$status
+
+slvt:
+	$(call flat_run,slvt_share,func,SS); status=$$?; cat build/reports/slvt_share.txt 2>/dev/null; exit $$status
+endif
