@@ -68,7 +68,8 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,7 +15,7 @@ done
 
 make THREADS=$threads place-cap_lane views-cap_lane place-dojran_cap
 make THREADS=$threads check-floorplan
-make THREADS=$threads equiv-cap_lane
+sh scripts/gate.sh equiv_cap_lane make THREADS=$threads equiv-cap_lane
 
 # each early run gets a folder of its own, cleared first so that no old verdict stands
 rm -rf build/signoff/cap_lane.early build/signoff/dojran_cap.early
