@@ -4,6 +4,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 
 gate = sh scripts/gate.sh
 
