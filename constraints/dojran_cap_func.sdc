@@ -101,10 +101,10 @@ for {set chain 0} {$chain < 36} {incr chain} {
     set ports [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
     if {$chain < 32 && $chain % 4 < 2} {
         set edge [expr {$chain % 4 ? "-clock_fall" : ""}]
-        set_input_delay -clock lane_fclk_$lane {*}$edge -max [expr {0.4 * $lane_period}] [get_ports "scan_in\[$chain\]"]
-        set_input_delay -clock lane_fclk_$lane {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay -clock lane_fclk_$lane {*}$edge -max [expr {0.4 * $lane_period}] [get_ports "scan_out\[$chain\]"]
-        set_output_delay -clock lane_fclk_$lane {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
+        set_input_delay {*}[at_mean_arrival lane_fclk_$lane] {*}$edge -max [expr {0.4 * $lane_period}] [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}[at_mean_arrival lane_fclk_$lane] {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}[at_mean_arrival lane_fclk_$lane] {*}$edge -max [expr {0.4 * $lane_period}] [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}[at_mean_arrival lane_fclk_$lane] {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
     } else {
         set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports "scan_in\[$chain\]"]
         set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]

@@ -64,3 +64,20 @@ output_pct = [0, 40]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["flow_ready_in", "u_front.acknowledge", "u_front.core_run", "u_front.discard_gray", "u_front.request", "u_front.u_fifo.read_gray", "u_front.u_fifo.write_gray"]
+reason = "levels of the reset handshake and flow_ready, the Gray-coded discard count and the FIFO's Gray pointers, each through cap_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lane_rst_n"]
+to = ["u_front.u_lane_reset.stage1", "u_front.u_lane_reset_core.stage1"]
+reason = "the raw lane reset pin enters only the reset synchronizers of the lane and core clocks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front.u_fifo.entry[*].word"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written, and it stays unchanged until the synchronized read pointer has passed it"

@@ -262,8 +262,8 @@ module cap_config (
                        8'h04};
 
     // protocol checks
-    take_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rsp_take && !rsp_valid));
-    held_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_count <= 4'd8);
-    lane_answers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) track_valid[2] |-> reg_rsp_valid != 8'd0);
+    take_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> !(rsp_take && !rsp_valid));
+    held_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> held_count <= 4'd8);
+    lane_answers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && track_valid[2] |-> reg_rsp_valid != 8'd0);
 
 endmodule

@@ -130,6 +130,6 @@ module cap_export (
     assign rsp_sent = ready_held & response_offered;
 
     // protocol checks
-    queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wk_valid && queue_count == 4'd8));
+    queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> !(wk_valid && queue_count == 4'd8));
 
 endmodule

@@ -69,6 +69,7 @@ always @(posedge clk)
     col_data <= ({256{take_bank0}} & bank0_rdata) | ({256{take_bank1}} & bank1_rdata);
 
 // a write outside its slot would meet the read of that bank, or be dropped when there is none
-write_in_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wr_valid && wr_addr[0] == phase));
+// assertions start two edges after reset is seen high, so that a random power-up state is not judged
+write_in_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> !(wr_valid && wr_addr[0] == phase));
 
 endmodule

@@ -522,9 +522,9 @@ always @(posedge clk) begin
 end
 
 // the narrowed compares and the registered hash compare and back-pointer rely on these
-check_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) check && issue_valid && !issue_desc |-> issue_index != 10'd0 && issue_index <= 10'd3);
-limit_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) check_export |-> limit_hit == limit_next);
-pass_hash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass |-> pass_hash_ok == (open_hash[32*issue_lane +: 32] == trigger_hash));
-pass_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass |-> pass_bp_valid == open_bp_valid[issue_lane] && pass_bp_hot == open_bp_hot[8*issue_lane +: 8] && pass_bp_addr == open_bp_addr[9*issue_lane +: 9] && pass_bp_lap == open_bp_lap[48*issue_lane +: 48]);
+check_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && check && issue_valid && !issue_desc |-> issue_index != 10'd0 && issue_index <= 10'd3);
+limit_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && check_export |-> limit_hit == limit_next);
+pass_hash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && pass |-> pass_hash_ok == (open_hash[32*issue_lane +: 32] == trigger_hash));
+pass_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && pass |-> pass_bp_valid == open_bp_valid[issue_lane] && pass_bp_hot == open_bp_hot[8*issue_lane +: 8] && pass_bp_addr == open_bp_addr[9*issue_lane +: 9] && pass_bp_lap == open_bp_lap[48*issue_lane +: 48]);
 
 endmodule
