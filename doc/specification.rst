@@ -299,8 +299,8 @@ Floorplan
      - 8.36 x 42 um
      - fakeram7_256x32
    * - die
-     - 778 x 225.2 um (3.46:1)
-     - 56.7 um partitions, a 15.1 um cell band, 84 um banks and a 64.8 um north band, with 2.2 um margins
+     - 778 x 245.2 um (3.17:1)
+     - 56.7 um partitions, a 15.1 um cell band, 84 um banks and an 87.1 um north band, with 2.2 um margins, sized for 52% utilization
 
 The partitions sit in a row along the south edge, with the lanes' pins in lane order facing the MAC.
 Above them runs a band of standard-cell rows at least 14 um tall.
@@ -308,7 +308,9 @@ Each lane's two banks sit directly above its partition, the left bank mirrored, 
 The north band holds the flow-table banks in facing pairs at the centre, the walker, the export stage under the export pins, the configuration block, and the trigger block at the east end.
 
 Top utilization, counting standard cells, SRAMs and partition outlines over the core, starts at 52%.
-The partitions take 37,300 um2, the ring banks 44,700 um2, the flow banks 2,800 um2 and the top's cells about 2,500 um2, 87,300 um2 in all over a core of about 168,000 um2.
+The partitions take 39,200 um2, the ring banks 44,700 um2 and the flow banks 2,800 um2.
+The top's own cells came out at about three times the plan (see Size), so the floorplan script grows the north band until the placed design fills 52% of the core.
+That gives a die of 778 x 245.2 um, 3.17:1 against the 3.5:1 of the first cut, because the width is held by the partition pitch and the 12 um channel limit.
 
 Layers and power
 ----------------
