@@ -17,6 +17,8 @@ Each lane driver sends the stream of the Interface document, section Lane stream
 A packet carries the 8-byte lane header (timestamp and ``wire_len``) and an Ethernet frame built field by field: zero to two VLAN tags (TPID 0x8100 or 0x88A8), IPv4 with options or IPv6, TCP or UDP, with random addresses and ports.
 Packets without a flow (later fragments, other IP protocols, other EtherTypes) still carry the addresses and ports of a flow at the usual offsets, so that a parser which links them is caught.
 Configuration packets carry EtherType 0x88B5 behind zero to two tags.
+Runts are cut to as few as two lane bytes.
+Flows that share a bucket and tag but differ in hash bits [31:28] are built from the linearity of the CRC.
 
 Model
 -----
@@ -55,6 +57,8 @@ Where the outcome depends on timing, the bench accepts exactly the outcomes the 
      - stored or discarded, resolved by reading ``WPTR_ADDR`` and ``WPTR_LAP`` back
 
 The chain order is checked strictly: each exported packet must be the next closed packet of the model's chain from the accepted head.
+A packet of another hash on the chain, open or closed, must end the walk with reason 2.
+Where the bench knows a register exactly (scratch values, and counters read in a quiet moment), it checks the value exactly.
 
 Checks
 ------
@@ -81,38 +85,39 @@ Every run has a watchdog, and ends with ``BENCH PASS``, or with an error and ``B
      - drives
      - checks beyond the common ones
    * - ``workload``
-     - all eight lanes at full rate with 1,500-byte frames of two flows, staggered by 94.5 ns, ``exp_tready`` high, two triggers while the lanes write
+     - all eight lanes at full rate with 1,500-byte frames of two flows, staggered by 94.5 ns, ``exp_tready`` high, two triggers while the lanes write; other seeds change the lane order and the trigger time
      - each walk exports at least 16 packets; prints ``FIGURE export_rate_pct N`` over those walks
    * - ``mixed``
-     - zero to two tags, IPv4 with and without options, IPv6, TCP, UDP, first and later fragments, other protocols, non-IP, runts, longer and shorter frames than ``wire_len``, one oversize frame, odd lengths, 60 and 100-byte frames, two flows in one bucket
-     - a chain of twelve short packets exported whole, a trigger on an unused flow ends with reason 4, ``WALK_LIMIT`` of 3 ends a walk with reason 3, and 0 removes the limit
+     - zero to two tags, IPv4 with and without options, IPv6, TCP, UDP, first and later fragments, other protocols, non-IP, runts, longer and shorter frames than ``wire_len``, one oversize frame, odd lengths, 60 and 100-byte frames, two flows in one bucket, a short packet followed at once by a runt on every lane, with runts that end after and before the packet's request point
+     - a chain of twelve short packets exported whole, every short packet followed by a runt exported, a trigger on an unused flow ends with reason 4, ``WALK_LIMIT`` of 3 ends a walk with reason 3, and 0 removes the limit
    * - ``config``
-     - reads of every lane and top register from other lanes, unmapped addresses, writes from any lane, writes to read-only and unmapped registers, ignored operation codes, a burst of 16 reads with ``exp_tready`` held low
-     - response records, eight to ten reads held in the stall, ``CFG_READ_DROPS`` and the responses' drop count equal to the reads dropped
+     - reads of every lane and top register from other lanes, unmapped addresses, writes from any lane, writes to read-only and unmapped registers, ignored operation codes, a burst of 16 reads with ``exp_tready`` held low, all-ones, all-zero, random and complemented data written to every scratch register from every lane with zero, one and two tags and read back
+     - response records, scratch values and ``CFG_PACKETS`` of every lane exactly, eight to ten reads held in the stall, ``CFG_READ_DROPS`` and the responses' drop count equal to the reads dropped
    * - ``backpressure``
      - random traffic of five flows, ten triggers, random ``exp_tready`` and a 300 ns stall
      - export stability and all walks
    * - ``lap``
-     - lane 0 only: a flow held by ``exp_tready`` low while lane 0 writes a lap over it, then a flow left idle for more than four laps
-     - data words with ``exp_tkeep`` low, reason 1, and no export from the stale buckets
+     - lane 0 only: a flow held by ``exp_tready`` low while lane 0 writes a lap over it, then flows in every bank, with bucket address bit 2 clear and set, left idle for more than four laps
+     - data words with ``exp_tkeep`` low, reason 1, and reason 4 for every idle flow
    * - ``core_reset``
-     - a core reset alone in mid-traffic and mid-walk, a trigger offered during the reset and packets offered in the first cycle after it, packets during the sweep
-     - ``trig_ready`` timing, the first trigger ends with reason 4 and number 1, the first packet after the sweep at position 0, ``PKT_DISCARDED``, ``PKT_STORED``, ``WPTR_ADDR``, ``STATUS``, ``TRIG_COUNT``
+     - a core reset alone in mid-traffic and mid-walk, a trigger offered during the reset and packets offered in the first cycle after it, packets during the sweep, then a second reset with five to eight runts on each lane during the sweep
+     - ``PKT_DISCARDED`` of every lane exactly after the second reset, ``trig_ready`` timing, the first trigger ends with reason 4 and number 1, the first packet after the sweep at position 0, ``PKT_DISCARDED``, ``PKT_STORED``, ``WPTR_ADDR``, ``STATUS``, ``TRIG_COUNT``
    * - ``lane_reset``
-     - each lane's reset alone, 80 cycles into a packet, a packet in the first cycle after each release, then lane 5 reset with its clock stopped and released before the clock returns
-     - the cut packet passed as aborted, ``LANE_STATUS`` during and after each reset, every lane 5 register answering while its clock is stopped, ``PKT_ABORTED``
+     - each lane's reset alone, 80 cycles into a packet, a packet in the first cycle after each release, then lane 5 reset with its clock stopped and released before the clock returns; on lanes 2, 3, 6 and 7 the release comes while the cut packet is still on the pins, and on odd lanes the first packet after the release comes once the lane is up
+     - that first packet stored at the exact write pointer, ``PKT_STORED`` and ``PKT_ABORTED`` of every lane exactly, the cut packet passed as aborted, ``LANE_STATUS`` during and after each reset, every lane 5 register answering while its clock is stopped, ``PKT_ABORTED``
    * - ``order``
-     - long then short packets of one flow on lanes 2 and 3, 4 and 5, 6 and 7, started 6.7 ns apart, 48 triggers at each cycle offset from a flow-table update, one flow in progress on all lanes
-     - chain order, open packets passed, eight open and eight exported on the last walk
+     - long then short packets of one flow on lanes 2 and 3, 4 and 5, 6 and 7, started 6.7 ns apart, 48 triggers at each cycle offset from a flow-table update, packets in a trigger's bucket with its tag and another hash, open and closed, one flow in progress on all lanes; other seeds change lengths and lanes
+     - chain order, open packets passed, reason 2 with nothing passed at a packet of another hash, eight open and eight exported on the last walk
 
 The runs are listed for the bench check as ``+test=workload``, ``+test=workload +seed=2``, ``+test=mixed``, ``+test=mixed +seed=2``, ``+test=config``, ``+test=backpressure``, ``+test=backpressure +seed=2``, ``+test=lap``, ``+test=core_reset``, ``+test=lane_reset``, ``+test=order`` and ``+test=order +seed=2``.
-Together they take about 7 seconds in a Verilator build of the RTL.
+Together they take about 5 seconds in a Verilator build of the RTL.
+On the present RTL the mixed run fails with either seed: a short packet followed by a runt that ends before the packet's request point is not exported.
 
 Not covered
 -----------
 
 The bench does not cover scan shift, because ``scan_mode`` and ``scan_en`` stay low; a separate shift simulation covers the chains.
-Two flows whose hashes share bits [27:0] and differ above them, which would end a walk with reason 2, are not constructed.
+The round-robin order of one flow bank is not checked, because requests reach the bank with one core cycle of uncertainty and the Interface document fixes no order for same-bucket requests that close.
 Counter wrap, the trigger number's wrap and laps beyond 2\ :sup:`32` are not reached.
 A frame whose length disagrees with ``wire_len`` is driven only with even lengths, so the pad byte of an odd aborted packet is not exercised.
 A runt whose headers would give a flow, and a lane clock stopped within a few cycles after a packet, are left out, because the Interface document does not fix their outcome.

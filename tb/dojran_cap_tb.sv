@@ -115,6 +115,7 @@ module dojran_cap_tb;
     logic [7:0] tag = 8'h00;
     logic [15:0] address = 16'h0000;
     logic [31:0] data = 32'h0;
+    int lane_bytes = -1;
   endclass
 
   class Packet;
@@ -387,6 +388,57 @@ module dojran_cap_tb;
       return f;
     endfunction
 
+    function Flow new_flow_at(bit ipv6, bit udp, int bank, bit address_bit);
+      Flow f;
+      for (int tries = 0; tries < 10000; tries++) begin
+        f = new_flow(ipv6, udp);
+        if (f.hash[2:0] == bank[2:0] && f.hash[5] == address_bit) return f;
+      end
+      fail("bench: no flow found for the bank");
+      return f;
+    endfunction
+
+    function Flow flow_changed(Flow f, logic [63:0] change);
+      Flow g = new;
+      g.ipv6 = f.ipv6;
+      g.udp = f.udp;
+      g.source = f.source;
+      g.destination = f.destination;
+      g.source[31:0] ^= change[63:32];
+      g.source_port = f.source_port ^ change[31:16];
+      g.destination_port = f.destination_port ^ change[15:0];
+      finish_flow(g);
+      return g;
+    endfunction
+
+    // a flow with the bucket and tag of f whose hash differs in bits [31:28]; the crc is affine, so the
+    // hash changes of single tuple bits add up, and elimination on bits [27:0] finds a suitable set of bits
+    function Flow flow_beside(Flow f);
+      logic [31:0] rows[$];
+      logic [63:0] row_change[$];
+      int pivots[$];
+      for (int j = 0; j < 64; j++) begin
+        logic [63:0] change = 64'd1 << j;
+        Flow g = flow_changed(f, change);
+        logic [31:0] effect = g.hash ^ f.hash;
+        foreach (rows[i]) if (effect[pivots[i]]) begin
+          effect ^= rows[i];
+          change ^= row_change[i];
+        end
+        if (effect[27:0] == 0) begin
+          if (effect[31:28] != 0) return flow_changed(f, change);
+        end else begin
+          int pivot = 0;
+          while (!effect[pivot]) pivot++;
+          rows.push_back(effect);
+          row_change.push_back(change);
+          pivots.push_back(pivot);
+        end
+      end
+      fail("bench: no flow found beside the given one");
+      return f;
+    endfunction
+
     // frames
 
     function void put16(ref byte unsigned q[$], input logic [15:0] value);
@@ -517,12 +569,14 @@ module dojran_cap_tb;
       put16(p.bytes, 16'(s.wire_len));
       foreach (frame[i]) p.bytes.push_back(frame[i]);
       if (p.bytes.size() % 2) p.bytes.push_back(8'(rand32()));
+      if (s.lane_bytes >= 0) while (p.bytes.size() > s.lane_bytes) void'(p.bytes.pop_back());
 
       p.has_flow = (s.kind == KIND_FLOW) && s.shape != SHAPE_RUNT;
       p.hash = p.has_flow ? s.flow.hash : 32'd0;
       p.aborted = (s.shape != SHAPE_GOOD);
       p.stored_bytes = (s.shape == SHAPE_OVERSIZE) ? 9224 : 8 + frame_len;
       if (s.shape == SHAPE_OVERSIZE && 8 + frame_len < 9224) p.stored_bytes = 8 + frame_len;
+      if (s.lane_bytes >= 0) p.stored_bytes = p.bytes.size();
       p.fate = FATE_PENDING;
       packets.push_back(p);
       return p;
@@ -786,7 +840,7 @@ module dojran_cap_tb;
 
     // configuration accesses
 
-    function Access config_access(int lane_in, bit write, logic [15:0] address, logic [31:0] data, logic [7:0] op);
+    function Access config_access(int lane_in, bit write, logic [15:0] address, logic [31:0] data, logic [7:0] op, int vlans = -1);
       Access a = new;
       Spec s = new;
       Packet p;
@@ -802,7 +856,7 @@ module dojran_cap_tb;
       s.tag = a.tag;
       s.address = address;
       s.data = data;
-      s.vlans = rand_range(0, 2);
+      s.vlans = vlans >= 0 ? vlans : rand_range(0, 2);
       s.tpid0 = chance(50) ? 16'h8100 : 16'h88A8;
       s.tpid1 = chance(50) ? 16'h8100 : 16'h88A8;
       s.wire_len = 60;
@@ -1144,6 +1198,10 @@ module dojran_cap_tb;
               why = $sformatf("packet %0d exported beyond the walk limit %0d", p.id, w.limit);
               return 0;
             end
+            if (p.hash != w.hash) begin
+              why = $sformatf("packet %0d of hash %08h exported by a walk for hash %08h", p.id, p.hash, w.hash);
+              return 0;
+            end
             if (!record_matches(p, r, why)) return 0;
             exported++;
             index++;
@@ -1158,6 +1216,11 @@ module dojran_cap_tb;
 
         if (p.hash != w.hash && at_end && w.reason == 2 && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
         if (at_end && w.reason == 1 && possibly_lapped(p) && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
+        if (p.hash != w.hash) begin
+          why = $sformatf("packet %0d of hash %08h, open or closed, must end the walk with reason 2; walk shows %0d records, reason %0d, open %0d, aborted %0d",
+                          p.id, p.hash, records, w.reason, w.open_passed, w.aborted_passed);
+          return 0;
+        end
         if (p.aborted) begin
           if (possibly_open(p, w)) flexible++;
           else aborted_fixed++;
@@ -1677,11 +1740,14 @@ module dojran_cap_tb;
     if (model.walks_waiting.size() > 0 || model.walk_current != null) model.fail("walks not finished");
   endtask
 
+  // a read counts from the moment it is queued, before its packet has started
   task automatic wait_reads(real timeout_ns);
     real limit = $realtime + timeout_ns;
     bit open;
     do begin
       open = 0;
+      foreach (model.accesses[i])
+        if (!model.accesses[i].write && model.accesses[i].valid_op && !model.accesses[i].droppable && !model.accesses[i].packet.started) open = 1;
       for (int i = 0; i < LANES; i++)
         for (int j = 0; j < model.reads_pending[i].size(); j++) if (!model.reads_pending[i][j].droppable && !model.reads_pending[i][j].optional) open = 1;
       if (open) #10;
@@ -1695,6 +1761,61 @@ module dojran_cap_tb;
     real limit = $realtime + timeout_ns;
     while (!w.done && $realtime < limit) #10;
     if (!w.done) model.fail($sformatf("walk for hash %08h not finished", w.hash));
+  endtask
+
+  // reads whose value the bench knows exactly
+  function automatic void check_counter_exact(Access a, int lane, int what, string name);
+    int low;
+    int high;
+    if (!a.responded) return;
+    model.count_range(lane, what, a, low, high);
+    if (low != high) model.fail($sformatf("bench: %s of lane %0d not settled at the read, %0d to %0d", name, lane, low, high));
+    else if (a.read_data != low) model.fail($sformatf("%s of lane %0d read %0d, expected exactly %0d", name, lane, a.read_data, low));
+  endfunction
+
+  task automatic read_counters_exact(int what, string name);
+    Access reads[LANES];
+    logic [7:0] offset = 8'(4 + 4 * what);
+    for (int lane = 1; lane < LANES; lane++) reads[lane] = model.config_read(0, 16'(256 * lane + offset));
+    for (int lane = 1; lane < LANES; lane++) begin
+      wait_access(reads[lane], 3000.0);
+      check_counter_exact(reads[lane], lane, what, name);
+    end
+    #SETTLE_NS;
+    reads[0] = model.config_read(1, {8'h00, offset});
+    wait_access(reads[0], 3000.0);
+    check_counter_exact(reads[0], 0, what, name);
+  endtask
+
+  // every carrier lane and tag count writes both levels of every bit to a scratch register and reads it back
+  task automatic scratch_sweep();
+    logic [31:0] random_values[LANES];
+    for (int round = 0; round < 12; round++) begin
+      Access reads[LANES];
+      logic [31:0] values[LANES];
+      int vlans = round / 4;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int target = (lane + round) % 9;
+        logic [15:0] address = target == 8 ? 16'h0818 : 16'(256 * target + 'h14);
+        case (round % 4)
+          0: values[lane] = 32'hFFFFFFFF;
+          1: values[lane] = 32'h00000000;
+          2: begin
+            random_values[lane] = model.rand32();
+            values[lane] = random_values[lane];
+          end
+          default: values[lane] = ~random_values[lane];
+        endcase
+        void'(model.config_access(lane, 1'b1, address, values[lane], 8'h01, vlans));
+        reads[lane] = model.config_access(lane, 1'b0, address, model.rand32(), 8'h02, vlans);
+      end
+      for (int lane = 0; lane < LANES; lane++) wait_access(reads[lane], 3000.0);
+      #SETTLE_NS;
+      for (int lane = 0; lane < LANES; lane++)
+        if (reads[lane].responded && reads[lane].read_data !== values[lane])
+          model.fail($sformatf("scratch %04h written and read from lane %0d with %0d tags read %08h, written %08h",
+                               reads[lane].address, lane, vlans, reads[lane].read_data, values[lane]));
+    end
   endtask
 
   task automatic send_wait(Packet p);
@@ -1713,17 +1834,26 @@ module dojran_cap_tb;
     Walk second;
     longint transfers = 0;
     longint cycles = 0;
+    int order[LANES];
     model.flows.push_back(model.new_flow(1'b0, 1'b0));
     model.flows.push_back(model.new_flow(1'b1, 1'b1));
     model.generator_policy = 0;
     model.generator_min_len = 1500;
     model.generator_max_len = 1500;
     model.ready_mode = READY_HIGH;
+    for (int i = 0; i < LANES; i++) order[i] = i;
+    if (seed != 1)
+      for (int i = LANES - 1; i > 0; i--) begin
+        int j = model.rand_range(0, i);
+        int t = order[i];
+        order[i] = order[j];
+        order[j] = t;
+      end
     for (int i = 0; i < LANES; i++) begin
-      model.generator_on[i] = 1;
+      model.generator_on[order[i]] = 1;
       #94.5;
     end
-    #3600;
+    #(3600 + (seed == 1 ? 0 : model.rand_range(0, 400)));
     first = model.trigger_flow(model.flows[0]);
     wait_walk(first, 4000.0);
     second = model.trigger_flow(model.flows[1]);
@@ -1747,6 +1877,11 @@ module dojran_cap_tb;
     Flow f3 = model.new_flow(1'b1, 1'b0);
     Flow f4 = model.new_flow(1'b1, 1'b1);
     Flow short_flow = model.new_flow(1'b0, 1'b1);
+    Flow back_flow = model.new_flow(1'b1, 1'b0);
+    Flow early_flow = model.new_flow(1'b0, 1'b0);
+    Walk back_walk;
+    Walk early_walk;
+    int early_bytes[$] = '{2, 4, 6, 8, 12, 20};
     Flow c1 = model.new_flow(1'b0, 1'b0);
     Flow c2 = model.new_flow_in_bucket(1'b1, 1'b0, c1.hash);
     Flow chain[$];
@@ -1821,8 +1956,30 @@ module dojran_cap_tb;
       model.send(model.build_packet(k % LANES, model.flow_spec(short_flow, k % 3 == 0 ? 100 : 60)));
       #20;
     end
+
+    // a runt right behind each short packet ends while the packet still waits for its back-pointer
+    for (int k = 0; k < 4; k++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        model.send(model.build_packet(lane, model.flow_spec(back_flow, 60 + k % 2)));
+        s = model.plain_spec(60);
+        s.shape = SHAPE_RUNT;
+        s.lane_bytes = model.chance(50) ? 28 : 36;
+        model.send(model.build_packet(lane, s));
+      end
+
+    // a runt that ends even before the request point of the short packet ahead of it
+    for (int k = 0; k < 2; k++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        model.send(model.build_packet(lane, model.flow_spec(early_flow, 60 + k % 2)));
+        s = model.plain_spec(60);
+        s.shape = SHAPE_RUNT;
+        s.lane_bytes = early_bytes[(lane + k + model.rand_range(0, 5)) % early_bytes.size()];
+        model.send(model.build_packet(lane, s));
+      end
     wait_lanes_idle(8000.0);
     #400;
+    back_walk = model.trigger_flow(back_flow);
+    early_walk = model.trigger_flow(early_flow);
 
     foreach (chain[i]) w = model.trigger_flow(chain[i]);
     w = model.trigger_flow(short_flow);
@@ -1832,6 +1989,11 @@ module dojran_cap_tb;
     w = model.trigger_tuple(c1.tuple);
     wait_walks(20000.0);
     if (w.reason != 4) model.fail("trigger on a flow that never ran did not end with reason 4");
+    if (back_walk.exported != 4 * LANES || back_walk.reason != 0)
+      model.fail($sformatf("short packets followed by runts: exported %0d of %0d with reason %0d", back_walk.exported, 4 * LANES, back_walk.reason));
+    if (early_walk.exported != 2 * LANES || early_walk.reason != 0)
+      model.fail($sformatf("short packets followed by runts that end before their request point: exported %0d of %0d with reason %0d",
+                           early_walk.exported, 2 * LANES, early_walk.reason));
 
     // walk limit
     a = model.config_write(6, 16'h0804, 32'd3);
@@ -1886,6 +2048,9 @@ module dojran_cap_tb;
     a = model.config_read(4, 16'h1000);
     a = model.config_read(5, 16'hFFFC);
     wait_reads(5000.0);
+    #SETTLE_NS;
+    scratch_sweep();
+    read_counters_exact(3, "CFG_PACKETS");
     #SETTLE_NS;
 
     // writes from any lane to any register
@@ -1992,11 +2157,20 @@ module dojran_cap_tb;
     Flow held = model.new_flow(1'b1, 1'b1);
     Walk w;
     Walk late;
+    Walk idle_walks[$];
+    Flow idle_flows[$];
+    Packet newest;
     longint start_pointer;
     model.ready_mode = READY_HIGH;
     scan_clock_on = 1;
+    for (int bank = 0; bank < 8; bank++)
+      for (int high = 0; high < 2; high++) idle_flows.push_back(model.new_flow_at(model.chance(50), model.chance(50), bank, high));
     model.send(model.build_packet(0, model.flow_spec(stale, 1500)));
     model.send(model.build_packet(0, model.flow_spec(stale, 1500)));
+    foreach (idle_flows[i]) begin
+      newest = model.build_packet(0, model.flow_spec(idle_flows[i], 100));
+      model.send(newest);
+    end
     for (int k = 0; k < 4; k++) model.send(model.build_packet(0, model.flow_spec(held, 1500)));
     wait_lanes_idle(6000.0);
     #SETTLE_NS;
@@ -2012,12 +2186,21 @@ module dojran_cap_tb;
     if (model.keep_low_words(w) == 0) model.fail("no data word left with tkeep low after the lane wrote a lap over it");
 
     // the stale flow stays idle for more than four laps of lane 0
-    while (model.lane_wptr[0] < model.packets[0].pos + 4 * RING_WORDS + 100) send_wait(model.build_packet(0, model.plain_spec(9216)));
+    while (model.lane_wptr[0] < newest.pos + 4 * RING_WORDS + 100) send_wait(model.build_packet(0, model.plain_spec(9216)));
     #SETTLE_NS;
     w = model.trigger_flow(stale);
     late = model.trigger_flow(held);
+    foreach (idle_flows[i]) idle_walks.push_back(model.trigger_flow(idle_flows[i]));
     wait_walks(4000.0);
     if (w.exported != 0 || late.exported != 0) model.fail("a lapped flow exported packets");
+
+    // the scrubber has cleared every bucket more than one lap and one pass behind
+    idle_walks.push_back(w);
+    idle_walks.push_back(late);
+    foreach (idle_walks[i])
+      if (idle_walks[i].reason != 4 || idle_walks[i].exported != 0)
+        model.fail($sformatf("walk %0d on a flow idle for four laps (bucket %0d of bank %0d): reason %0d, exported %0d, the bucket should be scrubbed",
+                             idle_walks[i].number, idle_walks[i].hash[10:3], idle_walks[i].hash[2:0], idle_walks[i].reason, idle_walks[i].exported));
   endtask
 
   task automatic run_core_reset();
@@ -2080,6 +2263,25 @@ module dojran_cap_tb;
     wait_walks(4000.0);
     foreach (model.walks_done[i]) if (model.walks_done[i].epoch == model.epoch && model.walks_done[i].number > 1 && model.walks_done[i].exported != 2)
       model.fail($sformatf("walk %0d after core reset exported %0d packets, two were stored", model.walks_done[i].number, model.walks_done[i].exported));
+
+    // runts during a quiet sweep, each discarded and counted
+    core_reset_assert();
+    #60;
+    core_reset_release();
+    #70;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 5 + (lane + seed) % 4; k++) begin
+        Spec s = model.plain_spec(20);
+        s.shape = SHAPE_RUNT;
+        model.send_now(model.build_packet(lane, s));
+      end
+    wait_ready();
+    wait_lanes_idle(2000.0);
+    #SETTLE_NS;
+    read_counters_exact(1, "PKT_DISCARDED");
+    w = model.trigger_flow(model.flows[0]);
+    wait_walk(w, 2000.0);
+    if (w.number != 1 || w.reason != 4) model.fail($sformatf("first trigger after the second core reset: number %0d, reason %0d", w.number, w.reason));
   endtask
 
   task automatic run_lane_reset();
@@ -2100,7 +2302,8 @@ module dojran_cap_tb;
       Packet p;
       model.generator_on[lane] = 0;
       while (!model.lane_idle(lane)) #2;
-      p = model.build_packet(lane, model.flow_spec(model.flows[0], 400));
+      // on lanes 2, 3, 6 and 7 the reset is released while the packet is still on the pins
+      p = model.build_packet(lane, model.flow_spec(model.flows[0], lane % 4 >= 2 ? 1500 : 400));
       model.send(p);
       while (!p.started) #1;
       wait_until(p.t_start + 80 * model.lane_period[lane]);
@@ -2111,9 +2314,15 @@ module dojran_cap_tb;
       a = model.config_read((lane + 1) % LANES, 16'(256 * lane));
       resync(lane, (lane + 2) % LANES);
       lane_reset_release(lane);
-      model.send_now(model.build_packet(lane, model.plain_spec(60)));
+      if (lane % 2 == 0) model.send_now(model.build_packet(lane, model.plain_spec(60)));
       #200;
       resync(lane, (lane + 3) % LANES);
+      if (lane % 2) begin
+        p = model.build_packet(lane, model.flow_spec(model.flows[0], 100 + 40 * model.rand_range(0, 3)));
+        send_wait(p);
+        #100;
+        resync(lane, (lane + 4) % LANES);
+      end
       model.generator_on[lane] = 1;
       w = model.trigger_flow(model.flows[0]);
       wait_walk(w, 4000.0);
@@ -2165,6 +2374,9 @@ module dojran_cap_tb;
     wait_walks(8000.0);
     for (int lane = 0; lane < LANES; lane++) a = model.config_read(lane, 16'(256 * lane + 'h0C));
     wait_reads(3000.0);
+    #SETTLE_NS;
+    read_counters_exact(0, "PKT_STORED");
+    read_counters_exact(2, "PKT_ABORTED");
   endtask
 
   task automatic pair(int first_lane, int second_lane, int first_len, int second_len, Flow f);
@@ -2194,13 +2406,23 @@ module dojran_cap_tb;
     Flow wide = model.new_flow(1'b1, 1'b0);
     Walk w;
     Walk middle;
+    Flow older[LANES];
+    Flow beside[LANES];
+    Packet long_packets[LANES];
+    Walk open_walks[LANES];
+    Walk closed_walks[LANES];
+    Walk own_walks[LANES];
+    Packet own_open;
+    Packet other_open;
+    int base;
+    int shift;
     model.ready_mode = READY_HIGH;
     scan_clock_on = 1;
 
     // long then short on neighbouring lanes, 6.7 ns apart
-    pair(2, 3, 1500, 60, pair_flow);
-    pair(4, 5, 100, 60, pair_flow);
-    pair(6, 7, 600, 60, pair_flow);
+    pair(2, 3, seed == 1 ? 1500 : model.rand_range(1000, 1500), 60, pair_flow);
+    pair(4, 5, seed == 1 ? 100 : model.rand_range(100, 300), 60, pair_flow);
+    pair(6, 7, seed == 1 ? 600 : model.rand_range(400, 900), 60, pair_flow);
     wait_lanes_idle(3000.0);
     #SETTLE_NS;
     w = model.trigger_flow(pair_flow);
@@ -2208,17 +2430,18 @@ module dojran_cap_tb;
     if (w.exported != 6) model.fail($sformatf("pair chain exported %0d of 6", w.exported));
 
     // triggers in each cycle after the flow-table update
+    base = seed == 1 ? 0 : model.rand_range(1, LANES - 1);
     for (int k = 0; k < 48; k++) begin
       fork
         begin
           automatic int offset = k;
           automatic Flow f = model.new_flow(offset % 2, offset % 3 == 0);
-          automatic Packet old_packet = model.build_packet(offset % LANES, model.flow_spec(f, 100));
+          automatic Packet old_packet = model.build_packet((offset + base) % LANES, model.flow_spec(f, 100));
           automatic Packet new_packet;
           model.send(old_packet);
           while (!old_packet.ended) #1;
           #40;
-          new_packet = model.build_packet((offset + 3) % LANES, model.flow_spec(f, 300));
+          new_packet = model.build_packet((offset + base + 3) % LANES, model.flow_spec(f, seed == 1 ? 300 : model.rand_range(200, 400)));
           model.send(new_packet);
           while (!new_packet.started) #1;
           wait_until(new_packet.t_start + 24 * model.lane_period[new_packet.lane] + offset * period_ns - period_ns / 2.0);
@@ -2229,6 +2452,63 @@ module dojran_cap_tb;
     end
     #600;
     wait_walks(8000.0);
+
+    // a packet in the trigger's bucket with the trigger's tag but another hash ends the walk, open or closed
+    shift = model.rand_range(1, LANES - 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      older[lane] = model.new_flow(lane % 2, lane / 4);
+      beside[lane] = model.flow_beside(older[lane]);
+      model.send(model.build_packet((lane + shift) % LANES, model.flow_spec(older[lane], 100)));
+    end
+    wait_lanes_idle(3000.0);
+    #SETTLE_NS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      long_packets[lane] = model.build_packet(lane, model.flow_spec(beside[lane], 3000));
+      model.send(long_packets[lane]);
+    end
+    for (int lane = 0; lane < LANES; lane++) while (!long_packets[lane].linked) #1;
+    #(FLOW_LATENCY_NS + 20);
+    for (int lane = 0; lane < LANES; lane++) open_walks[lane] = model.trigger_flow(older[lane]);
+    wait_walks(4000.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (open_walks[lane].t_accept >= long_packets[lane].t_end && long_packets[lane].ended)
+        model.fail($sformatf("bench: packet %0d ended before the trigger for the other hash", long_packets[lane].id));
+      if (open_walks[lane].reason != 2 || open_walks[lane].exported != 0 || open_walks[lane].open_passed != 0)
+        model.fail($sformatf("walk %0d met open packet %0d of another hash on lane %0d: reason %0d, open %0d, exported %0d",
+                             open_walks[lane].number, long_packets[lane].id, lane, open_walks[lane].reason, open_walks[lane].open_passed, open_walks[lane].exported));
+    end
+    wait_lanes_idle(4000.0);
+    #SETTLE_NS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      closed_walks[lane] = model.trigger_flow(older[lane]);
+      own_walks[lane] = model.trigger_flow(beside[lane]);
+    end
+    wait_walks(8000.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (closed_walks[lane].reason != 2 || closed_walks[lane].exported != 0)
+        model.fail($sformatf("walk %0d met closed packet %0d of another hash: reason %0d, exported %0d",
+                             closed_walks[lane].number, long_packets[lane].id, closed_walks[lane].reason, closed_walks[lane].exported));
+      if (own_walks[lane].reason != 2 || own_walks[lane].exported != 1)
+        model.fail($sformatf("walk %0d from packet %0d to an older packet of another hash: reason %0d, exported %0d",
+                             own_walks[lane].number, long_packets[lane].id, own_walks[lane].reason, own_walks[lane].exported));
+    end
+
+    // an open packet of the trigger's own flow further down the chain lets no mismatching head pass
+    own_open = model.build_packet(0, model.flow_spec(older[1], 3000));
+    model.send(own_open);
+    while (!own_open.linked) #1;
+    other_open = model.build_packet(model.rand_range(1, LANES - 1), model.flow_spec(beside[1], 3000));
+    model.send(other_open);
+    while (!other_open.linked) #1;
+    #(FLOW_LATENCY_NS + 20);
+    w = model.trigger_flow(older[1]);
+    wait_walk(w, 3000.0);
+    if (other_open.ended) model.fail($sformatf("bench: packet %0d ended before the trigger", other_open.id));
+    if (w.reason != 2 || w.exported != 0 || w.open_passed != 0)
+      model.fail($sformatf("walk %0d met open packet %0d of another hash before open packet %0d of its own: reason %0d, open %0d, exported %0d",
+                           w.number, other_open.id, own_open.id, w.reason, w.open_passed, w.exported));
+    wait_lanes_idle(4000.0);
+    #SETTLE_NS;
 
     // a flow in progress on every lane
     for (int lane = 0; lane < LANES; lane++) begin
