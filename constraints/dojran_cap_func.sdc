@@ -85,10 +85,12 @@ set_output_delay {*}$outside -max [expr {0.55 * $core_period}] $trigger_outputs
 set_output_delay {*}$outside -min 0 $trigger_outputs
 
 # neighbours' hold
-# A virtual clock at the neighbours' 595 ps arrival holds the outputs' hold to their flops, which the
-# mean-arrival budget above does not see.
+# A virtual clock at the neighbours' arrival holds the outputs' hold to their flops, which the
+# mean-arrival budget above does not see. Their trees are balanced to the 595 ps cap at SS, where
+# this block's own tree is planned at 530 ps, so their arrival is taken as this block's mean arrival
+# scaled by 595/530, which follows the corner (zero before the tree is built).
 create_clock -name core_clk_neighbours -period $core_period
-set_clock_latency -source 595 [get_clocks core_clk_neighbours]
+set_clock_latency -source [expr {[mean_clock_arrival core_clk] * 595.0 / 530.0}] [get_clocks core_clk_neighbours]
 set_clock_uncertainty -hold 8 [get_clocks core_clk_neighbours]
 set_clock_uncertainty -setup 28 [get_clocks core_clk_neighbours]
 set_output_delay -clock core_clk_neighbours -min 0 -add_delay [get_ports {exp_tdata[*] exp_tkeep[*] exp_tlast exp_tvalid trig_ready}]
