@@ -69,6 +69,9 @@ reg [6:0]   ports_end;
 reg [31:0]  head;
 reg [6:0]   seen;
 reg         fragment;
+reg [3:0]   waiting;
+reg         held;
+reg [3:0]   ahead;
 
 reg [295:0] tuple_next;
 reg         fragment_next;
@@ -198,6 +201,8 @@ always @(posedge clk) begin
 end
 
 // tuple fields from the second and third words
+wire tuple_write = item_valid && item_word && item_index != 2'd0;
+
 always @(*) begin
     tuple_next = tuple;
     fragment_next = 1'b0;
@@ -254,7 +259,7 @@ always @(*) begin
 end
 
 always @(posedge clk) begin
-    if (item_valid && item_word && item_index != 2'd0)
+    if (tuple_write && !held)
         tuple <= tuple_next;
 end
 
@@ -264,20 +269,55 @@ always @(posedge clk) begin
         fragment <= fragment_next;
 end
 
-// flow decision at the request mark; the mark may come with the next packet's first word, which has changed none of the fields read here
+// flow of the newest packet; at the first word of the next packet the fields read here are still the older one's
 wire [6:0] seen_now = item_sop ? seen : seen_sum;
 wire       proto_ok = tuple[7:0] == PROTO_TCP || tuple[7:0] == PROTO_UDP;
 wire       flow = header_ok && !fragment && proto_ok && seen_now >= ports_end;
+
+// packets started and still waiting for their mark, oldest first
+wire       item_mark = item_valid && item_req;
+wire       item_start = item_valid && item_sop;
+wire [3:0] waiting_left = waiting - {3'd0, item_mark};
+wire       hold = item_start && waiting_left != 4'd0 && flow;
+wire       held_mark = item_mark && held && ahead == 4'd0;
+
+// a short packet's mark comes after it ends and the packets behind it may start first, so its flow waits in a flag;
+// a packet that writes the tuple before that mark is shorter than any transport header, so its tuple is not needed
+always @(posedge clk) begin
+    if (!lane_rst_n)
+        waiting <= 4'd0;
+    else
+        waiting <= waiting_left + {3'd0, item_start};
+end
+
+always @(posedge clk) begin
+    if (!lane_rst_n)
+        held <= 1'b0;
+    else if (hold)
+        held <= 1'b1;
+    else if (held_mark)
+        held <= 1'b0;
+end
+
+always @(posedge clk) begin
+    if (hold)
+        ahead <= waiting_left - 4'd1;
+    else if (item_mark)
+        ahead <= ahead - 4'd1;
+end
 
 always @(posedge clk) begin
     if (!rst_n)
         tuple_valid <= 1'b0;
     else
-        tuple_valid <= item_valid && item_req && run;
+        tuple_valid <= item_mark && run;
 end
 
 always @(posedge clk) begin
-    tuple_flow <= flow;
+    if (held)
+        tuple_flow <= ahead == 4'd0;
+    else
+        tuple_flow <= waiting == 4'd1 && flow;
 end
 
 endmodule

@@ -37,6 +37,8 @@ module cap_lane_writer (
 
 localparam [15:0] MIN_FRAME = 16'd60;
 localparam [15:0] MAX_FRAME = 16'd9216;
+// lane bytes up to the end of the nearest transport ports
+localparam [13:0] FLOW_BYTES = 14'd46;
 
 wire lane_rst_n = rst_n && run;
 wire item_take = item_valid && run;
@@ -102,7 +104,9 @@ endgenerate
 
 // packet events
 wire sop_take = item_take && item_sop;
-wire allocate = sop_take && !item_config && !busy[next_context];
+// the older context first; a runt frees its context early, so the newer one may be the free one
+wire free_context = busy[next_context] ? !next_context : next_context;
+wire allocate = sop_take && !item_config && !busy[free_context];
 wire data_load = item_take && item_word && (item_sop ? allocate : holds_context);
 wire mark = item_take && item_req;
 wire decision_keep = decision_valid && queue_keep[0];
@@ -183,7 +187,7 @@ end
 
 always @(posedge clk) begin
     if (sop_take) begin
-        open_context <= next_context;
+        open_context <= free_context;
         length <= header[15:0];
     end
     if (item_take && item_word)
@@ -213,9 +217,9 @@ always @(posedge clk) begin
         answered <= 2'b00;
     end else begin
         if (allocate)
-            next_context <= !next_context;
+            next_context <= !free_context;
         for (c = 0; c < 2; c = c + 1) begin
-            if (allocate && next_context == c[0]) begin
+            if (allocate && free_context == c[0]) begin
                 busy[c] <= 1'b1;
                 ended[c] <= 1'b0;
                 aborted[c] <= 1'b0;
@@ -230,10 +234,14 @@ always @(posedge clk) begin
                     ended[c] <= 1'b1;
                     aborted[c] <= abort || !good;
                 end
+                // a packet too short for a flow is settled at its end, since its mark may come after the next packet has started;
                 // marks lost with the fifo at a lane reset never come, so those packets go without a flow
                 if (mark && mark_keep && mark_target == c[0])
                     marked[c] <= 1'b1;
-                else if (!run && busy[c] && !marked[c]) begin
+                else if (end_take && holds_context && count < FLOW_BYTES && open_context == c[0]) begin
+                    marked[c] <= 1'b1;
+                    decided[c] <= 1'b1;
+                end else if (!run && busy[c] && !marked[c]) begin
                     marked[c] <= 1'b1;
                     decided[c] <= 1'b1;
                 end
@@ -250,7 +258,7 @@ end
 
 always @(posedge clk) begin
     for (c = 0; c < 2; c = c + 1) begin
-        if (allocate && next_context == c[0]) begin
+        if (allocate && free_context == c[0]) begin
             context_number[c] <= started;
             context_addr[c] <= wptr_addr;
             context_lap[c] <= wptr_lap;

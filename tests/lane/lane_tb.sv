@@ -20,6 +20,7 @@ typedef struct {
 } packet_t;
 
 localparam real CORE_HALF = 0.4705;
+localparam logic [2:0] LANE = 3'd2;
 
 logic         core_clk = 1'b0;
 logic         lane_fclk = 1'b0;
@@ -70,6 +71,7 @@ cap_lane dut (
     .scan_clk          (1'b0),
     .core_rst_n        (core_rst_n),
     .lane_rst_n        (lane_rst_n),
+    .lane_id           (LANE),
     .lane_data         (lane_data),
     .lane_frame        (lane_frame),
     .ring_phase        (bad_phase ? !ring_phase : ring_phase),
@@ -260,6 +262,7 @@ int      stored_count = 0;
 int      aborted_count = 0;
 int      config_count = 0;
 bit      reset_next = 1'b0;
+int      runt_bytes[$] = '{2, 4, 6, 8, 12, 20, 2, 4, 6, 8, 12, 20, 28};
 
 task automatic drive_packet(input bytes_t data, input bit record, input int gap);
     packet_t packet;
@@ -346,6 +349,7 @@ task automatic check_descriptor(input int address, input logic [255:0] word);
     end
     expect_value($sformatf("packet %0d state", packet.number), word[9:8], packet.good ? 2'd1 : 2'd2);
     expect_value($sformatf("packet %0d flow", packet.number), word[10], packet.flow);
+    expect_value($sformatf("packet %0d lane", packet.number), word[13:11], LANE);
     expect_value($sformatf("packet %0d own address", packet.number), word[22:14], {9'(packet.position)});
     expect_value($sformatf("packet %0d own lap", packet.number), word[70:23], {48'(packet.position >> 9)});
     expect_value($sformatf("packet %0d hash", packet.number), word[102:71], packet.flow ? packet.hash : 32'd0);
@@ -519,6 +523,23 @@ initial begin
     drive_packet(lane_packet(48'h2, frame, 60, 60, 0), 1'b1, 0);
     drive_packet(lane_packet(48'h3, frame, 61, 61, 0), 1'b1, 1);
 
+    // short packets each followed at once by a runt that ends before the packet's request point
+    frame = ethernet('{'h8100}, 'h0800, ipv4(32'h0A040001, 32'h0A040002, 6, 5, 0, transport(21, 22, 0)));
+    foreach (runt_bytes[i]) begin
+        drive_packet(lane_packet(48'h20 + i, frame, 60 + i / 6 % 2, 60 + i / 6 % 2, 0), 1'b1, 0);
+        drive_packet(lane_packet(48'h40 + i, frame, 60, 60, runt_bytes[i]), 1'b1, 0);
+    end
+    frame = ethernet(none, 'h86DD, ipv6(128'h3, 128'h4, 17, transport(23, 24, 40)));
+    drive_packet(lane_packet(48'h50, frame, 100, 100, 0), 1'b1, 0);
+    drive_packet(lane_packet(48'h51, frame, 100, 100, 4), 1'b1, 0);
+    drive_packet(lane_packet(48'h52, frame, 100, 100, 0), 1'b1, 1);
+
+    // a runt with a flow, then a shorter runt whose second word comes before the first one's request point
+    frame = ethernet(none, 'h0800, ipv4(32'h0A050001, 32'h0A050002, 17, 5, 0, transport(25, 26, 40)));
+    drive_packet(lane_packet(48'h53, frame, 60, 60, 48), 1'b1, 0);
+    drive_packet(lane_packet(48'h54, frame, 60, 60, 36), 1'b1, 0);
+    drive_packet(lane_packet(48'h55, frame, 60, 60, 0), 1'b1, 1);
+
     // no flow
     frame = ethernet(none, 'h0806, transport(0, 0, 40));
     drive_packet(lane_packet(48'h4, frame, 60, 60, 0), 1'b1, 1);
@@ -612,7 +633,7 @@ always @(negedge core_clk) begin
     if (core_rst_n) begin
         assert (!(dut.u_writer.hold && dut.u_writer.data_load))
             else fail("data word arrived while another waited for its phase");
-        assert (!(dut.u_writer.sop_take && !dut.item_config && dut.u_writer.busy[dut.u_writer.next_context]))
+        assert (!(dut.u_writer.sop_take && !dut.item_config && dut.u_writer.busy == 2'b11))
             else fail("packet started with no free descriptor context");
         assert (!(dut.u_writer.queue_count == 2'd2 && dut.u_writer.mark && !dut.u_writer.decision_valid))
             else fail("decision queue overflow");
