@@ -154,6 +154,7 @@ A packet is an 8-byte lane header followed by the Ethernet frame without its FCS
 When ``wire_len`` is odd, the last half-word carries one pad byte.
 A packet is well-formed when it lasts exactly ceil((8 + ``wire_len``)/2) half-words and ``wire_len`` lies in 60 to 9,216.
 Every other packet (a runt, an oversize packet, a length that disagrees with the frame bit) is stored as aborted.
+An aborted packet whose five-tuple arrived in full is still linked into its flow, so the walker passes it by its back-pointer.
 An oversize packet is stored up to 9,224 lane bytes and the rest of it is dropped.
 
 Five-tuple and flow hash

@@ -82,7 +82,7 @@ A plain reflected code of length 2 x ``FIFO_DEPTH`` changes several bits at the 
 Full and empty are compared on the cyclic code.
 The pointers cross through ``cap_sync``, and the read side selects its word by the read pointer, qualified by the synchronized write pointer.
 
-Since the gearbox writes at most one data entry every eight lane cycles and the core side takes an entry in the cycle after it appears, the FIFO holds at most two entries in service.
+A long packet writes one data entry every eight lane cycles, and a burst of runts at most one entry a lane cycle, while the core side takes every entry in the cycle after it appears, so in service the FIFO holds at most two entries.
 ``FIFO_DEPTH`` is therefore an area setting, not a throughput one, and it is set after the first synthesis to bring the partition nearest its planned 22,000 cells.
 
 Core clock side
@@ -99,7 +99,9 @@ At a stored packet's first word it reserves the descriptor word, and each data w
 The flow request leaves a fixed number of core cycles after the request mark leaves the FIFO.
 Every request therefore leaves 24 lane cycles after its packet's start at the pins, plus a fixed latency, whatever the packet's length, and lanes order their requests as the MAC ordered the packets, to within the synchronizer's uncertainty of one core cycle.
 The descriptor word is written once, when both the packet's end and its back-pointer are in, with every field.
-The writer holds two descriptor contexts, because a short packet's back-pointer can return after the next packet has started.
+The writer holds two descriptor contexts, because a short packet's back-pointer can return after the next packet has started, and a new packet takes whichever context is free.
+A packet too short to carry a transport header (under 46 lane bytes) is settled at its end and frees its context at once.
+The parser keeps a waiting packet's flow decision until that packet's own request mark, so a runt that starts and ends before the previous packet's mark cannot take its place.
 Once a request has left, the descriptor is always written, as aborted if the packet was cut short.
 
 The configuration decoder turns each configuration packet into one register access and forwards it to the top over ``cfg_``, because the MAC chooses the lane and any lane's packet may address any register.
