@@ -5,6 +5,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/backend_top.mk
 
 gate = sh scripts/gate.sh
 

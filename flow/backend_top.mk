@@ -1,0 +1,61 @@
+OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+top = build/dojran_cap
+top_partition_views = build/cap_lane/views
+top_partition_files = $(foreach corner,SS TT FF,$(top_partition_views)/cap_lane_$(corner).lib) $(top_partition_views)/cap_lane.lef
+top_env = LEVEL=dojran_cap BUILD_DIR=$(top) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DIR=$(top_partition_views) \
+	SDC=constraints/dojran_cap_func.sdc SHIFT_SDC=constraints/dojran_cap_shift.sdc ROUTING_LAYERS=$(routing_layers_dojran_cap)
+
+# back-end stages of the top, each from the checkpoint of the one before
+top_stages = stitch cts groute route finish
+top_from_stitch = place.def
+top_from_cts = stitch.odb
+top_from_groute = cts.odb
+top_from_route = groute.odb
+top_from_finish = route.odb
+top_script_groute = flow/route_dojran_cap.tcl
+top_script_route = flow/route_dojran_cap.tcl
+top_script = $(or $(top_script_$(1)),flow/$(1)_dojran_cap.tcl)
+top_settings_groute = ROUTE_STEP=global
+top_settings_route = ROUTE_STEP=detail
+top_output = $(if $(filter finish,$(1)),final.odb,$(1).odb)
+
+define top_stage
+$(top)/.$(1).stamp: $(top)/$(top_from_$(1)) FORCE
+	$$(call stamp,$(top)/$(top_from_$(1)) $(call top_script,$(1)) flow/corners.tcl flow/corners_dojran_cap.tcl flow/libraries.tcl flow/checks.tcl \
+		constraints/dojran_cap_func.sdc constraints/dojran_cap_shift.sdc $(top_partition_files),dojran_cap $(1))
+
+$(top)/$(call top_output,$(1)): $(top)/.$(1).stamp
+	$(top_env) $(top_settings_$(1)) $(LAYOUT) $(call top_script,$(1)) > $(top)/$(1).log 2>&1 || { tail -20 $(top)/$(1).log; exit 1; }
+endef
+$(foreach stage,$(top_stages),$(eval $(call top_stage,$(stage))))
+
+$(top)/place.def: $(top)/place.odb
+$(top)/scan_chains.txt: $(top)/stitch.odb
+$(top)/final.def $(top)/final.v $(top)/final.spef: $(top)/final.odb
+
+# layout stream with the partitions' and the banks' layouts
+$(top)/.gds.stamp: $(top)/final.def FORCE
+	$(call stamp,$(top)/final.def flow/gds_dojran_cap.py build/cap_lane/final.gds $(top_partition_views)/cap_lane.lef,gds)
+
+$(top)/final.gds: $(top)/.gds.stamp
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) flow/gds_dojran_cap.py $(top)/final.def $@ dojran_cap \
+		$(top_partition_views)/cap_lane.lef build/cap_lane/final.gds > $(top)/gds.log 2>&1 || { tail -20 $(top)/gds.log; exit 1; }
+
+# picture
+$(top)/.picture.stamp: $(top)/final.def FORCE
+	$(call stamp,$(top)/final.def flow/picture_dojran_cap.tcl $(top_partition_views)/cap_lane.lef,picture)
+
+$(top)/final.png: $(top)/.picture.stamp
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(top) PARTITION_DIR=$(top_partition_views) \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture_dojran_cap.tcl > $(top)/picture.log 2>&1 || { tail -20 $(top)/picture.log; exit 1; }
+
+.PHONY: stitch-dojran_cap cts-dojran_cap groute-dojran_cap route-dojran_cap final-dojran_cap gds-dojran_cap picture-dojran_cap
+stitch-dojran_cap: $(top)/stitch.odb
+cts-dojran_cap: $(top)/cts.odb
+groute-dojran_cap: $(top)/groute.odb
+route-dojran_cap: $(top)/route.odb
+final-dojran_cap: $(top)/final.odb
+gds-dojran_cap: $(top)/final.gds
+picture-dojran_cap: $(top)/final.png

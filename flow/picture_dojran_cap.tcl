@@ -1,0 +1,13 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $::env(PARTITION_DIR)/cap_lane.lef
+read_def $build/final.def
+
+# routed top without fill and supplies, about 780 pixels wide
+save_image -resolution 1.0 -display_option {Instances/Physical/* false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final.png
