@@ -10,4 +10,5 @@ test: $(BUILD)/tb_flow_table
 	$(BUILD)/tb_flow_table +verilator+seed+$(SEED)
 
 $(BUILD)/tb_flow_table: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-WIDTH --top-module tb_flow_table -Mdir $(BUILD) -o tb_flow_table $(SOURCES)
