@@ -132,6 +132,19 @@ Area is the placed standard-cell area, macros and partitions aside.
      -
      - `Top timing in the RTL`_
 
+   * - 10
+     - dojran_cap
+     - detailed routing, stopped after 5 rounds
+     - 44,513 at synthesis
+     - +11.4 after the tree; -65.2 / -3,300 at global route
+     - +225.7
+     - +4.3 (FF, global route)
+     - 0
+     - 33,009
+     - 99,390 with macros
+     - `Top back end`_
+
 .. _FIFO depth: fifo_depth.rst
 .. _First placement: first_placement.rst
 .. _Top timing in the RTL: top_timing.rst
+.. _Top back end: top_back_end.rst
