@@ -283,8 +283,8 @@ Floorplan
      - size
      - derivation
    * - partition
-     - 86.4 x 56.7 um
-     - 2,835 um2 of placed cells, scan flops and taps at 58% utilization; the width matches the bank pair above
+     - 86.4 x 59.94 um
+     - 3,000 um2 of placed cells, scan flops and taps at 58% utilization; the width matches the bank pair above
    * - partition pitch
      - 97.2 um
      - eight across the 778 um die

@@ -5,9 +5,9 @@ link_design cap_lane
 read_constraints
 
 # outline
-# 86.4 um wide (1,600 sites) under the lane's bank pair; 210 rows of 0.27 um bring the placed
+# 86.4 um wide (1,600 sites) under the lane's bank pair; 222 rows of 0.27 um bring the placed
 # partition with its scan flops and taps to 58% at a FIFO depth of 6
-initialize_floorplan -die_area {0 0 86.4 56.7} -core_area {0 0 86.4 56.7} -site asap7sc7p5t
+initialize_floorplan -die_area {0 0 86.4 59.94} -core_area {0 0 86.4 59.94} -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # lane pins
@@ -30,7 +30,7 @@ foreach name $lane_pins {
 # north pins
 # The ring write bus goes up the channel between the lane's two banks, so it takes the middle
 # of the north edge around the core clock, which comes down that channel.
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] 56.7] -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] 59.94] -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:26-61
 set_io_pin_constraint -pin_names [get_ports {flow_* core_rst_n lane_id*}] -region top:1-25
 set_io_pin_constraint -pin_names [get_ports {cfg_* reg_*}] -region top:62-85

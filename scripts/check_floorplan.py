@@ -14,7 +14,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 HALO = 1.08
 
 TARGETS = {
-    "cap_lane": {"utilization": 58.0, "die": (86.4, 56.7), "signal_top": "M5", "supply_top": "M5"},
+    "cap_lane": {"utilization": 58.0, "die": (86.4, 59.94), "signal_top": "M5", "supply_top": "M5"},
     "dojran_cap": {"utilization": 52.0, "aspect": 3.5, "signal_top": "M7", "supply_top": "M9"},
 }
 
@@ -115,7 +115,7 @@ def common(level, design, sizes, findings):
 def check_cap_lane(design, sizes, findings):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    findings.check(abs(width - 86.4) < 0.5 and abs(height - 56.7) < 0.5, f"outline {width:.2f} x {height:.2f} um")
+    findings.check(abs(width - 86.4) < 0.5 and abs(height - 59.94) < 0.5, f"outline {width:.2f} x {height:.2f} um")
     cells = sum(sizes[m][0] * sizes[m][1] for m, *_ in design["components"].values() if m in sizes)
     core = width * height
     percent = 100 * cells / core
