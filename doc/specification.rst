@@ -302,7 +302,7 @@ Floorplan
      - fakeram7_256x32
    * - die
      - 778 x 245.2 um (3.17:1)
-     - 56.7 um partitions, a 15.1 um cell band, 84 um banks and an 87.1 um north band, with 2.2 um margins, sized for 52% utilization
+     - 59.94 um partitions, a 15.1 um cell band, 84 um banks and an 87.1 um north band, with 2.2 um margins, sized for 52% utilization
 
 The partitions sit in a row along the south edge, with the lanes' pins in lane order facing the MAC.
 Above them runs a band of standard-cell rows at least 14 um tall.

@@ -28,3 +28,5 @@ The top's outline grows by the same 2.7 um, to 778 x 225.2 um (3.46:1).
 
 In run 4 the partition met timing at placement with 85 ps to spare on ``core_clk`` and 237 ps on ``lane_fclk``.
 Hold at placement read -7 ps on the DDR capture paths with ideal clocks; it is judged after the clock tree.
+
+After the fix for a short packet followed by a runt, the partition grew to 15,934 cells and filled 61.4% of the 56.7 um outline, so the outline became 86.4 x 59.94 um (222 rows), which places at 58.1% with core_clk +64.4 ps and lane_fclk +236.1 ps at placement.
