@@ -301,7 +301,7 @@ Floorplan
      - 8.36 x 42 um
      - fakeram7_256x32
    * - die
-     - 778 x 245.2 um (3.17:1)
+     - 778 x 250.6 um (3.11:1)
      - 59.94 um partitions, a 15.1 um cell band, 84 um banks and an 87.1 um north band, with 2.2 um margins, sized for 52% utilization
 
 The partitions sit in a row along the south edge, with the lanes' pins in lane order facing the MAC.
@@ -312,7 +312,7 @@ The north band holds the flow-table banks in facing pairs at the centre, the wal
 Top utilization, counting standard cells, SRAMs and partition outlines over the core, starts at 52%.
 The partitions take 39,200 um2, the ring banks 44,700 um2 and the flow banks 2,800 um2.
 The top's own cells came out at about three times the plan (see Size), so the floorplan script grows the north band until the placed design fills 52% of the core.
-That gives a die of 778 x 245.2 um, 3.17:1 against the 3.5:1 of the first cut, because the width is held by the partition pitch and the 12 um channel limit.
+That gives a die of 778 x 250.6 um, 3.11:1 against the 3.5:1 of the first cut, because the width is held by the partition pitch and the 12 um channel limit.
 
 Layers and power
 ----------------
