@@ -5,7 +5,8 @@ EQCHECK ?= eqcheck
 THREADS ?= 4
 
 SYNTHESIS = $(GATESYN) tools/synth.tcl
-LAYOUT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+layout = $(LAYPNR) -threads $(1) -no_splash -exit
+LAYOUT = $(call layout,$(THREADS))
 SIMULATION = $(POPPY) sim
 EQUIVALENCE = $(EQCHECK) --config
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
