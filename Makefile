@@ -1,4 +1,6 @@
 THREADS ?= 4
+# the top's layout stages run on eight threads, the partition's on four
+TOP_THREADS ?= 8
 SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 
@@ -9,7 +11,7 @@ include flow/backend_top.mk
 
 gate = sh scripts/gate.sh
 
-.PHONY: test unit signoff-ci flow-ci model clean
+.PHONY: test unit signoff-ci flow-ci model clean signoff handoff
 
 test: unit signoff-ci flow-ci
 
@@ -32,6 +34,40 @@ flow-ci:
 
 model:
 	bash model/murphi/run.sh
+
+# every level from its sources to GDS, then the sign-off command and the project's own checks
+# Each check runs even when one before it fails; the target fails if any did.
+own_checks = check-floorplan equiv-cap_lane scan-shift-cap_lane scan-shift-dojran_cap flat-timing insertion lane-windows slvt xcheck
+
+signoff:
+	$(MAKE) gds-cap_lane picture-cap_lane views-final-cap_lane
+	$(MAKE) gds-dojran_cap picture-dojran_cap views-final-dojran_cap
+	status=0; \
+	$(SIGNOFF) run signoff/cap_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/cap_lane || status=1; \
+	$(SIGNOFF) run signoff/dojran_cap.toml -j $(SIGNOFF_JOBS) --out build/signoff/dojran_cap || status=1; \
+	for check in $(own_checks); do $(gate) $$check $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# hand-off views of both levels
+handoff_files_cap_lane = build/cap_lane/final.gds build/cap_lane/final.v build/cap_lane/final.spef build/cap_lane/views/cap_lane.lef \
+	$(foreach corner,SS TT FF,build/cap_lane/views/cap_lane_$(corner).lib build/cap_lane/views/cap_lane_$(corner).spef build/cap_lane/views/cap_lane_$(corner).resolved.sdc) \
+	constraints/cap_lane_func.sdc constraints/cap_lane_shift.sdc
+handoff_files_dojran_cap = build/dojran_cap/final.gds build/dojran_cap/final.v build/dojran_cap/final.spef build/dojran_cap/views/dojran_cap.lef \
+	$(foreach corner,SS TT FF,build/dojran_cap/views/dojran_cap_$(corner).lib build/dojran_cap/views/dojran_cap_$(corner).spef build/dojran_cap/views/dojran_cap_$(corner).resolved.sdc) \
+	constraints/dojran_cap_func.sdc constraints/dojran_cap_shift.sdc
+
+handoff: gds-cap_lane views-final-cap_lane gds-dojran_cap views-final-dojran_cap
+	rm -rf build/handoff
+	for level in cap_lane dojran_cap; do \
+		mkdir -p build/handoff/$$level; \
+		for file in $(handoff_files_cap_lane) $(handoff_files_dojran_cap); do \
+			case $$file in */$$level/*|*/$${level}_*) cp $$file build/handoff/$$level/ ;; esac; \
+		done; \
+	done
+	cd build/handoff && sha256sum */* > SHA256SUMS && cat SHA256SUMS
+
+xcheck:
+	bash tools/xcheck.sh
 
 clean:
 	rm -rf build/*

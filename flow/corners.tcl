@@ -38,6 +38,8 @@ proc load_stage {stage} {
     read_db $::build/$stage.odb
     read_constraints
     source $::platform/setRC.tcl
+    # with the extraction rules, estimates on placed and globally routed wires foretell extraction
+    set_extraction_rules_file $::platform/rcx_patterns.rules
 }
 
 proc save_stage {stage} {

@@ -190,6 +190,12 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_nets { $net getName }] -buf_list 
     -apply_ndr none -sink_clustering_size 30 -sink_clustering_max_diameter 40
 detailed_placement
 
+# The M5 pricing serves the tree builder alone. Matching and repair take the platform's values and the
+# extraction rules again, which price each clock net by the layers it will be routed on: with M5 kept,
+# the partition branches read 80 ps slower here than on global routes.
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+
 # banks on the register trees
 # A bank takes the clock of the registers beside its clock pin: its own buffer at the pin, driven
 # from the net one level above the nearest leaf of its column's tree, so that it arrives with the
@@ -336,8 +342,19 @@ report_clocks $build/cts_tree.txt
 # Hold is padded 10 ps past zero at both corners, as in the partition. The hand-built clock buffers
 # are kept as they are.
 set_dont_touch [get_cells $::clock_structure]
+
+# The constraints hold scan_mode and scan_en by case analysis, and constant nets get neither wire
+# estimates nor repair, also behind a buffer: the enable tree's column nets span the die (3.7 ns of
+# slew at column 7), and scan_mode reaches all eight partitions and the clock mux. For the design
+# repair alone they become inputs on the core clock, and the wires are estimated again.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set_input_delay 0 -clock core_clk [get_ports {scan_mode scan_en}]
+estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+unset_input_delay -clock core_clk [get_ports {scan_mode scan_en}]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
 
 # The neighbours' clock stands at 595 ps at every corner, while this block's tree is about 40% faster
 # at FF, so padding the export ports to it at FF costs more than the slow corner's setup allows (a first

@@ -19,10 +19,13 @@ save_stage final
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $build/final.v
 
 # timing on extracted wires
-# The timer takes the extraction only through a SPEF file.
+# The timer takes the extraction only through a SPEF file, read for each corner: read once, it
+# serves the first corner alone.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/final.spef
+}
 report_corners $build/final_timing.txt
 file delete $build/final_latency.txt
 foreach corner $corners {

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners_dojran_cap.tcl]
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 
 # fill

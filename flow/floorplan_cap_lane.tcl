@@ -13,6 +13,8 @@ source $platform/openRoad/make_tracks.tcl
 # lane pins
 # The ddr group sits under the capture flops in bit order, with its clock in the middle so that
 # the clock and every bit run alike; the top repeats this pitch under each partition.
+# Edge pins are on M3 (north and south) and M4 (west and east), which carry no power straps in the
+# partition, so no pin lands on the M5 grid that is built later.
 set lane_pitch 0.864
 set lane_pins [list lane_rst_n]
 for {set bit 0} {$bit < 8} {incr bit} { lappend lane_pins "lane_data\[$bit\]" }
@@ -23,22 +25,35 @@ set die_width 86.4
 set first [expr {$die_width / 2 - $lane_pitch * ([llength $lane_pins] - 1) / 2}]
 foreach name $lane_pins {
     set port [get_ports $name]
-    place_pin -pin_name [get_full_name $port] -layer M5 -location [list $first 0] -force_to_die_boundary
+    place_pin -pin_name [get_full_name $port] -layer M3 -location [list $first 0] -force_to_die_boundary
     set first [expr {$first + $lane_pitch}]
 }
 
 # north pins
 # The ring write bus goes up the channel between the lane's two banks, so it takes the middle
 # of the north edge around the core clock, which comes down that channel.
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] 59.94] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:26-61
-set_io_pin_constraint -pin_names [get_ports {flow_* core_rst_n lane_id*}] -region top:1-25
-set_io_pin_constraint -pin_names [get_ports {cfg_* reg_*}] -region top:62-85
+# The grid's M5 straps stand in pairs every 3.24 um from 0.864 um, 0.672 um wide, and each pair
+# lands on the edge rails by a stack of vias whose M3 and M4 pads would short a pin there: the
+# north edge is closed to pins over every pair, and the core clock takes the middle of the gap
+# east of the centre.
+set strap_offset 0.864
+set strap_pitch 3.24
+set strap_pair 0.672
+set strap_keepout 0.25
+set closed {}
+for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    lappend closed -exclude [format "top:%.3f-%.3f" [expr {max(0, $x - $strap_keepout)}] [expr {min($die_width, $x + $strap_pair + $strap_keepout)}]]
+}
+set clock_x [expr {$strap_offset + $strap_pitch * 13 + $strap_pair + ($strap_pitch - $strap_pair) / 2}]
+place_pin -pin_name core_clk -layer M3 -location [list $clock_x 59.94] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:24-63
+set_io_pin_constraint -pin_names [get_ports {flow_* core_rst_n lane_id*}] -region top:1-23
+set_io_pin_constraint -pin_names [get_ports {cfg_* reg_*}] -region top:64-85
 
 # scan pins
 set_io_pin_constraint -pin_names [get_ports {scan_clk scan_mode scan_en scan_in*}] -region left:*
 set_io_pin_constraint -pin_names [get_ports {scan_out*}] -region right:*
 
-place_pins -hor_layers M4 -ver_layers M5
+place_pins -hor_layers M4 -ver_layers M3 {*}$closed
 
 save_stage floorplan

@@ -93,14 +93,14 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
-# lane pins straight under the partition's own lane pins
+# lane pins straight under the partition's own lane pins, on M3 as there
 foreach inst [instances_of cap_lane] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![string match lane_* [[$iterm getMTerm] getName]]} continue
         foreach bterm [$net getBTerms] {
             set pin_x [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
-            place_pin -pin_name [$bterm getName] -layer M5 -location [list $pin_x 0] -force_to_die_boundary
+            place_pin -pin_name [$bterm getName] -layer M3 -location [list $pin_x 0] -force_to_die_boundary
         }
     }
 }

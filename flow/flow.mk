@@ -6,6 +6,8 @@ SIGNOFF ?= signoff
 
 routing_layers_cap_lane = M2-M5
 routing_layers_dojran_cap = M2-M7
+threads_cap_lane = $(THREADS)
+threads_dojran_cap = $(TOP_THREADS)
 
 # stage order and the files each stage reads besides the previous checkpoint
 stages = floorplan scan tap pdn global_place detail_place
@@ -50,12 +52,12 @@ build/%/synth.v: build/%/.synth.stamp
 # layout stages, one rule a stage and level
 define layout_stage
 build/$(1)/.$(2).stamp: build/$(1)/$(previous_$(2)) $(if $(filter dojran_cap,$(1)),$(partition_views)) FORCE
-	$$(call stamp,build/$(1)/$(previous_$(2)) $(call stage_script,$(1),$(2)) flow/libraries.tcl flow/checks.tcl constraints/$(1)_func.sdc $(if $(filter dojran_cap,$(1)),$(partition_views)),$(1) $(2) $(THREADS))
+	$$(call stamp,build/$(1)/$(previous_$(2)) $(call stage_script,$(1),$(2)) flow/libraries.tcl flow/checks.tcl constraints/$(1)_func.sdc $(if $(filter dojran_cap,$(1)),$(partition_views)),$(1) $(2) $(threads_$(1)))
 
 build/$(1)/$(call stage_output,$(2)): build/$(1)/.$(2).stamp
-	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DIR=build/cap_lane \
+	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(threads_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DIR=build/cap_lane \
 	SDC=constraints/$(1)_func.sdc ROUTING_LAYERS=$(routing_layers_$(1)) \
-	$(LAYOUT) $(call stage_script,$(1),$(2)) > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
+	$(call layout,$(threads_$(1))) $(call stage_script,$(1),$(2)) > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
 endef
 $(foreach level,cap_lane dojran_cap,$(foreach stage,$(stages),$(eval $(call layout_stage,$(level),$(stage)))))
 

@@ -2,6 +2,14 @@ source [file join [file dirname [info script]] libraries.tcl]
 
 load_stage pdn
 
+# port buffers
+# The top's lane, trigger and reset ports run straight into partitions and registers, and repair
+# leaves nets between ports and blocks alone, so each port that switches gets its own buffer here.
+# Clock inputs and the scan ports, held by case analysis, are left out; stitching buffers the scan ports.
+if {$level eq "dojran_cap"} {
+    buffer_ports
+}
+
 # placement
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 global_placement -density 0.72 -timing_driven -pad_left 1 -pad_right 1
@@ -13,7 +21,13 @@ repair_design
 
 # timing repair
 # Long wires across the top are judged here with their buffers in, so that the RTL is held to paths it can fix.
-repair_timing -setup -skip_pin_swap
+# The top may swap pins and rebuild logic, which gains several percent of the period on its long paths;
+# the partition keeps its logic as synthesized, for the equivalence gate.
+if {$level eq "dojran_cap"} {
+    repair_timing -setup
+} else {
+    repair_timing -setup -skip_pin_swap
+}
 global_connect
 
 # gates of the flow

@@ -9,5 +9,8 @@ read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $::env(PARTITION_DIR)/cap_lane.lef
 read_def $build/final.def
 
-# routed top without fill and supplies, about 780 pixels wide
-save_image -resolution 1.0 -display_option {Instances/Physical/* false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final.png
+# routed top without fill and supplies, about 1,600 pixels wide
+# The signal wiring covers the whole die at this scale, so only the clock nets are drawn over the
+# partitions, banks and cells.
+save_image -resolution 0.5 -display_option {Instances/Physical/* false} -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} -display_option {Nets/Signal false} -display_option {Nets/Clock true} $build/final.png

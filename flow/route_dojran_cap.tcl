@@ -9,7 +9,7 @@ set step $::env(ROUTE_STEP)
 lassign [split $::env(ROUTING_LAYERS) -] bottom top
 
 if {$step eq "global"} {
-    load_stage cts
+    load_stage shift
     set_propagated_clock [all_clocks]
     # Clock nets keep to M4 and up, where the wires are a third to a half as resistive as on M2 and M3.
     set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-$top

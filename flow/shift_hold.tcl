@@ -1,4 +1,8 @@
-source [file join [file dirname [info script]] corners.tcl]
+if {$::env(LEVEL) eq "dojran_cap"} {
+    source [file join [file dirname [info script]] corners_dojran_cap.tcl]
+} else {
+    source [file join [file dirname [info script]] corners.tcl]
+}
 
 # hold in shift mode
 # Shift mode clocks every register from scan_clk, the lane registers through the lane mux, and times

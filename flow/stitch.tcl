@@ -193,17 +193,21 @@ dict for {chain flops} $chains {
 set scan_enable [port_net scan_en]
 set loads {}
 set stale {}
-set front [list $scan_enable]
+# Placement repair may have put buffers or inverter pairs on it; both are taken out.
+set front [list [list $scan_enable 0]]
 while {[llength $front]} {
     set next {}
-    foreach net $front {
+    foreach entry $front {
+        lassign $entry net inverted
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master]} {
                 lappend stale $inst
-                lappend next [[$inst findITerm Y] getNet]
+                lappend next [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
             } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+                if {$inverted} { error "scan_en reaches [$inst getName]/SE inverted" }
                 lappend loads $iterm
             } else {
                 error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName], which is no enable pin"

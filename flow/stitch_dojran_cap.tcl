@@ -338,6 +338,31 @@ set net [odb::dbNet_create $block scan_enable_root]
 foreach buffer $column_buffers { [$buffer findITerm A] connect $net }
 puts "scan enable: [llength $loads] pins and [llength $partition_pins] partitions, [llength $column_buffers] columns"
 
+# partition scan port buffers
+# Each port of a partition's chain gets a buffer at the port, as every port that switches must.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_lane* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match scan_in* $pin] && ![string match scan_out* $pin]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set bterm [lindex [$net getBTerms] 0]
+        set name [regsub -all {[][]} [$bterm getName] _]
+        set buffer [add_buffer BUFx2_ASAP7_75t_R ${name}buffer [port_location [$bterm getName]]]
+        set inner [odb::dbNet_create $block ${name}partition]
+        $iterm disconnect
+        $iterm connect $inner
+        if {[string match scan_in* $pin]} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+    }
+}
+
 # legalisation
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 detailed_placement

@@ -30,9 +30,9 @@ reason = "scan flops are swapped after the floorplan and the chains are stitched
 
 [[macro]]
 name = "cap_lane"
-lef = "build/cap_lane/cap_lane.lef"
+lef = "build/cap_lane/views/cap_lane.lef"
 gds = "build/cap_lane/final.gds"
-lib = { slow = "build/cap_lane/cap_lane_SS.lib", typical = "build/cap_lane/cap_lane_TT.lib", fast = "build/cap_lane/cap_lane_FF.lib" }
+lib = { slow = "build/cap_lane/views/cap_lane_SS.lib", typical = "build/cap_lane/views/cap_lane_TT.lib", fast = "build/cap_lane/views/cap_lane_FF.lib" }
 
 [[timing.clock]]
 name = "core_clk_neighbours"

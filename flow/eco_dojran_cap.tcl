@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] corners_dojran_cap.tcl]
+
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+
+# export port paths
+# As after the tree, the wires from the export ports back to their registers stay out of the repair:
+# this session times the neighbours' clock at the slow corner's arrival at FF too, where sign-off
+# takes each corner's own.
+set block [ord::get_db_block]
+set port_paths {}
+foreach port [get_ports {exp_tdata[*] exp_tkeep[*] exp_tlast exp_tvalid trig_ready}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {$net ne "NULL"} {
+        lappend port_paths $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+foreach net $port_paths { $net setDoNotTouch 1 }
+
+# repair on extracted wires
+# Each round is routed and extracted again. Hold is aimed 5 ps past zero, so that fill and the final
+# extraction don't take the last ends back over. The design repair is left out: it counts some 13,000
+# pins as near their limits and adds 6,000 repeaters, which cost 37 ps of setup, while the final
+# reports find no slew or load over a limit outside the scan enable tree.
+repair_routed_timing -setup_margin 5 -hold_margin 5 -skip_design -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+foreach net $port_paths { $net setDoNotTouch 0 }
+
+set drc_report $build/eco_drc.rpt
+detailed_route -check_only -output_drc $drc_report
+if {[regexp -line {violation type} [exec cat $drc_report]]} { error "the repaired routes hold layout faults: $drc_report" }
+check_antennas -report_file $build/eco_antenna.txt
+
+save_stage eco
