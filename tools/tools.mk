@@ -50,7 +50,7 @@ flat-estimate:
 
 flat-timing:
 	status=0; for mode in func shift; do for corner in SS FF; do \
-		$(call flat_run,flat_timing,$$mode,$$corner) || status=1; \
+		$(call flat_run,flat_timing,$${mode},$${corner}) || status=1; \
 		cat build/reports/flat_timing_$${mode}_$$corner.txt 2>/dev/null; \
 	done; done; exit $$status
 
@@ -59,7 +59,7 @@ insertion:
 
 lane-windows:
 	status=0; for mode in func shift; do for corner in SS FF; do \
-		$(call flat_run,lane_windows,$$mode,$$corner) || status=1; \
+		$(call flat_run,lane_windows,$${mode},$${corner}) || status=1; \
 		cat build/reports/lane_windows_$${mode}_$$corner.txt 2>/dev/null; \
 	done; done; exit $$status
 
