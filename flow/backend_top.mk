@@ -8,20 +8,24 @@ top_env = LEVEL=dojran_cap BUILD_DIR=$(top) THREADS=$(TOP_THREADS) PLATFORM_DIR=
 	SDC=constraints/dojran_cap_func.sdc SHIFT_SDC=constraints/dojran_cap_shift.sdc ROUTING_LAYERS=$(routing_layers_dojran_cap)
 
 # back-end stages of the top, each from the checkpoint of the one before
-top_stages = stitch cts shift groute route eco finish
+top_stages = stitch cts shift groute route eco eco_shift finish
 top_from_stitch = place.def
 top_from_cts = stitch.odb
 top_from_shift = cts.odb
 top_from_groute = shift.odb
 top_from_route = groute.odb
 top_from_eco = route.odb
-top_from_finish = eco.odb
+top_from_eco_shift = eco.odb
+top_from_finish = eco_shift.odb
 top_script_shift = flow/shift_hold.tcl
 top_script_groute = flow/route_dojran_cap.tcl
 top_script_route = flow/route_dojran_cap.tcl
 top_script = $(or $(top_script_$(1)),flow/$(1)_dojran_cap.tcl)
 top_settings_groute = ROUTE_STEP=global
 top_settings_route = ROUTE_STEP=detail
+top_settings_eco = ECO_MODE=func
+top_settings_eco_shift = ECO_MODE=shift
+top_script_eco_shift = flow/eco_dojran_cap.tcl
 top_output = $(if $(filter finish,$(1)),final.odb,$(1).odb)
 
 define top_stage
@@ -54,13 +58,14 @@ $(top)/final.png: $(top)/.picture.stamp
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(top) PARTITION_DIR=$(top_partition_views) \
 	$(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit flow/picture_dojran_cap.tcl > $(top)/picture.log 2>&1 || { tail -20 $(top)/picture.log; exit 1; }
 
-.PHONY: stitch-dojran_cap cts-dojran_cap shift-dojran_cap groute-dojran_cap route-dojran_cap eco-dojran_cap final-dojran_cap gds-dojran_cap picture-dojran_cap
+.PHONY: stitch-dojran_cap cts-dojran_cap shift-dojran_cap groute-dojran_cap route-dojran_cap eco-dojran_cap eco_shift-dojran_cap final-dojran_cap gds-dojran_cap picture-dojran_cap
 stitch-dojran_cap: $(top)/stitch.odb
 cts-dojran_cap: $(top)/cts.odb
 shift-dojran_cap: $(top)/shift.odb
 groute-dojran_cap: $(top)/groute.odb
 route-dojran_cap: $(top)/route.odb
 eco-dojran_cap: $(top)/eco.odb
+eco_shift-dojran_cap: $(top)/eco_shift.odb
 final-dojran_cap: $(top)/final.odb
 gds-dojran_cap: $(top)/final.gds
 picture-dojran_cap: $(top)/final.png
@@ -78,3 +83,15 @@ top_views = $(foreach corner,SS TT FF,$(top)/views/dojran_cap_$(corner).lib) $(t
 
 .PHONY: views-final-dojran_cap
 views-final-dojran_cap: $(top_views)
+
+# scan shift through the top's 36 chains with the partitions inside
+# TOP_SCAN_NETLIST=$(top)/stitch.v checks the stitched netlist before the top is routed.
+TOP_SCAN_NETLIST ?= $(top)/final.v
+TOP_SCAN_WORK ?= $(top)/scan_shift
+
+.PHONY: scan-shift-dojran_cap
+scan-shift-dojran_cap: $(TOP_SCAN_NETLIST) $(top)/scan_chains.txt build/cap_lane/final.v build/cap_lane/scan_chains.txt
+	mkdir -p $(TOP_SCAN_WORK)
+	SCAN_WORK=$(TOP_SCAN_WORK) bash scripts/scan_shift_top.sh $(TOP_SCAN_NETLIST) $(top)/scan_chains.txt build/cap_lane/final.v \
+		build/cap_lane/scan_chains.txt > $(TOP_SCAN_WORK)/run.log 2>&1 || { tail -20 $(TOP_SCAN_WORK)/run.log; exit 1; }
+	grep "^scan shift" $(TOP_SCAN_WORK)/run.log

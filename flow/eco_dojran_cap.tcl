@@ -1,7 +1,15 @@
 source [file join [file dirname [info script]] corners_dojran_cap.tcl]
 
+# The functional round starts from the routed design; the shift round follows it with the shift
+# constraints, whose hold paths into the partitions' scan and reset pins the functional round doesn't see.
+set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-load_stage route
+if {$mode eq "shift"} {
+    set ::env(SDC) $::env(SHIFT_SDC)
+    load_stage eco
+} else {
+    load_stage route
+}
 set_propagated_clock [all_clocks]
 
 # export port paths
@@ -23,15 +31,13 @@ foreach net $port_paths { $net setDoNotTouch 1 }
 
 # repair on extracted wires
 # Each round is routed and extracted again. Hold is aimed 5 ps past zero, so that fill and the final
-# extraction don't take the last ends back over. The design repair is left out: it counts some 13,000
-# pins as near their limits and adds 6,000 repeaters, which cost 37 ps of setup, while the final
-# reports find no slew or load over a limit outside the scan enable tree.
-repair_routed_timing -setup_margin 5 -hold_margin 5 -skip_design -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# extraction don't take the last ends back over.
+repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 foreach net $port_paths { $net setDoNotTouch 0 }
 
-set drc_report $build/eco_drc.rpt
+set drc_report $build/eco_${mode}_drc.rpt
 detailed_route -check_only -output_drc $drc_report
 if {[regexp -line {violation type} [exec cat $drc_report]]} { error "the repaired routes hold layout faults: $drc_report" }
-check_antennas -report_file $build/eco_antenna.txt
+check_antennas -report_file $build/eco_${mode}_antenna.txt
 
-save_stage eco
+save_stage [expr {$mode eq "shift" ? "eco_shift" : "eco"}]

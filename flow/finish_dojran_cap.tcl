@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners_dojran_cap.tcl]
 
 set ::clock_tree_built 1
-load_stage eco
+load_stage eco_shift
 set_propagated_clock [all_clocks]
 
 # fill

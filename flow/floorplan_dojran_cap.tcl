@@ -10,11 +10,14 @@ read_constraints
 # SRAMs and cells fill 52% of the core.
 set margin 2.16
 set band 15.12
+# Four rows under the partitions, clear of the taps' 1.08 um halo, hold the lane ports' buffers
+# straight below the lane pins, so that data and clock still reach the partition alike.
+set lift 2.16
 set north_band 64.8
 set die_width 778.032
 set lane_master [[ord::get_db] findMaster cap_lane]
 set ring_master [[ord::get_db] findMaster fakeram7_256x256]
-set stack [expr {[ord::dbu_to_microns [$lane_master getHeight]] + $band + [ord::dbu_to_microns [$ring_master getHeight]] + $north_band}]
+set stack [expr {$lift + [ord::dbu_to_microns [$lane_master getHeight]] + $band + [ord::dbu_to_microns [$ring_master getHeight]] + $north_band}]
 
 # Scan flops, taps and repair buffers added about half to the synthesized cell area at placement.
 set cell_growth 1.5
@@ -57,13 +60,13 @@ set row_start [expr {($die_width - 7 * $pitch - $partition_width) / 2}]
 foreach inst [instances_of cap_lane] {
     set lane [lane_of $inst]
     set x($lane) [expr {$row_start + $lane * $pitch}]
-    place_macro -macro_name [$inst getName] -location [list $x($lane) $margin] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x($lane) [expr {$margin + $lift}]] -orientation R0
 }
 
 # ring banks above their partition
 # A band of standard cells at least 14 um tall lies between. The left bank is mirrored so that both
 # banks' pins face the channel between them, which holds the lane's column logic and clock tap.
-set bank_y [expr {$margin + $partition_height + $band}]
+set bank_y [expr {$margin + $lift + $partition_height + $band}]
 set bank_width [ord::dbu_to_microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getHeight]]
 foreach inst [instances_of fakeram7_256x256] { lappend banks([lane_of $inst]) $inst }

@@ -7,6 +7,8 @@ load_stage pdn
 # leaves nets between ports and blocks alone, so each port that switches gets its own buffer here.
 # Clock inputs and the scan ports, held by case analysis, are left out; stitching buffers the scan ports.
 if {$level eq "dojran_cap"} {
+    # Setup repair would otherwise take out the buffers of inputs that lead straight into late logic.
+    set_opt_config -keep_port_buffers 1
     buffer_ports
 }
 
