@@ -29,13 +29,22 @@ proc clocked_registers {pins} {
     return [lsort -unique $found]
 }
 
+# The lane group is found from the partition's scan_clk pin, since repair may have copied its lane mux.
 for {set lane 0} {$lane < 8} {incr lane} {
-    set lane_mux [get_pins u_lane$lane/u_front.u_capture.u_clock_mux.u_mux/Y]
+    set lane_root [get_pins -of_objects [get_nets u_lane$lane/scan_clk] -filter "direction == input"]
     set core_root [get_pins -of_objects [get_nets u_lane$lane/core_clk] -filter "direction == input"]
-    set lane_registers [clocked_registers [get_pins -of_objects [get_nets -of_objects $lane_mux] -filter "direction == input"]]
+    set lane_registers [clocked_registers $lane_root]
     set core_registers [clocked_registers $core_root]
     if {![llength $lane_registers] || ![llength $core_registers]} { error "u_lane$lane: no lane or core registers found" }
     set_false_path -from $lane_registers -to $core_registers
     # Same as above, the other way.
     set_false_path -from $core_registers -to $lane_registers
 }
+
+# lane inputs
+# lane_rst_n is asynchronous to every clock, and the partition's functional constraints leave out its
+# hold for that reason. lane_data and lane_frame meet the capture flops on the lane clock's own branch,
+# which stands 40 to 50 ps after the top's mean scan_clk arrival at FF. With scan_en high no flop
+# captures any of them, which the scan shift simulation shows on both levels, and each partition's own
+# shift constraints time them against its own arrival.
+set_false_path -hold -from [get_ports {lane_rst_n[*] lane_data[*] lane_frame[*]}]

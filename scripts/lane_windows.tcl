@@ -27,6 +27,10 @@ proc capture_flops {net} {
     return $found
 }
 
+proc finite {value} {
+    expr {[string is double -strict $value] && $value == $value && abs($value) < 1e20}
+}
+
 set out [open $reports/lane_windows_${mode}_$corner.txt w]
 report_line $out "lane windows of $top, mode $mode, corner $corner"
 report_line $out "spread is the pin-to-D delay less the clock's pin-to-CK delay, early and late, over 17 bits; window +-$window ps"
@@ -47,10 +51,16 @@ for {set lane 0} {$lane < 8} {incr lane} {
             set d [get_pins -of_objects $flop -filter "name == D"]
             set ck [get_pins -of_objects $flop -filter "is_register_clock == 1"]
             foreach side {min max} {
-                set clock_delay [expr {[get_property $ck arrival_${side}_$edge] - [get_property $clock_port arrival_${side}_$edge]}]
+                set clock_in [get_property $clock_port arrival_${side}_$edge]
+                set clock_at [get_property $ck arrival_${side}_$edge]
                 foreach transition {rise fall} {
-                    set data_delay [expr {[get_property $d arrival_${side}_$transition] - [get_property $port arrival_${side}_$transition]}]
-                    dict lappend rows $edge.spread [expr {$data_delay - $clock_delay}]
+                    set data_in [get_property $port arrival_${side}_$transition]
+                    set data_at [get_property $d arrival_${side}_$transition]
+                    if {[finite $clock_in] && [finite $clock_at] && [finite $data_in] && [finite $data_at]} {
+                        dict lappend rows $edge.spread [expr {($data_at - $data_in) - ($clock_at - $clock_in)}]
+                    } else {
+                        dict lappend rows $edge.spread untimed
+                    }
                 }
             }
             dict lappend rows $edge.setup [get_property $d slack_max]
@@ -60,18 +70,34 @@ for {set lane 0} {$lane < 8} {incr lane} {
     }
 
     foreach edge {rise fall} {
-        foreach key {spread setup hold} {
+        foreach key {setup hold} {
             foreach value [dict get $rows $edge.$key] {
                 if {![string is double -strict $value]} { error "lane $lane $edge: $key is not a number ($value)" }
             }
         }
         set setup [tcl::mathfunc::min {*}[dict get $rows $edge.setup]]
-        set hold [tcl::mathfunc::min {*}[dict get $rows $edge.hold]]
-        set low [tcl::mathfunc::min {*}[dict get $rows $edge.spread]]
-        set high [tcl::mathfunc::max {*}[dict get $rows $edge.spread]]
-        report_line $out [format "%-5d %-5s %5d %10.1f %10.1f %10.1f %10.1f" $lane $edge [llength [dict get $rows $edge.bits]] $setup $hold $low $high]
+        # The flat shift constraints cut hold from the lane inputs, so the timer has no hold slack there.
+        set holds [dict get $rows $edge.hold]
+        set timed_holds [lmap value $holds { expr {[finite $value] ? $value : [continue]} }]
+        if {[llength $timed_holds] == [llength $holds]} {
+            set hold [tcl::mathfunc::min {*}$holds]
+        } elseif {$mode eq "shift" && ![llength $timed_holds]} {
+            set hold cut
+        } else {
+            error "lane $lane $edge: hold is untimed on [expr {[llength $holds] - [llength $timed_holds]}] bits in mode $mode"
+        }
+        # With that cut the early arrivals of those bits are gone too, and the spread is the late one alone.
+        set spreads [dict get $rows $edge.spread]
+        set timed [lmap value $spreads { expr {[finite $value] ? $value : [continue]} }]
+        if {[llength $timed] != [llength $spreads] && ($mode ne "shift" || ![llength $timed])} {
+            error "lane $lane $edge: the spread is untimed on [expr {[llength $spreads] - [llength $timed]}] arrivals in mode $mode"
+        }
+        set low [tcl::mathfunc::min {*}$timed]
+        set high [tcl::mathfunc::max {*}$timed]
+        set hold_text [expr {$hold eq "cut" ? "cut" : [format %.1f $hold]}]
+        report_line $out [format "%-5d %-5s %5d %10.1f %10s %10.1f %10.1f" $lane $edge [llength [dict get $rows $edge.bits]] $setup $hold_text $low $high]
         if {[llength [dict get $rows $edge.bits]] != 17} { lappend misses "lane $lane $edge has [llength [dict get $rows $edge.bits]] bits" }
-        if {$setup < 0 || $hold < 0} { lappend misses "lane $lane $edge slack" }
+        if {$setup < 0 || ($hold ne "cut" && $hold < 0)} { lappend misses "lane $lane $edge slack" }
         # The window is a property of the lane clock; in shift mode the spread is shown for scan_clk only.
         if {$mode eq "func" && ($low < -$window || $high > $window)} { lappend misses "lane $lane $edge spread" }
     }
