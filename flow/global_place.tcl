@@ -7,9 +7,21 @@ load_stage pdn
 # leaves nets between ports and blocks alone, so each port that switches gets its own buffer here.
 # Clock inputs and the scan ports, held by case analysis, are left out; stitching buffers the scan ports.
 if {$level eq "dojran_cap"} {
-    # Setup repair would otherwise take out the buffers of inputs that lead straight into late logic.
+    # Setup repair would otherwise take out or rebuild the buffers of inputs that lead straight into
+    # late logic (83 trigger inputs lost theirs), so the port buffers are kept as placed.
     set_opt_config -keep_port_buffers 1
     buffer_ports
+    set port_buffers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+        }
+    }
+    set_dont_touch [get_cells $port_buffers]
+    puts "port buffers kept: [llength $port_buffers]"
 }
 
 # placement

@@ -1,5 +1,6 @@
 include = "signoff/dojran_cap.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/dojran_cap/synth.v"
@@ -50,3 +51,17 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "the raw core reset pin enters only the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["lane_rst_n"]
+to = ["u_lane*.lane_rst_n"]
+reason = "the raw lane reset pin runs through its port buffer to the partition's lane_rst_n pin alone, where the partition's reset synchronizers of the lane and core clocks take it; the partition's crossings check covers them"
