@@ -24,6 +24,7 @@ unit:
 	$(gate) walker bash tests/walker/run.sh
 	$(gate) export bash tests/export/run.sh
 	$(gate) flow_table make -C tests/flow_table
+	$(gate) early_cut bash tests/bench/run.sh early_cut
 
 signoff-ci:
 	signoff run signoff/cap_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cap_lane -j $(SIGNOFF_JOBS)

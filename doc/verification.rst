@@ -11,7 +11,7 @@ Stimulus
 ``core_clk`` runs at the period given by ``+period_ns`` (0.941 ns by default).
 The eight lane clocks run at 2.000 ns with offsets between -250 and +310 ppm and with different phases, so they are asynchronous to ``core_clk`` and to each other.
 Lanes 2 and 3, 4 and 5, and 6 and 7 are set 0.7 ns apart in phase, which the order run uses for packets that start 6.7 ns apart.
-``scan_clk`` toggles at 10 ns in every run except the workload, and ``scan_mode`` and ``scan_en`` are held low.
+``scan_clk`` toggles at 10 ns in every run except the workload, and ``scan_en`` is held low. ``scan_mode`` is low except in one step of the mixed run.
 
 Each lane driver sends the stream of the Interface document, section Lane stream, on both clock edges, and changes data and frame midway between edges.
 A packet carries the 8-byte lane header (timestamp and ``wire_len``) and an Ethernet frame built field by field: zero to two VLAN tags (TPID 0x8100 or 0x88A8), IPv4 with options or IPv6, TCP or UDP, with random addresses and ports.
@@ -88,8 +88,8 @@ Every run has a watchdog, and ends with ``BENCH PASS``, or with an error and ``B
      - all eight lanes at full rate with 1,500-byte frames of two flows, staggered by 94.5 ns, ``exp_tready`` high, two triggers while the lanes write; other seeds change the lane order and the trigger time
      - each walk exports at least 16 packets; prints ``FIGURE export_rate_pct N`` over those walks
    * - ``mixed``
-     - zero to two tags, IPv4 with and without options, IPv6, TCP, UDP, first and later fragments, other protocols, non-IP, runts, longer and shorter frames than ``wire_len``, one oversize frame, odd lengths, 60 and 100-byte frames, two flows in one bucket, a short packet followed at once by a runt on every lane, with runts that end after and before the packet's request point
-     - a chain of twelve short packets exported whole, every short packet followed by a runt exported, a trigger on an unused flow ends with reason 4, ``WALK_LIMIT`` of 3 ends a walk with reason 3, and 0 removes the limit
+     - zero to two tags, IPv4 with and without options, IPv6, TCP, UDP, first and later fragments, other protocols, non-IP, runts, longer and shorter frames than ``wire_len``, one oversize frame, odd lengths, 60 and 100-byte frames, two flows in one bucket, a short packet followed at once by a runt on every lane, with runts that end after and before the packet's request point, three short packets each followed by a 2 to 6-byte runt on a flow of each lane's own, later fragments at offsets that are multiples of 256 bytes, each lane writing its own ``LANE_SCRATCH`` with a value and its complement and sending operation codes 0x00 and 0x03, a lane reset released mid-packet, and configuration reads with every clock stopped low and ``scan_mode`` high, driven on ``scan_clk``
+     - a chain of twelve short packets exported whole, every short packet followed by a runt exported, the scratch values and ignored codes exactly, the write pointer after the lane reset and ``PKT_DISCARDED`` of 0 on every lane, every read in capture mode answered, a trigger on an unused flow ends with reason 4, ``WALK_LIMIT`` of 3 ends a walk with reason 3, and 0 removes the limit
    * - ``config``
      - reads of every lane and top register from other lanes, unmapped addresses, writes from any lane, writes to read-only and unmapped registers, ignored operation codes, a burst of 16 reads with ``exp_tready`` held low, all-ones, all-zero, random and complemented data written to every scratch register from every lane with zero, one and two tags and read back
      - response records, scratch values and ``CFG_PACKETS`` of every lane exactly, eight to ten reads held in the stall, ``CFG_READ_DROPS`` and the responses' drop count equal to the reads dropped
@@ -103,20 +103,31 @@ Every run has a watchdog, and ends with ``BENCH PASS``, or with an error and ``B
      - a core reset alone in mid-traffic and mid-walk, a trigger offered during the reset and packets offered in the first cycle after it, packets during the sweep, then a second reset with five to eight runts on each lane during the sweep
      - ``PKT_DISCARDED`` of every lane exactly after the second reset, ``trig_ready`` timing, the first trigger ends with reason 4 and number 1, the first packet after the sweep at position 0, ``PKT_DISCARDED``, ``PKT_STORED``, ``WPTR_ADDR``, ``STATUS``, ``TRIG_COUNT``
    * - ``lane_reset``
-     - each lane's reset alone, 80 cycles into a packet, a packet in the first cycle after each release, then lane 5 reset with its clock stopped and released before the clock returns; on lanes 2, 3, 6 and 7 the release comes while the cut packet is still on the pins, and on odd lanes the first packet after the release comes once the lane is up
-     - that first packet stored at the exact write pointer, ``PKT_STORED`` and ``PKT_ABORTED`` of every lane exactly, the cut packet passed as aborted, ``LANE_STATUS`` during and after each reset, every lane 5 register answering while its clock is stopped, ``PKT_ABORTED``
+     - each lane's reset alone, 80 cycles into a packet, a packet in the first cycle after each release, then lane 5 reset with its clock stopped and released before the clock returns; on lanes 2, 3, 6 and 7 the release comes while the cut packet is still on the pins, and on odd lanes the first packet after the release comes once the lane is up, and on every lane resets swept from 62 to 69.5 ns after a short packet's start while the next packet is in progress
+     - that first packet stored at the exact write pointer, ``PKT_STORED`` and ``PKT_ABORTED`` of every lane exactly, the cut packet passed as aborted, each swept short packet exported with its exact descriptor or left out of its bucket, ``LANE_STATUS`` during and after each reset, every lane 5 register answering while its clock is stopped, ``PKT_ABORTED``
    * - ``order``
      - long then short packets of one flow on lanes 2 and 3, 4 and 5, 6 and 7, started 6.7 ns apart, 48 triggers at each cycle offset from a flow-table update, packets in a trigger's bucket with its tag and another hash, open and closed, one flow in progress on all lanes; other seeds change lengths and lanes
      - chain order, open packets passed, reason 2 with nothing passed at a packet of another hash, eight open and eight exported on the last walk
 
 The runs are listed for the bench check as ``+test=workload``, ``+test=workload +seed=2``, ``+test=mixed``, ``+test=mixed +seed=2``, ``+test=config``, ``+test=backpressure``, ``+test=backpressure +seed=2``, ``+test=lap``, ``+test=core_reset``, ``+test=lane_reset``, ``+test=order`` and ``+test=order +seed=2``.
-Together they take about 5 seconds in a Verilator build of the RTL.
-On the present RTL the mixed run fails with either seed: a short packet followed by a runt that ends before the packet's request point is not exported.
+Together they take about 6 seconds in a Verilator build of the RTL.
+
+A thirteenth run, ``+test=early_cut``, resets each lane 4 to 20 lane cycles into a packet and checks the write pointer, ``PKT_STORED`` and ``PKT_ABORTED`` strictly.
+It is not in the sign-off list, because it fails on the present RTL: a packet cut within its first 12 lane cycles, whose first word is still in the crossing FIFO when the FIFO is reset, leaves nothing in the ring and is counted nowhere, on all eight lanes, where the Interface document closes a packet in progress as aborted.
+``make unit`` runs it (``tests/bench/run.sh early_cut``) as a listed miss.
 
 Not covered
 -----------
 
-The bench does not cover scan shift, because ``scan_mode`` and ``scan_en`` stay low; a separate shift simulation covers the chains.
+The bench does not cover scan shift, because ``scan_en`` stays low and the RTL has no chains; the shift simulations of both levels cover them on the netlists.
+
+Mutation testing leaves these mutants alive at the default seed, none of which a port shows in zero-delay simulation:
+
+* partition 94 and 95 in the parser (``item_sop`` and ``item_word``), which change the item stream only in cycles or entries that no reader takes;
+* top 0, a constant in the writer's header compare, which changes only runts shorter than eight bytes, and those are always aborted;
+* top 19, the clock of one FIFO entry's gate inverted, which writes the entry half a lane cycle early with the same data;
+* top 21, the round-robin order of one flow bank, as above;
+* top 107 and 109, the gearbox's ``storing`` reset, which after a FIFO reset sends one stray end or the rest of a cut packet without a start, dropped by the core side because no descriptor context is open.
 The round-robin order of one flow bank is not checked, because requests reach the bank with one core cycle of uncertainty and the Interface document fixes no order for same-bucket requests that close.
 Counter wrap, the trigger number's wrap and laps beyond 2\ :sup:`32` are not reached.
 A frame whose length disagrees with ``wire_len`` is driven only with even lengths, so the pad byte of an odd aborted packet is not exercised.

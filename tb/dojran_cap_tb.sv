@@ -109,6 +109,7 @@ module dojran_cap_tb;
     logic [15:0] tpid1 = 16'h8100;
     int ihl = 5;
     int fragment = 0;
+    int fragment_offset = 0;
     logic [7:0] protocol = 8'd1;
     logic [15:0] ethertype = 16'h88CC;
     logic [7:0] op = 8'h02;
@@ -132,6 +133,7 @@ module dojran_cap_tb;
     int stored_bytes;
     bit cut;
     int max_words;
+    int cut_cycles;
     int fate;
     bit counted;
     longint pos;
@@ -144,6 +146,7 @@ module dojran_cap_tb;
     real t_request;
     Packet bp;
     bit bp_null_allowed;
+    bit link_optional;
     Access access;
   endclass
 
@@ -247,6 +250,7 @@ module dojran_cap_tb;
     real lane_period[LANES];
     real lane_phase[LANES];
     real lane_next_rise[LANES];
+    real lane_resume[LANES];
     int lane_cycle[LANES];
     bit lane_stop[LANES];
     bit lane_stopped[LANES];
@@ -296,6 +300,7 @@ module dojran_cap_tb;
     int last_drops_field;
 
     Flow flows[$];
+    Flow lone_flows[$];
 
     // reporting
 
@@ -385,6 +390,24 @@ module dojran_cap_tb;
         if (f.hash[10:0] == other[10:0] && f.hash[27:11] != other[27:11]) return f;
       end
       fail("bench: no colliding flow found");
+      return f;
+    endfunction
+
+    // flow in a bucket of its own
+    function Flow new_flow_alone();
+      Flow f;
+      for (int tries = 0; tries < 10000; tries++) begin
+        bit taken;
+        f = new_flow(chance(50), chance(50));
+        taken = bucket_head.exists(int'(f.hash[10:0]));
+        foreach (flows[i]) if (flows[i].hash[10:0] == f.hash[10:0]) taken = 1;
+        foreach (lone_flows[i]) if (lone_flows[i].hash[10:0] == f.hash[10:0]) taken = 1;
+        if (!taken) begin
+          lone_flows.push_back(f);
+          return f;
+        end
+      end
+      fail("bench: no free bucket for a flow");
       return f;
     endfunction
 
@@ -526,7 +549,7 @@ module dojran_cap_tb;
         ip_start = frame.size();
         fragment_field = 16'h4000;
         if (s.fragment == 1) fragment_field = 16'h2000;
-        if (s.fragment == 2) fragment_field = {3'b001, 13'd0} | rand_range(1, 8000);
+        if (s.fragment == 2) fragment_field = {3'b001, 13'd0} | (s.fragment_offset > 0 ? s.fragment_offset : rand_range(1, 8000));
         frame.push_back({4'h4, 4'(s.ihl)});
         frame.push_back(8'h00);
         put16(frame, 16'(frame_len - ip_start));
@@ -1254,7 +1277,7 @@ module dojran_cap_tb;
       end
       if (previous == null) none_possible = 1;
       else candidates.push_front(previous);
-      foreach (candidates[i]) if (possibly_lapped(candidates[i])) none_possible = 1;
+      foreach (candidates[i]) if (possibly_lapped(candidates[i]) || candidates[i].link_optional) none_possible = 1;
 
       if (none_possible) begin
         if (walk_from(w, null, why)) begin
@@ -1435,6 +1458,8 @@ module dojran_cap_tb;
     if (t > $realtime) #(t - $realtime);
   endtask
 
+  bit core_clock_on = 1'b1;
+
   initial begin : core_clock
     real t;
     wait (bench_started);
@@ -1442,11 +1467,12 @@ module dojran_cap_tb;
     forever begin
       t += period_ns / 2.0;
       wait_until(t);
-      core_clk = ~core_clk;
+      if (core_clock_on || core_clk) core_clk = ~core_clk;
     end
   end
 
   bit scan_clock_on;
+  bit scan_capture;
 
   initial begin : scan_clock
     real t;
@@ -1481,7 +1507,7 @@ module dojran_cap_tb;
           model.lane_stopped[g] = 1;
           while (model.lane_stop[g]) #1;
           model.lane_stopped[g] = 0;
-          rise = $realtime + model.lane_period[g];
+          rise = model.lane_resume[g] > $realtime + model.lane_period[g] / 4.0 ? model.lane_resume[g] : $realtime + model.lane_period[g];
         end else begin
           if (model.lane_queue[g].size() > 0) s = model.lane_queue[g].pop_front();
           else begin
@@ -1576,7 +1602,8 @@ module dojran_cap_tb;
     if (model.lane_cut[lane] != null && model.lane_maybe[lane] == null) begin
       Packet c = model.lane_cut[lane];
       ok = (w >= c.pos + 1 && w <= c.pos + 1 + c.max_words);
-      if (!ok) model.fail($sformatf("lane %0d write pointer %0d after packet %0d was cut, expected %0d to %0d", lane, w, c.id, c.pos + 1, c.pos + 1 + c.max_words));
+      if (!ok) model.fail($sformatf("lane %0d write pointer %0d after packet %0d was cut %0d cycles in, expected %0d to %0d",
+                                    lane, w, c.id, c.cut_cycles, c.pos + 1, c.pos + 1 + c.max_words));
       else model.note($sformatf("lane %0d cut packet %0d kept %0d words", lane, c.id, w - c.pos - 1));
     end else if (model.lane_maybe[lane] != null && model.lane_cut[lane] == null) begin
       Packet later = model.lane_maybe[lane];
@@ -1608,7 +1635,7 @@ module dojran_cap_tb;
     end
   endtask
 
-  always @(posedge core_clk) begin
+  task automatic sample_ports();
     model.s_core_rst_n = core_rst_n;
     model.s_tvalid = exp_tvalid;
     model.s_tready = exp_tready;
@@ -1618,7 +1645,12 @@ module dojran_cap_tb;
     model.s_trig_valid = trig_valid;
     model.s_trig_ready = trig_ready;
     model.monitor_edge();
-  end
+  endtask
+
+  always @(posedge core_clk) sample_ports();
+
+  // scan capture monitor
+  always @(posedge scan_clk) if (scan_capture) sample_ports();
 
   // resets
 
@@ -1692,12 +1724,13 @@ module dojran_cap_tb;
     if (p != null && p.fate == FATE_STORED && !p.ended) begin
       int cycles = model.lane_cycle[lane] - p.start_cycle + 1;
       if (p.has_flow && !p.linked) model.fail($sformatf("bench: lane %0d reset before the request of packet %0d", lane, p.id));
-      if (cycles < 40) model.fail($sformatf("bench: lane %0d reset only %0d cycles into packet %0d", lane, cycles, p.id));
+      if (p.has_flow && cycles < 40) model.fail($sformatf("bench: lane %0d reset only %0d cycles into packet %0d", lane, cycles, p.id));
       p.cut = 1;
       p.aborted = 1;
       p.ended = 1;
       p.t_end = $realtime;
       p.max_words = model.words_of(4 * cycles) + 1;
+      p.cut_cycles = cycles;
       model.lane_cut[lane] = p;
       model.lane_synced[lane] = 0;
       model.note($sformatf("lane %0d reset %0d cycles into packet %0d", lane, cycles, p.id));
@@ -1818,6 +1851,78 @@ module dojran_cap_tb;
     end
   endtask
 
+  // own scratch through each lane
+  task automatic own_scratch_rounds();
+    logic [31:0] first_values[LANES];
+    for (int round = 0; round < 2; round++) begin
+      Access reads[LANES][2];
+      logic [31:0] values[LANES];
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [15:0] address = 16'(256 * lane + 'h14);
+        if (round == 0) first_values[lane] = model.rand32();
+        values[lane] = round == 0 ? first_values[lane] : ~first_values[lane];
+        void'(model.config_write(lane, address, values[lane]));
+        void'(model.config_access(lane, 1'b1, address, ~values[lane], 8'h00));
+        void'(model.config_access(lane, 1'b0, address, ~values[lane], 8'h03));
+        void'(model.config_read(lane, 16'(256 * ((lane + 1) % LANES) + 'h04)));
+        reads[lane][0] = model.config_read(lane, address);
+        reads[lane][1] = model.config_read(lane, address);
+      end
+      wait_reads(5000.0);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 0; k < 2; k++)
+          if (reads[lane][k].responded && reads[lane][k].read_data !== values[lane])
+            model.fail($sformatf("LANE_SCRATCH of lane %0d read %08h by read %0d after its own write of %08h",
+                                 lane, reads[lane][k].read_data, k + 1, values[lane]));
+      #SETTLE_NS;
+    end
+  endtask
+
+  // lane reset released mid-packet
+  task automatic release_on_packet(int lane);
+    Packet p = model.build_packet(lane, model.plain_spec(1500));
+    model.send(p);
+    while (!p.started) #1;
+    wait_until(p.t_start + 80 * model.lane_period[lane]);
+    lane_reset_assert(lane);
+    #60;
+    model.lane_status_mask[lane] = 4'b0001;
+    #60;
+    resync(lane, (lane + 1) % LANES);
+    if (model.lane_queue[lane].size() < 20) model.fail($sformatf("bench: packet %0d of lane %0d left the pins before the release", p.id, lane));
+    lane_reset_release(lane);
+    #200;
+    resync(lane, (lane + 2) % LANES);
+    wait_lanes_idle(3000.0);
+    #SETTLE_NS;
+    resync(lane, (lane + 3) % LANES);
+    read_counters_exact(1, "PKT_DISCARDED");
+  endtask
+
+  // configuration reads in scan capture
+  task automatic scan_capture_reads();
+    Access reads[$];
+    for (int lane = 0; lane < LANES; lane++) model.lane_stop[lane] = 1;
+    for (int lane = 0; lane < LANES; lane++) while (!model.lane_stopped[lane]) #1;
+    // every clock stops low before scan_mode rises, as the clock muxes have no glitch protection
+    core_clock_on = 0;
+    while (core_clk) #0.1;
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    scan_capture = 1;
+    model.note("scan_mode raised, every clock stopped low but scan_clk");
+    @(posedge scan_clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      model.lane_period[lane] = 10.0;
+      model.lane_resume[lane] = $realtime + 20.0;
+      model.lane_stop[lane] = 0;
+      reads.push_back(model.config_read(lane, 16'(256 * lane + 'h14)));
+    end
+    reads.push_back(model.config_read(0, 16'h0800));
+    reads.push_back(model.config_read(0, 16'h0018));
+    foreach (reads[i]) wait_access(reads[i], 3000.0);
+  endtask
+
   task automatic send_wait(Packet p);
     model.send(p);
     while (!p.ended && !p.cut) #2;
@@ -1882,6 +1987,8 @@ module dojran_cap_tb;
     Walk back_walk;
     Walk early_walk;
     int early_bytes[$] = '{2, 4, 6, 8, 12, 20};
+    Flow lane_flows[LANES];
+    Walk lane_walks[LANES];
     Flow c1 = model.new_flow(1'b0, 1'b0);
     Flow c2 = model.new_flow_in_bucket(1'b1, 1'b0, c1.hash);
     Flow chain[$];
@@ -1944,6 +2051,16 @@ module dojran_cap_tb;
       #(model.rand_range(50, 300));
     end
 
+    // later fragments with a zero low offset byte
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 2; k++) begin
+        s = model.flow_spec(f1, 100 + 40 * k);
+        s.kind = KIND_FRAGMENT;
+        s.fragment = 2;
+        s.fragment_offset = 256 * (k == 0 ? lane + 1 : 31 - lane);
+        model.send(model.build_packet(lane, s));
+      end
+
     // a bucket shared by two flows with different tags
     send_wait(model.build_packet(0, model.flow_spec(c1, 200)));
     #100;
@@ -1976,10 +2093,23 @@ module dojran_cap_tb;
         s.lane_bytes = early_bytes[(lane + k + model.rand_range(0, 5)) % early_bytes.size()];
         model.send(model.build_packet(lane, s));
       end
+
+    // the same on each lane's own flow, three times back to back, so a runt's mark is still due as the next runt starts
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_flows[lane] = model.new_flow(lane % 2, lane / 4);
+      for (int k = 0; k < 3; k++) begin
+        model.send(model.build_packet(lane, model.flow_spec(lane_flows[lane], 60)));
+        s = model.plain_spec(60);
+        s.shape = SHAPE_RUNT;
+        s.lane_bytes = 2 + 2 * ((lane + k) % 3);
+        model.send(model.build_packet(lane, s));
+      end
+    end
     wait_lanes_idle(8000.0);
     #400;
     back_walk = model.trigger_flow(back_flow);
     early_walk = model.trigger_flow(early_flow);
+    foreach (lane_walks[lane]) lane_walks[lane] = model.trigger_flow(lane_flows[lane]);
 
     foreach (chain[i]) w = model.trigger_flow(chain[i]);
     w = model.trigger_flow(short_flow);
@@ -1994,6 +2124,10 @@ module dojran_cap_tb;
     if (early_walk.exported != 2 * LANES || early_walk.reason != 0)
       model.fail($sformatf("short packets followed by runts that end before their request point: exported %0d of %0d with reason %0d",
                            early_walk.exported, 2 * LANES, early_walk.reason));
+    foreach (lane_walks[lane])
+      if (lane_walks[lane].exported != 3 || lane_walks[lane].reason != 0)
+        model.fail($sformatf("three short packets each followed by a runt on lane %0d: exported %0d of 3 with reason %0d",
+                             lane, lane_walks[lane].exported, lane_walks[lane].reason));
 
     // walk limit
     a = model.config_write(6, 16'h0804, 32'd3);
@@ -2012,6 +2146,11 @@ module dojran_cap_tb;
     w = model.trigger_flow(short_flow);
     wait_walk(w, 4000.0);
     if (w.exported != 12 || w.reason != 0) model.fail($sformatf("short chain: exported %0d of 12 with reason %0d", w.exported, w.reason));
+
+    own_scratch_rounds();
+    release_on_packet(0);
+    if (seed % LANES != 0) release_on_packet(seed % LANES);
+    scan_capture_reads();
   endtask
 
   task automatic run_config();
@@ -2284,9 +2423,40 @@ module dojran_cap_tb;
     if (w.number != 1 || w.reason != 4) model.fail($sformatf("first trigger after the second core reset: number %0d, reason %0d", w.number, w.reason));
   endtask
 
+  // every other trial sends one more packet first, so the short packet takes each descriptor context in turn
+  Packet request_trials[$];
+  Flow request_trial_flows[$];
+
+  task automatic reset_near_request(int lane, int trials, real first_offset, real step);
+    for (int trial = 0; trial < trials; trial++) begin
+      real offset = first_offset + step * (trial / 2);
+      Flow f = model.new_flow_alone();
+      Packet short_packet;
+      Packet next;
+      if (trial % 2) model.send_now(model.build_packet(lane, model.plain_spec(60)));
+      short_packet = model.build_packet(lane, model.flow_spec(f, 60));
+      next = model.build_packet(lane, model.plain_spec(400));
+      model.send(short_packet);
+      model.send_now(next);
+      while (!short_packet.started) #1;
+      wait_until(short_packet.t_start + offset);
+      if (model.lane_current[lane] != next) model.fail($sformatf("bench: packet %0d not on the pins of lane %0d at the reset", next.id, lane));
+      lane_reset_assert(lane);
+      #40;
+      lane_reset_release(lane);
+      while (model.lane_mode[lane] != MODE_STORE) #5;
+      resync(lane, lane);
+      if (short_packet.bp != null) model.fail($sformatf("bench: packet %0d has an older packet in its bucket", short_packet.id));
+      short_packet.link_optional = 1;
+      request_trials.push_back(short_packet);
+      request_trial_flows.push_back(f);
+    end
+  endtask
+
   task automatic run_lane_reset();
     Walk w;
     Access a;
+    int lanes_done = 0;
     for (int i = 0; i < 4; i++) model.flows.push_back(model.new_flow(i % 2, i / 2));
     model.generator_policy = 1;
     model.generator_min_len = 200;
@@ -2370,6 +2540,29 @@ module dojran_cap_tb;
     generators(0);
     wait_lanes_idle(3000.0);
     #SETTLE_NS;
+
+    // lane resets near a short packet's request point
+    for (int lane = 0; lane < LANES; lane++)
+      fork
+        automatic int l = lane;
+        begin
+          reset_near_request(l, 32, 62.0, 0.5);
+          lanes_done++;
+        end
+      join_none
+    while (lanes_done < LANES) #10;
+    #SETTLE_NS;
+    foreach (request_trial_flows[i]) void'(model.trigger_flow(request_trial_flows[i]));
+    wait_walks(20000.0);
+    begin
+      int exported = 0;
+      foreach (model.walks_done[i])
+        foreach (request_trial_flows[j])
+          if (model.walks_done[i].hash == request_trial_flows[j].hash && model.walks_done[i].exported == 1) exported++;
+      model.note($sformatf("%0d of %0d short packets reset near their request point were exported", exported, request_trials.size()));
+      if (exported == 0) model.fail("bench: no short packet of the reset sweep was exported, so the sweep lies before every request");
+    end
+
     for (int i = 0; i < 4; i++) w = model.trigger_flow(model.flows[i]);
     wait_walks(8000.0);
     for (int lane = 0; lane < LANES; lane++) a = model.config_read(lane, 16'(256 * lane + 'h0C));
@@ -2377,6 +2570,46 @@ module dojran_cap_tb;
     #SETTLE_NS;
     read_counters_exact(0, "PKT_STORED");
     read_counters_exact(2, "PKT_ABORTED");
+  endtask
+
+  // lane resets early in a packet
+  int early_cut_lost[21];
+
+  task automatic early_cuts(int lane);
+    for (int cycles = 4; cycles <= 20; cycles++) begin
+      Packet p = model.build_packet(lane, model.plain_spec(400));
+      model.send(p);
+      while (!p.started) #1;
+      wait_until(p.t_start + (cycles - 0.5) * model.lane_period[lane]);
+      lane_reset_assert(lane);
+      #40;
+      lane_reset_release(lane);
+      while (model.lane_mode[lane] != MODE_STORE) #5;
+      resync(lane, lane);
+      if (model.lane_wptr[lane] == p.pos) early_cut_lost[cycles]++;
+    end
+  endtask
+
+  task automatic run_early_cut();
+    int lanes_done = 0;
+    model.ready_mode = READY_HIGH;
+    for (int lane = 0; lane < LANES; lane++)
+      fork
+        automatic int l = lane;
+        begin
+          early_cuts(l);
+          lanes_done++;
+        end
+      join_none
+    while (lanes_done < LANES) #10;
+    for (int cycles = 4; cycles <= 20; cycles++) begin
+      model.note($sformatf("packets cut %0d lane cycles in: %0d of %0d left nothing in the ring", cycles, early_cut_lost[cycles], LANES));
+      if (early_cut_lost[cycles] > 0) model.fail($sformatf("packets cut %0d lane cycles in left nothing in the ring", cycles));
+    end
+    #SETTLE_NS;
+    read_counters_exact(0, "PKT_STORED");
+    read_counters_exact(2, "PKT_ABORTED");
+    void'(model.trigger_flow(model.new_flow(1'b0, 1'b1)));
   endtask
 
   task automatic pair(int first_lane, int second_lane, int first_len, int second_len, Flow f);
@@ -2602,6 +2835,7 @@ module dojran_cap_tb;
       model.lane_stop[i] = 0;
       model.lane_stopped[i] = 0;
       model.lane_next_rise[i] = 0.0;
+      model.lane_resume[i] = 0.0;
       model.lane_wptr[i] = 0;
       model.lane_hi[i] = 0;
     end
@@ -2614,7 +2848,7 @@ module dojran_cap_tb;
     $display("test %s, seed %0d, core period %.3f ns", test_name, seed, period_ns);
     model.check_crc();
 
-    watchdog_ns = test_name == "lap" ? 80000.0 : test_name == "lane_reset" ? 50000.0 : 30000.0;
+    watchdog_ns = test_name == "lap" ? 80000.0 : test_name == "lane_reset" ? 60000.0 : 30000.0;
     fork
       begin
         #(watchdog_ns);
@@ -2635,6 +2869,7 @@ module dojran_cap_tb;
       "core_reset": run_core_reset();
       "lane_reset": run_lane_reset();
       "order": run_order();
+      "early_cut": run_early_cut();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
