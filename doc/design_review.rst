@@ -45,11 +45,11 @@ Layout runs are named by their record in runs/.
    * - In shift mode a lane's flops get ``scan_clk`` through the south mux and its core flops through the core tree, 300 to 500 ps apart, and every FIFO read register and synchronizer first stage failed hold (-467 ps on a two-flop check).
      - serious
      - The shift constraints cut the functional paths between a partition's lane-clock and core-clock registers, with the written reason that no flop captures its functional input while ``scan_en`` is high; chains never cross between them.
-     - Planned: sign-off slack in shift mode at the fast corner on both levels, and the scan shift simulation through every chain.
+     - Sign-off slack in shift mode at FF: partition hold +8.6 ps, top hold +8.6 ps on the partition's views. Flat shift timing of the routed top, with the cut found from each partition's ``scan_clk`` pin: hold +1.7 ps at FF. Scan shift simulation through all 4 partition chains and all 36 top chains on the routed netlists (`Back end closure`_).
    * - Top flops hung straight off the column taps arrived at 400 to 450 ps and partition flops at 560 ps, a skew of 110 to 160 ps, and the export registers launched well before the DMA's tree.
      - serious
      - Every ``core_clk`` flop arrives between 470 and 540 ps at the slow corner: the top's flops hang on delay leaves matched to the partition branch, which stays at 530 ps or less.
-     - Planned: the flat-timing script's insertion and skew over all ``core_clk`` flops of both levels.
+     - Flat insertion of the routed top at SS: 30,439 flops from 488.2 to 547.2 ps, skew 58.9 ps, against 595 and 100 ps. The partitions' flops stay inside the 470 to 540 ps plan (496.4 to 528.9 ps); 364 of the top's 11,551 flops arrive between 540 and 547.2 ps (`Back end closure`_).
    * - Sign-off adds the limits' macro power to each macro's Liberty power, which is already about 3.0 mW per bank with its clock running, so 8 and 2 mW counted as 11 and 5 mW per bank and could fail a correct grid on IR drop.
      - serious
      - 5.0 mW added for each 256 x 256 bank and nothing for the 256 x 32 bank, whose 3.0 mW exceeds the required 2 mW; SRAM clocks are not gated.
@@ -82,3 +82,5 @@ Layout runs are named by their record in runs/.
      - moderate
      - An IPv4 packet with a non-zero fragment offset has no flow and no link; a first fragment is parsed as usual. The Interface states the rule for both sides.
      - ``mixed`` (first and later fragments); the reference model's fragment cases.
+
+.. _Back end closure: ../runs/back_end_closure.rst

@@ -144,7 +144,42 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 99,390 with macros
      - `Top back end`_
 
+   * - 11
+     - cap_lane
+     - GDS and whole sign-off, pins on M3 and M4, estimates with the extraction rules
+     - 15,934 at synthesis
+     - +52.8 placed; +39.6 / 0 at sign-off
+     - +237.3 placed
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 3,202
+     - `Back end closure`_
+   * - 12
+     - dojran_cap
+     - GDS, first sign-off timing; abstract with edge detail
+     - 44,513 at synthesis
+     - +5.5 at global route; +26.3 routed
+     - +149 flat
+     - -1.5 (FF, routed)
+     - 0
+     - 0
+     - 99,649 with macros
+     - `Back end closure`_
+   * - 13
+     - dojran_cap
+     - GDS after the ECO rounds, port buffers kept, partitions 2.16 um higher
+     - 44,513 at synthesis
+     - +1.1 at global route; +60.9 routed; +50.8 at sign-off
+     - +225.4 flat
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 98,680 placed, with macros
+     - `Back end closure`_
+
 .. _FIFO depth: fifo_depth.rst
 .. _First placement: first_placement.rst
 .. _Top timing in the RTL: top_timing.rst
 .. _Top back end: top_back_end.rst
+.. _Back end closure: back_end_closure.rst
