@@ -53,7 +53,7 @@ Layout runs are named by their record in runs/.
    * - Sign-off adds the limits' macro power to each macro's Liberty power, which is already about 3.0 mW per bank with its clock running, so 8 and 2 mW counted as 11 and 5 mW per bank and could fail a correct grid on IR drop.
      - serious
      - 5.0 mW added for each 256 x 256 bank and nothing for the 256 x 32 bank, whose 3.0 mW exceeds the required 2 mW; SRAM clocks are not gated.
-     - Planned: the top's sign-off ``power`` and ``ir``, with each bank's power read from its instance report.
+     - The top's sign-off (run 13): the instance report gives each ring bank 3.01 mW and each flow bank 3.11 mW on average from Liberty with its clock running, and ``power`` adds 5.0 mW to each ring bank alone; ``ir`` passes with 0.98% on VDD and 1.31% on VSS against 2.2%, fed over the 24 M9 pin shapes of each net.
    * - Flow-table links were never aged. A bucket idle for as many laps as its lap field counts looked fresh again, and the walker read whatever word sat at the linked address as a descriptor.
      - serious
      - The scrubber clears every bucket one lap or more behind its lane, so every link the walker meets lies within two laps; the walker also checks the descriptor's own address, lap and hash.
