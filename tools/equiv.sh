@@ -4,7 +4,9 @@ cd "$(dirname "$0")/.."
 
 level=${1:-cap_lane}
 netlist=${EQUIV_NETLIST:-build/$level/global_place.v}
-stages=build/$level/stages
+stages=${EQUIV_STAGES:-build/$level/stages}
+rtl=${EQUIV_RTL:-rtl}
+work_dir=${EQUIV_WORK:-build/$level/equiv}
 budget=${EQUIV_BUDGET:-600}
 reset_cycles=${EQUIV_RESET_CYCLES:-4}
 threads=${THREADS:-4}
@@ -18,8 +20,8 @@ for input in "$netlist" "$stages/hints.lec" "$stages/ladder.txt"; do
 done
 
 # eqcheck refuses a path through a link and inputs in its working folder
-mkdir -p build/$level/equiv
-work=$(realpath build/$level/equiv)
+mkdir -p "$work_dir"
+work=$(realpath "$work_dir")
 rm -rf "$work/inputs" "$work/report.json" "$work/equiv.log" "$work/findings.txt"
 mkdir -p "$work/inputs"
 cp -r "$stages" "$work/inputs/stages"
@@ -40,7 +42,7 @@ lib_flags=$(for lib in $libs; do printf -- '--lib %s ' "$work/$lib"; done)
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 
 # reference without the scan outputs
-sources=$(ls rtl/common/*.v rtl/lane/*.v | sort)
+sources=$(ls $rtl/common/*.v $rtl/lane/*.v | sort)
 $GATESYN ref --top $level $lib_flags --threads $threads --remove-port scan_out \
     -o "$work/inputs/ref.v" --findings "$work/findings.txt" $sources
 

@@ -18,6 +18,12 @@ equivalence_rule := 1
 .PHONY: equiv-cap_lane
 equiv-cap_lane: build/cap_lane/global_place.odb
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) sh tools/equiv.sh cap_lane
+
+# the partition after ECO 1 against the patched RTL, with the hints of its synthesis
+.PHONY: equiv-cap_lane_eco1
+equiv-cap_lane_eco1: build/cap_lane_eco1/final.v build/cap_lane_eco1/synth.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_NETLIST=build/cap_lane_eco1/final.v \
+	EQUIV_STAGES=build/cap_lane_eco1/stages EQUIV_RTL=build/eco1/rtl EQUIV_WORK=build/cap_lane_eco1/equiv sh tools/equiv.sh cap_lane
 endif
 
 # flat timing of both levels, one corner and mode a session
@@ -33,14 +39,16 @@ FLAT_LAYOUT ?= build/dojran_cap/place.def
 FLAT_ESTIMATE ?= build/ft/dojran_cap_place.spef
 FLAT_SESSION = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 FLAT_RUN ?=
+FLAT_WORK ?= build/ft
+FLAT_REPORTS ?= build/reports
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=dojran_cap FLAT_BLOCK=cap_lane FLAT_RUN="$(FLAT_RUN)" \
 	FLAT_NETLISTS="$(FLAT_BLOCK_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_SPEF=$(FLAT_SPEF) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
-	FLAT_SDC_func=constraints/dojran_cap_flat_func.sdc FLAT_SDC_shift=constraints/dojran_cap_flat_shift.sdc FLAT_REPORTS=build/reports
+	FLAT_SDC_func=constraints/dojran_cap_flat_func.sdc FLAT_SDC_shift=constraints/dojran_cap_flat_shift.sdc FLAT_REPORTS=$(FLAT_REPORTS)
 
 # one session: script, mode, corner; its report or the log's tail, and its exit status
-flat_run = mkdir -p build/ft build/reports; rm -f build/reports/$(1)_$(2)_$(3).txt build/reports/$(1).txt; \
-	$(flat_env) FLAT_MODE=$(2) FLAT_CORNER=$(3) $(FLAT_SESSION) scripts/$(1).tcl > build/ft/$(1)_$(2)_$(3).log 2>&1 \
-	|| { tail -3 build/ft/$(1)_$(2)_$(3).log; false; }
+flat_run = mkdir -p $(FLAT_WORK) $(FLAT_REPORTS); rm -f $(FLAT_REPORTS)/$(1)_$(2)_$(3).txt $(FLAT_REPORTS)/$(1).txt; \
+	$(flat_env) FLAT_MODE=$(2) FLAT_CORNER=$(3) $(FLAT_SESSION) scripts/$(1).tcl > $(FLAT_WORK)/$(1)_$(2)_$(3).log 2>&1 \
+	|| { tail -3 $(FLAT_WORK)/$(1)_$(2)_$(3).log; false; }
 
 .PHONY: flat-estimate flat-timing abstract-timing insertion lane-windows slvt
 flat-estimate:
@@ -52,35 +60,35 @@ flat-estimate:
 flat-timing:
 	status=0; for mode in func shift; do for corner in SS FF; do \
 		$(call flat_run,flat_timing,$${mode},$${corner}) || status=1; \
-		cat build/reports/flat_timing_$${mode}_$$corner.txt 2>/dev/null; \
+		cat $(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.txt 2>/dev/null; \
 	done; done; exit $$status
 
 # the top with the partition's views, on the same top netlist and extraction as flat timing
 ABSTRACT_VIEWS ?= build/cap_lane/views
 abstract_env = PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_TOP=dojran_cap ABSTRACT_BLOCK=cap_lane ABSTRACT_VIEWS=$(ABSTRACT_VIEWS) \
-	ABSTRACT_NETLIST=$(FLAT_TOP_NETLIST) ABSTRACT_SPEF=$(FLAT_SPEF) ABSTRACT_SDC=constraints/dojran_cap_func.sdc ABSTRACT_REPORTS=build/reports
+	ABSTRACT_NETLIST=$(FLAT_TOP_NETLIST) ABSTRACT_SPEF=$(FLAT_SPEF) ABSTRACT_SDC=constraints/dojran_cap_func.sdc ABSTRACT_REPORTS=$(FLAT_REPORTS)
 
 abstract-timing:
-	mkdir -p build/ft build/reports
+	mkdir -p $(FLAT_WORK) $(FLAT_REPORTS)
 	status=0; for corner in SS FF; do \
-		rm -f build/reports/abstract_timing_$$corner.txt; \
-		$(abstract_env) ABSTRACT_CORNER=$$corner $(FLAT_SESSION) scripts/abstract_timing.tcl > build/ft/abstract_timing_$$corner.log 2>&1 \
-			|| { tail -3 build/ft/abstract_timing_$$corner.log; status=1; }; \
-		cat build/reports/abstract_timing_$$corner.txt 2>/dev/null; \
+		rm -f $(FLAT_REPORTS)/abstract_timing_$$corner.txt; \
+		$(abstract_env) ABSTRACT_CORNER=$$corner $(FLAT_SESSION) scripts/abstract_timing.tcl > $(FLAT_WORK)/abstract_timing_$$corner.log 2>&1 \
+			|| { tail -3 $(FLAT_WORK)/abstract_timing_$$corner.log; status=1; }; \
+		cat $(FLAT_REPORTS)/abstract_timing_$$corner.txt 2>/dev/null; \
 	done; exit $$status
 
 insertion:
 	status=0; for corner in SS FF; do \
 		$(call flat_run,clock_insertion,func,$${corner}) || status=1; \
-		cat build/reports/clock_insertion_func_$$corner.txt 2>/dev/null; \
+		cat $(FLAT_REPORTS)/clock_insertion_func_$$corner.txt 2>/dev/null; \
 	done; exit $$status
 
 lane-windows:
 	status=0; for mode in func shift; do for corner in SS FF; do \
 		$(call flat_run,lane_windows,$${mode},$${corner}) || status=1; \
-		cat build/reports/lane_windows_$${mode}_$$corner.txt 2>/dev/null; \
+		cat $(FLAT_REPORTS)/lane_windows_$${mode}_$$corner.txt 2>/dev/null; \
 	done; done; exit $$status
 
 slvt:
-	$(call flat_run,slvt_share,func,SS); status=$$?; cat build/reports/slvt_share.txt 2>/dev/null; exit $$status
+	$(call flat_run,slvt_share,func,SS); status=$$?; cat $(FLAT_REPORTS)/slvt_share.txt 2>/dev/null; exit $$status
 endif

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${XCHECK_DIR:-build/xcheck}
+rtl=${XCHECK_RTL:-rtl}
 limit=${XCHECK_TIMEOUT:-600}
 threads=${THREADS:-4}
 cells=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}/verilog/stdcell
@@ -14,7 +15,7 @@ if ! command -v poppy > /dev/null; then
     exit 1
 fi
 
-sources=(tb/dojran_cap_tb.sv rtl/common/*.v rtl/lane/*.v rtl/top/*.v tb/models/*.v
+sources=(tb/dojran_cap_tb.sv $rtl/common/*.v $rtl/lane/*.v $rtl/top/*.v tb/models/*.v
     "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
     "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
     "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v")
