@@ -87,10 +87,11 @@ views-final-dojran_cap: $(top_views)
 # TOP_SCAN_NETLIST=$(top)/stitch.v checks the stitched netlist before the top is routed.
 TOP_SCAN_NETLIST ?= $(top)/final.v
 TOP_SCAN_WORK ?= $(top)/scan_shift
+TOP_SCAN_BLOCK ?= build/cap_lane
 
 .PHONY: scan-shift-dojran_cap
-scan-shift-dojran_cap: $(TOP_SCAN_NETLIST) $(top)/scan_chains.txt build/cap_lane/final.v build/cap_lane/scan_chains.txt
+scan-shift-dojran_cap: $(TOP_SCAN_NETLIST) $(top)/scan_chains.txt $(TOP_SCAN_BLOCK)/final.v $(TOP_SCAN_BLOCK)/scan_chains.txt
 	mkdir -p $(TOP_SCAN_WORK)
-	SCAN_WORK=$(TOP_SCAN_WORK) bash scripts/scan_shift_top.sh $(TOP_SCAN_NETLIST) $(top)/scan_chains.txt build/cap_lane/final.v \
-		build/cap_lane/scan_chains.txt > $(TOP_SCAN_WORK)/run.log 2>&1 || { tail -20 $(TOP_SCAN_WORK)/run.log; exit 1; }
+	SCAN_WORK=$(TOP_SCAN_WORK) bash scripts/scan_shift_top.sh $(TOP_SCAN_NETLIST) $(top)/scan_chains.txt $(TOP_SCAN_BLOCK)/final.v \
+		$(TOP_SCAN_BLOCK)/scan_chains.txt > $(TOP_SCAN_WORK)/run.log 2>&1 || { tail -20 $(TOP_SCAN_WORK)/run.log; exit 1; }
 	grep "^scan shift" $(TOP_SCAN_WORK)/run.log
