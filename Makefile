@@ -8,6 +8,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/backend_top.mk
+include flow/eco.mk
+include flow/eco_top.mk
 
 gate = sh scripts/gate.sh
 
@@ -41,16 +43,32 @@ model:
 own_checks = check-floorplan equiv-cap_lane scan-shift-cap_lane scan-shift-dojran_cap flat-timing abstract-timing insertion lane-windows slvt xcheck
 
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
-# The top's sign-off reads the partition's finished report when it starts, so the partition goes first.
+# Release 1.0 and release 1.1 are signed off side by side, each top after its own partition, since a top's
+# check of its levels reads the partition's finished report. The second line starts two minutes late, so
+# that the two never write runs/signoff.csv at the same moment. The own checks run beside them.
 SIGNOFF_FLAGS ?=
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) > build/signoff-logs/$(1).log 2>&1; \
+	echo $$? > build/signoff-logs/$(1).status
 
 signoff:
 	$(MAKE) gds-cap_lane picture-cap_lane views-final-cap_lane
+	$(MAKE) eco-rtl synth-cap_lane_eco1 eco-cap_lane gds-cap_lane_eco1 picture-cap_lane_eco1 views-final-cap_lane_eco1
 	$(MAKE) gds-dojran_cap picture-dojran_cap views-final-dojran_cap
+	$(MAKE) dojran_cap_eco1
+	rm -rf build/signoff-logs
+	mkdir -p build/signoff-logs
+	{ $(call signoff_level,cap_lane); $(call signoff_level,dojran_cap); } & \
+	{ sleep 120; $(call signoff_level,cap_lane_eco1); $(call signoff_level,dojran_cap_eco1); } & \
+	{ for check in $(own_checks) $(eco_own_checks); do $(gate) $$check $(MAKE) $$check || echo $$check >> build/signoff-logs/own.failed; done \
+		> build/signoff-logs/own.log 2>&1; } & \
+	wait
 	status=0; \
-	$(SIGNOFF) run signoff/cap_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cap_lane || status=1; \
-	$(SIGNOFF) run signoff/dojran_cap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dojran_cap || status=1; \
-	for check in $(own_checks); do $(gate) $$check $(MAKE) $$check || status=1; done; \
+	for level in cap_lane dojran_cap cap_lane_eco1 dojran_cap_eco1; do \
+		tail -1 build/signoff-logs/$$level.log; \
+		[ "$$(cat build/signoff-logs/$$level.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
+	grep "^gate " build/signoff-logs/own.log; \
+	[ ! -s build/signoff-logs/own.failed ] || status=1; \
 	exit $$status
 
 # hand-off views of both levels

@@ -1,6 +1,6 @@
-diff -ru a/rtl/lane/cap_lane.v b/rtl/lane/cap_lane.v
+diff -ru a/rtl/lane/cap_lane.v b2/rtl/lane/cap_lane.v
 --- a/rtl/lane/cap_lane.v
-+++ b/rtl/lane/cap_lane.v
++++ b2/rtl/lane/cap_lane.v
 @@ -67,6 +67,7 @@
  wire         fifo_req;
  wire         core_run;
@@ -25,9 +25,9 @@ diff -ru a/rtl/lane/cap_lane.v b/rtl/lane/cap_lane.v
      .wptr_addr     (wptr_addr),
      .wptr_lap      (wptr_lap[31:0])
  );
-diff -ru a/rtl/lane/cap_lane_front.v b/rtl/lane/cap_lane_front.v
+diff -ru a/rtl/lane/cap_lane_front.v b2/rtl/lane/cap_lane_front.v
 --- a/rtl/lane/cap_lane_front.v
-+++ b/rtl/lane/cap_lane_front.v
++++ b2/rtl/lane/cap_lane_front.v
 @@ -22,6 +22,7 @@
      output reg         lane_up,
      output reg [15:0]  discard_count,
@@ -75,10 +75,29 @@ diff -ru a/rtl/lane/cap_lane_front.v b/rtl/lane/cap_lane_front.v
      end else if (drop) begin
          drop_binary <= drop_next;
          drop_gray <= drop_next ^ (drop_next >> 1);
-@@ -280,6 +289,25 @@
-     end
- end
+@@ -269,14 +278,35 @@
+ wire [15:0] drop_core = gray_to_binary({12'd0, drop_gray_core});
  
+ always @(posedge core_clk) begin
+-    if (!core_rst_n) begin
++    if (!core_rst_n)
+         lane_up <= 1'b0;
+-        discard_count <= 16'd0;
+-        drop_count <= 4'd0;
+-    end else begin
++    else
+         lane_up <= lane_reset_core_n && !acknowledge_core;
+-        discard_count <= gray_to_binary(discard_gray_core);
+-        drop_count <= drop_core[3:0];
++end
++
++// The copies of the lane side's counts take no core reset: a copy restarted at zero would show the
++// registers a step up to the lane side's count after the reset.
++always @(posedge core_clk) begin
++    discard_count <= gray_to_binary(discard_gray_core);
++    drop_count <= drop_core[3:0];
++end
++
 +// count restarts
 +// The acknowledge that a lane reset raises spans the lane side's restart of its counts, and the counts
 +// reach the registers two cycles after the acknowledge does, so the hold is the acknowledge two cycles late.
@@ -95,15 +114,12 @@ diff -ru a/rtl/lane/cap_lane_front.v b/rtl/lane/cap_lane_front.v
 +            restart_armed <= 1'b0;
 +        acknowledge_seen <= acknowledge_core;
 +        count_hold <= restart_armed && acknowledge_seen;
-+    end
-+end
-+
- // packets cut before the core side took their first word
- // A lane reset that stops a running core side leaves the packets that the lane side started and the
- // writer never saw. Their count is taken once the lane side has stopped starting packets and before the
-diff -ru a/rtl/lane/cap_lane_regs.v b/rtl/lane/cap_lane_regs.v
+     end
+ end
+ 
+diff -ru a/rtl/lane/cap_lane_regs.v b2/rtl/lane/cap_lane_regs.v
 --- a/rtl/lane/cap_lane_regs.v
-+++ b/rtl/lane/cap_lane_regs.v
++++ b2/rtl/lane/cap_lane_regs.v
 @@ -14,6 +14,7 @@
      input             config_event,
      input      [15:0] discard_count,

@@ -64,12 +64,12 @@ $(eco_partition)/views/cap_lane_%.lib: $(eco_partition)/.views_%.stamp
 
 $(eco_partition)/views/cap_lane.lef: $(eco_partition)/views/cap_lane_SS.lib
 
-eco_partition_views = $(foreach corner,SS TT FF,$(eco_partition)/views/cap_lane_$(corner).lib) $(eco_partition)/views/cap_lane.lef
+eco_partition_view_files = $(foreach corner,SS TT FF,$(eco_partition)/views/cap_lane_$(corner).lib) $(eco_partition)/views/cap_lane.lef
 
 .PHONY: gds-cap_lane_eco1 picture-cap_lane_eco1 views-final-cap_lane_eco1 scan-shift-cap_lane_eco1
 gds-cap_lane_eco1: $(eco_partition)/final.gds
 picture-cap_lane_eco1: $(eco_partition)/final.png
-views-final-cap_lane_eco1: $(eco_partition_views)
+views-final-cap_lane_eco1: $(eco_partition_view_files)
 
 scan-shift-cap_lane_eco1: $(eco_partition)/final.v $(eco_partition)/scan_chains.txt
 	SCAN_WORK=$(eco_partition)/scan_shift bash scripts/scan_shift.sh $(eco_partition)/final.v $(eco_partition)/scan_chains.txt \

@@ -92,64 +92,70 @@ foreach inst [$block getInsts] {
 }
 if {[llength $counters] != 40} { error "found [llength $counters] lane count registers, not 40" }
 
-# gates that feed those registers alone
-set cone {}
-set stack {}
-foreach flop $counters { lappend stack [[$flop findITerm D] getNet] }
-while {[llength $stack]} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set gate [$driver getInst]
-    if {[sequential $gate] || [dict exists $cone [$gate getName]]} continue
-    dict set cone [$gate getName] $gate
-    foreach iterm [$gate getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend stack [$iterm getNet] }
-    }
-}
-set counter_names [lmap flop $counters { $flop getName }]
-set own {}
-dict for {name gate} $cone {
-    set front [list [[output_iterm $gate] getNet]]
-    set alone 1
-    set seen {}
-    while {$alone && [llength $front]} {
-        set net [lindex $front end]
-        set front [lrange $front 0 end-1]
-        if {$net in $seen} continue
-        lappend seen $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set load [$iterm getInst]
-            if {[sequential $load]} {
-                if {[$load getName] ni $counter_names || [[$iterm getMTerm] getName] ne "D"} { set alone 0 }
-            } else {
-                lappend front [[output_iterm $load] getNet]
-            }
+# the gates that feed a group of registers alone, and every gate of their logic
+proc registers_logic {flops} {
+    set cone {}
+    set stack {}
+    foreach flop $flops { lappend stack [[$flop findITerm D] getNet] }
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set gate [$driver getInst]
+        if {[sequential $gate] || [dict exists $cone [$gate getName]]} continue
+        dict set cone [$gate getName] $gate
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend stack [$iterm getNet] }
         }
     }
-    if {$alone} { dict set own $name $gate }
+    set names [lmap flop $flops { $flop getName }]
+    set own {}
+    dict for {name gate} $cone {
+        set front [list [[output_iterm $gate] getNet]]
+        set alone 1
+        set seen {}
+        while {$alone && [llength $front]} {
+            set net [lindex $front end]
+            set front [lrange $front 0 end-1]
+            if {$net in $seen} continue
+            lappend seen $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[sequential $load]} {
+                    if {[$load getName] ni $names || [[$iterm getMTerm] getName] ne "D"} { set alone 0 }
+                } else {
+                    lappend front [[output_iterm $load] getNet]
+                }
+            }
+        }
+        if {$alone} { dict set own $name $gate }
+    }
+    puts "[llength $flops] registers: [dict size $cone] gates, [dict size $own] of them feed these alone"
+    list $cone $own
 }
-puts "lane count logic: [dict size $cone] gates, [dict size $own] of them feed the counts alone"
 
-# Each source is followed through shared buffers and inverters; every input of the counts' own
+# Each source is followed through shared buffers and inverters; every input of the group's own
 # gates that it reaches is moved to the new net of the same sense.
-proc reroute_source {net inverted true complement} {
+proc reroute_source {logic net inverted true complement} {
+    lassign $logic cone own
     set moved 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
-        if {[dict exists $::own [$load getName]]} {
+        if {[dict exists $own [$load getName]]} {
             connect $load [[$iterm getMTerm] getName] [expr {$inverted ? $complement : $true}]
             incr moved
-        } elseif {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] && [dict exists $::cone [$load getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] && [dict exists $cone [$load getName]]} {
             set flip [expr {[string match INV* [[$load getMaster] getName]] ? !$inverted : $inverted}]
-            incr moved [reroute_source [[output_iterm $load] getNet] $flip $true $complement]
+            incr moved [reroute_source $logic [[output_iterm $load] getNet] $flip $true $complement]
         }
     }
     return $moved
 }
+
+set count_logic [registers_logic $counters]
 
 # The flops hold their value and drive it inverted on QN.
 set reset_low [pin_net {u_front.u_lane_reset.stage2$_DFF_P_} QN]
@@ -170,10 +176,11 @@ set reset_or_idle_low [gate NOR2x1_ASAP7_75t_R eco1_count_reset_low [list $reset
 set discard_gated_low [gate OR2x2_ASAP7_75t_R eco1_discard_gate [list $discard_low $reset_low]]
 set entry_gated_low [gate OR2x2_ASAP7_75t_R eco1_entry_gate [list $entry_low $reset_low]]
 
-set moved [reroute_source $reset_low 1 $reset_or_idle $reset_or_idle_low]
+set moved [reroute_source $count_logic $reset_low 1 $reset_or_idle $reset_or_idle_low]
 puts "lane reset: $moved inputs of the counts moved"
 if {$moved == 0} { error "no count input took the lane reset" }
 # the discard and entry flags enter inverted, as their QN
+set own [lindex $count_logic 1]
 foreach {source gated} [list $discard_low $discard_gated_low $entry_low $entry_gated_low] {
     set count 0
     foreach iterm [$source getITerms] {
@@ -186,6 +193,23 @@ foreach {source gated} [list $discard_low $discard_gated_low $entry_low $entry_g
     puts "[$source getName]: $count inputs of the counts moved"
     if {$count == 0} { error "no count input took [$source getName]" }
 }
+
+# core side: the copies of the lane counts keep no core reset
+# Their logic takes the reset's running value from tie cells, which leaves each copy a plain register.
+set copies {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_front\.(discard|drop)_count\\?\[[0-9]+} [$inst getName]] && [sequential $inst]} {
+        lappend copies $inst
+    }
+}
+if {[llength $copies] != 20} { error "found [llength $copies] copies of the lane counts, not 20" }
+set tie_high [add_net eco1_tie_high_y]
+set tie_low [add_net eco1_tie_low_y]
+connect [add_cell TIEHIx1_ASAP7_75t_R eco1_tie_high] H $tie_high
+connect [add_cell TIELOx1_ASAP7_75t_R eco1_tie_low] L $tie_low
+set moved [reroute_source [registers_logic $copies] [pin_net {core_reset_n$_DFF_P_} QN] 1 $tie_high $tie_low]
+puts "core reset: $moved inputs of the copies moved"
+if {$moved == 0} { error "no input of the copies took the core reset" }
 
 # core side: the hold of the lane registers' step counting
 set clock_net [pin_net {u_front.lane_up$_DFF_P_} CLK]
@@ -307,7 +331,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
 }
 foreach inst $added {
-    if {[$inst getName] in {eco1_count_reset eco1_count_reset_low eco1_discard_gate eco1_entry_gate}} {
+    if {[$inst getName] in {eco1_count_reset eco1_count_reset_low eco1_discard_gate eco1_entry_gate eco1_tie_high eco1_tie_low}} {
         lassign [wired_centre $inst] x y
     } else {
         lassign $anchor x y

@@ -3,12 +3,52 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/l2}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+rtl_dir=${RTL_DIR:-rtl}
+case $rtl_dir in
+    /*) rtl=$rtl_dir ;;
+    *) rtl=$root/$rtl_dir ;;
+esac
 status=0
+
+# partition sources
+sources="$rtl/lane/cap_lane*.v $rtl/common/cap_sync.v $rtl/common/cap_reset_sync.v $rtl/common/cap_clock_gate.v $rtl/common/cap_clock_mux.v"
+cell_models="-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $cells/asap7sc7p5t_AO_RVT_TT_201020.v -v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+
+# lane reset against the drop and discard counts (run.sh count)
+# FIFO_DEPTH 3 is the only depth at which the lane pins can make the FIFO drop entries.
+if [ "${1:-}" = count ]; then
+    shift
+    depth=${COUNT_DEPTH:-3}
+    build=${BUILD_DIR:-$root/build/l2-count}/$(echo "$rtl_dir" | tr '/' '_')_depth$depth
+    mkdir -p "$build"
+    echo "count: RTL $rtl_dir, FIFO_DEPTH $depth"
+    if verilator --binary --timing -j 4 --assert -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+        -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module count_reset_tb -DFIFO_DEPTH=$depth -Mdir "$build/count" \
+        "$root/tests/lane/count_reset_tb.sv" $sources $cell_models > "$build/count.build.log" 2>&1; then
+        log=$build/count$(echo "$*" | tr -d '+' | tr ' =' '__' | sed 's/^./_&/').log
+        started=$(date +%s.%N)
+        "$build/count/Vcount_reset_tb" "$@" > "$log" 2>&1
+        code=$?
+        wall=$(awk -v start="$started" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
+        grep -E '^(PASS|FAIL)' "$log" | tail -1
+        if [ $code -eq 0 ] && grep -q '^PASS' "$log"; then
+            echo "count: PASS (wall ${wall} s, see $log)"
+        else
+            echo "count: FAIL (wall ${wall} s, see $log)"
+            status=1
+        fi
+    else
+        echo "count: FAIL (build, see $build/count.build.log)"
+        status=1
+    fi
+    exit $status
+fi
+
 mkdir -p "$build"
 
 # hash unit
 if verilator --binary --timing -j 4 --assert -Wno-WIDTHEXPAND --top-module hash_tb -Mdir "$build/hash" \
-    "$root/tests/lane/hash_tb.sv" "$root/rtl/lane/cap_lane_hash.v" > "$build/hash.build.log" 2>&1; then
+    "$root/tests/lane/hash_tb.sv" "$rtl/lane/cap_lane_hash.v" > "$build/hash.build.log" 2>&1; then
     "$build/hash/Vhash_tb" > "$build/hash.log" 2>&1
     if [ $? -eq 0 ] && grep -q '^PASS' "$build/hash.log"; then echo "hash: PASS"; else echo "hash: FAIL (see $build/hash.log)"; status=1; fi
 else
@@ -19,15 +59,7 @@ fi
 # partition from its pins
 if verilator --binary --timing -j 4 --assert -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
     -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module lane_tb -Mdir "$build/lane" \
-    "$root/tests/lane/lane_tb.sv" \
-    "$root"/rtl/lane/cap_lane*.v \
-    "$root/rtl/common/cap_sync.v" \
-    "$root/rtl/common/cap_reset_sync.v" \
-    "$root/rtl/common/cap_clock_gate.v" \
-    "$root/rtl/common/cap_clock_mux.v" \
-    -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-    -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
-    -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" > "$build/lane.build.log" 2>&1; then
+    "$root/tests/lane/lane_tb.sv" $sources $cell_models > "$build/lane.build.log" 2>&1; then
     "$build/lane/Vlane_tb" "$@" > "$build/lane.log" 2>&1
     if [ $? -eq 0 ] && grep -q '^PASS' "$build/lane.log"; then echo "lane: PASS"; else echo "lane: FAIL (see $build/lane.log)"; status=1; fi
 else

@@ -192,6 +192,19 @@ class LaneResetTest(unittest.TestCase):
         self.assertEqual(packet.position, 1)
         self.assertEqual((model.lanes[0].wptr, model.lanes[0].stored, model.lanes[0].aborted), (5, 2, 1))
 
+    def test_counts_kept(self):
+        runts = 0xFFFF
+        model = cap.DojranCap(ready_time=4.0 * runts + 100.0)
+        for n in range(runts):
+            model.add_packet(0, 4.0 * n, bytes(2))
+        model.advance(4.0 * runts)
+        self.assertEqual(model.read_register(0x0008), (runts, False))
+        model.lane_reset(0, 4.0 * runts + 10.0)
+        self.assertEqual(model.read_register(0x0000), (3, False))
+        self.assertEqual(model.read_register(0x0008), (runts, False))
+        model.add_packet(0, 4.0 * runts + 50.0, bytes(2))
+        self.assertEqual(model.read_register(0x0008), (runts + 1, False))
+
 
 class ChainTest(unittest.TestCase):
     def check_walks(self, walks, expected):
