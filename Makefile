@@ -27,10 +27,17 @@ unit:
 	$(gate) walker bash tests/walker/run.sh
 	$(gate) export bash tests/export/run.sh
 	$(gate) flow_table make -C tests/flow_table
+	$(MAKE) eco-rtl
+	$(gate) count_reset env RTL_DIR=build/eco1/rtl bash tests/lane/run.sh count
+	$(gate) count_reset_core env RTL_DIR=build/eco1/rtl bash tests/lane/run.sh count +test=core_reset_alone
+	$(gate) count_reset_1v0 env RTL_DIR=rtl bash tests/lane/run.sh count
 
 signoff-ci:
 	signoff run signoff/cap_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cap_lane -j $(SIGNOFF_JOBS)
 	signoff run signoff/dojran_cap.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/dojran_cap -j $(SIGNOFF_JOBS)
+	$(MAKE) eco-rtl
+	signoff run signoff/cap_lane_eco1.toml --only lock,design,bench --out build/signoff-ci/cap_lane_eco1 -j $(SIGNOFF_JOBS)
+	signoff run signoff/dojran_cap_eco1.toml --only lock,design,bench --out build/signoff-ci/dojran_cap_eco1 -j $(SIGNOFF_JOBS)
 
 flow-ci:
 	bash scripts/ci_flow.sh

@@ -49,28 +49,19 @@
     }
   ],
   "bench": {
-    "top": "dojran_cap_tb",
+    "top": "count_reset_tb",
     "files": [
-      "build/eco1/rtl/top/cap_config.v",
-      "build/eco1/rtl/top/cap_export.v",
-      "build/eco1/rtl/top/cap_flow_arbiter.v",
-      "build/eco1/rtl/top/cap_flow_table.v",
-      "build/eco1/rtl/top/cap_open_packets.v",
-      "build/eco1/rtl/top/cap_read_tree.v",
-      "build/eco1/rtl/top/cap_ring_column.v",
-      "build/eco1/rtl/top/cap_trigger_port.v",
-      "build/eco1/rtl/top/cap_walker.v",
-      "build/eco1/rtl/top/dojran_cap.v",
-      "tb/dojran_cap_tb.sv"
+      "tests/lane/count_reset_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload",
-      "+test=mixed"
-    ]
+      "+test=lane_reset",
+      "+test=core_reset_alone",
+      "+test=scan_clock"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dojran_cap.py",

@@ -81,10 +81,16 @@ scan-shift-cap_lane_eco1: $(eco_partition)/final.v $(eco_partition)/scan_chains.
 eco_top = build/dojran_cap_eco1
 eco_flat = FLAT_TOP_NETLIST=$(eco_top)/final.v FLAT_SPEF=$(eco_top)/final.spef FLAT_BLOCK_NETLIST=$(eco_partition)/final.v \
 	FLAT_BLOCK_SPEF=$(eco_partition)/final.spef FLAT_WORK=build/ft_eco1 FLAT_REPORTS=build/reports_eco1 ABSTRACT_VIEWS=$(eco_partition)/views
-eco_own_checks = check-floorplan-eco1 equiv-cap_lane_eco1 scan-shift-cap_lane_eco1 scan-shift-dojran_cap_eco1 flat-timing-eco1 \
+eco_own_checks = frozen-dojran_cap_eco1 check-floorplan-eco1 equiv-cap_lane_eco1 scan-shift-cap_lane_eco1 scan-shift-dojran_cap_eco1 flat-timing-eco1 \
 	abstract-timing-eco1 insertion-eco1 lane-windows-eco1 slvt-eco1 xcheck-eco1
 
 .PHONY: $(eco_own_checks)
+
+# The top's own cells, wires and pins are those of release 1.0: its DEF must equal the released one,
+# so that no cell is added or moved and no net rerouted.
+frozen-dojran_cap_eco1: $(eco_top)/final.def
+	cmp build/dojran_cap/final.def $(eco_top)/final.def
+	@echo "frozen top: the DEF equals release 1.0's, so 0 cells added, 0 moved, 0 nets rerouted"
 check-floorplan-eco1: $(eco_partition)/final.def $(eco_top)/final.def
 	status=0; \
 	$(PYTHON_EXE) scripts/check_floorplan.py cap_lane $(eco_partition)/final.def || status=1; \

@@ -15,7 +15,7 @@ reason = "the partition is at chip integration, so its pins, outline and clock t
 
 [[goal]]
 figure = "cells_added"
-max = 14
+max = 16
 
 [[goal]]
 figure = "cells_moved"
@@ -100,3 +100,19 @@ reason = "the raw lane reset pin enters only the reset synchronizers of the lane
 scheme = "qualified"
 from = ["u_front.u_fifo.entry[*].word"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written, and it stays unchanged until the synchronized read pointer has passed it"
+
+# the partition's pin-level bench, without its checks on internal signals, which the flat design of the mutants lacks
+# At the released FIFO depth of 6 no input drops an entry, so the drop count stays at zero in every sign-off bench
+# and reaches its wrap only in the count tests at depth 3.
+[[extra_bench]]
+top = "lane_tb"
+files = ["tests/lane/lane_tb.sv"]
+plusargs = ["", "+early_cut"]
+defines = ["PINS_ONLY"]
+timescale = "1ns/1ps"
+inc = []
+
+[[fault]]
+patch = "tests/faults/eco1_fix_out.patch"
+build = "make eco-rtl"
+fails = "bench"

@@ -16,6 +16,8 @@ localparam int DEPTH = 6;
 logic         core_clk = 1'b0;
 logic         lane_fclk = 1'b0;
 logic         scan_clk = 1'b0;
+logic         scan_mode = 1'b0;
+logic         lane_clock_on = 1'b1;
 logic         core_rst_n = 1'b0;
 logic         lane_rst_n = 1'b0;
 logic [15:0]  lane_data = '0;
@@ -54,9 +56,7 @@ longint discards = 0;
 int drops = 0;
 
 always #CORE_HALF core_clk = !core_clk;
-always #1.0 lane_fclk = !lane_fclk;
-
-// scan_clk runs at its own period, and scan_mode low keeps it off every register
+always #1.0 lane_fclk = lane_clock_on && !lane_fclk;
 always #5.0 scan_clk = !scan_clk;
 
 always @(posedge core_clk)
@@ -106,7 +106,7 @@ cap_lane dut (
     .reg_req_wdata     (reg_req_wdata),
     .reg_rsp_valid     (reg_rsp_valid),
     .reg_rsp_rdata     (reg_rsp_rdata),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_en           (1'b0),
     .scan_in           (4'd0),
     .scan_out          (scan_out)
@@ -149,6 +149,30 @@ task automatic read_register(input logic [7:0] address, output logic [31:0] valu
     if (!reg_rsp_valid)
         fail($sformatf("no register answer two cycles after the read of %02h", address));
     value = reg_rsp_rdata;
+endtask
+
+task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    @(posedge core_clk);
+    #0.1;
+    reg_req_valid = 1'b1;
+    reg_req_write = 1'b1;
+    reg_req_addr = address;
+    reg_req_wdata = value;
+    @(posedge core_clk);
+    #0.1;
+    reg_req_valid = 1'b0;
+    reg_req_write = 1'b0;
+    reg_req_wdata = '0;
+    @(posedge core_clk);
+    #0.1;
+    if (!reg_rsp_valid)
+        fail($sformatf("no register answer two cycles after the write of %02h", address));
+endtask
+
+task automatic check_scratch(input string when, input logic [31:0] want);
+    logic [31:0] value;
+    read_register(8'h14, value);
+    expect_count({when, ": LANE_SCRATCH"}, value, want);
 endtask
 
 task automatic check_counts(input string when);
@@ -268,17 +292,54 @@ task automatic lane_reset(input string name);
     wait_lane_up({name, " after the lane reset"});
 endtask
 
+// The lane clock stops low and scan_mode moves only while scan_clk is low, because the lane side's clock
+// mux has no glitch protection.
+task automatic scan_mode_on();
+    lane_clock_on = 1'b0;
+    wait (!lane_fclk);
+    @(negedge scan_clk);
+    #1.0;
+    scan_mode = 1'b1;
+endtask
+
+task automatic scan_mode_off();
+    @(negedge scan_clk);
+    #1.0;
+    scan_mode = 1'b0;
+    lane_clock_on = 1'b1;
+    idle(10);
+endtask
+
+// runts timed by scan_clk, with flow_ready already low
+task automatic scan_discards(input int runts);
+    for (int i = 0; i < runts; i++) begin
+        @(negedge scan_clk);
+        #1.0;
+        lane_data = 16'h5AA5;
+        lane_frame = 1'b1;
+        @(posedge scan_clk);
+        #1.0;
+        lane_data = '0;
+        lane_frame = 1'b0;
+        @(negedge scan_clk);
+    end
+    repeat (20) @(posedge scan_clk);
+    discards += runts;
+endtask
+
 // counts set up, a lane reset with the lane idle, then more traffic
-task automatic reset_case(input int drop_runts, input longint discard_runts);
+task automatic reset_case(input int drop_runts, input longint discard_runts, input logic [31:0] scratch);
     string name = $sformatf("reset at %0d drops and %0d discards", burst_drops(drop_runts), discard_runts);
     full_reset(name);
     if (drop_runts > 0)
         drop_burst(drop_runts);
     if (discard_runts > 0)
         discard_run(discard_runts);
+    write_register(8'h14, scratch);
     check_counts({name, " before the lane reset"});
     lane_reset(name);
     check_counts({name, " after the lane reset"});
+    check_scratch({name, " after the lane reset"}, scratch);
     discard_run(3);
     drop_burst(13);
     check_counts({name, " after traffic that follows the lane reset"});
@@ -338,11 +399,11 @@ initial begin
     case (test_name)
         "lane_reset": begin
             // zero, one, fourteen and fifteen drops, against discard counts at zero, one, the middle and the wrap
-            reset_case(0, 0);
-            reset_case(13, 1);
-            reset_case(39, 32768);
-            reset_case(41, 65534);
-            reset_case(39, 65535);
+            reset_case(0, 0, 32'hFFFF_FFFF);
+            reset_case(13, 1, 32'h5A5A_C3C3);
+            reset_case(39, 32768, 32'hA5A5_3C3C);
+            reset_case(41, 65534, 32'h0000_0001);
+            reset_case(39, 65535, 32'h8000_0000);
 
             // lane resets in mid-traffic, with the drop count at fifteen: the edges next to F and R carry runts
             // in the first reset, the edges one further out in the second
@@ -361,7 +422,9 @@ initial begin
             full_reset("core reset alone");
             discard_run(1);
             drop_burst(13);
+            write_register(8'h14, 32'hC0DE_0001);
             check_counts("core reset alone, before it");
+            check_scratch("core reset alone, before it", 32'hC0DE_0001);
             core_rst_n = 1'b0;
             repeat (5) @(posedge core_clk);
             core_rst_n = 1'b1;
@@ -369,9 +432,23 @@ initial begin
             discards = 0;
             wait_lane_up("core reset alone");
             check_counts("core reset alone, after it");
+            check_scratch("core reset alone, after it", 32'd0);
             discard_run(2);
             drop_burst(13);
             check_counts("core reset alone, after traffic that follows it");
+        end
+
+        // scan_clk in place of lane_fclk, as scan_mode selects it, without shifting
+        "scan_clock": begin
+            full_reset("scan clock");
+            discard_run(3);
+            check_counts("scan clock, before scan_mode");
+            scan_mode_on();
+            scan_discards(5);
+            check_counts("scan clock, runts on scan_clk");
+            scan_mode_off();
+            discard_run(2);
+            check_counts("scan clock, after scan_mode");
         end
 
         default: fail($sformatf("no test named %s", test_name));

@@ -391,10 +391,13 @@ longint request_delay[$];
 int requests = 0;
 int outstanding = 0;
 
+// Checks on internal signals are left out when PINS_ONLY is defined, for builds of a flattened design.
+`ifndef PINS_ONLY
 always @(negedge core_clk) begin
     if (dut.u_parser.fifo_pop && dut.fifo_req && core_rst_n)
         mark_cycles.push_back(cycle);
 end
+`endif
 
 always @(negedge core_clk) begin
     if (core_rst_n && flow_req_valid) begin
@@ -423,10 +426,12 @@ always @(negedge core_clk) begin
             end
             request_delay.push_back(cycle - start_cycle.pop_front());
         end
+`ifndef PINS_ONLY
         while (mark_cycles.size() > 0 && mark_cycles[0] < cycle - 6)
             void'(mark_cycles.pop_front());
         if (mark_cycles.size() == 0 || mark_cycles[0] != cycle - 6)
             fail("request not six cycles after the pop of a request mark");
+`endif
     end
 end
 
@@ -493,6 +498,18 @@ endtask
 function automatic bytes_t config_body(input int operation, input int tag, input int address, input logic [31:0] data);
     return '{8'(operation), 8'(tag), 8'(address >> 8), 8'(address), data[31:24], data[23:16], data[15:8], data[7:0]};
 endfunction
+
+// lane reset 100 lane cycles into the packet that follows cut_start
+// This runs as its own process, not as a fork in the main sequence, because Verilator's coverage build
+// splits that long sequence into functions and can separate a fork from its join.
+event cut_start;
+
+always @(cut_start) begin
+    repeat (100) @(posedge lane_fclk);
+    lane_rst_n = 1'b0;
+    repeat (10) @(posedge lane_fclk);
+    lane_rst_n = 1'b1;
+end
 
 initial begin
     bytes_t frame;
@@ -621,15 +638,8 @@ initial begin
     // lane reset in the middle of a packet whose request has left
     reset_next = 1'b1;
     frame = ethernet(none, 'h0800, ipv4(32'h0A030001, 32'h0A030002, 6, 5, 0, transport(7, 8, 60)));
-    fork
-        drive_packet(lane_packet(48'h12, frame, 1500, 1500, 0), 1'b1, 1);
-        begin
-            repeat (100) @(posedge lane_fclk);
-            lane_rst_n = 1'b0;
-            repeat (10) @(posedge lane_fclk);
-            lane_rst_n = 1'b1;
-        end
-    join
+    -> cut_start;
+    drive_packet(lane_packet(48'h12, frame, 1500, 1500, 0), 1'b1, 1);
     repeat (300) @(posedge core_clk);
     expect_value("descriptors written after the lane reset", descriptors, stored_count);
     expect_register("PKT_ABORTED after the lane reset", 8'h0C, aborted_count + 1);
@@ -668,13 +678,17 @@ initial begin
     end
 
     $display("lane: %0d packets, %0d checks, %0d errors", number, checks, errors);
-    if (errors != 0)
+    if (errors != 0) begin
+        $display("BENCH FAIL");
         $fatal(1, "FAIL");
+    end
     $display("PASS");
+    $display("BENCH PASS");
     $finish;
 end
 
 // assertions on internal limits of the design
+`ifndef PINS_ONLY
 always @(negedge core_clk) begin
     if (core_rst_n) begin
         assert (!(dut.u_writer.hold && dut.u_writer.data_load))
@@ -685,6 +699,7 @@ always @(negedge core_clk) begin
             else fail("decision queue overflow");
     end
 end
+`endif
 
 initial begin
     #2ms;
