@@ -31,6 +31,7 @@ unit:
 	$(gate) count_reset env RTL_DIR=build/eco1/rtl bash tests/lane/run.sh count
 	$(gate) count_reset_core env RTL_DIR=build/eco1/rtl bash tests/lane/run.sh count +test=core_reset_alone
 	$(gate) count_reset_1v0 env RTL_DIR=rtl bash tests/lane/run.sh count
+	$(gate) review_eco1 bash tests/review_eco1/run.sh
 
 signoff-ci:
 	signoff run signoff/cap_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cap_lane -j $(SIGNOFF_JOBS)

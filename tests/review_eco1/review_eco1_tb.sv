@@ -169,7 +169,7 @@ task automatic drain();
     lane_wait(SETTLE);
 endtask
 
-// wait for the lane rising edge that has the given phase against the core clock
+// lane edge at a given phase of the pattern
 task automatic align(input longint phase);
     @(lane_rise);
     while (($time % PATTERN) != phase)
@@ -195,7 +195,7 @@ task automatic read_register(input [7:0] address, input string tag, output logic
         fail($sformatf("%s: no response to the read of 0x%02h two cycles after it", tag, address));
 endtask
 
-// two reads in consecutive core cycles, the first sampled at the next core rising edge
+// reads in two consecutive core cycles
 task automatic read_pair(input [7:0] first, input [7:0] second, input string tag, output logic [31:0] first_data,
                          output logic [31:0] second_data);
     bit first_answered;
@@ -223,7 +223,7 @@ task automatic read_pair(input [7:0] first, input [7:0] second, input string tag
         fail($sformatf("%s: no response to the read of 0x%02h two cycles after it", tag, second));
 endtask
 
-// both counts, in either order, checked against the expected values when they answered
+// both counts, in either order
 task automatic check_counts(input string tag, input bit status_first);
     logic [31:0] first_data;
     logic [31:0] second_data;
@@ -270,7 +270,7 @@ task automatic set_flow_ready(input bit level);
     lane_wait(8);
 endtask
 
-// the lane's discard count is stepped to the given value with whole packets while flow_ready is low
+// discard count by whole packets
 task automatic discards_to(input int target);
     int count;
     count = (target - lane_discards) & 16'hffff;
@@ -280,7 +280,7 @@ task automatic discards_to(input int target);
     drain();
 endtask
 
-// the lane's drop count is stepped with bursts of back-to-back runts until the register shows the target
+// drop count by bursts of back-to-back runts
 task automatic drops_to(input int target);
     logic [31:0] status;
     bit answered;
@@ -315,7 +315,7 @@ task automatic core_reset_pulse(input int cycles);
     core_rst_n = 1'b1;
 endtask
 
-// both resets, then a quiet lane with both counts at zero
+// both resets, counts at zero
 task automatic clean();
     lane_run = 1'b1;
     lane_queue.delete();
@@ -337,7 +337,7 @@ task automatic clean();
     drop_restart = 0;
 endtask
 
-// a lane reset with the clock running, read during the reset, in the first core cycle after it and later
+// lane reset with reads during, in the first core cycle after and later
 task automatic lane_reset_checked(input int cycles, input string tag, input bit status_first);
     logic [31:0] status;
     bit answered;
@@ -360,8 +360,8 @@ task automatic lane_reset_checked(input int cycles, input string tag, input bit 
     drop_restart = expected_dropped;
 endtask
 
-// one packet and a lane reset whose pin falls 'offset' lane cycles after the rising edge that samples the
-// packet's first half-word, 'phase' ps after a rising edge; the count's increase is returned
+// The pin falls 'phase' ps after the rising edge 'offset' lane cycles past the one that samples the packet's
+// first half-word.
 task automatic boundary_trial(input int offset, input int phase, input int hold, output longint increase);
     logic [31:0] count_before;
     logic [31:0] count_after;
@@ -426,8 +426,7 @@ task automatic drop_values();
     end_case();
 endtask
 
-// the pin falls around the discard step of one packet; the increase is compared with the Interface and with
-// the same trial at a count far from the wrap, at the same phase of the two clocks
+// discard step against a lane reset, compared with the same trial far from the wrap
 task automatic discard_boundary(input int high_base, input int low_base, input int offsets [$], input int phases [$]);
     longint phase_mark;
     longint high_increase;
@@ -463,8 +462,7 @@ task automatic discard_boundary(input int high_base, input int low_base, input i
     end_case();
 endtask
 
-// a burst whose last drop lands around the pin's fall; the drop count's increase is compared with the same
-// trial from a count far from the wrap
+// drop step against a lane reset, compared with the same trial far from the wrap
 task automatic drop_boundary(input int high_count, input int low_count);
     logic [31:0] count_before;
     logic [31:0] count_after;
@@ -478,7 +476,8 @@ task automatic drop_boundary(input int high_count, input int low_count);
     @(lane_rise);
     phase_mark = $time % PATTERN;
     for (int offset = -4; offset <= 12; offset++) foreach (increase[k]) begin
-        // a core reset leaves the lane's count alone and puts the fifo and the writer in one state for both trials
+        // A core reset leaves the lane's count alone and puts the fifo and the writer in one state, so both
+        // trials see the same drops.
         drops_to(k == 0 ? low_count : high_count);
         align(phase_mark);
         core_reset_pulse(4);
@@ -521,7 +520,7 @@ task automatic drop_boundary(input int high_count, input int low_count);
     end_case();
 endtask
 
-// the first reset of a handshake trial, a lane reset or a core reset; returns the first lane edge after it
+// first reset of a handshake trial
 task automatic first_reset(input bit after_core_reset, output int released);
     @(lane_rise);
     #300;
@@ -605,7 +604,7 @@ task automatic handshake_sweep(input bit after_core_reset);
     end_case();
 endtask
 
-// core reset with the lane's counts standing at the given values; nothing is discarded or dropped after it
+// core reset alone
 task automatic core_reset_alone(input int discard_value, input int drop_value, input int cycles);
     begin_case($sformatf("core_reset_alone discard %0d drop %0d length %0d", discard_value, drop_value, cycles));
     clean();
@@ -630,7 +629,7 @@ task automatic core_reset_alone(input int discard_value, input int drop_value, i
     end_case();
 endtask
 
-// core and lane resets overlapping in the given order, or one starting 'gap' core cycles after the other ends
+// core and lane resets overlapping or back to back
 task automatic core_lane_overlap(input int discard_value, input string order, input int gap);
     begin_case($sformatf("core_lane_overlap %s gap %0d count %0d", order, gap, discard_value));
     clean();
@@ -719,7 +718,7 @@ task automatic core_lane_overlap(input int discard_value, input string order, in
     end_case();
 endtask
 
-// the lane clock stops before the reset and runs again while the pin is still low, for 'running' rising edges
+// clock stopped before the reset, restarted during it
 task automatic stop_then_restart_during(input int discard_value, input int drop_value, input int running);
     begin_case($sformatf("clock_stopped_restarted_during discard %0d drop %0d running %0d", discard_value, drop_value,
                          running));
@@ -750,7 +749,7 @@ task automatic stop_then_restart_during(input int discard_value, input int drop_
     end_case();
 endtask
 
-// the lane clock stops 'running' rising edges after the pin falls and runs again only after the pin rises
+// clock stopped during the reset, restarted after it
 task automatic stop_during_restart_after(input int discard_value, input int drop_value, input int running);
     begin_case($sformatf("clock_stopped_during discard %0d drop %0d running %0d", discard_value, drop_value, running));
     clean();
@@ -793,7 +792,7 @@ task automatic stop_during_restart_after(input int discard_value, input int drop
     end_case();
 endtask
 
-// the lane clock is stopped through the whole reset, so the lane side takes none and its counts go on
+// clock stopped through the whole reset
 task automatic stop_through(input int discard_value, input int drop_value);
     begin_case($sformatf("clock_stopped_through discard %0d drop %0d", discard_value, drop_value));
     clean();
