@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working co
 Each row gives the failing case as found, its severity, the fix that the Specification now carries or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test=`` value in the Verification document.
 Layout runs are named by their record in runs/.
-The 3.5:1 outline was reviewed the same way when the floorplan changed, and its rows are the last eight.
+The 3.5:1 outline was reviewed the same way when the floorplan changed, and its rows follow the plan's.
+The count-restart change of release 1.1 was reviewed before it was laid out, from the Interface and the change alone, with a bench of its own whose synchronizers take two or three cycles per bit (tests/review_eco1), and its rows are the last five.
 
 .. list-table::
    :header-rows: 1
@@ -115,5 +116,25 @@ The 3.5:1 outline was reviewed the same way when the floorplan changed, and its 
      - minor
      - No change: the plan makes ``FIFO_DEPTH`` the partition's sizing parameter, and depths 4 to 6 hold every input the pins can give (the Specification derives 4 as the least).
      - Front-end bench at depths 3 to 6 (depth 3 listed as pending).
+   * - The lane clock stops two rising edges after ``lane_rst_n`` falls, when the lane side's reset has taken effect and its acknowledge has not yet risen, and the pin rises during the stop. The core side sees the pin rise while its copy of the acknowledge is low and stops treating the next acknowledge as a restart, so when the clock runs again the lane side clears its counts unheld, and a count at 65,535 discards or 15 drops gains one. Stops 0, 1, 3, 4 or 5 edges into the reset keep the counts.
+     - moderate
+     - Open in release 1.1. The proposed fix, not yet made, takes the hold from a lane-side flag that is high while the lane side is in reset, synchronized like the acknowledge, in place of the core side's copy of the pin.
+     - ``tests/review_eco1/run.sh``, group ``clock_stop``, ideal and skewed synchronizers: "later PKT_DISCARDED read 65536, expected 65535" and "later LANE_STATUS[31:16] read 16, expected 15" (listed as ``review_eco1`` in signoff/pending).
+   * - The lane clock, stopped before a lane reset, runs again while the pin is still low for only two or three rising edges. The restart is not held and one count is added at a wrap. With four or more running edges the counts are kept.
+     - minor
+     - The Interface's four-cycle minimum covers a reset held with the clock running; it is to require four running lane cycles after the clock restarts as well. The Interface text is not yet changed.
+     - group ``clock_stop``: "clock_stopped_restarted_during ... running 2: later PKT_DISCARDED read 65536, expected 65535".
+   * - A lane reset arrives while the acknowledge is still high from the core side's own request, in the handshake that follows any reset. The core side starts the hold from its copy of the pin, ahead of the lane side's reset, so a packet discarded in the lane cycle before the pin fell is not counted. Release 1.0 counts it.
+     - moderate
+     - Open in release 1.1, a loss of one count that the change brings. The lane-side flag of the first row removes it as well. Drops are not affected, since the FIFO's write side is in reset while the acknowledge is high.
+     - group ``handshake``: "start 4 phase 100 increase against the trial without the second reset read 0, expected 1".
+   * - A register read in the first core cycle after ``core_rst_n`` rises gets no answer, because the partition registers ``core_rst_n`` once more and its access register is still in reset. The Interface promises an answer two cycles after every access.
+     - minor
+     - Release 1.0 behaves the same. The Interface is to state that the ``reg_`` port takes accesses from the second cycle after ``core_rst_n`` rises; not yet changed.
+     - group ``core_reset``, 24 checks: "first cycle after: no response to the read of 0x08 two cycles after it".
+   * - (By reasoning, no run.) The Interface gives no figure for how close to a lane reset a packet's start may come and still be counted, nor how soon after it a packet is seen; the review bench had to choose its own.
+     - minor
+     - The Interface now gives both in lane cycles at the pins (section Resets: F-2 and R+1), from the directed count test; the review bench predates that text.
+     - ``count_reset_tb`` mid-traffic cases, in the run record of the count test.
 
 .. _Back end closure: ../runs/back_end_closure.rst

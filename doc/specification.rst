@@ -368,3 +368,39 @@ Synthesis gives the partition 15,048 cells at a FIFO depth of 6, the allowed dep
 The partition is smaller than planned because its parser, hash and writer came out at 2,000 to 5,000 cells each.
 The top is larger than planned for three reasons: every flop of the kit's scan-ready set has only an inverted output, so about 11,000 inverters follow its 13,000 flops; the 48-bit laps that keep positions from aliasing widen the write-pointer copies, the open-packet entries, the walker's checks and the flow table's lap expansion; and the column registers, the export queue and the trigger buffer hold some 4,000 bits of data.
 Nothing was added to reach a size, and the floorplan is drawn for the measured sizes.
+
+Engineering change 1
+--------------------
+
+Release 1.1 changes the partition's count logic on the routed databases of release 1.0, without new synthesis or placement.
+The lane clock side keeps its discard and drop counts as Gray codes, the core side copies them through two-flop synchronizers, and the lane registers add every step of one.
+In release 1.0 a lane reset cleared the Gray counts, and a clear from 65,535 discards or 15 drops reads as a step, so the register gained one.
+A core reset cleared the core side's copies, and their return to a lane count of one read as a step as well.
+
+In release 1.1 the lane clock side clears its counts only while its acknowledge is already high, which holds them in the first cycle of its reset, and its acknowledge falls one lane cycle after the last clear.
+The core side holds the registers' step counting while the acknowledge, taken two core cycles late to match the copies' own two registers, is high after a lane reset.
+A flag that the core side's copy of the lane reset sets, and a low acknowledge clears, keeps the acknowledge of the core side's own request from holding anything.
+A step of a count comes at least one lane cycle (2.13 core cycles) before the acknowledge rises, each crossing bit arrives two or three core cycles after it changes, and so every step of a restart falls inside the hold and every other step outside it.
+The core side's copies of the counts take no core reset.
+The three new registers are scan flops on the partition's core-clock chain 3, which grows from 1,191 to 1,194 flops.
+
+The change is made as an ECO stage on the routed partition, whose targets follow from the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - cells added
+     - at most 16
+     - three registers, four gates for their next states, an inverter and two gates that hold the step flags, two gates for the lane side's clear under the acknowledge, two gates that keep the reset cycle's events out of the counts, and a tie-high and a tie-low cell in place of the copies' reset
+   * - cells moved
+     - 0
+     - the partition has gone to chip integration, so every cell of release 1.0 keeps its place, and the new cells take gaps beside their loads
+   * - nets rerouted
+     - at most 40
+     - the change rewires 34 nets, and the router may move a few neighbours in the same routing cells
+   * - top cells added, moved, nets rerouted
+     - 0
+     - the partition keeps its outline, pins and abstract, so the top's own cells and wires stay as released and only its partition views change

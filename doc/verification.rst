@@ -142,6 +142,19 @@ The same bench stores odd frames whose ``wire_len`` disagrees and checks that ``
 The lane front end's bench runs at ``FIFO_DEPTH`` 3, 4, 5 and 6, and at depth 3 it fails on the back-to-back runts as the Specification derives (``front_depth3``, listed as pending).
 Besides its packet checks it counts, at each lane clock edge, the entries that meet a full FIFO, and compares the count since the last lane reset with the front end's drop count, after back-to-back 2-byte runts and after a phase in which the core side takes nothing while runts arrive.
 
+Counts across resets
+--------------------
+
+The lane registers' drop and discard counts across resets are checked at the partition's pins by ``count_reset_tb``, which is the bench of the partition's release 1.1 sign-off configuration.
+Its ``+test=lane_reset`` run resets the lane with its counts at 0, 1 and 14 drops and at 0, 1, 32,768 and 65,534 discards as controls, at 15 drops and at 65,535 discards, and twice in mid-traffic with runts every two lane cycles, and it reads ``LANE_STATUS`` bits [31:16] and ``PKT_DISCARDED`` exactly after each reset and after the traffic that follows.
+Its ``+test=core_reset_alone`` run resets the core alone while the lane side's counts stand at one, and ``+test=scan_clock`` counts discards with the lane clock taken from ``scan_clk``.
+Discards are runts sent while ``flow_ready`` is low; drops occur only at ``FIFO_DEPTH`` 3, which ``tests/lane/run.sh count`` sets through a define, so the sign-off form, at the design's depth of 6, sees the drop count at zero alone.
+On the release 1.0 RTL both runs fail, with one count too many at each wrap and after the core reset; on release 1.1 they pass (``make unit`` runs them as ``count_reset``, ``count_reset_core`` and, on the release 1.0 RTL, ``count_reset_1v0``, listed as pending).
+The partition's own bench, ``lane_tb``, runs in that configuration as an extra bench for coverage and mutants, with its checks on internal signals left out (define ``PINS_ONLY``), since the mutant check builds a flat design.
+
+The review bench of the change (``tests/review_eco1/run.sh``) replaces the synchronizer with a model whose bits arrive two or three cycles after they change, and sweeps lane resets over every drop count, many discard counts and every phase of a count step, core resets, overlapping resets and stopped lane clocks.
+Three of its groups fail on release 1.1 and are listed in the Design review and as ``review_eco1`` in signoff/pending.
+
 Not covered
 -----------
 
@@ -152,14 +165,15 @@ The shift simulations are the assertion behind that cut: they shift random patte
 Mutation testing of the present RTL (CI sign-off subset run on the RTL of the lane-reset fix) leaves these mutants alive at the default seed, none of which a port shows in zero-delay simulation:
 
 * partition 94 and 96 in the parser (``item_sop`` and ``item_word``), which change the item stream only in cycles or entries that no reader takes;
-* partition 103, the reset value of the lane side's drop counter, which the core side never reads as a count, only as steps of one; a lane reset right after 7 drops would add one false step with it, and no run drives that;
+* partition 103 (release 1.0), the reset value of the lane side's drop counter, which the core side never reads as a count, only as steps of one; release 1.1's sign-off configuration leaves instead partition mutants 5 and 28, the drop count's clear under the acknowledge, which no input reaches at the design's depth of 6, and 93, 94 and 96 in the parser (93 an IPv4 fragment offset whose low byte is zero, which ``lane_tb`` never sends);
 * top 0, a constant in the writer's header compare, which changes only runts shorter than eight bytes, and those are always aborted;
 * top 19, the clock of one FIFO entry's gate inverted, which writes the entry half a lane cycle early with the same data;
 * top 20, the round-robin order of one flow bank, as below;
 * top 98, the reset of a lane's drop accumulator, which starts at zero in two-state simulation either way and would show only as an unknown in a four-state run of the same case;
 * top 109, the gearbox's ``storing`` reset, which after a FIFO reset sends one stray end or the rest of a cut packet without a start, dropped by the core side because no descriptor context is open.
 
-The drop and discard counts reach the registers as steps of one of a Gray-coded count that each lane reset restarts, so a lane reset that comes when the lane side's count stands at its last value before the wrap (15 for drops, 65,535 for discards) adds one count too many; no run reaches it.
+In release 1.0 the drop and discard counts reach the registers as steps of one of a Gray-coded count that each lane reset restarts, so a lane reset at 15 drops or 65,535 discards adds one count too many; release 1.1 holds the registers' counting through the restart (Specification, section Engineering change 1).
+The partition's release 1.1 sign-off simulates its netlists with the count bench only, so the gate-level runs see runts, resets and scan-clock discards, not full packet traffic.
 The round-robin order of one flow bank is not checked, because requests reach the bank with one core cycle of uncertainty and the Interface document fixes no order for same-bucket requests that close.
 Counter wrap, the trigger number's wrap and laps beyond 2\ :sup:`32` are not reached, and the drop count of ``LANE_STATUS`` is seen only at zero by the top bench.
 An aborted packet's ``stored_bytes``, pad byte and data words are not exported, so the top bench sees them only through the write pointer, which a pad byte never moves, and only the lane partition's bench checks them.
