@@ -5,6 +5,15 @@ Integration
 It holds eight placements of the hardened partition ``cap_lane`` (``u_lane0`` to ``u_lane7``), the 16 ring banks, the eight flow-table banks and the top's own logic, and it carries its own power grid up to M9.
 The chip places it as a macro, joins its M9 power pins to the chip's grid and bumps, and wires its ports as given below.
 The ports and their behaviour are defined in the Interface document, and the block's architecture in the Specification.
+Release 1.1 changes only the inside of ``cap_lane``, by engineering change 1 on the routed databases (Specification, section Engineering change 1), and run 18 built and signed off both releases.
+For the chip, the block's outline, pins, LEF view and the top's own cells and wires are those of release 1.0 (the top's DEF is identical), and the partition's abstract is identical as well.
+The partition's GDS, netlist and SPEF change (16 cells added, 37 nets rerouted), and so do the merged GDS of the top, the top's netlist order and its SPEF.
+The Liberty views of both levels are written again from the new layouts; in run 18 every worst slack of the top with the new partition views is the same as with release 1.0's, and the largest change at any endpoint is 0.96 ps (lane clocks to ``scan_out`` at SS).
+The flat figures of release 1.1 in run 18 equal release 1.0's: functional setup +4.5 ps at SS, hold +9.7 ps at FF (neighbours +7.8 ps), shift hold +9.2 ps at FF, core_clk insertion 488.9 to 525.7 ps with 36.8 ps of skew at SS and 291.3 to 317.4 ps with 26.1 ps at FF, and lane spreads of -33.3 to +24.2 ps at SS.
+The partition's scan chain 3 grows from 1,191 to 1,194 flops; the top's chains, scan ports and their order are unchanged.
+``make handoff`` collects release 1.0's files and ``make handoff-eco1`` release 1.1's, with the same names, in build/handoff_eco1.
+The rest of this document gives release 1.0's figures, which release 1.1 keeps.
+
 Layout, sign-off and timing figures in this document come from run 17, the release run, which built both levels from the RTL to GDS in a clean checkout and then ran the sign-off command and the project's own checks on them.
 Both levels printed SIGNOFF PASS, and every project check passed.
 Run 16, the same command on the commit before, built the same layout (the top's DEF, netlist and SPEF are identical), and the tables below name it where they were generated from its build.

@@ -1,11 +1,53 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Dojran-CAP is release 1.0 with engineering change 1, made on the routed databases as a chip-level ECO (Specification, section Engineering change 1).
+It is the commit that brings these notes and the README to run 18; its design files are those of commit 7ddb966, on which run 18, ``make signoff`` on a clean checkout, built both releases and signed them off.
+The later commits change only documents, run records, runs/signoff.csv (written by run 18), the list of unit tests and one project row of signoff/pending, which the sign-off command does not judge.
+The repository holds no release tags.
+
+Fixed
+~~~~~
+
+In release 1.0 a lane reset that came while a lane's count stood at 15 drops or 65,535 discards added one count to ``LANE_STATUS`` bits [31:16] or to ``PKT_DISCARDED``, and a core reset alone while a lane count stood at one left the register at one.
+The lane clock side now clears its counts only inside the acknowledge of its reset, the core side holds its step counting through that acknowledge, and the core side's copies of the counts take no core reset.
+The directed test ``count_reset_tb`` fails on release 1.0 and passes on release 1.1 (run record Lane reset and the drop and discard counts).
+
+Signed off
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict in run 18
+     - figures
+   * - ``cap_lane_eco1``
+     - SIGNOFF PASS, 29 checks
+     - 16 cells added, none of release 1.0 moved or removed, 37 nets rerouted; setup +68.4 ps at SS, hold +8.1 ps at FF, IR drop 0.12%, DRC and LVS clean, equivalent to the patched RTL
+   * - ``dojran_cap_eco1``
+     - TOPVERDICT
+     - TOPFIGURES
+
+The project's checks on the routed top of release 1.1 read flat functional setup +4.5 ps at SS, hold +9.7 ps at FF (neighbours +7.8 ps), shift hold +9.2 ps at FF, core_clk insertion 488.9 to 525.7 ps with 36.8 ps of skew at SS, every lane's clock-to-data spread within -33.3 and +24.2 ps at SS, and 0% SLVT, the same as release 1.0's in the same run.
+The scan shift simulations pass through the four chains of the changed partition (chain 3 now 1,194 flops) and the 36 chains of the top, and the four-state check, the floorplan check, the equivalence of the changed partition with the patched RTL and the comparison of the top's DEF with release 1.0's pass.
+
+For chip integration, the partition's abstract and the top's outline, pins, cells and wires are those of release 1.0; the partition's GDS, netlist, SPEF and Liberty views change (see the Integration document).
+
+Open
+~~~~
+
+* The top's frozen check cannot run on an unchanged top (a 'tool:' row in signoff/pending, with the DEF comparison standing in).
+* Two moderate findings of the review of the change: a lane clock stopped two edges into a lane reset, with the pin released during the stop, still adds one count at a wrap; a lane reset during the core side's request handshake loses the one discard counted just before it. A register read in the first core cycle after ``core_rst_n`` rises gets no answer, as in release 1.0. The Design review gives the proposed fix.
+* The items open at release 1.0 below, with mutants 103 replaced by the survivors the Verification document lists for release 1.1.
+
 Release 1.0
 -----------
 
-Release 1.0 of Dojran-CAP is the design of commit 6542dfc, tagged ``v1.0`` on the commit that brings these notes and the README to it.
-The tagged commit differs from 6542dfc only in documents, the run records and runs/signoff.csv, which the release run wrote.
+Release 1.0 of Dojran-CAP is the design of commit 6542dfc, declared on commit cd6722a, which brings these notes and the README to it and differs from 6542dfc only in documents, the run records and runs/signoff.csv, which the release run wrote.
 Run 17, ``make signoff`` on a clean checkout of 6542dfc, built both levels from the RTL to GDS and views, and the sign-off command printed SIGNOFF PASS for ``cap_lane`` and for ``dojran_cap``.
 Every project check that the target runs passed on the routed design.
 ``make handoff`` collects the hand-off files of that build (see the Integration document).

@@ -105,3 +105,21 @@ flat-timing-eco1 abstract-timing-eco1 insertion-eco1 lane-windows-eco1 slvt-eco1
 
 xcheck-eco1: $(eco_dir)/rtl/.patched
 	XCHECK_RTL=$(eco_dir)/rtl XCHECK_DIR=build/xcheck_eco1 bash tools/xcheck.sh
+
+# hand-off views of release 1.1, named as release 1.0's
+handoff_eco1_files = $(foreach dir,$(eco_partition) $(eco_top),$(dir)/final.odb $(dir)/final.def $(dir)/final.gds $(dir)/final.v $(dir)/final.spef) \
+	$(eco_partition)/views/cap_lane.lef $(eco_top)/views/dojran_cap.lef \
+	$(foreach corner,SS TT FF,$(eco_partition)/views/cap_lane_$(corner).lib $(eco_partition)/views/cap_lane_$(corner).spef \
+		$(eco_partition)/views/cap_lane_$(corner).resolved.sdc $(eco_top)/views/dojran_cap_$(corner).lib \
+		$(eco_top)/views/dojran_cap_$(corner).spef $(eco_top)/views/dojran_cap_$(corner).resolved.sdc)
+
+.PHONY: handoff-eco1
+handoff-eco1:
+	rm -rf build/handoff_eco1
+	mkdir -p build/handoff_eco1/cap_lane build/handoff_eco1/dojran_cap
+	for file in $(handoff_eco1_files); do \
+		case $$file in $(eco_partition)/*) cp $$file build/handoff_eco1/cap_lane/ ;; *) cp $$file build/handoff_eco1/dojran_cap/ ;; esac; \
+	done
+	cp constraints/cap_lane_func.sdc constraints/cap_lane_shift.sdc build/handoff_eco1/cap_lane/
+	cp constraints/dojran_cap_func.sdc constraints/dojran_cap_shift.sdc build/handoff_eco1/dojran_cap/
+	cd build/handoff_eco1 && sha256sum */* > SHA256SUMS && cat SHA256SUMS
