@@ -29,8 +29,8 @@ Signed off
      - SIGNOFF PASS, 29 checks
      - 16 cells added, none of release 1.0 moved or removed, 37 nets rerouted; setup +68.4 ps at SS, hold +8.1 ps at FF, IR drop 0.12%, DRC and LVS clean, equivalent to the patched RTL
    * - ``dojran_cap_eco1``
-     - TOPVERDICT
-     - TOPFIGURES
+     - SIGNOFF OPEN, 28 checks passed; open only the frozen check and its three goals, as 'tool:' rows
+     - the top's DEF equal to release 1.0's (0 cells added or moved, 0 nets rerouted); setup +12.3 ps at SS and hold +12.3 ps at FF with the partition's views, IR drop 1.18%, DRC and LVS clean
 
 The project's checks on the routed top of release 1.1 read flat functional setup +4.5 ps at SS, hold +9.7 ps at FF (neighbours +7.8 ps), shift hold +9.2 ps at FF, core_clk insertion 488.9 to 525.7 ps with 36.8 ps of skew at SS, every lane's clock-to-data spread within -33.3 and +24.2 ps at SS, and 0% SLVT, the same as release 1.0's in the same run.
 The scan shift simulations pass through the four chains of the changed partition (chain 3 now 1,194 flops) and the 36 chains of the top, and the four-state check, the floorplan check, the equivalence of the changed partition with the patched RTL and the comparison of the top's DEF with release 1.0's pass.

@@ -221,6 +221,17 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 0
      - 99,435 with macros (52%)
      - `Release closure`_
+   * - 18
+     - both, both releases
+     - make signoff on a clean checkout of 7ddb966 with the ECO stages, release run of 1.1: SIGNOFF PASS for cap_lane, dojran_cap and cap_lane_eco1, SIGNOFF OPEN for dojran_cap_eco1 (frozen check cannot run on an unchanged top, tool rows), own checks of both releases pass
+     - 15,048 and 44,481 at synthesis; ECO adds 16 cells to the partition
+     - cap_lane_eco1 +68.4, top +12.3 at sign-off; +4.5 flat
+     - +230.5 flat
+     - cap_lane_eco1 +8.1, top +12.3 (sign-off); +9.7 flat
+     - 0
+     - 0
+     - 99,435 with macros (52%)
+     - `ECO 1 on the routed databases`_
 
 .. _FIFO depth: fifo_depth.rst
 .. _First placement: first_placement.rst
@@ -229,3 +240,5 @@ Area is the placed standard-cell area, macros and partitions aside.
 .. _Back end closure: back_end_closure.rst
 .. _Release closure: release_closure.rst
 .. _Flat and abstract timing: flat_vs_abstract.rst
+.. _ECO 1 on the routed databases: eco1_layout.rst
+.. _Lane reset and the drop and discard counts: eco1_count_reset.rst

@@ -13,6 +13,19 @@ cap_lane,setup_slack_ns,0.069724
 cap_lane,synth_cells,15048
 cap_lane,timed_endpoints,19868
 cap_lane,wire_length_um,104604
+cap_lane_eco1,cell_area_um2,3107.25
+cap_lane_eco1,core_area_um2,5191.88
+cap_lane_eco1,die_area_um2,5191.88
+cap_lane_eco1,excepted_endpoints,944
+cap_lane_eco1,exceptions,32
+cap_lane_eco1,hold_slack_ns,0.008135
+cap_lane_eco1,max_delays_ns,2.941
+cap_lane_eco1,period_ns,0.941
+cap_lane_eco1,power_mw,5.16021
+cap_lane_eco1,setup_slack_ns,0.068364
+cap_lane_eco1,synth_cells,15654
+cap_lane_eco1,timed_endpoints,19880
+cap_lane_eco1,wire_length_um,104825
 dojran_cap,bench_export_rate_pct,97
 dojran_cap,cell_area_um2,10082.4
 dojran_cap,core_area_um2,190669
@@ -27,3 +40,17 @@ dojran_cap,setup_slack_ns,0.012302
 dojran_cap,synth_cells,44481
 dojran_cap,timed_endpoints,57938
 dojran_cap,wire_length_um,2.32684e+06
+dojran_cap_eco1,bench_export_rate_pct,97
+dojran_cap_eco1,cell_area_um2,10082.4
+dojran_cap_eco1,core_area_um2,190669
+dojran_cap_eco1,die_area_um2,195241
+dojran_cap_eco1,excepted_endpoints,52
+dojran_cap_eco1,exceptions,12
+dojran_cap_eco1,hold_slack_ns,0.012265
+dojran_cap_eco1,max_delays_ns,2.941
+dojran_cap_eco1,period_ns,0.941
+dojran_cap_eco1,power_mw,221.964
+dojran_cap_eco1,setup_slack_ns,0.012302
+dojran_cap_eco1,synth_cells,44481
+dojran_cap_eco1,timed_endpoints,57938
+dojran_cap_eco1,wire_length_um,2.32684e+06

@@ -15,7 +15,7 @@ def slack_items(path):
         sys.exit(f"{path} has no slack items")
     items = {}
     for item in check["items"]:
-        found = re.match(r"(-?[0-9.]+) ns \(at least [^)]*\), (.+)$", item["text"])
+        found = re.match(r"(-?[0-9.]+(?:e-?[0-9]+)?) ns \(at least [^)]*\), (.+)$", item["text"])
         if not found:
             sys.exit(f"{path}: unread slack item {item['name']}: {item['text']}")
         items[item["name"]] = (float(found.group(1)) * 1000, found.group(2), item["status"])
@@ -38,7 +38,7 @@ def main():
     print()
     print(f"   * - item\n     - {before_name} (ps)\n     - {after_name} (ps)\n     - change (ps)\n     - worst path, {after_name}")
     for name in sorted(before, key=lambda n: (n.split("/")[1], ["SS", "TT", "FF"].index(n.split("/")[2]), n.split("/")[0])):
-        if name.startswith("pulse_width"):
+        if name.startswith(("pulse_width", "min_period")):
             continue
         old, new = before[name][0], after[name][0]
         print(f"   * - {name}\n     - {old:+.1f}\n     - {new:+.1f}\n     - {new - old:+.1f}\n     - ``{after[name][1]}``")
