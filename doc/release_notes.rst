@@ -5,7 +5,7 @@ Release 1.1
 -----------
 
 Release 1.1 of Dojran-CAP is release 1.0 with engineering change 1, made on the routed databases as a chip-level ECO (Specification, section Engineering change 1).
-It is the commit that brings these notes and the README to run 18; its design files are those of commit 7ddb966, on which run 18, ``make signoff`` on a clean checkout, built both releases and signed them off.
+It is commit 5f225e7, which brings these notes and the README to run 18; its design files are those of commit 7ddb966, on which run 18, ``make signoff`` on a clean checkout, built both releases and signed them off.
 The later commits change only documents, run records, runs/signoff.csv (written by run 18), the list of unit tests and one project row of signoff/pending, which the sign-off command does not judge.
 The repository holds no release tags.
 

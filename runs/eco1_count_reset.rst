@@ -111,12 +111,9 @@ The bench's rule for mid-traffic was seen to fail once on a bad input: with F-1 
 Sign-off form
 -------------
 
-``signoff/cap_lane_eco1.toml`` carries the bench as an ``[[extra_bench]]`` with ``+test=lane_reset``, no defines and a timescale of 1ns/1ps.
-The sign-off bench must run the design as released, so it runs at ``FIFO_DEPTH`` 6, where it checks the discard wrap and a drop count of zero, and the drop wrap is checked only by the runs above.
-
-``signoff run signoff/cap_lane_eco1.toml --only design,bench --out build/signoff-h1/cap_lane_eco1`` passed in 65 s (design 14 of 14, bench 7 of 7), but its bench check ran only the design's own runs ``test=workload`` and ``test=mixed``, not the extra bench.
-The extra bench runs in the coverage and mutant checks, so ``signoff run signoff/cap_lane_eco1.toml --only coverage --out build/signoff-h1/cap_lane_eco1_coverage`` was run as well.
-It passed in 117 s with 96.9% of lines and 96.1% of branches, and its run ``test=lane_reset`` ended in BENCH PASS with 51 checks.
+The sign-off command runs an extra bench only in its coverage and mutant checks, so the test is the bench of the partition's release 1.1 configuration itself, with the runs ``+test=lane_reset``, ``+test=core_reset_alone`` and ``+test=scan_clock``; the partition's own bench ``lane_tb`` is its extra bench.
+The sign-off bench runs the design as released, at ``FIFO_DEPTH`` 6, where it checks the discard wrap and a drop count of zero; the drop wrap is checked only by the runs above.
+In run 18 the configuration's bench passed 8 items, and its fault ``eco1_fix_out``, which empties the patch, fails the ``lane_reset`` run with "PKT_DISCARDED 65536, expected 65535".
 
 Core reset alone
 ----------------
