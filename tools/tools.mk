@@ -24,6 +24,12 @@ equiv-cap_lane: build/cap_lane/global_place.odb
 equiv-cap_lane_eco1: build/cap_lane_eco1/final.v build/cap_lane_eco1/synth.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_NETLIST=build/cap_lane_eco1/final.v \
 	EQUIV_STAGES=build/cap_lane_eco1/stages EQUIV_RTL=build/eco1/rtl EQUIV_WORK=build/cap_lane_eco1/equiv sh tools/equiv.sh cap_lane
+
+# the partition after ECO 2 against the twice patched RTL
+.PHONY: equiv-cap_lane_eco2
+equiv-cap_lane_eco2: build/cap_lane_eco2/final.v build/cap_lane_eco2/synth.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_NETLIST=build/cap_lane_eco2/final.v \
+	EQUIV_STAGES=build/cap_lane_eco2/stages EQUIV_RTL=build/eco2/rtl EQUIV_WORK=build/cap_lane_eco2/equiv sh tools/equiv.sh cap_lane
 endif
 
 # flat timing of both levels, one corner and mode a session
@@ -41,9 +47,10 @@ FLAT_SESSION = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 FLAT_RUN ?=
 FLAT_WORK ?= build/ft
 FLAT_REPORTS ?= build/reports
+FLAT_SDC_FUNC ?= constraints/dojran_cap_flat_func.sdc
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=dojran_cap FLAT_BLOCK=cap_lane FLAT_RUN="$(FLAT_RUN)" \
 	FLAT_NETLISTS="$(FLAT_BLOCK_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_SPEF=$(FLAT_SPEF) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
-	FLAT_SDC_func=constraints/dojran_cap_flat_func.sdc FLAT_SDC_shift=constraints/dojran_cap_flat_shift.sdc FLAT_REPORTS=$(FLAT_REPORTS)
+	FLAT_SDC_func=$(FLAT_SDC_FUNC) FLAT_SDC_shift=constraints/dojran_cap_flat_shift.sdc FLAT_REPORTS=$(FLAT_REPORTS)
 
 # one session: script, mode, corner; its report or the log's tail, and its exit status
 flat_run = mkdir -p $(FLAT_WORK) $(FLAT_REPORTS); rm -f $(FLAT_REPORTS)/$(1)_$(2)_$(3).txt $(FLAT_REPORTS)/$(1).txt; \
