@@ -10,6 +10,8 @@ include flow/backend.mk
 include flow/backend_top.mk
 include flow/eco.mk
 include flow/eco_top.mk
+include flow/eco2.mk
+include flow/eco2_top.mk
 
 gate = sh scripts/gate.sh
 

@@ -431,6 +431,8 @@ Counters are reset by ``core_rst_n`` and wrap.
      - no function
 
 The lane registers and the partition's ``reg_`` port are reset by ``core_rst_n`` alone, so they answer while the lane's clock is stopped or its lane reset is held.
+The port answers an access whose ``reg_req_valid`` is sampled by the first rising edge of ``core_clk`` that samples ``core_rst_n`` high, as it answers any other.
+That access reads the registers' reset values, and a write in it takes effect.
 A lane reset neither clears nor steps ``PKT_DISCARDED`` or the drop count in ``LANE_STATUS`` bits [31:16], whatever their values, and both count on from there once the lane runs again.
 A core reset clears both, and they count from zero whatever the lane clock side's own counts stand at.
 
@@ -444,7 +446,8 @@ A core reset also resets each lane's crossing FIFO on both sides.
 
 ``lane_rst_n[i]`` resets lane i's lane-clock logic and, through a synchronized copy, its FIFO read side and parser.
 It leaves the sub-ring's write pointer and lap, the lane's registers and its ``reg_`` port alone.
-With the lane clock running, ``lane_rst_n`` must be held low for at least four lane cycles.
+``lane_rst_n`` must be held low for at least four rising edges of ``lane_fclk``.
+The clock may stop and run again during the reset, so these edges need not follow one another.
 
 The lane clock side takes ``lane_rst_n`` in at the rising edges of ``lane_fclk``.
 Let F be the first rising edge that samples it low and R the first that samples it high again.
@@ -452,6 +455,8 @@ A packet that the lane discards counts in ``PKT_DISCARDED`` when its first half-
 A packet whose first half-word is sampled from F-1 to R is not counted.
 From R+1 until the core side runs again, the lane discards every packet that starts, and each one counts.
 Drops are counted up to F+1 and again once the core side runs, and the lane makes no crossing-FIFO entry after F+1 until then.
+These counts hold whatever the lane clock does around a reset: it may stop at any edge of the reset or before it, the pin may rise while it is stopped, and a reset of fewer than four edges still neither steps nor loses a count.
+They hold as well for a lane reset in any phase of the core side's handshake that follows every reset, and for a lane reset that overlaps a core reset in either order.
 
 A lane reset closes every packet on the lane that the writer has not yet stored, and each such packet counts in ``PKT_STORED``.
 A packet whose first word the core side has taken but whose end it has not is stored as aborted with the words taken so far.
