@@ -6,7 +6,8 @@ Each row gives the failing case as found, its severity, the fix that the Specifi
 Bench runs are named by their ``+test=`` value in the Verification document.
 Layout runs are named by their record in runs/.
 The 3.5:1 outline was reviewed the same way when the floorplan changed, and its rows follow the plan's.
-The count-restart change of release 1.1 was reviewed before it was laid out, from the Interface and the change alone, with a bench of its own whose synchronizers take two or three cycles per bit (tests/review_eco1), and its rows are the last five.
+The count-restart change of release 1.1 was reviewed before it was laid out, from the Interface and the change alone, with a bench of its own whose synchronizers take two or three cycles per bit (tests/review_eco1), and its rows follow the floorplan's.
+The change of release 1.2 was reviewed the same way with a second bench (tests/review_eco2), and its rows are the last three.
 
 .. list-table::
    :header-rows: 1
@@ -118,23 +119,35 @@ The count-restart change of release 1.1 was reviewed before it was laid out, fro
      - Front-end bench at depths 3 to 6 (depth 3 listed as pending).
    * - The lane clock stops two rising edges after ``lane_rst_n`` falls, when the lane side's reset has taken effect and its acknowledge has not yet risen, and the pin rises during the stop. The core side sees the pin rise while its copy of the acknowledge is low and stops treating the next acknowledge as a restart, so when the clock runs again the lane side clears its counts unheld, and a count at 65,535 discards or 15 drops gains one. Stops 0, 1, 3, 4 or 5 edges into the reset keep the counts.
      - moderate
-     - Open in release 1.1. The proposed fix, not yet made, takes the hold from a lane-side flag that is high while the lane side is in reset, synchronized like the acknowledge, in place of the core side's copy of the pin.
-     - ``tests/review_eco1/run.sh``, group ``clock_stop``, ideal and skewed synchronizers: "later PKT_DISCARDED read 65536, expected 65535" and "later LANE_STATUS[31:16] read 16, expected 15" (listed as ``review_eco1`` in signoff/pending).
+     - Open in release 1.1, fixed in release 1.2 (Specification, section Engineering change 2): the hold follows a lane-side restart flag, synchronized like the acknowledge, in place of the core side's copy of the pin, and the lane side clears its counts only once that flag is high.
+     - ``tests/review_eco1/run.sh``, group ``clock_stop``, ideal and skewed synchronizers: "later PKT_DISCARDED read 65536, expected 65535" and "later LANE_STATUS[31:16] read 16, expected 15" on release 1.1 (listed as ``review_eco1`` in signoff/pending); ``count_restart_tb`` test ``clock_stop`` and ``tests/review_eco2/run.sh`` group ``stop_edges`` pass on release 1.2.
    * - The lane clock, stopped before a lane reset, runs again while the pin is still low for only two or three rising edges. The restart is not held and one count is added at a wrap. With four or more running edges the counts are kept.
      - minor
-     - The Interface's four-cycle minimum covers a reset held with the clock running; it is to require four running lane cycles after the clock restarts as well. The Interface text is not yet changed.
-     - group ``clock_stop``: "clock_stopped_restarted_during ... running 2: later PKT_DISCARDED read 65536, expected 65535".
+     - Fixed in release 1.2 by the restart flag. The Interface states the least reset as four rising edges of ``lane_fclk``, which stops of the clock may separate, and that the counts hold for a reset of fewer edges as well.
+     - group ``clock_stop``: "clock_stopped_restarted_during ... running 2: later PKT_DISCARDED read 65536, expected 65535" on release 1.1; ``count_restart_tb`` tests ``stop_before`` and ``least_edges`` and review group ``short_reset`` pass on release 1.2.
    * - A lane reset arrives while the acknowledge is still high from the core side's own request, in the handshake that follows any reset. The core side starts the hold from its copy of the pin, ahead of the lane side's reset, so a packet discarded in the lane cycle before the pin fell is not counted. Release 1.0 counts it.
      - moderate
-     - Open in release 1.1, a loss of one count that the change brings. The lane-side flag of the first row removes it as well. Drops are not affected, since the FIFO's write side is in reset while the acknowledge is high.
-     - group ``handshake``: "start 4 phase 100 increase against the trial without the second reset read 0, expected 1".
+     - Open in release 1.1, a loss of one count that the change brings, fixed in release 1.2 by the restart flag, which rises only after the lane side has taken its reset. Drops are not affected, since the FIFO's write side is in reset while the acknowledge is high.
+     - group ``handshake``: "start 4 phase 100 increase against the trial without the second reset read 0, expected 1" on release 1.1; ``count_restart_tb`` test ``handshake`` and review group ``handshake_phase`` pass on release 1.2.
    * - A register read in the first core cycle after ``core_rst_n`` rises gets no answer, because the partition registers ``core_rst_n`` once more and its access register is still in reset. The Interface promises an answer two cycles after every access.
      - minor
-     - Release 1.0 behaves the same. The Interface is to state that the ``reg_`` port takes accesses from the second cycle after ``core_rst_n`` rises; not yet changed.
-     - group ``core_reset``, 24 checks: "first cycle after: no response to the read of 0x08 two cycles after it".
+     - Release 1.0 behaves the same. Fixed in release 1.2: the access register takes the ``core_rst_n`` pin's reset, so such an access is answered with the registers' reset values.
+     - group ``core_reset``, 24 checks: "first cycle after: no response to the read of 0x08 two cycles after it" on release 1.1; ``count_restart_tb`` test ``first_access`` and review group ``first_access`` pass on release 1.2.
    * - (By reasoning, no run.) The Interface gives no figure for how close to a lane reset a packet's start may come and still be counted, nor how soon after it a packet is seen; the review bench had to choose its own.
      - minor
      - The Interface now gives both in lane cycles at the pins (section Resets: F-2 and R+1), from the directed count test; the review bench predates that text.
      - ``count_reset_tb`` mid-traffic cases, in the run record of the count test.
+   * - A lane clock that starts only after ``core_rst_n`` has risen, with ``lane_rst_n`` held low, runs the lane side for two edges before its reset synchronizer passes the reset on. A discard pending in the lane side's power-up state then counts, and ``PKT_DISCARDED`` reads 2 with no packet sent.
+     - minor
+     - Outside the Interface's rules, which now require the lane reset to have had its four edges before ``core_rst_n`` rises at power-up; releases 1.0 and 1.1 behave alike. No design change.
+     - ``tests/review_eco2/run.sh`` with ``POWER_CASES=power_up_chosen``: "while the lane clock starts PKT_DISCARDED read 2, expected 0 to 0"; random power-up states in the regular review runs never met it.
+   * - Accesses sampled while ``core_rst_n`` is low get no answer, and the ``reg_`` port table promised an answer to every access.
+     - minor
+     - A gap in the text: the table now gives the answer for every access sampled while ``core_rst_n`` is high, and Resets says that the port takes none while it is low.
+     - review group ``first_access``, 30 of 30 accesses during a core reset unanswered (a logged figure, not a check).
+   * - A ``core_clk`` slower than the lane clock breaks the counts: at a 2,500 ps core period a restart is stepped at the wrap, and with skewed synchronizers ordinary steps are lost, in releases 1.1 and 1.2 alike.
+     - note
+     - Outside the Interface's clocks. The restart hold's margin is one lane cycle, and the registers' step-of-one counting needs a core clock faster than the lane clock; the Interface now states that ratio.
+     - review probe ``CASES=core_slow``: "stop_edges reduced ... later PKT_DISCARDED read 65538, expected 65537 to 65537".
 
 .. _Back end closure: ../runs/back_end_closure.rst

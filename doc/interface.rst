@@ -9,6 +9,7 @@ Conventions
 -----------
 
 A core cycle is one period of ``core_clk`` (941 ps). A lane cycle is one period of ``lane_fclk`` (2 ns).
+The counts that cross from the lane clock to ``core_clk`` need ``core_clk`` to run faster than ``lane_fclk``, as it does at these periods.
 Bytes are numbered in the order in which they arrive on a lane.
 In every 256-bit word, byte k occupies bits [8k+7:8k], as on an AXI4-Stream data bus.
 A position in a sub-ring is the 57-bit number {lap[47:0], address[8:0]}, and it counts the words that the lane has reserved since the last core reset.
@@ -433,6 +434,7 @@ Counters are reset by ``core_rst_n`` and wrap.
 The lane registers and the partition's ``reg_`` port are reset by ``core_rst_n`` alone, so they answer while the lane's clock is stopped or its lane reset is held.
 The port answers an access whose ``reg_req_valid`` is sampled by the first rising edge of ``core_clk`` that samples ``core_rst_n`` high, as it answers any other.
 That access reads the registers' reset values, and a write in it takes effect.
+An access sampled while ``core_rst_n`` is low is not taken and gets no answer.
 A lane reset neither clears nor steps ``PKT_DISCARDED`` or the drop count in ``LANE_STATUS`` bits [31:16], whatever their values, and both count on from there once the lane runs again.
 A core reset clears both, and they count from zero whatever the lane clock side's own counts stand at.
 
@@ -447,6 +449,7 @@ A core reset also resets each lane's crossing FIFO on both sides.
 ``lane_rst_n[i]`` resets lane i's lane-clock logic and, through a synchronized copy, its FIFO read side and parser.
 It leaves the sub-ring's write pointer and lap, the lane's registers and its ``reg_`` port alone.
 ``lane_rst_n`` must be held low for at least four rising edges of ``lane_fclk``.
+At power-up these four edges come before ``core_rst_n`` rises, since the lane side passes its first edges before it has taken the reset.
 The clock may stop and run again during the reset, so these edges need not follow one another.
 
 The lane clock side takes ``lane_rst_n`` in at the rising edges of ``lane_fclk``.
@@ -456,7 +459,7 @@ A packet whose first half-word is sampled from F-1 to R is not counted.
 From R+1 until the core side runs again, the lane discards every packet that starts, and each one counts.
 Drops are counted up to F+1 and again once the core side runs, and the lane makes no crossing-FIFO entry after F+1 until then.
 These counts hold whatever the lane clock does around a reset: it may stop at any edge of the reset or before it, the pin may rise while it is stopped, and a reset of fewer than four edges still neither steps nor loses a count.
-They hold as well for a lane reset in any phase of the core side's handshake that follows every reset, and for a lane reset that overlaps a core reset in either order.
+They hold as well for a lane reset in any phase of the core side's handshake that follows every reset, and for a lane reset that overlaps a core reset in either order, the counts then starting from zero at the core reset.
 
 A lane reset closes every packet on the lane that the writer has not yet stored, and each such packet counts in ``PKT_STORED``.
 A packet whose first word the core side has taken but whose end it has not is stored as aborted with the words taken so far.
@@ -583,7 +586,7 @@ The ``core_rst_n`` pin of the partition is a synchronous reset in the ``core_clk
    * - ``reg_rsp_valid``, ``reg_rsp_rdata[31:0]``
      - out
      - 33
-     - answer to every access, exactly two cycles after its ``reg_req_valid`` at the pins
+     - answer to every access sampled while ``core_rst_n`` is high, exactly two cycles after its ``reg_req_valid`` at the pins
    * - ``scan_mode``, ``scan_en``
      - in
      - 2

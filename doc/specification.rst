@@ -404,3 +404,44 @@ The change is made as an ECO stage on the routed partition, whose targets follow
    * - top cells added, moved, nets rerouted
      - 0
      - the partition keeps its outline, pins and abstract, so the top's own cells and wires stay as released and only its partition views change
+
+Engineering change 2
+--------------------
+
+Release 1.2 changes the partition's count restart and its register port on the routed databases of release 1.1, again without new synthesis or placement.
+In release 1.1 the core side judged a restart from its own copy of ``lane_rst_n`` and from the acknowledge, and neither shows when the lane clock ran.
+With the lane clock stopped inside a lane reset and the pin released during the stop, the core side ended its hold before the lane side cleared its counts, so a count at its wrap gained one.
+A lane reset that met the acknowledge of the core side's own request started the hold a lane cycle early, so a discard in that cycle was lost.
+
+In release 1.2 the lane clock side raises a restart flag, its lane reset taken one lane edge late, and clears its counts only while that flag is already high.
+The flag falls one lane edge after the last clear.
+The core side takes the flag through a two-flop synchronizer and, two core cycles later to match the copies' own two registers, holds the registers' step counting while it is high.
+A step of a count comes at least one lane cycle (2.13 core cycles) before the flag rises or two lane cycles after it falls, and each crossing bit arrives two or three core cycles after it changes, so every step of a restart falls inside the hold and every other step outside it, wherever the lane clock stops.
+The hold takes no core reset, like the copies of the counts, so that it stays in step with them across a core reset.
+The access flag of the ``reg_`` port takes the ``core_rst_n`` pin in place of the registered copy that the registers use, so an access in the first core cycle after ``core_rst_n`` rises is answered.
+
+The flag and its synchronizer's two stages are scan flops, the flag on the lane-clock chain 0 beside the acknowledge and the stages on the core-clock chain 3.
+Release 1.1's armed flag and its two gates are removed, and its register that followed the acknowledge now follows the flag under the name ``restart_seen``.
+The targets follow from the change's own estimate, made before its layout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - cells added
+     - at most 8
+     - three registers and the two inverters between them, since the release's flops have only an inverted output; the renamed register counts once as added; two more for hold buffers on the new lane-clock path, if repair needs them
+   * - cells moved
+     - 0
+     - the partition is at chip integration, so every cell of release 1.1 keeps its place, and the new cells take gaps beside the registers they join
+   * - cells removed
+     - at most 4
+     - the armed flag, its two gates and the renamed register
+   * - nets rerouted
+     - at most 30
+     - about 22 nets change: the flag's input, output and clock and scan-enable leaves, the two clears' input, the synchronizer's four nets, two leaves each of the core clock and scan enable, the hold's three inputs, the tie and reset nets that lose loads, three scan links and the access flag's two nets; the router may move a few neighbours
+   * - top cells added, moved, nets rerouted
+     - 0
+     - the partition keeps its outline, pins and abstract, so the top's own cells and wires stay as in release 1.1 and only its partition views change
