@@ -44,6 +44,69 @@ if [ "${1:-}" = count ]; then
     exit $status
 fi
 
+# count restarts around lane and core resets (run.sh restart [+test=NAME])
+if [ "${1:-}" = restart ]; then
+    shift
+    depth=${COUNT_DEPTH:-3}
+    build=${BUILD_DIR:-$root/build/l2-restart}/$(echo "$rtl_dir" | tr '/' '_')_depth$depth
+    tests=$(echo "$*" | tr ' ' '\n' | sed -n 's/^+test=//p')
+    tests=${tests:-clock_stop stop_before least_edges handshake first_access overlap}
+    mkdir -p "$build"
+    echo "restart: RTL $rtl_dir, FIFO_DEPTH $depth"
+    if ! verilator --binary --timing -j 4 --assert -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+        -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module count_restart_tb -DFIFO_DEPTH=$depth -Mdir "$build/restart" \
+        "$root/tests/lane/count_restart_tb.sv" $sources $cell_models > "$build/restart.build.log" 2>&1; then
+        echo "restart: FAIL (build, see $build/restart.build.log)"
+        exit 1
+    fi
+    for test in $tests; do
+        log=$build/restart_$test.log
+        started=$(date +%s.%N)
+        timeout 300 "$build/restart/Vcount_restart_tb" +test=$test > "$log" 2>&1
+        code=$?
+        wall=$(awk -v start="$started" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
+        last=$(grep -E '^(PASS|FAIL):' "$log" | tail -1)
+        if [ $code -eq 0 ] && [ "${last%%,*}" = "PASS: $test" ]; then
+            echo "restart $test: PASS (wall ${wall} s, see $log)"
+        else
+            echo "restart $test: FAIL (exit $code, wall ${wall} s, see $log)"
+            echo "${last:-no result line}"
+            grep -E '^[0-9]+ FAIL' "$log" | head -20
+            status=1
+        fi
+    done
+    exit $status
+fi
+
+# packet traffic with lane resets, clock stops and core resets (run.sh traffic +test=NAME)
+if [ "${1:-}" = traffic ]; then
+    shift
+    build=${BUILD_DIR:-$root/build/l2-traffic}/$(echo "$rtl_dir" | tr '/' '_')
+    mkdir -p "$build"
+    echo "traffic: RTL $rtl_dir"
+    if verilator --binary --timing -j 4 --assert -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+        -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module traffic_restart_tb -DINTERNAL_CHECKS -Mdir "$build/traffic" \
+        "$root/tests/lane/traffic_restart_tb.sv" $sources $cell_models > "$build/traffic.build.log" 2>&1; then
+        log=$build/traffic$(echo "$*" | tr -d '+' | tr ' =' '__' | sed 's/^./_&/').log
+        started=$(date +%s.%N)
+        "$build/traffic/Vtraffic_restart_tb" "$@" > "$log" 2>&1
+        code=$?
+        wall=$(awk -v start="$started" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
+        grep -E ' core cycles, ' "$log" | tail -1
+        if [ $code -eq 0 ] && grep -qx 'BENCH PASS' "$log" && ! grep -qx 'BENCH FAIL' "$log"; then
+            echo "traffic: PASS (wall ${wall} s, see $log)"
+        else
+            grep -E 'ERROR|time-out' "$log" | head -5
+            echo "traffic: FAIL (wall ${wall} s, see $log)"
+            status=1
+        fi
+    else
+        echo "traffic: FAIL (build, see $build/traffic.build.log)"
+        status=1
+    fi
+    exit $status
+fi
+
 mkdir -p "$build"
 
 # hash unit
