@@ -34,6 +34,13 @@ unit:
 	$(gate) count_reset_core env RTL_DIR=build/eco1/rtl bash tests/lane/run.sh count +test=core_reset_alone
 	$(gate) count_reset_1v0 env RTL_DIR=rtl bash tests/lane/run.sh count
 	$(gate) review_eco1 bash tests/review_eco1/run.sh
+	$(MAKE) eco2-rtl
+	$(gate) count_restart env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh restart
+	$(gate) count_restart_1v1 env RTL_DIR=build/eco1/rtl bash tests/lane/run.sh restart
+	$(gate) traffic_resets env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=traffic_resets
+	$(gate) traffic_clock_stops env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=clock_stops
+	$(gate) traffic_count_wrap env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=count_wrap
+	$(gate) review_eco2 bash tests/review_eco2/run.sh
 
 signoff-ci:
 	signoff run signoff/cap_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/cap_lane -j $(SIGNOFF_JOBS)
@@ -41,6 +48,9 @@ signoff-ci:
 	$(MAKE) eco-rtl
 	signoff run signoff/cap_lane_eco1.toml --only lock,design,bench --out build/signoff-ci/cap_lane_eco1 -j $(SIGNOFF_JOBS)
 	signoff run signoff/dojran_cap_eco1.toml --only lock,design,bench --out build/signoff-ci/dojran_cap_eco1 -j $(SIGNOFF_JOBS)
+	$(MAKE) eco2-rtl
+	signoff run signoff/cap_lane_eco2.toml --only lock,design,bench --out build/signoff-ci/cap_lane_eco2 -j $(SIGNOFF_JOBS)
+	signoff run signoff/dojran_cap_eco2.toml --only lock,design,bench --out build/signoff-ci/dojran_cap_eco2 -j $(SIGNOFF_JOBS)
 
 flow-ci:
 	bash scripts/ci_flow.sh
@@ -53,9 +63,9 @@ model:
 own_checks = check-floorplan equiv-cap_lane scan-shift-cap_lane scan-shift-dojran_cap flat-timing abstract-timing insertion lane-windows slvt xcheck
 
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
-# Release 1.0 and release 1.1 are signed off side by side, each top after its own partition, since a top's
-# check of its levels reads the partition's finished report. The second line starts two minutes late, so
-# that the two never write runs/signoff.csv at the same moment. The own checks run beside them.
+# Releases 1.0, 1.1 and 1.2 are signed off side by side, each top after its own partition, since a top's
+# check of its levels reads the partition's finished report. The lines start two minutes apart, so that
+# no two write runs/signoff.csv at the same moment. The own checks run beside them.
 SIGNOFF_FLAGS ?=
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) > build/signoff-logs/$(1).log 2>&1; \
 	echo $$? > build/signoff-logs/$(1).status
@@ -64,16 +74,19 @@ signoff:
 	$(MAKE) gds-cap_lane picture-cap_lane views-final-cap_lane
 	$(MAKE) eco-rtl synth-cap_lane_eco1 eco-cap_lane gds-cap_lane_eco1 picture-cap_lane_eco1 views-final-cap_lane_eco1
 	$(MAKE) gds-dojran_cap picture-dojran_cap views-final-dojran_cap
+	$(MAKE) eco2-rtl synth-cap_lane_eco2 eco2-cap_lane gds-cap_lane_eco2 picture-cap_lane_eco2 views-final-cap_lane_eco2
 	$(MAKE) dojran_cap_eco1
+	$(MAKE) dojran_cap_eco2
 	rm -rf build/signoff-logs
 	mkdir -p build/signoff-logs
 	{ $(call signoff_level,cap_lane); $(call signoff_level,dojran_cap); } & \
 	{ sleep 120; $(call signoff_level,cap_lane_eco1); $(call signoff_level,dojran_cap_eco1); } & \
-	{ for check in $(own_checks) $(eco_own_checks); do $(gate) $$check $(MAKE) $$check || echo $$check >> build/signoff-logs/own.failed; done \
+	{ sleep 240; $(call signoff_level,cap_lane_eco2); $(call signoff_level,dojran_cap_eco2); } & \
+	{ for check in $(own_checks) $(eco_own_checks) $(eco2_own_checks); do $(gate) $$check $(MAKE) $$check || echo $$check >> build/signoff-logs/own.failed; done \
 		> build/signoff-logs/own.log 2>&1; } & \
 	wait
 	status=0; \
-	for level in cap_lane dojran_cap cap_lane_eco1 dojran_cap_eco1; do \
+	for level in cap_lane dojran_cap cap_lane_eco1 dojran_cap_eco1 cap_lane_eco2 dojran_cap_eco2; do \
 		tail -1 build/signoff-logs/$$level.log; \
 		[ "$$(cat build/signoff-logs/$$level.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
