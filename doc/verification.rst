@@ -155,6 +155,20 @@ The partition's own bench, ``lane_tb``, runs in that configuration as an extra b
 The review bench of the change (``tests/review_eco1/run.sh``) replaces the synchronizer with a model whose bits arrive two or three cycles after they change, and sweeps lane resets over every drop count, many discard counts and every phase of a count step, core resets, overlapping resets and stopped lane clocks.
 Three of its groups fail on release 1.1 and are listed in the Design review and as ``review_eco1`` in signoff/pending.
 
+Restarts and first accesses
+---------------------------
+
+Release 1.2's partition sign-off simulates ``traffic_restart_tb`` on the RTL and on both netlists.
+It carries full packet traffic, normal packets of 60 to 1,518 bytes, runts, wrong lengths, back-to-back shortest frames and one packet past the cut length, and checks every ring write, descriptor and register read against its model.
+Its ``+test=traffic_resets`` run mixes in lane resets between and inside packets, second lane resets swept over the handshake after a lane reset and after a core reset, and core resets mid-packet with a read and a ``LANE_SCRATCH`` write in the first cycle after each.
+Its ``+test=clock_stops`` run stops the lane clock after 0 to 5 edges of a lane reset, with the pin released during the stop or after the restart, with runts and with an open packet.
+A third run, ``+test=count_wrap``, repeats the clock-stop cases after 65,535 runts; it runs in ``make unit`` only, since a netlist takes about 100 s over it.
+The sign-off form sees the drop count at zero, the design's depth of 6 dropping no entry.
+
+The directed ``count_restart_tb`` (``tests/lane/run.sh restart``) runs at depth 3 with both counts at their wraps: the clock stopped at each of the first six edges of a lane reset, resets of 1 to 4 running edges, the Interface's least reset of four edges, a second lane reset in each phase of the handshake, accesses in the first cycle after each reset, and overlapping resets.
+``make unit`` runs it on release 1.2 as ``count_restart`` and on release 1.1 as ``count_restart_1v1``, which fails and is listed as pending; the traffic runs are ``traffic_resets``, ``traffic_clock_stops`` and ``traffic_count_wrap``, and the review bench of the change is ``review_eco2``.
+Their results are in the run record Count restarts and first accesses.
+
 Not covered
 -----------
 

@@ -626,7 +626,8 @@ class DojranCap:
     def lane_reset(self, lane, time):
         # a packet keeps the words that reached the core side before the reset, or before its clock stopped,
         # and its flow only if its request had left
-        # the lane registers keep their counts, so a reset never steps the discard or drop count
+        # the lane registers keep their counts, so a reset never steps or loses a discard or drop count,
+        # with the lane clock running or stopped at any edge around it
         state = self.lanes[lane]
         cutoff = time if state.stopped_at is None else state.stopped_at
         if any(packet.start > time for packet in state.packets):

@@ -205,6 +205,19 @@ class LaneResetTest(unittest.TestCase):
         model.add_packet(0, 4.0 * runts + 50.0, bytes(2))
         self.assertEqual(model.read_register(0x0008), (runts + 1, False))
 
+    def test_counts_kept_with_the_clock_stopped(self):
+        runts = 0xFFFF
+        end = 4.0 * runts
+        model = cap.DojranCap(ready_time=end + 100.0)
+        for n in range(runts):
+            model.add_packet(0, 4.0 * n, bytes(2))
+        model.stop_clock(0, end + 10.0)
+        model.lane_reset(0, end + 20.0)
+        model.run_clock(0, end + 30.0)
+        self.assertEqual(model.read_register(0x0008), (runts, False))
+        model.add_packet(0, end + 50.0, bytes(2))
+        self.assertEqual(model.read_register(0x0008), (runts + 1, False))
+
 
 class ChainTest(unittest.TestCase):
     def check_walks(self, walks, expected):
