@@ -40,6 +40,7 @@ unit:
 	$(gate) traffic_resets env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=traffic_resets
 	$(gate) traffic_clock_stops env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=clock_stops
 	$(gate) traffic_count_wrap env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=count_wrap
+	$(gate) traffic_runt_after_config env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=traffic_resets +runt_after_config
 	$(gate) review_eco2 bash tests/review_eco2/run.sh
 
 signoff-ci:
@@ -63,9 +64,10 @@ model:
 own_checks = check-floorplan equiv-cap_lane scan-shift-cap_lane scan-shift-dojran_cap flat-timing abstract-timing insertion lane-windows slvt xcheck
 
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
-# Releases 1.0, 1.1 and 1.2 are signed off side by side, each top after its own partition, since a top's
-# check of its levels reads the partition's finished report. The lines start two minutes apart, so that
-# no two write runs/signoff.csv at the same moment. The own checks run beside them.
+# Each top is signed off after its own partition, since a top's check of its levels reads the partition's
+# finished report. At most two tops run at once: a top's sign-off holds up to 13 GB, and three of them beside
+# the own checks ran out of the machine's 47 GB. The lines start two minutes apart, so that no two write
+# runs/signoff.csv at the same moment. The own checks run beside them.
 SIGNOFF_FLAGS ?=
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) > build/signoff-logs/$(1).log 2>&1; \
 	echo $$? > build/signoff-logs/$(1).status
@@ -79,9 +81,8 @@ signoff:
 	$(MAKE) dojran_cap_eco2
 	rm -rf build/signoff-logs
 	mkdir -p build/signoff-logs
-	{ $(call signoff_level,cap_lane); $(call signoff_level,dojran_cap); } & \
-	{ sleep 120; $(call signoff_level,cap_lane_eco1); $(call signoff_level,dojran_cap_eco1); } & \
-	{ sleep 240; $(call signoff_level,cap_lane_eco2); $(call signoff_level,dojran_cap_eco2); } & \
+	{ $(call signoff_level,cap_lane); $(call signoff_level,dojran_cap); $(call signoff_level,dojran_cap_eco1); } & \
+	{ sleep 120; $(call signoff_level,cap_lane_eco1); $(call signoff_level,cap_lane_eco2); $(call signoff_level,dojran_cap_eco2); } & \
 	{ for check in $(own_checks) $(eco_own_checks) $(eco2_own_checks); do $(gate) $$check $(MAKE) $$check || echo $$check >> build/signoff-logs/own.failed; done \
 		> build/signoff-logs/own.log 2>&1; } & \
 	wait

@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Dojran-CAP is release 1.1 with engineering change 2, made on the routed databases of release 1.1 as a second chip-level ECO (Specification, section Engineering change 2).
+It is commit RELEASECOMMIT, which brings these notes and the README to run 19; its design files are those of commit 6018ec2, on which run 19, ``make signoff`` on a clean checkout, built all three releases and signed them off.
+The later commits change only documents, run records and runs/signoff.csv (written by run 19).
+The repository holds no release tags.
+
+Fixed
+~~~~~
+
+* In release 1.1 a lane clock stopped inside a lane reset, with the pin released during the stop, or run again for only two or three edges of a reset, let the lane side restart its counts unheld, so a count at 65,535 discards or 15 drops gained one.
+* A lane reset during the core side's request handshake, which follows every reset, lost the discard counted in the lane cycle before it.
+* A register access in the first core cycle after ``core_rst_n`` rises got no answer, as in release 1.0.
+
+The lane clock side now clears its counts only under a restart flag of its own, which the core side synchronizes and uses for the hold, and the register port's access flag takes the ``core_rst_n`` pin's reset.
+The directed test ``count_restart_tb`` and the traffic bench fail on release 1.1 and pass on release 1.2 (run record Count restarts and first accesses).
+
+Signed off
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict in run 19
+     - figures
+   * - ``cap_lane_eco2``
+     - SIGNOFF PASS, 29 checks
+     - 6 cells added (5 new, one renamed), 4 removed, none of release 1.1 moved, 27 nets rerouted; setup +69.6 ps at SS, hold +8.1 ps at FF, IR drop 0.12%, DRC and LVS clean, equivalent to the twice patched RTL; its sign-off bench carries full packet traffic with the reset cases
+   * - ``dojran_cap_eco2``
+     - TOPVERDICT
+     - the top's DEF equal to release 1.1's (0 cells added by the frozen check against release 1.1's netlist, 0 moved and 0 rerouted by the DEF comparison); TOPFIGURES
+
+The project's checks on the routed top of release 1.2 read the same flat figures as release 1.1: functional setup +4.5 ps at SS, hold +9.7 ps at FF (neighbours +7.8 ps), shift hold +9.2 ps at FF, core_clk insertion 488.9 to 525.7 ps with 36.8 ps of skew at SS, every lane's clock-to-data spread within -33.3 and +24.2 ps at SS, and 0% SLVT.
+OWNCHECKS
+
+For chip integration, the partition's abstract and the top's outline, pins, cells and wires are those of release 1.1; the partition's GDS, netlist, SPEF and Liberty views change, and the Interface's reset rules are stated more fully (see the Integration document).
+
+Open
+~~~~
+
+* The top's frozen check measures no cells moved or nets rerouted from release 1.1's netlist and refuses the equal DEF ('tool:' rows, with the DEF comparison standing in).
+* The project's equivalence job of the changed partition gives no answer within its budget; the sign-off command's ``equiv`` and ``rtl`` checks pass.
+* Two minor findings of the review, now excluded by the Interface: a lane clock that first starts after ``core_rst_n`` has risen can count a discard from its power-up state, and an access during a core reset gets no answer.
+* In run 19 the partition's sign-off bench sent no configuration packets and never used ``scan_mode``; it was extended after the run, and only the bench, coverage, mutants, faults and gatesim checks have run on the extended form.
+* A runt right behind a configuration packet was reported stored wrongly by a probe of an earlier form of the bench, and is not confirmed by the committed one.
+* The items open at release 1.1 below, with the review findings of release 1.1 fixed.
+
 Release 1.1
 -----------
 

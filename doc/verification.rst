@@ -160,8 +160,8 @@ Restarts and first accesses
 
 Release 1.2's partition sign-off simulates ``traffic_restart_tb`` on the RTL and on both netlists.
 It carries full packet traffic, normal packets of 60 to 1,518 bytes, runts, wrong lengths, back-to-back shortest frames and one packet past the cut length, and checks every ring write, descriptor and register read against its model.
-Its ``+test=traffic_resets`` run mixes in lane resets between and inside packets, second lane resets swept over the handshake after a lane reset and after a core reset, and core resets mid-packet with a read and a ``LANE_SCRATCH`` write in the first cycle after each.
-Its ``+test=clock_stops`` run stops the lane clock after 0 to 5 edges of a lane reset, with the pin released during the stop or after the restart, with runts and with an open packet.
+Its ``+test=traffic_resets`` run mixes in configuration packets, IPv4 fragments, packets inside a runt's request point, ``LANE_SCRATCH`` read-back, lane resets between and inside packets, second lane resets swept over the handshake after a lane reset and after a core reset, and core resets mid-packet with a read and a ``LANE_SCRATCH`` write in the first cycle after each.
+Its ``+test=clock_stops`` run stops the lane clock after 0 to 5 edges of a lane reset, with the pin released during the stop or after the restart, with runts and with an open packet, and ends with packets captured on ``scan_clk`` under ``scan_mode``.
 A third run, ``+test=count_wrap``, repeats the clock-stop cases after 65,535 runts; it runs in ``make unit`` only, since a netlist takes about 100 s over it.
 The sign-off form sees the drop count at zero, the design's depth of 6 dropping no entry.
 
@@ -176,7 +176,10 @@ The bench does not cover scan shift, because ``scan_en`` stays low and the RTL h
 The shift constraints cut the functional paths between a partition's lane-clock and core-clock registers, which lie in one clock, ``scan_clk``, in shift mode.
 The shift simulations are the assertion behind that cut: they shift random patterns in runs of 1 to 32 cycles, so the functional logic behind every flop toggles, and a flop that captured its functional input with ``scan_en`` high would break the pattern that leaves its chain.
 
-Mutation testing of the present RTL (CI sign-off subset run on the RTL of the lane-reset fix) leaves these mutants alive at the default seed, none of which a port shows in zero-delay simulation:
+In release 1.2's partition configuration, the extended traffic bench leaves mutants 94 and 96 alive, both in the parser: 94 (``item_sop`` losing its value while ``word_valid`` is low) changes ``item_sop`` only in cycles where every reader is qualified by ``item_valid`` low, and 96 (``item_word`` stuck at one) adds tuple writes only at mark-only entries, whose positions the newest packet's next word rewrites before its flow or hash is used.
+With the bench of run 19, which sent no configuration packets and never raised ``scan_mode``, mutants 1, 13, 19, 25, 91, 93, 94, 96 and 97 survived; the extension catches the other seven.
+
+Mutation testing of the RTL of releases 1.0 and 1.1 (CI sign-off subset run on the RTL of the lane-reset fix) leaves these mutants alive at the default seed, none of which a port shows in zero-delay simulation:
 
 * partition 94 and 96 in the parser (``item_sop`` and ``item_word``), which change the item stream only in cycles or entries that no reader takes;
 * partition 103 (release 1.0), the reset value of the lane side's drop counter, which the core side never reads as a count, only as steps of one; release 1.1's sign-off configuration leaves instead partition mutants 5 and 28, the drop count's clear under the acknowledge, which no input reaches at the design's depth of 6, and 93, 94 and 96 in the parser (93 an IPv4 fragment offset whose low byte is zero, which ``lane_tb`` never sends);

@@ -109,6 +109,6 @@ Not covered
 -----------
 
 Drops are checked only at ``FIFO_DEPTH`` 3 in the directed and review benches, and at zero in the traffic bench.
-The traffic bench sends no configuration packets and never uses ``scan_mode``.
+In run 19 the traffic bench sent no configuration packets and never used ``scan_mode``; the later form checks configuration packets and their ``cfg_req`` accesses, IPv4 fragments, packets inside a runt's request point, ``LANE_SCRATCH`` read-back and capture on ``scan_clk`` (with ``scan_mode`` raised while both clocks are low), and its sign-off checks bench, coverage, mutants, faults and gatesim pass (``--only`` run on the working tree of commit 6018ec2 with that bench).
 The expected drops rest on the count test's burst model, which agrees with release 1.2 throughout.
 The four-state check of the new reset-less registers is the project's ``xcheck-eco2`` on the routed netlist.

@@ -21,7 +21,17 @@ typedef struct {
     bit           request_seen;
     logic [60:0]  back_pointer;
     longint       start_cycle;
+    bit           configuration;
+    int           payload;
+    bit           scan_clocked;
 } packet_t;
+
+typedef struct {
+    bit           write;
+    logic [7:0]   tag;
+    logic [15:0]  address;
+    logic [31:0]  data;
+} access_t;
 
 localparam real CORE_HALF = 0.4705;
 localparam logic [2:0] LANE = 3'd2;
@@ -31,6 +41,7 @@ logic         core_clk = 1'b0;
 logic         scan_clk = 1'b0;
 logic         lane_fclk = 1'b0;
 logic         lane_clock_on = 1'b1;
+logic         scan_mode = 1'b0;
 logic         core_rst_n = 1'b0;
 logic         lane_rst_n = 1'b0;
 logic [15:0]  lane_data = '0;
@@ -73,8 +84,11 @@ longint lane_edge = 0;
 always #CORE_HALF core_clk = !core_clk;
 always #1.0 lane_fclk = lane_clock_on && !lane_fclk;
 
-// scan clock, free running with scan_mode low, so that the mux never passes it
+// scan clock, free running, passed to the lane side only in the scan clock step
 always #5.0 scan_clk = !scan_clk;
+
+// the lane pins are driven on the clock that the lane side takes
+wire          drive_clock = scan_mode ? scan_clk : lane_fclk;
 
 always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -116,7 +130,7 @@ cap_lane dut (
     .reg_req_wdata     (reg_req_wdata),
     .reg_rsp_valid     (reg_rsp_valid),
     .reg_rsp_rdata     (reg_rsp_rdata),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_en           (1'b0),
     .scan_in           (4'd0),
     .scan_out          (scan_out)
@@ -246,6 +260,8 @@ function automatic void expect_packet(ref packet_t packet);
             offset += 4;
         end
     end
+    packet.configuration = ether_type == 'h88B5;
+    packet.payload = offset;
     if (ether_type == 'h0800 && data.size() >= offset + 20) begin
         int ihl = data[offset] & 15;
         protocol = data[offset + 9];
@@ -291,6 +307,9 @@ int      last_admitted = -1;
 int      stored_count = 0;
 int      aborted_count = 0;
 logic [31:0] scratch_value = 32'd0;
+int      config_count = 0;
+int      config_accesses = 0;
+access_t config_due[$];
 longint  timestamp = 48'h0100_0000_0000;
 longint  request_delays[$];
 
@@ -347,6 +366,23 @@ task automatic admit(ref packet_t packet);
     last_admitted = packet.number;
 endtask
 
+// a configuration packet is never stored; a well-formed one is counted, and carried out if its operation is known
+task automatic decode_config(ref packet_t packet);
+    access_t access;
+    bytes_t data = packet.data;
+    int b = packet.payload;
+    if (!packet.good || data.size() < b + 8)
+        return;
+    config_count++;
+    if (data[b] != 8'h01 && data[b] != 8'h02)
+        return;
+    access.write = data[b] == 8'h01;
+    access.tag = data[b + 1];
+    access.address = {data[b + 2], data[b + 3]};
+    access.data = {data[b + 4], data[b + 5], data[b + 6], data[b + 7]};
+    config_due.push_back(access);
+endtask
+
 event packet_sampled;
 int   sampled_bytes = 0;
 
@@ -395,19 +431,22 @@ task automatic drive_packet(input bytes_t data, input bit accept, input int gap)
     packet_t packet;
     packet.number = number++;
     packet.data = data;
+    packet.scan_clocked = scan_mode;
     if (accept)
         expect_packet(packet);
     sampled_bytes = 0;
     for (int i = 0; i < data.size(); i += 4) begin
-        @(negedge lane_fclk);
+        @(negedge drive_clock);
         #0.5;
         lane_data = {data[i], data[i + 1]};
         lane_frame = 1'b1;
-        @(posedge lane_fclk);
+        @(posedge drive_clock);
         #0.5;
         sampled_bytes += 4;
         if (i == 0) begin
-            if (accept)
+            if (accept && packet.configuration)
+                decode_config(packet);
+            else if (accept)
                 admit(packet);
             else
                 discard_edges.push_back(lane_edge);
@@ -421,11 +460,11 @@ task automatic drive_packet(input bytes_t data, input bit accept, input int gap)
             lane_frame = 1'b0;
         end
     end
-    @(negedge lane_fclk);
+    @(negedge drive_clock);
     #0.5;
     lane_frame = 1'b0;
     lane_data = '0;
-    repeat (gap) @(posedge lane_fclk);
+    repeat (gap) @(posedge drive_clock);
 endtask
 
 task automatic send_runt(input bit accept, input int runts = 1);
@@ -669,7 +708,8 @@ task automatic flow_request();
     responses.push_back(response);
     book[n].request_seen = 1'b1;
     book[n].back_pointer = response.back_pointer;
-    request_delays.push_back(cycle - book[n].start_cycle);
+    if (!book[n].scan_clocked)
+        request_delays.push_back(cycle - book[n].start_cycle);
 endtask
 
 response_t response_out;
@@ -690,10 +730,26 @@ always @(posedge core_clk) begin
     end
 end
 
-// configuration packets are not sent, so none may be decoded
+// configuration accesses at the pins, in the order of their packets
 always @(negedge core_clk)
     if (core_rst_n && cfg_req_valid)
-        fail("configuration access decoded from traffic without configuration packets");
+        config_request();
+
+task automatic config_request();
+    access_t access;
+    if (config_due.size() == 0) begin
+        fail($sformatf("configuration access to %04h without a configuration packet", cfg_req_addr));
+        return;
+    end
+    access = config_due.pop_front();
+    config_accesses++;
+    expect_value($sformatf("configuration access to %04h write", access.address), cfg_req_write, access.write);
+    expect_value($sformatf("configuration access to %04h address", access.address), cfg_req_addr, access.address);
+    if (access.write)
+        expect_value($sformatf("configuration write to %04h data", access.address), cfg_req_wdata, access.data);
+    else
+        expect_value($sformatf("configuration read of %04h tag", access.address), cfg_req_tag, access.tag);
+endtask
 
 // register port: every access sampled with core_rst_n high is answered exactly two cycles later
 bit          port_watch = 1'b0;
@@ -796,10 +852,11 @@ task automatic port_access(input bit write, input logic [7:0] address, input log
     value = reg_rsp_rdata;
 endtask
 
-task automatic expect_register(input string name, input logic [7:0] address, input logic [31:0] want);
+task automatic expect_register(input string name, input logic [7:0] address, input logic [31:0] want,
+                               input logic [31:0] data = 32'd0);
     logic [31:0] value;
     bit answered;
-    register_access(1'b0, address, 32'd0, value, answered);
+    register_access(1'b0, address, data, value, answered);
     if (answered)
         expect_value(name, value, want);
     else
@@ -842,7 +899,7 @@ endtask
 
 // every accepted packet stored, then the registers and the pointer against the model
 task automatic run_check_state(input string when);
-    for (int i = 0; i < 6000 && book.size() > 0; i++)
+    for (int i = 0; i < 6000 && (book.size() > 0 || config_due.size() > 0); i++)
         @(posedge core_clk);
     if (book.size() > 0) begin
         fail($sformatf("%s: %0d accepted packets never stored", when, book.size()));
@@ -854,13 +911,17 @@ task automatic run_check_state(input string when);
         unplaced = {};
         flow_numbers = {};
     end
+    if (config_due.size() > 0) begin
+        fail($sformatf("%s: %0d configuration accesses never came", when, config_due.size()));
+        config_due = {};
+    end
     repeat (20) @(posedge core_clk);
     if (flow_numbers.size() != 0)
         fail($sformatf("%s: %0d requests never came", when, flow_numbers.size()));
     check_counts(when);
     expect_register({when, ": PKT_STORED"}, 8'h04, stored_count);
     expect_register({when, ": PKT_ABORTED"}, 8'h0C, aborted_count);
-    expect_register({when, ": CFG_PACKETS"}, 8'h10, 32'd0);
+    expect_register({when, ": CFG_PACKETS"}, 8'h10, config_count);
     expect_register({when, ": LANE_SCRATCH"}, 8'h14, scratch_value);
     expect_register({when, ": WPTR_ADDR"}, 8'h18, {23'd0, position[8:0]});
     expect_register({when, ": WPTR_LAP"}, 8'h1C, 32'(position >> 9));
@@ -899,6 +960,8 @@ task automatic core_reset_model();
     stored_count = 0;
     aborted_count = 0;
     scratch_value = 32'd0;
+    config_count = 0;
+    config_due = {};
     discards_base = 0;
     discard_edges = {};
     fall_edges = {};
@@ -1273,6 +1336,143 @@ always @(core_cut_go) begin
     -> core_cut_finished;
 end
 
+// configuration packet: operation, tag, address and data after the EtherType, behind zero to two tags
+logic [7:0] config_tag = 8'h30;
+
+task automatic config_packet(input int tags, input logic [7:0] operation, input logic [15:0] address,
+                             input logic [31:0] data, input int wire_len, input bit accept, input int gap);
+    int unsigned tpids[$];
+    bytes_t body = '{operation, config_tag, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]};
+    if (tags > 0)
+        tpids.push_back(tags > 1 ? 'h88A8 : 'h8100);
+    if (tags > 1)
+        tpids.push_back('h8100);
+    config_tag++;
+    timestamp += 9;
+    send_packet(lane_packet(timestamp, ethernet(tpids, 'h88B5, body), 60, wire_len, 0), accept, gap);
+endtask
+
+// writes, reads and unknown operations between stored packets, back to back, malformed and while the lane discards
+task automatic config_checks();
+    logic [7:0] unknown[3] = '{8'h00, 8'h03, 8'h41};
+    for (int tags = 0; tags < 3; tags++) begin
+        config_packet(tags, 8'h01, 16'h0214 + 16'(tags << 8), 32'hC0DE_5A00 + 32'(tags), 60, 1'b1, random(3));
+        traffic(2);
+        config_packet(tags, 8'h02, 16'h0800 + 16'(4 * tags), 32'h1234_5678, 60, 1'b1, 0);
+        config_packet(tags, unknown[tags], 16'h0204, 32'hFFFF_0000, 60, 1'b1, 1);
+        traffic(2);
+    end
+    for (int i = 0; i < 4; i++)
+        config_packet(i % 3, i % 2 ? 8'h02 : 8'h01, 16'h0810 + 16'(i), 32'h0F0F_0000 + 32'(i), 60, 1'b1, 0);
+    timestamp += 3;
+    send_packet(lane_packet(timestamp, traffic_frame(0, 2), 80, 80, 0), 1'b1, 0);
+
+    // a length that disagrees with wire_len, so neither carried out nor counted
+    config_packet(1, 8'h01, 16'h0118, 32'hBAD0_0001, 62, 1'b1, 2);
+    traffic(3);
+    check_state("after configuration packets");
+
+    set_flow_ready(1'b0);
+    config_packet(0, 8'h01, 16'h0214, 32'hBAD0_0002, 60, 1'b0, 2);
+    config_packet(2, 8'h02, 16'h0800, 32'd0, 60, 1'b0, 2);
+    idle(10);
+    set_flow_ready(1'b1);
+    check_counts("configuration packets while the lane discards");
+    traffic(2);
+    check_state("after configuration packets while the lane discards");
+endtask
+
+// later fragments at offsets whose low byte is zero have no flow; first fragments keep theirs
+task automatic fragment_checks();
+    int fields[7] = '{'h0100, 'h2100, 'h1F00, 'h0A00, 'h2000, 'h4000, 'h0001};
+    int unsigned tpids[$];
+    for (int tags = 0; tags < 3; tags++) begin
+        foreach (fields[f]) begin
+            bytes_t frame = ethernet(tpids, 'h0800, ipv4(32'h0A000007, 32'h0A000200 + 32'(f), f % 2 ? 6 : 17, 5 + tags,
+                                                       fields[f], transport(700 + f, 53, 20)));
+            timestamp += 13;
+            send_packet(lane_packet(timestamp, frame, 100, 100, 0), 1'b1, random(3));
+        end
+        tpids.push_back('h8100);
+    end
+    traffic(2);
+    check_state("after IPv4 fragments");
+endtask
+
+// Packets start inside a runt's request point, the last of them behind a short packet with a flow, so that
+// this flow is decided while more than one packet still waits for its request point.
+task automatic request_point_checks();
+    send_runt(1'b1);
+    timestamp += 5;
+    send_packet(lane_packet(timestamp, traffic_frame(0, 8), 60, 60, 0), 1'b1, 0);
+    send_runt(1'b1);
+    idle(40);
+
+    send_runt(1'b1, 2);
+    timestamp += 5;
+    send_packet(lane_packet(timestamp, traffic_frame(0, 9), 60, 60, 48), 1'b1, 0);
+    send_runt(1'b1);
+    idle(40);
+
+    send_runt(1'b1);
+    timestamp += 5;
+    send_packet(lane_packet(timestamp, traffic_frame(3, 5), 60, 60, 0), 1'b1, 0);
+    send_runt(1'b1);
+    timestamp += 5;
+    send_packet(lane_packet(timestamp, traffic_frame(1, 5), 60, 60, 0), 1'b1, 0);
+    send_runt(1'b1);
+    idle(40);
+    traffic(2);
+    check_state("after short packets inside a runt's request point");
+endtask
+
+// LANE_SCRATCH read back twice around other reads, each read with other data on reg_req_wdata
+task automatic scratch_checks();
+    logic [31:0] values[2] = '{32'h5A3C_96E1, 32'hA5C3_691E};
+    logic [31:0] value;
+    bit answered;
+    foreach (values[v]) begin
+        register_access(1'b1, 8'h14, values[v], value, answered);
+        if (!answered)
+            fail("LANE_SCRATCH write: no answer");
+        scratch_value = values[v];
+        expect_register("PKT_STORED after a LANE_SCRATCH write", 8'h04, stored_count, ~values[v]);
+        expect_register("LANE_SCRATCH read back", 8'h14, values[v], ~values[v]);
+        expect_register("CFG_PACKETS after a LANE_SCRATCH read", 8'h10, config_count, 32'hFFFF_FFFF);
+        expect_register("LANE_SCRATCH read back again", 8'h14, values[v], 32'd0);
+        repeat (8) @(posedge core_clk);
+        expect_register("LANE_SCRATCH read back after idle cycles", 8'h14, values[v], ~values[v]);
+    end
+endtask
+
+// packets captured on scan_clk, which scan_mode selects for the lane side in place of lane_fclk
+// scan_mode changes only while lane_fclk is stopped low and scan_clk is low, since the lane clock mux has
+// no glitch protection.
+task automatic scan_clock_checks();
+    lane_clock_on = 1'b0;
+    wait (!lane_fclk);
+    @(negedge scan_clk);
+    #1.0;
+    scan_mode = 1'b1;
+
+    timestamp += 11;
+    send_packet(lane_packet(timestamp, traffic_frame(0, 6), 200, 200, 0), 1'b1, 1);
+    timestamp += 11;
+    send_packet(lane_packet(timestamp, traffic_frame(3, 6), 60, 60, 0), 1'b1, 0);
+    send_runt(1'b1);
+    config_packet(1, 8'h01, 16'h0314, 32'h5CA1_0001, 60, 1'b1, 0);
+    timestamp += 11;
+    send_packet(lane_packet(timestamp, traffic_frame(1, 6), 90, 95, 0), 1'b1, 0);
+    repeat (30) @(posedge scan_clk);
+
+    @(negedge scan_clk);
+    #1.0;
+    scan_mode = 1'b0;
+    lane_clock_on = 1'b1;
+    idle(10);
+    check_state("after packets on scan_clk");
+endtask
+
 initial begin
     if (!$value$plusargs("test=%s", test_name))
         test_name = "traffic_resets";
@@ -1351,6 +1551,22 @@ initial begin
                         && !phase_hits.exists({kinds[k], ", core side releasing"}))
                     fail($sformatf("no lane reset fell inside the handshake %s", kinds[k]));
             end
+
+            // a runt right behind a configuration packet (+runt_after_config)
+            if ($test$plusargs("runt_after_config")) begin
+                timestamp += 9;
+                send_packet(lane_packet(timestamp, ethernet('{}, 'h88B5, '{8'h01, 8'h00, 8'h02, 8'h14, 8'h00, 8'h00, 8'h00, 8'h01}), 60, 60, 60), 1'b1, 0);
+                send_runt(1'b1);
+                traffic(2);
+                check_state("runt after a configuration packet");
+            end
+
+            // configuration packets, fragments, short packets and the scratch register
+            config_checks();
+            fragment_checks();
+            request_point_checks();
+            scratch_checks();
+            check_state("after the scratch register");
         end
 
         "clock_stops", "count_wrap": begin
@@ -1378,6 +1594,9 @@ initial begin
             set_flow_ready(1'b1);
             traffic(6);
             check_state("after the clock stops");
+            scan_clock_checks();
+            traffic(4);
+            check_state("after the scan clock");
         end
 
         default: fail($sformatf("no test named %s", test_name));
@@ -1402,6 +1621,8 @@ initial begin
 
     foreach (phase_hits[phase])
         $display("lane resets that fell with the handshake at '%s': %0d", phase, phase_hits[phase]);
+    if (config_accesses > 0)
+        $display("configuration accesses at the pins: %0d", config_accesses);
     if (stop_trials > 0)
         $display("clock stops: %0d, counts read while stopped %0d, not read (a discard within four edges) %0d",
                  stop_trials, stopped_reads, stopped_skips);
