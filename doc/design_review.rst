@@ -7,7 +7,7 @@ Bench runs are named by their ``+test=`` value in the Verification document.
 Layout runs are named by their record in runs/.
 The 3.5:1 outline was reviewed the same way when the floorplan changed, and its rows follow the plan's.
 The count-restart change of release 1.1 was reviewed before it was laid out, from the Interface and the change alone, with a bench of its own whose synchronizers take two or three cycles per bit (tests/review_eco1), and its rows follow the floorplan's.
-The change of release 1.2 was reviewed the same way with a second bench (tests/review_eco2), and its rows are the last three.
+The change of release 1.2 was reviewed the same way with a second bench (tests/review_eco2), and its three rows follow; the last row comes from a probe of the partition's traffic bench.
 
 .. list-table::
    :header-rows: 1
@@ -149,5 +149,9 @@ The change of release 1.2 was reviewed the same way with a second bench (tests/r
      - note
      - Outside the Interface's clocks. The restart hold's margin is one lane cycle, and the registers' step-of-one counting needs a core clock faster than the lane clock; the Interface now states that ratio.
      - review probe ``CASES=core_slow``: "stop_edges reduced ... later PKT_DISCARDED read 65538, expected 65537 to 65537".
+   * - (A probe of an earlier form of the traffic bench, not repeated.) A 2-byte runt right behind a 60-byte configuration packet was stored wrongly ("packet 469 byte 0: got 01, want 5a", "packet 469 state: got 1, want 2"). By reading of the parser, a first word with fewer valid bytes than the EtherType needs takes those bytes from what an earlier packet left, so a runt can be taken for a configuration packet.
+     - not confirmed
+     - Open. The same case in the committed bench passes, so the report may come from that earlier form's model; the parser's use of bytes past a word's valid count is not yet settled by a test.
+     - ``tests/lane/run.sh traffic +test=traffic_resets +runt_after_config`` (gate ``traffic_runt_after_config``) passes on release 1.2.
 
 .. _Back end closure: ../runs/back_end_closure.rst

@@ -5,7 +5,7 @@ Integration
 It holds eight placements of the hardened partition ``cap_lane`` (``u_lane0`` to ``u_lane7``), the 16 ring banks, the eight flow-table banks and the top's own logic, and it carries its own power grid up to M9.
 The chip places it as a macro, joins its M9 power pins to the chip's grid and bumps, and wires its ports as given below.
 The ports and their behaviour are defined in the Interface document, and the block's architecture in the Specification.
-Release 1.2 changes only the inside of ``cap_lane`` again, by engineering change 2 on the routed databases of release 1.1 (Specification, section Engineering change 2), and run 19 built and signed off all three releases.
+Release 1.2 changes only the inside of ``cap_lane`` again, by engineering change 2 on the routed databases of release 1.1 (Specification, section Engineering change 2), and run 19 built all three releases and signed them off, the tops of releases 1.0 and 1.1 in sign-off runs of their own after the machine's memory limit stopped them.
 For the chip, the block's outline, pins, LEF view and the top's own cells and wires are those of releases 1.0 and 1.1 (the top's DEF is identical), and the partition's abstract is identical as well.
 The partition's GDS, netlist and SPEF change (5 cells added, 3 removed, one register renamed, 27 nets rerouted), and so do the merged GDS of the top, the top's netlist and its SPEF.
 The Liberty views of both levels are written again from the new layouts, one corner a session; with them every worst slack of the top equals release 1.1's (run 19, ``build/dojran_cap_eco2/eco_timing.txt``), and the largest endpoint change is at the partitions' ``core_rst_n`` pins, whose setup slack falls by up to 84.7 ps at SS, to +320.4 ps, since the pin now also feeds the register port's access flag.

@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 of Dojran-CAP is release 1.1 with engineering change 2, made on the routed databases of release 1.1 as a second chip-level ECO (Specification, section Engineering change 2).
-It is commit RELEASECOMMIT, which brings these notes and the README to run 19; its design files are those of commit 6018ec2, on which run 19, ``make signoff`` on a clean checkout, built all three releases and signed them off.
+It is the commit that brings these notes and the README to run 19 (see the end of this section); its design files are those of commit 6018ec2, on which run 19, ``make signoff`` on a clean checkout, built all three releases and signed them off, the tops of releases 1.0 and 1.1 in sign-off runs of their own in the same checkout after the machine's memory limit stopped them.
 The later commits change only documents, run records and runs/signoff.csv (written by run 19).
 The repository holds no release tags.
 
@@ -32,11 +32,12 @@ Signed off
      - SIGNOFF PASS, 29 checks
      - 6 cells added (5 new, one renamed), 4 removed, none of release 1.1 moved, 27 nets rerouted; setup +69.6 ps at SS, hold +8.1 ps at FF, IR drop 0.12%, DRC and LVS clean, equivalent to the twice patched RTL; its sign-off bench carries full packet traffic with the reset cases
    * - ``dojran_cap_eco2``
-     - TOPVERDICT
-     - the top's DEF equal to release 1.1's (0 cells added by the frozen check against release 1.1's netlist, 0 moved and 0 rerouted by the DEF comparison); TOPFIGURES
+     - SIGNOFF OPEN, 29 checks passed; open only the goals on cells moved and nets rerouted, as 'tool:' rows
+     - the top's DEF equal to release 1.1's (0 cells added by the frozen check against release 1.1's netlist, 0 moved and 0 rerouted by the DEF comparison); setup +12.3 ps at SS and hold +12.3 ps at FF with the partition's views, the same as release 1.1's, IR drop 1.18%, DRC and LVS clean
 
 The project's checks on the routed top of release 1.2 read the same flat figures as release 1.1: functional setup +4.5 ps at SS, hold +9.7 ps at FF (neighbours +7.8 ps), shift hold +9.2 ps at FF, core_clk insertion 488.9 to 525.7 ps with 36.8 ps of skew at SS, every lane's clock-to-data spread within -33.3 and +24.2 ps at SS, and 0% SLVT.
-OWNCHECKS
+The scan shift simulations pass through the four chains of the changed partition (chain 0 now 2,292 flops, chain 3 1,195) and the 36 chains of the top, and the four-state check, the floorplan check and the comparison of the top's DEF with release 1.1's pass; the project's equivalence job of the changed partition ends undecided, while the sign-off command's ``equiv`` and ``rtl`` checks pass.
+In run 19 the sign-offs of release 1.0's and release 1.1's tops were stopped by the machine's memory limit and run again in the same checkout (runs index).
 
 For chip integration, the partition's abstract and the top's outline, pins, cells and wires are those of release 1.1; the partition's GDS, netlist, SPEF and Liberty views change, and the Interface's reset rules are stated more fully (see the Integration document).
 

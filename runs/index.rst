@@ -232,6 +232,17 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 0
      - 99,435 with macros (52%)
      - `ECO 1 on the routed databases`_
+   * - 19
+     - both, three releases
+     - make signoff on a clean checkout of 6018ec2 with both ECO stages, release run of 1.2: SIGNOFF PASS for cap_lane, cap_lane_eco1 and cap_lane_eco2, SIGNOFF OPEN for dojran_cap_eco2 (two goals that the frozen check cannot measure on an unchanged top, tool rows); the sign-offs of dojran_cap and dojran_cap_eco1 were stopped by the memory limit with three tops at once and run again in the same checkout (dojran_cap SIGNOFF PASS, 29 checks, started at 19:38 beside two other tops; dojran_cap_eco1 started at 20:48, once the own checks had ended); 31 of 32 own checks pass, the ECO 2 equivalence job undecided (listed)
+     - 15,048 and 44,481 at synthesis; ECO 2 adds 5 cells, removes 3 and renames 1 in the partition
+     - cap_lane_eco2 +69.6, top +12.3 at sign-off; +4.5 flat
+     - +230.5 flat
+     - cap_lane_eco2 +8.1, top +12.3 (sign-off); +9.7 flat
+     - 0
+     - 0
+     - 99,435 with macros (52%)
+     - `ECO 2 on the routed databases`_, `Count restarts and first accesses`_
 
 .. _FIFO depth: fifo_depth.rst
 .. _First placement: first_placement.rst
@@ -242,3 +253,5 @@ Area is the placed standard-cell area, macros and partitions aside.
 .. _Flat and abstract timing: flat_vs_abstract.rst
 .. _ECO 1 on the routed databases: eco1_layout.rst
 .. _Lane reset and the drop and discard counts: eco1_count_reset.rst
+.. _ECO 2 on the routed databases: eco2_layout.rst
+.. _Count restarts and first accesses: eco2_restart.rst

@@ -26,6 +26,19 @@ cap_lane_eco1,setup_slack_ns,0.068364
 cap_lane_eco1,synth_cells,15654
 cap_lane_eco1,timed_endpoints,19880
 cap_lane_eco1,wire_length_um,104825
+cap_lane_eco2,cell_area_um2,3107.89
+cap_lane_eco2,core_area_um2,5191.88
+cap_lane_eco2,die_area_um2,5191.88
+cap_lane_eco2,excepted_endpoints,947
+cap_lane_eco2,exceptions,34
+cap_lane_eco2,hold_slack_ns,0.008135
+cap_lane_eco2,max_delays_ns,2.941
+cap_lane_eco2,period_ns,0.941
+cap_lane_eco2,power_mw,5.20571
+cap_lane_eco2,setup_slack_ns,0.069566
+cap_lane_eco2,synth_cells,15571
+cap_lane_eco2,timed_endpoints,19887
+cap_lane_eco2,wire_length_um,104806
 dojran_cap,bench_export_rate_pct,97
 dojran_cap,cell_area_um2,10082.4
 dojran_cap,core_area_um2,190669
@@ -54,3 +67,17 @@ dojran_cap_eco1,setup_slack_ns,0.012302
 dojran_cap_eco1,synth_cells,44481
 dojran_cap_eco1,timed_endpoints,57938
 dojran_cap_eco1,wire_length_um,2.32684e+06
+dojran_cap_eco2,bench_export_rate_pct,97
+dojran_cap_eco2,cell_area_um2,10082.4
+dojran_cap_eco2,core_area_um2,190669
+dojran_cap_eco2,die_area_um2,195241
+dojran_cap_eco2,excepted_endpoints,52
+dojran_cap_eco2,exceptions,12
+dojran_cap_eco2,hold_slack_ns,0.012265
+dojran_cap_eco2,max_delays_ns,2.941
+dojran_cap_eco2,period_ns,0.941
+dojran_cap_eco2,power_mw,222.328
+dojran_cap_eco2,setup_slack_ns,0.012302
+dojran_cap_eco2,synth_cells,44481
+dojran_cap_eco2,timed_endpoints,57938
+dojran_cap_eco2,wire_length_um,2.32684e+06
