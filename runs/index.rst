@@ -234,7 +234,7 @@ Area is the placed standard-cell area, macros and partitions aside.
      - `ECO 1 on the routed databases`_
    * - 19
      - both, three releases
-     - make signoff on a clean checkout of 6018ec2 with both ECO stages, release run of 1.2: SIGNOFF PASS for cap_lane, cap_lane_eco1 and cap_lane_eco2, SIGNOFF OPEN for dojran_cap_eco2 (two goals that the frozen check cannot measure on an unchanged top, tool rows); the sign-offs of dojran_cap and dojran_cap_eco1 were stopped by the memory limit with three tops at once and run again in the same checkout (dojran_cap SIGNOFF PASS, 29 checks, started at 19:38 beside two other tops; dojran_cap_eco1 started at 20:48, once the own checks had ended); 31 of 32 own checks pass, the ECO 2 equivalence job undecided (listed)
+     - make signoff on a clean checkout of 6018ec2 with both ECO stages, release run of 1.2: SIGNOFF PASS for cap_lane, cap_lane_eco1 and cap_lane_eco2, SIGNOFF OPEN for dojran_cap_eco2 (two goals that the frozen check cannot measure on an unchanged top, tool rows); the sign-offs of dojran_cap and dojran_cap_eco1 were stopped by the memory limit with three tops at once and run again in the same checkout (dojran_cap SIGNOFF PASS, 29 checks, started at 19:38 beside two other tops; dojran_cap_eco1 SIGNOFF OPEN, 28 checks passed, open only its frozen check and goals as in run 18, started at 20:48 once the own checks had ended); 31 of 32 own checks pass, the ECO 2 equivalence job undecided (listed)
      - 15,048 and 44,481 at synthesis; ECO 2 adds 5 cells, removes 3 and renames 1 in the partition
      - cap_lane_eco2 +69.6, top +12.3 at sign-off; +4.5 flat
      - +230.5 flat

@@ -216,3 +216,49 @@ dojran_cap, run 19, signed off again
    figures: bench_export_rate_pct=97 synth_cells=44481 die_area_um2=1.9524e+05 core_area_um2=1.9067e+05 cell_area_um2=10082 wire_length_um=2.3268e+06 power_mw=223.93 period_ns=0.941 setup_slack_ns=0.012302 hold_slack_ns=0.012265 timed_endpoints=57938 exceptions=12 excepted_endpoints=52 max_delays_ns=2.941
    SIGNOFF PASS dojran_cap: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+dojran_cap_eco1, run 19, signed off again
+-----------------------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  frozen       0 of 1 items passed, 34 s
+           error run: frozen.start is the final layout itself [open: tool: the frozen check stops with "frozen.start is the final layout itself", because the ECO leaves the top's own layout as released and its DEF equals the start byte for byte; the project's check frozen-dojran_cap_eco1 compares the two DEFs in its place]
+   PASS  size         2 of 2 items passed, 44 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 77 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  equiv        6 of 6 items passed, 285 s
+   PASS  grid         7 of 7 items passed, 409 s
+   PASS  placement    4 of 4 items passed, 690 s
+   PASS  crossings    4 of 4 items passed, 821 s
+   PASS  lvs          7 of 7 items passed, 1167 s
+   PASS  electrical   13 of 13 items passed, 1553 s
+   PASS  parasitics   3 of 3 items passed, 1555 s
+   PASS  slack        36 of 36 items passed, 1556 s
+   PASS  corners      11 of 11 items passed, 1556 s
+   PASS  bench        24 of 24 items passed, 1617 s
+   PASS  coverage     3 of 3 items passed, 1621 s
+   PASS  power        11 of 11 items passed, 1949 s
+   PASS  rtl          6 of 6 items passed, 2050 s
+   PASS  ir           2 of 2 items passed, 2613 s
+   PASS  macros       15 of 15 items passed, 2717 s
+   PASS  exceptions   3 of 3 items passed, 2972 s
+   PASS  clocks       10 of 10 items passed, 2972 s
+   PASS  constrained  19 of 19 items passed, 2972 s
+   PASS  sdc          29 of 29 items passed, 2974 s
+   PASS  routing      6 of 6 items passed, 3195 s
+   PASS  gatesim      24 of 24 items passed, 3296 s
+   PASS  mutants      2 of 2 items passed, 5274 s
+   PASS  drc          3 of 3 items passed, 6227 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 5 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; it has ... [open: tool: the figure comes from the frozen check, which cannot run on an unchanged top (see dojran_cap_eco1:frozen); frozen-dojran_cap_eco1 stands in]
+           error cells_moved: this run measured no figure cells_moved; it has ... [open: tool: the figure comes from the frozen check, which cannot run on an unchanged top (see dojran_cap_eco1:frozen); frozen-dojran_cap_eco1 stands in]
+           error nets_rerouted: this run measured no figure nets_rerouted; it has ... [open: tool: the figure comes from the frozen check, which cannot run on an unchanged top (see dojran_cap_eco1:frozen); frozen-dojran_cap_eco1 stands in]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_export_rate_pct=97 synth_cells=44481 die_area_um2=1.9524e+05 core_area_um2=1.9067e+05 cell_area_um2=10082 wire_length_um=2.3268e+06 power_mw=221.96 period_ns=0.941 setup_slack_ns=0.012302 hold_slack_ns=0.012265 timed_endpoints=57938 exceptions=12 excepted_endpoints=52 max_delays_ns=2.941
+   SIGNOFF OPEN dojran_cap_eco1 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
