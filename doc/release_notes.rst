@@ -6,7 +6,7 @@ Release 1.2
 
 Release 1.2 of Dojran-CAP is release 1.1 with engineering change 2, made on the routed databases of release 1.1 as a second chip-level ECO (Specification, section Engineering change 2).
 It is commit 7993c9b, which brings these notes and the README to run 19; its design files are those of commit 6018ec2, on which run 19, ``make signoff`` on a clean checkout, built all three releases and signed them off, the tops of releases 1.0 and 1.1 in sign-off runs of their own in the same checkout after the machine's memory limit stopped them.
-The later commits change only documents, run records and runs/signoff.csv (written by run 19).
+The commits between them add the traffic bench's extension and a model test, set ``make signoff`` to at most two top sign-offs at once, and change documents, run records, runs/signoff.csv (written by run 19) and project rows of signoff/pending; none changes the RTL, the patches, the stage scripts or the constraints.
 The repository holds no release tags.
 
 Fixed
