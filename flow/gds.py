@@ -42,7 +42,10 @@ def merge(def_file, out_file, top_name):
     if empty:
         sys.exit(f"{len(empty)} cells have no layout: {' '.join(empty[:10])}")
     used = [cell for cell in merged.each_cell() if cell.name != top_name]
-    merged.write(out_file)
+    # no time stamps in the library header, so that a rebuild gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(out_file, options)
     print(f"{out_file}: {len(used)} cells, {merged.cell(top_name).child_instances()} instances in {top_name}")
 
 

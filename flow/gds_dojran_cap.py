@@ -63,7 +63,10 @@ def merge(def_file, out_file, top_name, partition_lef, partition_gds):
     empty = sorted(cell.name for cell in merged.each_cell() if cell.is_empty() and cell.name not in banks)
     if empty:
         sys.exit(f"{len(empty)} cells have no layout: {' '.join(empty[:10])}")
-    merged.write(out_file)
+    # no time stamps in the library header, so that a rebuild gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(out_file, options)
     used = [cell for cell in merged.each_cell() if cell.name != top_name]
     print(f"{out_file}: {len(used)} cells, {merged.cell(top_name).child_instances()} instances in {top_name}, banks left empty: {' '.join(sorted(banks))}")
 
