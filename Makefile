@@ -41,6 +41,7 @@ unit:
 	$(gate) traffic_clock_stops env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=clock_stops
 	$(gate) traffic_count_wrap env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=count_wrap
 	$(gate) traffic_runt_after_config env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=traffic_resets +runt_after_config
+	$(gate) stale_type env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh stale
 	$(gate) review_eco2 bash tests/review_eco2/run.sh
 
 signoff-ci:

@@ -7,7 +7,7 @@ Bench runs are named by their ``+test=`` value in the Verification document.
 Layout runs are named by their record in runs/.
 The 3.5:1 outline was reviewed the same way when the floorplan changed, and its rows follow the plan's.
 The count-restart change of release 1.1 was reviewed before it was laid out, from the Interface and the change alone, with a bench of its own whose synchronizers take two or three cycles per bit (tests/review_eco1), and its rows follow the floorplan's.
-The change of release 1.2 was reviewed the same way with a second bench (tests/review_eco2), and its three rows follow; the last row comes from a probe of the partition's traffic bench.
+The change of release 1.2 was reviewed the same way with a second bench (tests/review_eco2), and its three rows follow; the last row comes from a probe of the partition's traffic bench and a directed test written for it.
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +149,9 @@ The change of release 1.2 was reviewed the same way with a second bench (tests/r
      - note
      - Outside the Interface's clocks. The restart hold's margin is one lane cycle, and the registers' step-of-one counting needs a core clock faster than the lane clock; the Interface now states that ratio.
      - review probe ``CASES=core_slow``: "stop_edges reduced ... later PKT_DISCARDED read 65538, expected 65537 to 65537".
-   * - (A probe of an earlier form of the traffic bench, not repeated.) A 2-byte runt right behind a 60-byte configuration packet was stored wrongly ("packet 469 byte 0: got 01, want 5a", "packet 469 state: got 1, want 2"). By reading of the parser, a first word with fewer valid bytes than the EtherType needs takes those bytes from what an earlier packet left, so a runt can be taken for a configuration packet.
-     - not confirmed
-     - Open. The same case in the committed bench passes, so the report may come from that earlier form's model; the parser's use of bytes past a word's valid count is not yet settled by a test.
-     - ``tests/lane/run.sh traffic +test=traffic_resets +runt_after_config`` (gate ``traffic_runt_after_config``) passes on release 1.2.
+   * - A packet of 28 lane bytes or fewer, whose first word cannot hold its EtherType, takes the EtherType from bytes that an earlier packet left in the gearbox's packing register, which a new packet does not clear. The parser decodes the EtherType and both TPIDs at fixed byte positions whatever the word's byte count, so where those bytes read 0x88B5 (after zero to two TPIDs) the packet is taken for a configuration packet. The writer then gives it no descriptor and the configuration decoder drops it as malformed, so it is neither stored nor counted, while the Interface requires it stored as aborted. It needs a packet before it whose bytes 52 and 53 (or 56 and 57, 60 and 61 behind TPIDs) hold 0x88B5, so ordinary traffic meets it rarely. A probe of an earlier form of the traffic bench first reported it; that bench's own case cannot meet it, since its configuration packet is cut at 60 bytes and leaves pad bytes behind.
+     - moderate
+     - Open in releases 1.0 to 1.2. The fix at the cause qualifies the parser's decode of each TPID and the EtherType by the first word's byte count (22, 26 and 30 bytes); in a trial copy of release 1.2's RTL it passes the bench below. It needs an engineering change on the routed databases, which this release does not make.
+     - ``tests/lane/run.sh stale`` (gate ``stale_type``, ``tests/lane/stale_type_tb.sv``): 80 of 126 cases fail on the RTL of releases 1.0, 1.1 and 1.2, each "packet 84 (2 lane bytes, wire_len -1) never stored, 0 data words seen" and ``PKT_STORED`` one short; the 42 control cases (zeros, IPv4 and IPv6 types left behind) pass. With the parser's configuration flag forced high every case fails.
 
 .. _Back end closure: ../runs/back_end_closure.rst

@@ -169,6 +169,14 @@ The directed ``count_restart_tb`` (``tests/lane/run.sh restart``) runs at depth 
 ``make unit`` runs it on release 1.2 as ``count_restart`` and on release 1.1 as ``count_restart_1v1``, which fails and is listed as pending; the traffic runs are ``traffic_resets``, ``traffic_clock_stops`` and ``traffic_count_wrap``, and the review bench of the change is ``review_eco2``.
 Their results are in the run record Count restarts and first accesses.
 
+Short first words
+-----------------
+
+The directed ``stale_type_tb`` (``tests/lane/run.sh stale``, gate ``stale_type``) sends a 68-byte packet whose bytes 52 to 61 leave a chosen EtherType and TPIDs in the gearbox, then a packet of 2 to 28 lane bytes, whose first word is too short to hold its own EtherType.
+Nine kinds of leading packet (non-IP, a configuration packet whole and cut, one and two TPIDs, a lane reset in between, and zeros, IPv4 and IPv6 types as controls) meet 14 lengths each, and every case is checked against the Interface: the short packet stored as aborted with its byte count, ``PKT_STORED`` and ``PKT_ABORTED`` one up, ``CFG_PACKETS`` unchanged, and no flow for it.
+It fails in 80 of its 126 cases on releases 1.0, 1.1 and 1.2, every case whose leading packet leaves 0x88B5, since the short packet is then taken for a configuration packet and lost; the 42 control cases pass. It is listed as ``stale_type`` in signoff/pending and in the Design review.
+The test runs at the design's depth of 6 on the RTL alone, drives zero data on half-words with the frame low, and uses 68-byte leading packets only.
+
 Not covered
 -----------
 
@@ -178,6 +186,7 @@ The shift simulations are the assertion behind that cut: they shift random patte
 
 In release 1.2's partition configuration, the extended traffic bench leaves mutants 94 and 96 alive, both in the parser: 94 (``item_sop`` losing its value while ``word_valid`` is low) changes ``item_sop`` only in cycles where every reader is qualified by ``item_valid`` low, and 96 (``item_word`` stuck at one) adds tuple writes only at mark-only entries, whose positions the newest packet's next word rewrites before its flow or hash is used.
 With the bench of run 19, which sent no configuration packets and never raised ``scan_mode``, mutants 1, 13, 19, 25, 91, 93, 94, 96 and 97 survived; the extension catches the other seven.
+In runs 20 and 21, the first full sign-offs on the extended bench, the command's mutants check caught 30 of 30 mutants and 18 of 20 in control logic, and its coverage check read 97.5% of lines and 97.1% of branches.
 
 Mutation testing of the RTL of releases 1.0 and 1.1 (CI sign-off subset run on the RTL of the lane-reset fix) leaves these mutants alive at the default seed, none of which a port shows in zero-delay simulation:
 

@@ -107,6 +107,36 @@ if [ "${1:-}" = traffic ]; then
     exit $status
 fi
 
+# short first words behind packets that leave chosen bytes in the gearbox (run.sh stale)
+if [ "${1:-}" = stale ]; then
+    shift
+    build=${BUILD_DIR:-$root/build/stale}/$(echo "$rtl_dir" | tr '/' '_')
+    mkdir -p "$build"
+    echo "stale: RTL $rtl_dir"
+    if ! verilator --binary --timing -j 2 --assert -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+        -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module stale_type_tb -Mdir "$build/stale" \
+        "$root/tests/lane/stale_type_tb.sv" $sources $cell_models > "$build/stale.build.log" 2>&1; then
+        echo "stale: FAIL (build, see $build/stale.build.log)"
+        exit 1
+    fi
+    log=$build/stale.log
+    started=$(date +%s.%N)
+    timeout 300 "$build/stale/Vstale_type_tb" "$@" > "$log" 2>&1
+    code=$?
+    wall=$(awk -v start="$started" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
+    last=$(grep -E '^(PASS|FAIL):' "$log" | tail -1)
+    if [ $code -eq 0 ] && [ "${last%%,*}" = "PASS: stale" ] && ! grep -q '^FAIL' "$log"; then
+        echo "$last"
+        echo "stale: PASS (wall ${wall} s, see $log)"
+    else
+        echo "${last:-no result line}"
+        grep -E '^case .* FAIL' "$log" | head -20
+        echo "stale: FAIL (exit $code, wall ${wall} s, see $log)"
+        status=1
+    fi
+    exit $status
+fi
+
 mkdir -p "$build"
 
 # hash unit
