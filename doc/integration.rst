@@ -5,11 +5,11 @@ Integration
 It holds eight placements of the hardened partition ``cap_lane`` (``u_lane0`` to ``u_lane7``), the 16 ring banks, the eight flow-table banks and the top's own logic, and it carries its own power grid up to M9.
 The chip places it as a macro, joins its M9 power pins to the chip's grid and bumps, and wires its ports as given below.
 The ports and their behaviour are defined in the Interface document, and the block's architecture in the Specification.
-Release 1.2 changes only the inside of ``cap_lane`` again, by engineering change 2 on the routed databases of release 1.1 (Specification, section Engineering change 2), and run 19 built all three releases and signed them off, the tops of releases 1.0 and 1.1 in sign-off runs of their own after the machine's memory limit stopped them.
+Release 1.2 changes only the inside of ``cap_lane`` again, by engineering change 2 on the routed databases of release 1.1 (Specification, section Engineering change 2), and run 21 built all three releases and signed them off (run 19 before it built the same layouts, views and netlists).
 For the chip, the block's outline, pins, LEF view and the top's own cells and wires are those of releases 1.0 and 1.1 (the top's DEF is identical), and the partition's abstract is identical as well.
 The partition's GDS, netlist and SPEF change (5 cells added, 3 removed, one register renamed, 27 nets rerouted), and so do the merged GDS of the top, the top's netlist and its SPEF.
-The Liberty views of both levels are written again from the new layouts, one corner a session; with them every worst slack of the top equals release 1.1's (run 19, ``build/dojran_cap_eco2/eco_timing.txt``), and the largest endpoint change is at the partitions' ``core_rst_n`` pins, whose setup slack falls by up to 84.7 ps at SS, to +320.4 ps, since the pin now also feeds the register port's access flag.
-The flat figures of release 1.2 in run 19 equal release 1.1's, given below.
+The Liberty views of both levels are written again from the new layouts, one corner a session; with them every worst slack of the top equals release 1.1's (runs 19 and 21, ``build/dojran_cap_eco2/eco_timing.txt``), and the largest endpoint change is at the partitions' ``core_rst_n`` pins, whose setup slack falls by up to 84.7 ps at SS, to +320.4 ps, since the pin now also feeds the register port's access flag.
+The flat figures of release 1.2 in runs 19 and 21 equal release 1.1's, given below.
 The partition's scan chain 0 grows from 2,291 to 2,292 flops and chain 3 from 1,194 to 1,195; the top's chains, scan ports and their order are unchanged.
 The Interface's reset rules change for the chip: ``lane_rst_n`` must be low for four rising edges of ``lane_fclk``, which clock stops may separate, and at power-up these come before ``core_rst_n`` rises; the ``reg_`` port answers an access in the first cycle after ``core_rst_n`` rises and none while it is low; and ``core_clk`` must run faster than ``lane_fclk``.
 ``make handoff-eco2`` collects release 1.2's files, with the same names, in build/handoff_eco2.
@@ -454,6 +454,7 @@ In run 16 each level's FF file is identical to its ``final.spef``, and the SS an
 The mode constraints count their port budgets from the sign-off command's arrival helper, which they source from the machine, while the resolved constraints hold the same budgets with the reference register named and need no helper.
 The chain order is not collected by ``make handoff`` and is copied from the build folder.
 On run 17, ``make handoff`` collected 17 files a level, 34 in all, and every one of them matches its sum in ``build/handoff/SHA256SUMS``.
+Since commit 438032e the GDS streams carry no time stamps, so that two builds of one layout give the same GDS bytes; the GDS files of earlier runs, those below among them, carry their writing date in the header, where alone two builds of them differ.
 The layouts and abstracts of run 17 have these SHA-256 sums (the GDS of run 16 differs in its time stamps alone):
 
 .. list-table::

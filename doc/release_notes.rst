@@ -5,8 +5,9 @@ Release 1.2
 -----------
 
 Release 1.2 of Dojran-CAP is release 1.1 with engineering change 2, made on the routed databases of release 1.1 as a second chip-level ECO (Specification, section Engineering change 2).
-It is commit 7993c9b, which brings these notes and the README to run 19; its design files are those of commit 6018ec2, on which run 19, ``make signoff`` on a clean checkout, built all three releases and signed them off, the tops of releases 1.0 and 1.1 in sign-off runs of their own in the same checkout after the machine's memory limit stopped them.
-The commits between them add the traffic bench's extension and a model test, set ``make signoff`` to at most two top sign-offs at once, and change documents, run records, runs/signoff.csv (written by run 19) and project rows of signoff/pending; none changes the RTL, the patches, the stage scripts or the constraints.
+It is the commit that brings these notes and the README to run 21; its design files are those of commit 7107f3c, on which run 21, ``make signoff`` on a clean checkout, built all three releases and signed them off, at most two tops at once.
+The commits after 7107f3c add a directed test with its unit gate and pending row, the generator of the sign-off excerpts and documents; none changes the RTL, the patches, the stage scripts, the constraints or the sign-off configurations.
+The first release commit of 1.2, 7993c9b (run 19 on the design files of 6018ec2), left the project's equivalence job of the changed partition undecided. Since then the job runs in two steps through the netlist of the patched RTL's synthesis, and passes; the GDS streams carry no time stamps; and two pending rows change. Run 21 built every DEF, netlist, SPEF and view to the same bytes as run 20 did on a checkout of d27aa04, whose design files are those of the first release commit, so the layouts are that commit's.
 The repository holds no release tags.
 
 Fixed
@@ -26,29 +27,27 @@ Signed off
    :header-rows: 1
 
    * - level
-     - verdict in run 19
+     - verdict in run 21
      - figures
    * - ``cap_lane_eco2``
      - SIGNOFF PASS, 29 checks
-     - 6 cells added (5 new, one renamed), 4 removed, none of release 1.1 moved, 27 nets rerouted; setup +69.6 ps at SS, hold +8.1 ps at FF, IR drop 0.12%, DRC and LVS clean, equivalent to the twice patched RTL; its sign-off bench carries full packet traffic with the reset cases
+     - 6 cells added (5 new, one renamed), 4 removed, none of release 1.1 moved, 27 nets rerouted; setup +69.6 ps at SS, hold +8.1 ps at FF, IR drop 0.12%, DRC and LVS clean, equivalent to the twice patched RTL (the sign-off command's checks, and the project's job in two steps); its sign-off bench carries full packet traffic with the reset cases, and caught 30 of 30 and 18 of 20 mutants with 97.5% of lines and 97.1% of branches covered
    * - ``dojran_cap_eco2``
      - SIGNOFF OPEN, 29 checks passed; open only the goals on cells moved and nets rerouted, as 'tool:' rows
      - the top's DEF equal to release 1.1's (0 cells added by the frozen check against release 1.1's netlist, 0 moved and 0 rerouted by the DEF comparison); setup +12.3 ps at SS and hold +12.3 ps at FF with the partition's views, the same as release 1.1's, IR drop 1.18%, DRC and LVS clean
 
 The project's checks on the routed top of release 1.2 read the same flat figures as release 1.1: functional setup +4.5 ps at SS, hold +9.7 ps at FF (neighbours +7.8 ps), shift hold +9.2 ps at FF, core_clk insertion 488.9 to 525.7 ps with 36.8 ps of skew at SS, every lane's clock-to-data spread within -33.3 and +24.2 ps at SS, and 0% SLVT.
-The scan shift simulations pass through the four chains of the changed partition (chain 0 now 2,292 flops, chain 3 1,195) and the 36 chains of the top, and the four-state check, the floorplan check and the comparison of the top's DEF with release 1.1's pass; the project's equivalence job of the changed partition ends undecided, while the sign-off command's ``equiv`` and ``rtl`` checks pass.
-In run 19 the sign-offs of release 1.0's and release 1.1's tops were stopped by the machine's memory limit and run again in the same checkout (runs index): ``dojran_cap`` printed SIGNOFF PASS (29 checks) and ``dojran_cap_eco1`` SIGNOFF OPEN with its 'tool:' rows alone, as in run 18; ``cap_lane`` and ``cap_lane_eco1`` printed SIGNOFF PASS (27 and 29).
+The scan shift simulations pass through the four chains of the changed partition (chain 0 now 2,292 flops, chain 3 1,195) and the 36 chains of the top, and the four-state check, the floorplan check and the comparison of the top's DEF with release 1.1's pass; the project's equivalence job of the changed partition passes in two steps, the RTL against the netlist of its synthesis and that netlist against the routed one register by register.
+In run 21 ``dojran_cap`` printed SIGNOFF PASS (29 checks) and ``cap_lane`` and ``cap_lane_eco1`` SIGNOFF PASS (27 and 29); ``dojran_cap_eco1`` was still running when these notes were written, with 25 checks passed, its frozen check open on its 'tool:' row and nothing failed, and signed off OPEN on its 'tool:' rows alone in runs 18 and 19.
 
 For chip integration, the partition's abstract and the top's outline, pins, cells and wires are those of release 1.1; the partition's GDS, netlist, SPEF and Liberty views change, and the Interface's reset rules are stated more fully (see the Integration document).
 
 Open
 ~~~~
 
-* The top's frozen check measures no cells moved or nets rerouted from release 1.1's netlist and refuses the equal DEF ('tool:' rows, with the DEF comparison standing in).
-* The project's equivalence job of the changed partition gives no answer within its budget; the sign-off command's ``equiv`` and ``rtl`` checks pass.
+* The top's frozen check measures no cells moved or nets rerouted from release 1.1's netlist and refuses the equal DEF, also in the sign-off command's version 1.6d ('tool:' rows, with the DEF comparison standing in).
 * Two minor findings of the review, now excluded by the Interface: a lane clock that first starts after ``core_rst_n`` has risen can count a discard from its power-up state, and an access during a core reset gets no answer.
-* In run 19 the partition's sign-off bench sent no configuration packets and never used ``scan_mode``; it was extended after the run, and only the bench, coverage, mutants, faults and gatesim checks have run on the extended form.
-* A runt right behind a configuration packet was reported stored wrongly by a probe of an earlier form of the bench, and is not confirmed by the committed one.
+* A packet of 28 lane bytes or fewer can take its EtherType from bytes an earlier packet left in the gearbox, and where those read 0x88B5 it is neither stored nor counted (Design review, last row, test ``stale_type``). Releases 1.0 and 1.1 behave alike; the fix needs a further engineering change.
 * The items open at release 1.1 below, with the review findings of release 1.1 fixed.
 
 Release 1.1

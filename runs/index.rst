@@ -243,6 +243,28 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 0
      - 99,435 with macros (52%)
      - `ECO 2 on the routed databases`_, `Count restarts and first accesses`_
+   * - 20
+     - both, three releases
+     - make signoff on a clean checkout of d27aa04 (design files of release 1.2's first commit) with sign-off command 1.6d, at most two tops at once: SIGNOFF PASS for cap_lane, dojran_cap, cap_lane_eco1 and cap_lane_eco2, SIGNOFF OPEN for dojran_cap_eco2 (its two 'tool:' goals); dojran_cap_eco1 stopped by hand two minutes in to make room for run 21; 31 of 32 own checks pass, the direct ECO 2 equivalence job undecided
+     - 15,048 and 44,481 at synthesis
+     - cap_lane_eco2 +69.6, top +12.3 at sign-off; +4.5 flat
+     - +230.5 flat
+     - cap_lane_eco2 +8.1, top +12.3 (sign-off); +9.7 flat
+     - 0
+     - 0
+     - 99,435 with macros (52%)
+     - `Release runs of 1.2`_
+   * - 21
+     - both, three releases
+     - make signoff on a clean checkout of 7107f3c (two-step ECO 2 equivalence, GDS without time stamps), at most two tops at once: SIGNOFF PASS for cap_lane, dojran_cap, cap_lane_eco1 and cap_lane_eco2, SIGNOFF OPEN for dojran_cap_eco2 (its two 'tool:' goals); dojran_cap_eco1 still running at the time of writing (25 checks passed, frozen open on its tool row); all 32 own checks pass; layouts byte for byte those of run 20
+     - 15,048 and 44,481 at synthesis
+     - cap_lane_eco2 +69.6, top +12.3 at sign-off; +4.5 flat
+     - +230.5 flat
+     - cap_lane_eco2 +8.1, top +12.3 (sign-off); +9.7 flat
+     - 0
+     - 0
+     - 99,435 with macros (52%)
+     - `Release runs of 1.2`_
 
 .. _FIFO depth: fifo_depth.rst
 .. _First placement: first_placement.rst
@@ -255,3 +277,4 @@ Area is the placed standard-cell area, macros and partitions aside.
 .. _Lane reset and the drop and discard counts: eco1_count_reset.rst
 .. _ECO 2 on the routed databases: eco2_layout.rst
 .. _Count restarts and first accesses: eco2_restart.rst
+.. _Release runs of 1.2: eco2_release_runs.rst

@@ -34,7 +34,7 @@ cap_lane_eco2,exceptions,34
 cap_lane_eco2,hold_slack_ns,0.008135
 cap_lane_eco2,max_delays_ns,2.941
 cap_lane_eco2,period_ns,0.941
-cap_lane_eco2,power_mw,5.20571
+cap_lane_eco2,power_mw,5.22744
 cap_lane_eco2,setup_slack_ns,0.069566
 cap_lane_eco2,synth_cells,15571
 cap_lane_eco2,timed_endpoints,19887
@@ -76,7 +76,7 @@ dojran_cap_eco2,exceptions,12
 dojran_cap_eco2,hold_slack_ns,0.012265
 dojran_cap_eco2,max_delays_ns,2.941
 dojran_cap_eco2,period_ns,0.941
-dojran_cap_eco2,power_mw,222.328
+dojran_cap_eco2,power_mw,222.502
 dojran_cap_eco2,setup_slack_ns,0.012302
 dojran_cap_eco2,synth_cells,44481
 dojran_cap_eco2,timed_endpoints,57938
