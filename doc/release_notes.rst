@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 of Dojran-CAP is release 1.1 with engineering change 2, made on the routed databases of release 1.1 as a second chip-level ECO (Specification, section Engineering change 2).
-It is the commit that brings these notes and the README to run 21; its design files are those of commit 7107f3c, on which run 21, ``make signoff`` on a clean checkout, built all three releases and signed them off, at most two tops at once.
+It is commit 77e68ca, which brings these notes and the README to run 21, and later commits change documents only; its design files are those of commit 7107f3c, on which run 21, ``make signoff`` on a clean checkout, built all three releases and signed them off, at most two tops at once.
 The commits after 7107f3c add a directed test with its unit gate and pending row, the generator of the sign-off excerpts and documents; none changes the RTL, the patches, the stage scripts, the constraints or the sign-off configurations.
 The first release commit of 1.2, 7993c9b (run 19 on the design files of 6018ec2), left the project's equivalence job of the changed partition undecided. Since then the job runs in two steps through the netlist of the patched RTL's synthesis, and passes; the GDS streams carry no time stamps; and two pending rows change. Run 21 built every DEF, netlist, SPEF and view to the same bytes as run 20 did on a checkout of d27aa04, whose design files are those of the first release commit, so the layouts are that commit's.
 The repository holds no release tags.
