@@ -38,7 +38,7 @@ Signed off
 
 The project's checks on the routed top of release 1.2 read the same flat figures as release 1.1: functional setup +4.5 ps at SS, hold +9.7 ps at FF (neighbours +7.8 ps), shift hold +9.2 ps at FF, core_clk insertion 488.9 to 525.7 ps with 36.8 ps of skew at SS, every lane's clock-to-data spread within -33.3 and +24.2 ps at SS, and 0% SLVT.
 The scan shift simulations pass through the four chains of the changed partition (chain 0 now 2,292 flops, chain 3 1,195) and the 36 chains of the top, and the four-state check, the floorplan check and the comparison of the top's DEF with release 1.1's pass; the project's equivalence job of the changed partition passes in two steps, the RTL against the netlist of its synthesis and that netlist against the routed one register by register.
-In run 21 ``dojran_cap`` printed SIGNOFF PASS (29 checks) and ``cap_lane`` and ``cap_lane_eco1`` SIGNOFF PASS (27 and 29); ``dojran_cap_eco1`` was still running when these notes were written, with 25 checks passed, its frozen check open on its 'tool:' row and nothing failed, and signed off OPEN on its 'tool:' rows alone in runs 18 and 19.
+In run 21 ``dojran_cap`` printed SIGNOFF PASS (29 checks) and ``cap_lane`` and ``cap_lane_eco1`` SIGNOFF PASS (27 and 29); ``dojran_cap_eco1`` printed SIGNOFF OPEN with its 'tool:' rows alone, as in runs 18 and 19.
 
 For chip integration, the partition's abstract and the top's outline, pins, cells and wires are those of release 1.1; the partition's GDS, netlist, SPEF and Liberty views change, and the Interface's reset rules are stated more fully (see the Integration document).
 

@@ -256,7 +256,7 @@ Area is the placed standard-cell area, macros and partitions aside.
      - `Release runs of 1.2`_
    * - 21
      - both, three releases
-     - make signoff on a clean checkout of 7107f3c (two-step ECO 2 equivalence, GDS without time stamps), at most two tops at once: SIGNOFF PASS for cap_lane, dojran_cap, cap_lane_eco1 and cap_lane_eco2, SIGNOFF OPEN for dojran_cap_eco2 (its two 'tool:' goals); dojran_cap_eco1 still running at the time of writing (25 checks passed, frozen open on its tool row); all 32 own checks pass; layouts byte for byte those of run 20
+     - make signoff on a clean checkout of 7107f3c (two-step ECO 2 equivalence, GDS without time stamps), at most two tops at once: SIGNOFF PASS for cap_lane, dojran_cap, cap_lane_eco1 and cap_lane_eco2, SIGNOFF OPEN for dojran_cap_eco2 (its two 'tool:' goals) and dojran_cap_eco1 (frozen check and goals, 'tool:' rows); all 32 own checks pass; layouts byte for byte those of run 20
      - 15,048 and 44,481 at synthesis
      - cap_lane_eco2 +69.6, top +12.3 at sign-off; +4.5 flat
      - +230.5 flat
