@@ -33,6 +33,12 @@ equiv-cap_lane_eco2: build/cap_lane_eco2/final.v build/cap_lane_eco2/synth.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_NETLIST=build/cap_lane_eco2/final.v \
 	EQUIV_VIA=build/cap_lane_eco2/synth.v EQUIV_STAGES=build/cap_lane_eco2/stages EQUIV_RTL=build/eco2/rtl \
 	EQUIV_WORK=build/cap_lane_eco2/equiv sh tools/equiv.sh cap_lane
+
+.PHONY: equiv-cap_lane_eco3
+equiv-cap_lane_eco3: build/cap_lane_eco3/final.v build/cap_lane_eco3/synth.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_NETLIST=build/cap_lane_eco3/final.v \
+	EQUIV_VIA=build/cap_lane_eco3/synth.v EQUIV_STAGES=build/cap_lane_eco3/stages EQUIV_RTL=build/eco3/rtl \
+	EQUIV_WORK=build/cap_lane_eco3/equiv sh tools/equiv.sh cap_lane
 endif
 
 # flat timing of both levels, one corner and mode a session
