@@ -1473,6 +1473,100 @@ task automatic scan_clock_checks();
     check_state("after packets on scan_clk");
 endtask
 
+// headers that a leading packet leaves in the gearbox's packing register (+test=short_packets)
+// The leading packet repeats its first 32 lane bytes in each of its three words, so that the register holds
+// that header whichever word it kept.
+function automatic bytes_t leftover_frame(input int kind);
+    bytes_t body = '{8'h02, config_tag, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    bytes_t zeros;
+    case (kind)
+        0: return ethernet('{}, 'h88B5, body);
+        1: return ethernet('{'h8100}, 'h88B5, body);
+        2: return ethernet('{'h88A8}, 'h88B5, body);
+        3: return ethernet('{'h88A8, 'h8100}, 'h88B5, body);
+        4: return ethernet('{'h8100, 'h88A8}, 'h8100, transport(0, 0, 60));
+        5: return traffic_frame(0, 1);
+        6: return traffic_frame(3, 1);
+        default: begin
+            for (int i = 0; i < 88; i++)
+                zeros.push_back(8'h00);
+            return zeros;
+        end
+    endcase
+endfunction
+
+function automatic bytes_t leading_packet(input int kind);
+    bytes_t first;
+    bytes_t data;
+    timestamp += 7;
+    config_tag++;
+    first = lane_packet(timestamp, leftover_frame(kind), 88, 88, 32);
+    repeat (3)
+        foreach (first[i])
+            data.push_back(first[i]);
+    return data;
+endfunction
+
+// IPv4 and IPv6 traffic frames, then configuration packets behind zero, one and two tags, cut to length
+function automatic bytes_t short_packet(input int kind, input int length);
+    bytes_t body = '{8'h01, config_tag, 8'h02, 8'h14, 8'h5E, 8'h0F, 8'h00, config_tag};
+    bytes_t frame;
+    timestamp += 7;
+    config_tag++;
+    case (kind)
+        0, 1, 2, 3: frame = traffic_frame(kind, length % 3);
+        4: frame = ethernet('{}, 'h88B5, body);
+        5: frame = ethernet('{'h8100}, 'h88B5, body);
+        default: frame = ethernet('{'h88A8, 'h8100}, 'h88B5, body);
+    endcase
+    return lane_packet(timestamp, frame, 88, 88, length);
+endfunction
+
+// Every length from 2 to 64 lane bytes (always even, since lane bytes arrive in half-words) is sent twice,
+// behind configuration EtherTypes and then behind other headers, with lane and core resets between some.
+task automatic short_packet_checks();
+    string leftover_names[8] = '{"0x88B5", "0x8100 0x88B5", "0x88A8 0x88B5", "0x88A8 0x8100 0x88B5", "three TPIDs",
+                                 "IPv4", "IPv6", "zeros"};
+    string kind_names[7] = '{"IPv4", "IPv4 behind a tag", "IPv4 behind two tags", "IPv6", "configuration packet",
+                             "configuration packet behind a tag", "configuration packet behind two tags"};
+    for (int round = 0; round < 64; round++) begin
+        int length = 2 + 2 * (round % 32);
+        int leftover = (round < 32 ? 0 : 4) + random(4);
+        int kind = random(7);
+        string name = $sformatf("%0d-byte %s behind %s", length, kind_names[kind], leftover_names[leftover]);
+
+        send_packet(leading_packet(leftover), 1'b1, 0);
+        if (round % 8 == 3) begin
+            check_state({name, ", before a lane reset"});
+            lane_reset_access({name, ", lane reset"}, 8'h04, stored_count, 32'hFFFF_FFFF);
+        end else if (round % 16 == 7) begin
+            check_state({name, ", before a core reset"});
+            assert_core_reset();
+            repeat (6) @(posedge core_clk);
+            release_core_reset(1'b0, 8'h0C, 32'd0);
+            sweep_discards(0);
+            wait_lane_up(name);
+            idle(10);
+        end
+        send_packet(short_packet(kind, length), 1'b1, 0);
+
+        // a runt right behind a short configuration packet
+        if (kind >= 4 && length >= 22 && length <= 30)
+            send_packet(short_packet(random(4), 2 + 2 * random(10)), 1'b1, random(2));
+        if (round % 4 == 1)
+            traffic(1);
+        if (round % 8 == 7)
+            check_state(name);
+    end
+
+    // runts one after another, each two bytes shorter than the one ahead, configuration packets among them
+    send_packet(leading_packet(0), 1'b1, 0);
+    for (int length = 30; length >= 2; length -= 2)
+        send_packet(short_packet(4 + length % 3, length), 1'b1, 0);
+    traffic(2);
+    check_state("after runts one after another");
+endtask
+
 initial begin
     if (!$value$plusargs("test=%s", test_name))
         test_name = "traffic_resets";
@@ -1597,6 +1691,12 @@ initial begin
             scan_clock_checks();
             traffic(4);
             check_state("after the scan clock");
+        end
+
+        "short_packets": begin
+            short_packet_checks();
+            traffic(4);
+            check_state("after the short packets");
         end
 
         default: fail($sformatf("no test named %s", test_name));
