@@ -7,7 +7,8 @@ Bench runs are named by their ``+test=`` value in the Verification document.
 Layout runs are named by their record in runs/.
 The 3.5:1 outline was reviewed the same way when the floorplan changed, and its rows follow the plan's.
 The count-restart change of release 1.1 was reviewed before it was laid out, from the Interface and the change alone, with a bench of its own whose synchronizers take two or three cycles per bit (tests/review_eco1), and its rows follow the floorplan's.
-The change of release 1.2 was reviewed the same way with a second bench (tests/review_eco2), and its three rows follow; the last row comes from a probe of the partition's traffic bench and a directed test written for it.
+The change of release 1.2 was reviewed the same way with a second bench (tests/review_eco2), and its three rows follow; the row after them comes from a probe of the partition's traffic bench and a directed test written for it.
+The change of release 1.3 was reviewed the same way with a third bench (tests/review_eco3), which drives three partitions at FIFO depths 6, 5 and 4 with one stimulus; it found no fault in the change, and the last two rows are older faults of the writer that it found on the way.
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +150,17 @@ The change of release 1.2 was reviewed the same way with a second bench (tests/r
      - note
      - Outside the Interface's clocks. The restart hold's margin is one lane cycle, and the registers' step-of-one counting needs a core clock faster than the lane clock; the Interface now states that ratio.
      - review probe ``CASES=core_slow``: "stop_edges reduced ... later PKT_DISCARDED read 65538, expected 65537 to 65537".
-   * - A packet of 28 lane bytes or fewer, whose first word cannot hold its EtherType, takes the EtherType from bytes that an earlier packet left in the gearbox's packing register, which a new packet does not clear. The parser decodes the EtherType and both TPIDs at fixed byte positions whatever the word's byte count, so where those bytes read 0x88B5 (after zero to two TPIDs) the packet is taken for a configuration packet. The writer then gives it no descriptor and the configuration decoder drops it as malformed, so it is neither stored nor counted, while the Interface requires it stored as aborted. It needs a packet before it whose bytes 52 and 53 (or 56 and 57, 60 and 61 behind TPIDs) hold 0x88B5, so ordinary traffic meets it rarely. A probe of an earlier form of the traffic bench first reported it; that bench's own case cannot meet it, since its configuration packet is cut at 60 bytes and leaves pad bytes behind.
+   * - A packet of 28 lane bytes or fewer, whose first word cannot hold its EtherType, takes the EtherType from bytes that an earlier packet left in the gearbox's packing register, which a new packet does not clear. The parser decodes the EtherType and both TPIDs at fixed byte positions whatever the word's byte count, so where those bytes read 0x88B5 (after zero to two TPIDs) the packet is taken for a configuration packet and is neither stored nor counted.
      - moderate
-     - Open in releases 1.0 to 1.2. The fix at the cause qualifies the parser's decode of each TPID and the EtherType by the first word's byte count (22, 26 and 30 bytes); in a trial copy of release 1.2's RTL it passes the bench below. It needs an engineering change on the routed databases, which this release does not make.
-     - ``tests/lane/run.sh stale`` (gate ``stale_type``, ``tests/lane/stale_type_tb.sv``): 80 of 126 cases fail on the RTL of releases 1.0, 1.1 and 1.2, each "packet 84 (2 lane bytes, wire_len -1) never stored, 0 data words seen" and ``PKT_STORED`` one short; the 42 control cases (zeros, IPv4 and IPv6 types left behind) pass. With the parser's configuration flag forced high every case fails.
+     - Fixed in release 1.3 by engineering change 3 (Specification): a type field counts only when the first word's byte count reaches its end (22, 26 or 30 bytes), so the configuration, IPv4 and IPv6 flags load as zero for a shorter word. Releases 1.0 to 1.2 keep the fault.
+     - ``tests/lane/run.sh stale`` (``stale_type_tb``, 8,850 cases over every even length from 2 to 64 lane bytes and ten leftovers): 1,326 fail on release 1.2's RTL (gate ``stale_type_1v2``), all pass on release 1.3's (gate ``stale_type``); traffic bench ``short_packets`` in the partition's sign-off bench; the review bench's 165 cases on the change, all passed, every length at 20/22, 24/26 and 28/30 lane bytes and at each end of the transport ports behind eight leftovers, configuration packets ending inside their command, runts back to back at depths 4 to 6, lane and core resets and a lane clock stop between the packets.
+   * - A short packet that reaches the writer while both descriptor contexts are held is neither stored nor counted. Two IPv4 packets of 46 lane bytes, one lane cycle apart, each hold a context until their request point and the flow response, so a runt of 2 to 8 lane bytes right behind them finds none, with the flow response after 5 core edges; with responses after 27 to 29 edges runts of 2 to 30 bytes are lost behind packets of 46 to 68 bytes.
+     - moderate
+     - Open in releases 1.0 to 1.3; engineering change 3 does not touch the writer. The fix needs enough contexts for the packets that can wait for a request point (about four at a 29-edge response), or a packet that finds none stored as a descriptor alone like an early-cut packet. It needs a further engineering change.
+     - review bench of ECO 3 (``tests/review_eco3/run.sh``, gate ``review_eco3``, listed in signoff/pending): "runt of 2 lane bytes after IPv4 packets of 46 and 46 lane bytes that wait for their request point, flow response after 5 edges", ``PKT_STORED`` stepped by 3 where 4 are due; 10 such cases fail on releases 1.2 and 1.3 alike.
+   * - A flow response that reaches the lane one core cycle or less before the lane's next request is credited to the later packet. The writer keeps the context that waits for a response in one register, which each request overwrites; packets of 46 or 48 lane bytes start 13 lane cycles apart, so their requests leave 27 or 28 core cycles apart, and a response after 27 to 29 edges meets the next request. The first packet's descriptor is never written and its context stays busy until a reset, so the lane stores only every other packet after it.
+     - serious
+     - Open in releases 1.0 to 1.3. The Interface's bound of 30 core cycles between two requests of one lane does not hold for such packets. The fix is a two-entry queue of waiting contexts, popped by each response, or a bound on the flow table's response below the request spacing; either needs a further engineering change, and the Interface's figure must be corrected with it. The case needs a flow response of 27 or more edges, which the review bench's flow-table model gives at a fixed delay; whether the top's flow table answers that late was not checked.
+     - review bench of ECO 3: "packets of 46 lane bytes back to back with flow responses after 29 edges, then spaced well-formed packets", 291 mismatches on releases 1.2 and 1.3 alike.
 
 .. _Back end closure: ../runs/back_end_closure.rst

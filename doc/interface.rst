@@ -155,7 +155,7 @@ A packet is an 8-byte lane header followed by the Ethernet frame without its FCS
 When the frame has an odd number of bytes, the last half-word carries one pad byte.
 A packet is well-formed when it lasts exactly ceil((8 + ``wire_len``)/2) half-words and ``wire_len`` lies in 60 to 9,216.
 Only half-words are counted, so a frame one byte shorter than an even ``wire_len`` is well-formed, and its pad byte is stored as the frame's last byte.
-Every other packet (a runt, an oversize packet, a length that disagrees with the frame bit) is stored as aborted.
+Every other packet (a runt, an oversize packet, a length that disagrees with the frame bit) is stored as aborted, unless it is a configuration packet.
 An aborted packet keeps every lane byte that it carried, up to 9,224, and its ``stored_bytes`` counts them, the pad byte of an odd frame included, because the lane cannot tell that byte from the frame.
 An oversize packet is stored up to 9,224 lane bytes and the rest of it is dropped.
 
@@ -313,6 +313,8 @@ Configuration packets
 A packet whose EtherType, after zero to two VLAN tags, is 0x88B5 is a configuration packet.
 It is decoded by the lane and never stored in the ring.
 Only a well-formed configuration packet is carried out and counted in ``CFG_PACKETS``; one that arrives while the lane discards is discarded and counted like any other packet.
+A configuration packet that is not well-formed, such as one that ends inside its command, is neither stored, carried out nor counted.
+A packet is a configuration packet only when its own bytes reach the end of its EtherType, so one that ends inside a TPID or the EtherType is stored as aborted.
 It carries one register access, in the first eight bytes after the EtherType:
 
 .. list-table::

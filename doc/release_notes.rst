@@ -5,9 +5,12 @@ Release 1.2
 -----------
 
 Release 1.2 of Dojran-CAP is release 1.1 with engineering change 2, made on the routed databases of release 1.1 as a second chip-level ECO (Specification, section Engineering change 2).
+Both engineering changes are patches in eco/ on the RTL of release 1.0 (commit cd6722a), each laid out as an ECO stage on the routed databases of the release before.
+That RTL and release 1.1's patch are frozen and locked, so release 1.2 changes the design only through its own patch.
 It is commit 77e68ca, which brings these notes and the README to run 21, and later commits change documents only; its design files are those of commit 7107f3c, on which run 21, ``make signoff`` on a clean checkout, built all three releases and signed them off, at most two tops at once.
 The commits after 7107f3c add a directed test with its unit gate and pending row, the generator of the sign-off excerpts and documents; none changes the RTL, the patches, the stage scripts, the constraints or the sign-off configurations.
-The first release commit of 1.2, 7993c9b (run 19 on the design files of 6018ec2), left the project's equivalence job of the changed partition undecided. Since then the job runs in two steps through the netlist of the patched RTL's synthesis, and passes; the GDS streams carry no time stamps; and two pending rows change. Run 21 built every DEF, netlist, SPEF and view to the same bytes as run 20 did on a checkout of d27aa04, whose design files are those of the first release commit, so the layouts are that commit's.
+The first release commit of 1.2, 7993c9b (run 19 on the design files of 6018ec2), left the project's equivalence job of the changed partition undecided. Since then the job runs in two steps through the netlist of the patched RTL's synthesis, and passes (Tools document); since commit 438032e the GDS streams carry no time stamps; and two pending rows change.
+Run 21 built every level's DEF, netlist, SPEF and views to the same bytes as run 20 did on a checkout of d27aa04, whose design files are those of the first release commit, so the layouts are that commit's, and the GDS streams differ from run 20's only in the time stamps they no longer carry.
 The repository holds no release tags.
 
 Fixed
@@ -17,7 +20,9 @@ Fixed
 * A lane reset during the core side's request handshake, which follows every reset, lost the discard counted in the lane cycle before it.
 * A register access in the first core cycle after ``core_rst_n`` rises got no answer, as in release 1.0.
 
+A lane reset now neither steps nor loses a drop or discard count, whatever the lane clock does around it.
 The lane clock side now clears its counts only under a restart flag of its own, which the core side synchronizes and uses for the hold, and the register port's access flag takes the ``core_rst_n`` pin's reset.
+Engineering change 2 adds 5 cells to the partition, removes 3 of release 1.1's, renames one register, moves no cell and reroutes 27 nets; the top's own layout is unchanged and takes the partition's new views.
 The directed test ``count_restart_tb`` and the traffic bench fail on release 1.1 and pass on release 1.2 (run record Count restarts and first accesses).
 
 Signed off
@@ -36,19 +41,45 @@ Signed off
      - SIGNOFF OPEN, 29 checks passed; open only the goals on cells moved and nets rerouted, as 'tool:' rows
      - the top's DEF equal to release 1.1's (0 cells added by the frozen check against release 1.1's netlist, 0 moved and 0 rerouted by the DEF comparison); setup +12.3 ps at SS and hold +12.3 ps at FF with the partition's views, the same as release 1.1's, IR drop 1.18%, DRC and LVS clean
 
+The partition's sign-off carries the traffic bench, extended after run 19 with configuration packets, IPv4 fragments, packets inside a runt's request point, ``LANE_SCRATCH`` read-back and capture on ``scan_clk``.
 The project's checks on the routed top of release 1.2 read the same flat figures as release 1.1: functional setup +4.5 ps at SS, hold +9.7 ps at FF (neighbours +7.8 ps), shift hold +9.2 ps at FF, core_clk insertion 488.9 to 525.7 ps with 36.8 ps of skew at SS, every lane's clock-to-data spread within -33.3 and +24.2 ps at SS, and 0% SLVT.
 The scan shift simulations pass through the four chains of the changed partition (chain 0 now 2,292 flops, chain 3 1,195) and the 36 chains of the top, and the four-state check, the floorplan check and the comparison of the top's DEF with release 1.1's pass; the project's equivalence job of the changed partition passes in two steps, the RTL against the netlist of its synthesis and that netlist against the routed one register by register.
-In run 21 ``dojran_cap`` printed SIGNOFF PASS (29 checks) and ``cap_lane`` and ``cap_lane_eco1`` SIGNOFF PASS (27 and 29); ``dojran_cap_eco1`` printed SIGNOFF OPEN with its 'tool:' rows alone, as in runs 18 and 19.
+All 32 of the project's checks on the three releases' layouts passed in run 21.
+In run 21 ``dojran_cap`` printed SIGNOFF PASS (29 checks) and ``cap_lane`` and ``cap_lane_eco1`` SIGNOFF PASS (27 and 29); ``dojran_cap_eco1`` printed SIGNOFF OPEN (28 checks passed) with its frozen check and goals, 'tool:' rows, alone, as in runs 18 and 19.
 
 For chip integration, the partition's abstract and the top's outline, pins, cells and wires are those of release 1.1; the partition's GDS, netlist, SPEF and Liberty views change, and the Interface's reset rules are stated more fully (see the Integration document).
+
+The README shows the routed top of release 1.2 in run 21 (doc/dojran_cap.png), with its cells by kind, its banks, its partitions and the core_clk path from the pin to each partition's tap.
+The routed partition of release 1.2 is drawn in doc/cap_lane.png, where the cells of engineering change 1 are drawn in cyan and those of engineering change 2 in red, each a dozen pixels wide.
+
+Closed at this release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 closes the specification, interface, units and design review (with the reviews of the 3.5:1 floorplan and of engineering changes 1 and 2); the reference model and both protocol models (``make model``); the RTL of both levels at full size; the self-checking top bench, in two- and four-state simulation, with coverage and mutants, the partition's count, restart and traffic tests and the review benches of both changes; constraints for both modes at both levels; the flow from synthesis to GDS and hand-off views at both levels; engineering changes 1 and 2 as ECO stages on both routed levels; the sign-off of release 1.0 and of the partitions of releases 1.1 and 1.2; the scan shift simulations, the equivalence of each release's partition with its RTL, flat and abstract timing, insertion, lane-window, SLVT, floorplan and four-state checks on all three releases' layouts; GDS streams that a rebuild repeats byte for byte; the integration notes and hand-off views.
+
+Building and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds both levels of release 1.0 from a clean checkout to GDS and views, applies the patches of releases 1.1 and 1.2 to copies of the RTL, runs each release's ECO stages on the routed partition and top of the release before, and then runs the sign-off command on the six levels (each top after its own partition, at most two tops at once) beside the project's own checks of all three releases.
+``SIGNOFF_FLAGS=--record`` writes the run's figures into runs/signoff.csv.
+``make handoff``, ``make handoff-eco1`` and ``make handoff-eco2`` collect, for both levels of releases 1.0, 1.1 and 1.2, the routed database and DEF, GDS, LEF, Liberty and SPEF per corner, netlist and the constraints of both modes in build/handoff, build/handoff_eco1 and build/handoff_eco2, with their SHA-256 sums.
+The files come from the one run in build/, and the top reads the views that the partition's run wrote.
 
 Open
 ~~~~
 
-* The top's frozen check measures no cells moved or nets rerouted from release 1.1's netlist and refuses the equal DEF, also in the sign-off command's version 1.6d ('tool:' rows, with the DEF comparison standing in).
-* Two minor findings of the review, now excluded by the Interface: a lane clock that first starts after ``core_rst_n`` has risen can count a discard from its power-up state, and an access during a core reset gets no answer.
-* A packet of 28 lane bytes or fewer can take its EtherType from bytes an earlier packet left in the gearbox, and where those read 0x88B5 it is neither stored nor counted (Design review, last row, test ``stale_type``). Releases 1.0 and 1.1 behave alike; the fix needs a further engineering change.
-* The items open at release 1.1 below, with the review findings of release 1.1 fixed.
+Every item below but the last five has a row in signoff/pending.
+
+* ``stale_type``: a packet of 28 lane bytes or fewer, whose first word cannot hold its EtherType, takes the EtherType from bytes that an earlier packet left in the gearbox, and where those read 0x88B5 it is taken for a configuration packet and neither stored nor counted, against the Interface. A directed test written after an earlier probe's report, ``tests/lane/run.sh stale``, confirms the fault and fails in 80 of its 126 cases on releases 1.0, 1.1 and 1.2 (Design review, last row). The fix at the cause, the parser's decode qualified by the first word's byte count, passes the test in a trial copy of the RTL and needs an engineering change on the routed databases, which release 1.2 does not make.
+* ``dojran_cap_eco2``: with release 1.1's top netlist as its start, the sign-off command's frozen check passes on ports, netlist, clock tree and logic, but a netlist gives it no figures for cells moved and nets rerouted, and a DEF start is refused because the top's DEF equals release 1.1's byte for byte. The two goals are 'tool:' rows, and the project's check ``frozen-dojran_cap_eco2`` compares the two DEFs in their place and passes. A DEF start tried again with the sign-off command's version 1.6d is refused the same way (run record Release runs of 1.2 and the ECO 2 equivalence job).
+* ``dojran_cap_eco1``: its frozen check stops with "frozen.start is the final layout itself" for the same reason, with the three goals on its figures. These rows start with 'tool:', and ``frozen-dojran_cap_eco1`` stands in. Version 1.6d stops the same way, and release 1.1's configuration is kept as released.
+* ``review_eco1`` and ``count_restart_1v1``: the review bench of engineering change 1 and the restart tests fail on release 1.1's RTL, which stays as released; release 1.2 passes both. ``count_reset_1v0``: the count test fails on release 1.0's RTL, as it should.
+* ``front_depth3``: at ``FIFO_DEPTH`` 3, a depth the design does not use, back-to-back 2-byte runts lose 4 entries in the front test. The Specification derives 4 entries as the least depth that holds one entry a lane cycle through two-flop synchronizers both ways, so no FIFO of this structure passes at 3. Dropped entries are counted in ``LANE_STATUS``.
+* Two minor findings of the review of engineering change 2 are outside the Interface's rules, which now state them (Design review, last rows): a lane clock that starts only after ``core_rst_n`` has risen, with ``lane_rst_n`` low, can count a discard from the lane side's power-up state, and an access sampled while ``core_rst_n`` is low gets no answer. A ``core_clk`` slower than the lane clock breaks the counts, which the Interface now excludes.
+* Mutants that survive at the default seed, and that no port shows in zero-delay simulation, are listed in the Verification document.
+* Release 1.1's partition sign-off simulates its netlists with the count bench alone, as released.
+* The top's IR drop is read with ideal supplies on its M9 pins, as the sign-off command does by default; the chip's bumps are not modelled.
+* The SRAM timing and power figures rest on typical-only views and the limits' power estimates, so they are estimates.
 
 Release 1.1
 -----------

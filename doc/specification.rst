@@ -445,3 +445,51 @@ The targets follow from the change's own estimate, made before its layout run:
    * - top cells added, moved, nets rerouted
      - 0
      - the partition keeps its outline, pins and abstract, so the top's own cells and wires stay as in release 1.1 and only its partition views change
+
+Engineering change 3
+--------------------
+
+Release 1.3 changes the parser's type decode on the routed databases of release 1.2, again without new synthesis or placement.
+The gearbox fills its packing register half-word by half-word and never clears it at a packet's start, so a first word shorter than 32 bytes still holds an earlier packet's bytes beyond its byte count.
+The parser decoded the TPIDs at lane bytes 20 and 24 and the EtherType at byte 20, 24 or 28 whatever the word's byte count was.
+A packet of 28 lane bytes or fewer could then take 0x88B5 from those bytes, be treated as a configuration packet, and be neither stored nor counted, where the Interface requires it stored as aborted.
+
+Two fixes close the whole class.
+The packing register's bytes beyond the byte count can be cleared, or masked where the first word leaves the gearbox, or each decode of the first word can be qualified by its byte count.
+Clearing or masking touches 224 or 256 register bits and their data paths, which is over twenty times the cells of the second fix, for no change at the ports, since the Interface leaves the bytes beyond ``stored_bytes`` of a last data word undefined.
+The second fix is chosen.
+A type field counts only when the first word reaches its end (22, 26 or 30 bytes behind zero, one or two tags), and the configuration, IPv4 and IPv6 flags load as zero otherwise.
+The tags themselves need no qualifier, because a tag read from stale bytes selects a type field beyond the byte count, which then does not count.
+The other decodes of the first word need none either.
+The IPv4 header length and the fragment, address and port fields are used only for a packet whose lane bytes reach the end of its transport ports (lane byte 46 or later), so all of them lie inside the packet.
+The configuration command is carried out only for a well-formed packet of at least 68 lane bytes, and the writer already takes the lane header bytes by the byte count.
+
+In the routed netlist the three flags' next states pass through a gate each that forces zero when the first word is taken and its type field is out of reach.
+Three pairs of gates compare the byte count with 22, 26 and 30, and one gate picks the threshold by the decoded tags, taken where the tag flags' own next-state gates read them.
+No flop is added, so the scan chains and the clock tree stay as in release 1.2.
+The targets follow from the change's own estimate, and the nets target from its first layout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - cells added
+     - at most 11
+     - two gates for each of the three byte-count thresholds, one that picks the threshold by the tags, one for the first-word condition and one at each of the three flags' inputs
+   * - cells moved
+     - 0
+     - the partition is at chip integration, so every cell of release 1.2 keeps its place, and the new cells take gaps beside the registers they read or feed
+   * - cells removed
+     - 0
+     - the change only adds gates
+   * - nets rerouted
+     - at most 26
+     - the change's own nets are 24 (the eleven new outputs, five byte-count bits, the two first-word flags, three decoded tags and the three flags' former inputs); the first layout run measured 26, because the router moved the wires of two neighbouring nets, without changing their connections, to reach the pins of the IPv4 and IPv6 flags' gates
+   * - top cells added, moved, nets rerouted
+     - 0
+     - the partition keeps its outline, pins and abstract, so the top's own cells and wires stay as in release 1.2 and only its partition views change
+
+The change lengthens the paths from the first word to the three flags by one gate.
+On the first layout the worst core-clock setup slack inside the partition at SS fell from 56.1 ps to 52.8 ps, on the path from ``word_data`` through the tag and type compares to the IPv4 flag, and no lane-clock path changed.

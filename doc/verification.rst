@@ -172,10 +172,16 @@ Their results are in the run record Count restarts and first accesses.
 Short first words
 -----------------
 
-The directed ``stale_type_tb`` (``tests/lane/run.sh stale``, gate ``stale_type``) sends a 68-byte packet whose bytes 52 to 61 leave a chosen EtherType and TPIDs in the gearbox, then a packet of 2 to 28 lane bytes, whose first word is too short to hold its own EtherType.
-Nine kinds of leading packet (non-IP, a configuration packet whole and cut, one and two TPIDs, a lane reset in between, and zeros, IPv4 and IPv6 types as controls) meet 14 lengths each, and every case is checked against the Interface: the short packet stored as aborted with its byte count, ``PKT_STORED`` and ``PKT_ABORTED`` one up, ``CFG_PACKETS`` unchanged, and no flow for it.
-It fails in 80 of its 126 cases on releases 1.0, 1.1 and 1.2, every case whose leading packet leaves 0x88B5, since the short packet is then taken for a configuration packet and lost; the 42 control cases pass. It is listed as ``stale_type`` in signoff/pending and in the Design review.
-The test runs at the design's depth of 6 on the RTL alone, drives zero data on half-words with the frame low, and uses 68-byte leading packets only.
+The directed ``stale_type_tb`` (``tests/lane/run.sh stale``) sends a 96-byte packet whose three words each leave a chosen header in the gearbox's packing register, then a packet of its own kind and length, and checks the second packet against the Interface on every ring write, descriptor field, flow request and hash, configuration access and counter.
+Ten leftovers (none, zeros, IPv4, IPv6, three 0x8100 TPIDs, three 0x88A8 TPIDs, and 0x88B5 behind zero, one and two tags) meet nine kinds of own packet (IPv4 plain, with options, behind one and two tags, a later fragment, IPv6, and configuration packets behind zero, one and two tags) at every length from 2 to 64 lane bytes, with nothing, a lane reset or a core reset between the two packets.
+Lengths are even, because lane bytes arrive in half-words.
+Trains of 32 back-to-back runts and well-formed packets of every kind, whose flow and hash are checked, complete the 8,850 cases.
+A packet that ends before a field never takes that field from another packet: it is stored as aborted and counted, with flow and hash zero when it ends before its transport ports, while a packet whose own bytes carry 0x88B5 at its type position is a configuration packet and is neither stored, counted nor carried out when it is not well-formed.
+
+On release 1.2's RTL the test fails in 1,326 of the 8,850 cases, each a short packet lost behind a configuration leftover, at every length up to 20 lane bytes behind no tag, 24 behind one and 28 behind two; a lane or a core reset between the packets changes nothing, since neither clears the packing register (gate ``stale_type_1v2``, listed in signoff/pending).
+On release 1.3's RTL it passes (gate ``stale_type``).
+The traffic bench's ``+test=short_packets`` mixes 128 short packets behind the same leftovers into normal traffic with lane and core resets, and is part of the partition's sign-off bench from release 1.3; it fails on release 1.2's RTL with 14 packets never stored.
+The sign-off configuration's fault ``eco3_fix_out`` takes the change out and must fail that bench.
 
 Not covered
 -----------

@@ -266,6 +266,45 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 99,435 with macros (52%)
      - `Release runs of 1.2`_
 
+Release runs
+------------
+
+Each release is declared on a commit that brings the documents to the run of its design files.
+The repository holds no release tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - release commit
+     - design files
+     - run
+   * - 1.0
+     - cd6722a
+     - 6542dfc
+     - 17
+   * - 1.1
+     - 5f225e7
+     - 7ddb966
+     - 18
+   * - 1.2, first release commit
+     - 7993c9b
+     - 6018ec2
+     - 19
+   * - 1.2
+     - 77e68ca
+     - 7107f3c
+     - 21
+
+Release 1.0 is the design of commit 6542dfc, declared on commit cd6722a.
+In run 19 the project's equivalence job of release 1.2's partition, then the RTL against the routed netlist directly, ended undecided, and it did so again in run 20, on a checkout of d27aa04, whose design files are those of release 1.2's first release commit.
+Run 21 ran the job in two steps, through the netlist of the patched RTL's synthesis (Tools document), and it passed with the other 31 of the project's checks.
+Run 21 built every level's DEF, netlist, SPEF and views to the same bytes as run 20, and its GDS streams differ from run 20's only in the time stamps, which the GDS no longer carries since commit 438032e.
+
+Run 21 built the six levels in 11 minutes and signed off at most two tops at once.
+The partitions' sign-offs took 14 to 24 minutes each and the tops of releases 1.0 and 1.2, side by side, 93 minutes each.
+Release 1.1's top, signed off third, started 2 hours 8 minutes after the run and took 94 minutes alone, and the run ended 3 hours 42 minutes after its start.
+
 .. _FIFO depth: fifo_depth.rst
 .. _First placement: first_placement.rst
 .. _Top timing in the RTL: top_timing.rst
