@@ -39,6 +39,19 @@ cap_lane_eco2,setup_slack_ns,0.069566
 cap_lane_eco2,synth_cells,15571
 cap_lane_eco2,timed_endpoints,19887
 cap_lane_eco2,wire_length_um,104806
+cap_lane_eco3,cell_area_um2,3108.97
+cap_lane_eco3,core_area_um2,5191.88
+cap_lane_eco3,die_area_um2,5191.88
+cap_lane_eco3,excepted_endpoints,947
+cap_lane_eco3,exceptions,34
+cap_lane_eco3,hold_slack_ns,0.008135
+cap_lane_eco3,max_delays_ns,2.941
+cap_lane_eco3,period_ns,0.941
+cap_lane_eco3,power_mw,5.22775
+cap_lane_eco3,setup_slack_ns,0.065143
+cap_lane_eco3,synth_cells,15550
+cap_lane_eco3,timed_endpoints,19887
+cap_lane_eco3,wire_length_um,104987
 dojran_cap,bench_export_rate_pct,97
 dojran_cap,cell_area_um2,10082.4
 dojran_cap,core_area_um2,190669
@@ -81,3 +94,17 @@ dojran_cap_eco2,setup_slack_ns,0.012302
 dojran_cap_eco2,synth_cells,44481
 dojran_cap_eco2,timed_endpoints,57938
 dojran_cap_eco2,wire_length_um,2.32684e+06
+dojran_cap_eco3,bench_export_rate_pct,97
+dojran_cap_eco3,cell_area_um2,10082.4
+dojran_cap_eco3,core_area_um2,190669
+dojran_cap_eco3,die_area_um2,195241
+dojran_cap_eco3,excepted_endpoints,52
+dojran_cap_eco3,exceptions,12
+dojran_cap_eco3,hold_slack_ns,0.012265
+dojran_cap_eco3,max_delays_ns,2.941
+dojran_cap_eco3,period_ns,0.941
+dojran_cap_eco3,power_mw,222.504
+dojran_cap_eco3,setup_slack_ns,0.012302
+dojran_cap_eco3,synth_cells,44481
+dojran_cap_eco3,timed_endpoints,57938
+dojran_cap_eco3,wire_length_um,2.32684e+06
