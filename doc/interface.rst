@@ -600,5 +600,6 @@ The ``core_rst_n`` pin of the partition is a synchronous reset in the ``core_clk
 
 A lane has at most one flow request outstanding.
 Without contention, the lane's ``flow_rsp`` register loads five edges after its ``flow_req`` register, six stages in all against the six allowed.
-Requests of other lanes waiting for the same bank delay it by up to three cycles each, about 29 cycles at worst, which is still inside the 30 cycles between two requests of one lane.
+Requests of other lanes waiting for the same bank delay it by up to three cycles each, a walker lookup by one and a scrubber clear by two, so the response can load up to 29 edges after the request.
+Requests of one lane can leave as little as 27 core cycles apart (packets of 46 lane bytes back to back), and a response that loads 27 or more edges after its request is credited to the lane's next packet, an open fault of releases 1.0 to 1.3 (Design review).
 The request of every packet leaves exactly 24 lane cycles after the packet's first half-word at the pins, plus a fixed latency, whatever its length.

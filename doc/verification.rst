@@ -183,6 +183,15 @@ On release 1.3's RTL it passes (gate ``stale_type``).
 The traffic bench's ``+test=short_packets`` mixes 128 short packets behind the same leftovers into normal traffic with lane and core resets, and is part of the partition's sign-off bench from release 1.3; it fails on release 1.2's RTL with 14 packets never stored.
 The sign-off configuration's fault ``eco3_fix_out`` takes the change out and must fail that bench.
 
+Flow response latency
+---------------------
+
+``tests/flow_latency/run.sh`` drives the top's flow table alone at its ports, with the lanes' request and response registers in the bench, and measures each response in core edges from the request register's load.
+Eight lanes request one bank, each as soon as its last response has arrived or every 27 or 28 cycles, alone, with a walker lookup after each of its results, with scrubber clears of stale links, and with both.
+The worst responses are 26, 27, 28 and 29 edges in the four groups, which the arbitration gives when every other requester is served once ahead of the last lane, and the test fails unless each worst figure is exactly that.
+With requests every 27 cycles, responses after 27 edges or more appear only with the walker or the scrubber in the bank, which the bench keeps busier than the real walker and scrubber; such a response is credited to the lane's next packet (Design review).
+The bench does not run the top, so whether seven other lanes of the top's traffic ever meet in one bank that way was not simulated.
+
 Not covered
 -----------
 
