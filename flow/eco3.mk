@@ -124,6 +124,6 @@ handoff-eco3:
 	for file in $(handoff_eco3_files); do \
 		case $$file in $(eco3_partition)/*) cp $$file build/handoff_eco3/cap_lane/ ;; *) cp $$file build/handoff_eco3/dojran_cap/ ;; esac; \
 	done
-	cp constraints/cap_lane_func.sdc constraints/cap_lane_shift.sdc build/handoff_eco3/cap_lane/
+	cp constraints/cap_lane_func.sdc constraints/cap_lane_eco2.sdc constraints/cap_lane_shift.sdc build/handoff_eco3/cap_lane/
 	cp constraints/dojran_cap_func.sdc constraints/dojran_cap_shift.sdc build/handoff_eco3/dojran_cap/
 	cd build/handoff_eco3 && sha256sum */* > SHA256SUMS && cat SHA256SUMS
