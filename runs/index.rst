@@ -265,6 +265,17 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 0
      - 99,435 with macros (52%)
      - `Release runs of 1.2`_
+   * - 22
+     - both, four releases
+     - make signoff on a clean checkout of 1160297 with the ECO 3 stages, release run of 1.3, at most two tops at once: SIGNOFF PASS for cap_lane, dojran_cap, cap_lane_eco1, cap_lane_eco2 and cap_lane_eco3, SIGNOFF OPEN for dojran_cap_eco2 and dojran_cap_eco3 (their two 'tool:' goals each) and dojran_cap_eco1 (frozen check and goals, 'tool:' rows); all 43 own checks pass
+     - 15,048 and 44,481 at synthesis; ECO 3 adds 11 cells to the partition
+     - cap_lane_eco3 +65.1, top +12.3 at sign-off; +4.5 flat
+     - +230.5 flat
+     - cap_lane_eco3 +8.1, top +12.3 (sign-off); +9.7 flat
+     - 0
+     - 0
+     - 99,435 with macros (52%)
+     - `ECO 3 on the routed databases`_
 
 Release runs
 ------------
@@ -295,6 +306,10 @@ The repository holds no release tags.
      - 77e68ca
      - 7107f3c
      - 21
+   * - 1.3
+     - RELEASE_COMMIT
+     - 1160297
+     - 22
 
 Release 1.0 is the design of commit 6542dfc, declared on commit cd6722a.
 In run 19 the project's equivalence job of release 1.2's partition, then the RTL against the routed netlist directly, ended undecided, and it did so again in run 20, on a checkout of d27aa04, whose design files are those of release 1.2's first release commit.
@@ -304,6 +319,11 @@ Run 21 built every level's DEF, netlist, SPEF and views to the same bytes as run
 Run 21 built the six levels in 11 minutes and signed off at most two tops at once.
 The partitions' sign-offs took 14 to 24 minutes each and the tops of releases 1.0 and 1.2, side by side, 93 minutes each.
 Release 1.1's top, signed off third, started 2 hours 8 minutes after the run and took 94 minutes alone, and the run ended 3 hours 42 minutes after its start.
+
+Run 22 built the eight levels in 13 minutes.
+The partitions' sign-offs took 13 to 25 minutes each, and the tops ran in two chains, release 1.0 then 1.2 and release 1.1 then 1.3, each top once its own partition had passed.
+Releases 1.1 and 1.0 started side by side after 30 and 39 minutes and took 89 and 84 minutes, then releases 1.3 and 1.2 after 1 hour 59 minutes and 2 hours 2 minutes, taking 76 and 75 minutes.
+The project's own checks ran beside the first two tops and ended 1 hour 59 minutes after the start, and the run ended 3 hours 18 minutes after its start (3:17:51 wall clock).
 
 .. _FIFO depth: fifo_depth.rst
 .. _First placement: first_placement.rst
@@ -317,3 +337,4 @@ Release 1.1's top, signed off third, started 2 hours 8 minutes after the run and
 .. _ECO 2 on the routed databases: eco2_layout.rst
 .. _Count restarts and first accesses: eco2_restart.rst
 .. _Release runs of 1.2: eco2_release_runs.rst
+.. _ECO 3 on the routed databases: eco3_layout.rst
