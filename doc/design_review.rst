@@ -160,7 +160,7 @@ The change of release 1.3 was reviewed the same way with a third bench (tests/re
      - review bench of ECO 3 (``tests/review_eco3/run.sh``, gate ``review_eco3``, listed in signoff/pending): "runt of 2 lane bytes after IPv4 packets of 46 and 46 lane bytes that wait for their request point, flow response after 5 edges", ``PKT_STORED`` stepped by 3 where 4 are due; 10 such cases fail on releases 1.2 and 1.3 alike.
    * - A flow response that reaches the lane one core cycle or less before the lane's next request is credited to the later packet. The writer keeps the context that waits for a response in one register, which each request overwrites; packets of 46 or 48 lane bytes start 13 lane cycles apart, so their requests leave 27 or 28 core cycles apart, and a response after 27 to 29 edges meets the next request. The first packet's descriptor is never written and its context stays busy until a reset, so the lane stores only every other packet after it.
      - serious
-     - Open in releases 1.0 to 1.3. The Interface's bound of 30 core cycles between two requests of one lane does not hold for such packets. The fix is a two-entry queue of waiting contexts, popped by each response, or a bound on the flow table's response below the request spacing; either needs a further engineering change, and the Interface's figure must be corrected with it. The case needs a flow response of 27 or more edges, which the review bench's flow-table model gives at a fixed delay. The top's flow table alone, driven at its ports by eight lanes in one bank, answers after 26 edges at worst, 27 with a walker lookup, 28 with a scrubber clear and 29 with both, so the case is reachable in the top; whether the top's own traffic ever aligns seven other lanes in one bank that way was not simulated.
+     - Open in releases 1.0 to 1.3. The Interface's earlier bound of 30 core cycles between two requests of one lane did not hold for such packets, and the Interface now gives 27 cycles and the fault. The fix is a two-entry queue of waiting contexts, popped by each response, or a bound on the flow table's response below the request spacing; either needs a further engineering change. The case needs a flow response of 27 or more edges, which the review bench's flow-table model gives at a fixed delay. The top's flow table alone, driven at its ports by eight lanes in one bank, answers after 26 edges at worst, 27 with a walker lookup, 28 with a scrubber clear and 29 with both, so the case is reachable in the top; whether the top's own traffic ever aligns seven other lanes in one bank that way was not simulated.
      - review bench of ECO 3: "packets of 46 lane bytes back to back with flow responses after 29 edges, then spaced well-formed packets", 291 mismatches on releases 1.2 and 1.3 alike. Flow latency test (``tests/flow_latency/run.sh``, gate ``flow_latency``): worst response 29 edges, and with requests every 27 cycles and a walker and scrubber busier than the real ones, 450 of 15,705 responses come 27 edges or more after their request.
 
 .. _Back end closure: ../runs/back_end_closure.rst

@@ -5,6 +5,14 @@ Integration
 It holds eight placements of the hardened partition ``cap_lane`` (``u_lane0`` to ``u_lane7``), the 16 ring banks, the eight flow-table banks and the top's own logic, and it carries its own power grid up to M9.
 The chip places it as a macro, joins its M9 power pins to the chip's grid and bumps, and wires its ports as given below.
 The ports and their behaviour are defined in the Interface document, and the block's architecture in the Specification.
+Release 1.3 changes only the inside of ``cap_lane`` once more, by engineering change 3 on the routed databases of release 1.2 (Specification, section Engineering change 3), and run 22 built all four releases and signed them off.
+For the chip, the block's outline, pins and LEF view, the top's own cells and wires (the top's DEF is identical), the top's netlist and its SPEF are those of release 1.2.
+The partition's GDS, netlist, SPEF and Liberty views change (11 cells added, none moved or removed, 26 nets rerouted), and so do the merged GDS of the top and the top's Liberty views; the partition's LEF view differs from release 1.2's only in two threshold-voltage implant rectangles, which the top neither places nor routes on.
+With the new partition views every worst slack of the top equals release 1.2's (run 22, ``build/dojran_cap_eco3/eco_timing.txt``), the largest endpoint change is 0.55 ps, and the flat figures of release 1.3 in run 22 equal release 1.2's.
+No flop is added, so the scan chains, their lengths and the scan ports are those of release 1.2.
+The Interface now states that a packet is a configuration packet only when its own bytes reach the end of its EtherType, so a shorter one is stored as aborted, and that a configuration packet that is not well-formed is neither stored, carried out nor counted; well-formed traffic behaves as in release 1.2.
+``make handoff-eco3`` collects release 1.3's files, with the same names, in build/handoff_eco3, together with the partition's ECO 2 constraints, which release 1.2's hand-off carries only inside its resolved per-corner constraints.
+
 Release 1.2 changes only the inside of ``cap_lane`` again, by engineering change 2 on the routed databases of release 1.1 (Specification, section Engineering change 2), and run 21 built all three releases and signed them off (run 19 before it built the same layouts, views and netlists).
 For the chip, the block's outline, pins, LEF view and the top's own cells and wires are those of releases 1.0 and 1.1 (the top's DEF is identical), and the partition's abstract is identical as well.
 The partition's GDS, netlist and SPEF change (5 cells added, 3 removed, one register renamed, 27 nets rerouted), and so do the merged GDS of the top, the top's netlist and its SPEF.
@@ -380,8 +388,8 @@ For each bit and edge the spread is the delay from the data pin to the capture f
 The requirement is that every lane's spread stays within ±60 ps on both edges in all eight placements.
 Setup and hold slack are those at the capture flops' D pins under the lane input delays above.
 
-The tables come from flat timing of the routed top of run 16, with both levels' netlists, the flow's extraction of the top and the partition's extraction read into every placement, under the flat functional constraints.
-Run 16 meets the window on every lane and edge, with the spread between -33.3 and +24.2 ps at SS and between -28.2 and -6.2 ps at FF.
+The tables come from flat timing of release 1.3's routed top in run 22, with both levels' netlists, the flow's extraction of the top and the partition's extraction read into every placement, under the flat functional constraints.
+Run 22 meets the window on every lane and edge, with the spread between -33.3 and +24.2 ps at SS and between -28.2 and -6.2 ps at FF, the same figures as every release since run 16.
 
 .. include:: lane_windows_func_SS.rst
 
@@ -393,7 +401,7 @@ core_clk insertion
 Insertion is the late arrival, with the 5% late derate, from the ``core_clk`` pin to the clock pin of every ``core_clk`` flop, taken from the same flat timing as the lane windows.
 The banks and clock gates are not counted as flops.
 The last column gives the arrival at each partition's ``core_clk`` pin.
-Run 16 meets the cap and the skew limit of the Clocks section at both corners, with at most 525.7 ps and a skew of 36.8 ps at SS.
+Run 22 meets the cap and the skew limit of the Clocks section at both corners on release 1.3's layout, with at most 525.7 ps and a skew of 36.8 ps at SS, as run 16 did on release 1.0's.
 
 .. include:: clock_insertion_func_SS.rst
 
