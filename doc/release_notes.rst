@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Dojran-CAP is release 1.2 with engineering change 3, made on the routed databases of release 1.2 as a third chip-level ECO (Specification, section Engineering change 3).
+The three engineering changes are patches in eco/ on the RTL of release 1.0, each laid out as an ECO stage on the routed databases of the release before, and the RTL and the first two patches are frozen and locked.
+It is commit RELEASE_COMMIT, which brings these notes and the README to run 22; its design files are those of commit 1160297, on which run 22, ``make signoff`` on a clean checkout, built all four releases and signed them off, at most two tops at once.
+The commits after 1160297 add run 22's figures, excerpts, picture and records, the flow latency test, and the partition's ECO 2 constraints in release 1.3's hand-off; none changes the RTL, the patches, the stage scripts, the constraints or the sign-off configurations.
+The repository holds no release tags.
+
+Fixed
+~~~~~
+
+* A packet of 28 lane bytes or fewer, whose first word ends before its EtherType, took the type from bytes that an earlier packet had left in the gearbox's packing register. Where those read 0x88B5 behind zero to two tags it was taken for a configuration packet and was neither stored nor counted, where the Interface requires it stored as aborted.
+
+Each type field now counts only when the first word's byte count reaches its end (22, 26 or 30 lane bytes behind zero, one or two tags), so the configuration, IPv4 and IPv6 flags load as zero for a shorter word.
+The whole class is tested: ``stale_type_tb`` sends every even length from 2 to 64 lane bytes behind ten kinds of leftover header, with lane and core resets between the packets and runt trains, 8,850 cases, of which 1,326 fail on release 1.2's RTL and none on release 1.3's.
+The traffic bench's ``short_packets`` case, part of the partition's sign-off bench, fails on release 1.2 with 14 packets never stored and passes on release 1.3.
+Engineering change 3 adds 11 gates to the partition, adds no flop, moves and removes no cell and reroutes 26 nets; the top's own layout is unchanged and takes the partition's new views.
+
+Signed off
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict in run 22
+     - figures
+   * - ``cap_lane_eco3``
+     - SIGNOFF PASS, 29 checks
+     - 11 cells added, none of release 1.2 moved or removed, 26 nets rerouted; setup +65.1 ps at SS (release 1.2: +69.6 ps), hold +8.1 ps at FF, IR drop 0.12%, DRC and LVS clean, equivalent to the three times patched RTL (the sign-off command's checks, and the project's job in two steps); its sign-off bench adds the short-packet case to release 1.2's traffic bench, caught both faults that take a fix out (ECO 2's and ECO 3's), and caught 30 of 30 and 18 of 20 mutants with 97.5% of lines and 97.1% of branches covered
+   * - ``dojran_cap_eco3``
+     - SIGNOFF OPEN, 29 checks passed; open only the goals on cells moved and nets rerouted, as 'tool:' rows
+     - the top's DEF equal to release 1.2's (0 cells added by the frozen check against release 1.2's netlist, 0 moved and 0 rerouted by the DEF comparison); setup +12.3 ps at SS and hold +12.3 ps at FF with the partition's views, the same as release 1.2's, IR drop 1.18%, DRC and LVS clean
+
+The project's checks on the routed top of release 1.3 read the same flat figures as release 1.2: functional setup +4.5 ps at SS, hold +9.7 ps at FF (neighbours +7.8 ps), shift hold +9.2 ps at FF, core_clk insertion 488.9 to 525.7 ps with 36.8 ps of skew at SS, every lane's clock-to-data spread within -33.3 and +24.2 ps at SS, and 0% SLVT.
+The partition's own core_clk setup at SS falls from +56.1 to +52.8 ps on the new path from the first word to the IPv4 flag, and no lane-clock path changes.
+The scan shift simulations pass through the four chains of the changed partition, whose lengths are release 1.2's, and the 36 chains of the top, and the four-state check, the floorplan check and the comparison of the top's DEF with release 1.2's pass.
+All 43 of the project's checks on the four releases' layouts passed in run 22.
+In run 22 ``cap_lane``, ``dojran_cap``, ``cap_lane_eco1`` and ``cap_lane_eco2`` printed SIGNOFF PASS (27, 29, 29 and 29 checks); ``dojran_cap_eco2`` printed SIGNOFF OPEN (29 checks passed) on its two 'tool:' goals and ``dojran_cap_eco1`` SIGNOFF OPEN (28 checks passed) on its frozen check and goals, 'tool:' rows, as in run 21.
+Run 22 took 3 hours 18 minutes for the eight levels (runs index).
+
+For chip integration, the block's outline, pins and LEF view and the top's cells, wires, netlist and SPEF are those of release 1.2; the partition's GDS, netlist, SPEF, Liberty views and two implant rectangles of its LEF change, and so do the top's merged GDS and Liberty views (see the Integration document).
+
+The routed partition of release 1.3 is drawn in doc/cap_lane.png, with the cells of engineering changes 1, 2 and 3 in cyan, red and yellow-green; the top's picture is unchanged.
+
+Review of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change was reviewed before its layout with a bench of its own, ``tests/review_eco3``, written from the Interface and the change alone: every length at 20/22, 24/26 and 28/30 lane bytes and at each end of the transport ports behind eight leftovers, configuration packets that end inside their command, runts back to back at FIFO depths 4 to 6, and lane resets, core resets and lane clock stops between the packets.
+It found no fault in the change, and its 165 cases on the change pass.
+It found two older faults of the writer, which releases 1.0 to 1.3 share and which engineering change 3 does not touch; its 11 other cases fail on them (Design review, last two rows).
+
+* Moderate: a short packet that reaches the writer while both descriptor contexts are held, behind two packets that wait for their request point and flow response, is neither stored nor counted.
+* Serious: a flow response that loads 27 or more core edges after its request is credited to the lane's next packet when that packet's request leaves 27 or 28 cycles after the first (packets of 46 or 48 lane bytes back to back). The first packet's descriptor is never written and the lane then stores only every other packet until a reset. The top's flow table answers that late, up to 29 edges, when seven other lanes, a walker lookup and a scrubber clear meet in one bank (flow latency test).
+
+Both need a change to the writer with new flops (more descriptor contexts, or a queue of waiting contexts), which is larger than a gate-level change of the type decode, and neither was fixed before the layout of engineering change 3.
+
+Building and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds both levels of release 1.0 from a clean checkout to GDS and views, applies the patches of releases 1.1 to 1.3 to copies of the RTL, runs each release's ECO stages on the routed partition and top of the release before, and then runs the sign-off command on the eight levels beside the project's own checks of all four releases.
+The tops run in two chains, release 1.0 then 1.2 and release 1.1 then 1.3, each after its own partition, so at most two tops, about 13 GB each, run at once.
+``SIGNOFF_FLAGS=--record`` writes the run's figures into runs/signoff.csv.
+``make handoff-eco3`` collects release 1.3's routed databases and DEF, GDS, LEF, Liberty and SPEF per corner, netlists and constraints in build/handoff_eco3 with their SHA-256 sums; ``make handoff``, ``make handoff-eco1`` and ``make handoff-eco2`` do the same for the earlier releases.
+
+Open
+~~~~
+
+Every item below but the last five has a row in signoff/pending.
+
+* ``review_eco3``: the review bench of engineering change 3 fails 11 of its 176 cases on release 1.3's RTL, on the two writer faults above; they need a further engineering change.
+* ``stale_type_1v2``: release 1.2's RTL, which stays as released, fails the short-packet test in 1,326 of its 8,850 cases; release 1.3 passes it (``stale_type``).
+* ``dojran_cap_eco3:goals:cells_moved`` and ``dojran_cap_eco3:goals:nets_rerouted``: with release 1.2's top netlist as its start, the frozen check passes on ports, netlist, clock tree and logic, but a netlist gives it no figures for cells moved and nets rerouted, and a DEF start is refused because the top's DEF equals release 1.2's byte for byte. These are 'tool:' rows, and ``frozen-dojran_cap_eco3`` compares the two DEFs in their place and passes. ``dojran_cap_eco2`` and ``dojran_cap_eco1`` keep their 'tool:' rows of the same kind.
+* ``review_eco1``, ``count_restart_1v1`` and ``count_reset_1v0``: expected failures on the released RTL of releases 1.1 and 1.0.
+* ``front_depth3``: at ``FIFO_DEPTH`` 3, a depth the design does not use, back-to-back 2-byte runts lose 4 entries in the front test.
+* Two minor findings of the review of engineering change 2 lie outside the Interface's rules, which now state them (Design review): a lane clock that starts only after ``core_rst_n`` has risen, with ``lane_rst_n`` low, and an access sampled while ``core_rst_n`` is low.
+* Mutants that survive at the default seed are listed in the Verification document; release 1.3's partition leaves the same two parser mutants alive as release 1.2's, now numbered 94 and 97.
+* The top's IR drop is read with ideal supplies on its M9 pins, as the sign-off command does by default; the chip's bumps are not modelled.
+* The SRAM timing and power figures rest on typical-only views and the limits' power estimates, so they are estimates.
+* Release 1.1's partition sign-off simulates its netlists with the count bench alone, as released.
+
 Release 1.2
 -----------
 

@@ -202,6 +202,7 @@ The shift simulations are the assertion behind that cut: they shift random patte
 In release 1.2's partition configuration, the extended traffic bench leaves mutants 94 and 96 alive, both in the parser: 94 (``item_sop`` losing its value while ``word_valid`` is low) changes ``item_sop`` only in cycles where every reader is qualified by ``item_valid`` low, and 96 (``item_word`` stuck at one) adds tuple writes only at mark-only entries, whose positions the newest packet's next word rewrites before its flow or hash is used.
 With the bench of run 19, which sent no configuration packets and never raised ``scan_mode``, mutants 1, 13, 19, 25, 91, 93, 94, 96 and 97 survived; the extension catches the other seven.
 In runs 20 and 21, the first full sign-offs on the extended bench, the command's mutants check caught 30 of 30 mutants and 18 of 20 in control logic, and its coverage check read 97.5% of lines and 97.1% of branches.
+Release 1.3's partition configuration, whose bench adds ``short_packets``, leaves the same two parser mutants alive in run 22, numbered 94 and 97 there (``item_word`` at line 139 of the patched parser), with 30 of 30 and 18 of 20 caught and the same coverage.
 
 Mutation testing of the RTL of releases 1.0 and 1.1 (CI sign-off subset run on the RTL of the lane-reset fix) leaves these mutants alive at the default seed, none of which a port shows in zero-delay simulation:
 
