@@ -307,7 +307,7 @@ The repository holds no release tags.
      - 7107f3c
      - 21
    * - 1.3
-     - RELEASE_COMMIT
+     - the commit that brings the README to run 22
      - 1160297
      - 22
 
