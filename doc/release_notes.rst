@@ -6,7 +6,7 @@ Release 1.3
 
 Release 1.3 of Dojran-CAP is release 1.2 with engineering change 3, made on the routed databases of release 1.2 as a third chip-level ECO (Specification, section Engineering change 3).
 The three engineering changes are patches in eco/ on the RTL of release 1.0, each laid out as an ECO stage on the routed databases of the release before, and the RTL and the first two patches are frozen and locked.
-It is the commit that brings these notes and the README to run 22; its design files are those of commit 1160297, on which run 22, ``make signoff`` on a clean checkout, built all four releases and signed them off, at most two tops at once.
+It is commit 6b918f2, which brings these notes and the README to run 22; its design files are those of commit 1160297, on which run 22, ``make signoff`` on a clean checkout, built all four releases and signed them off, at most two tops at once.
 The commits after 1160297 add run 22's figures, excerpts, picture and records, the flow latency test, and the partition's ECO 2 constraints in release 1.3's hand-off; none changes the RTL, the patches, the stage scripts, the constraints or the sign-off configurations.
 The repository holds no release tags.
 

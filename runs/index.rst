@@ -307,7 +307,7 @@ The repository holds no release tags.
      - 7107f3c
      - 21
    * - 1.3
-     - the commit that brings the README to run 22
+     - 6b918f2
      - 1160297
      - 22
 
