@@ -47,7 +47,7 @@ unit_logs = build/ci/unit
 unit_gates = fifo front front_depth3 model lane lane_early_cut walker export flow_table \
 	count_reset count_reset_core count_reset_1v0 review_eco1 \
 	count_restart count_restart_1v1 traffic_resets traffic_clock_stops traffic_count_wrap traffic_runt_after_config review_eco2 \
-	stale_type stale_type_1v2 traffic_short_packets review_eco3 flow_latency
+	stale_type stale_type_1v2 traffic_short_packets review_eco3 flow_latency discard_exact
 
 unit: $(ci_rtl)
 	rm -rf $(unit_logs)
@@ -57,6 +57,7 @@ unit: $(ci_rtl)
 		$(gate) review_eco2 bash tests/review_eco2/run.sh; \
 		$(gate) review_eco1 bash tests/review_eco1/run.sh; \
 		$(gate) flow_latency bash tests/flow_latency/run.sh; \
+		$(gate) discard_exact env RTL_DIR=build/eco3/rtl PLATFORM_DIR=$(PLATFORM_DIR) bash tests/bench/run.sh discard_exact; \
 	} & { \
 		$(gate) review_eco3 bash tests/review_eco3/run.sh; \
 		$(gate) fifo bash tests/fifo/run.sh; \

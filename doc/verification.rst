@@ -214,6 +214,16 @@ Mutation testing of the RTL of releases 1.0 and 1.1 (CI sign-off subset run on t
 * top 98, the reset of a lane's drop accumulator, which starts at zero in two-state simulation either way and would show only as an unknown in a four-state run of the same case;
 * top 109, the gearbox's ``storing`` reset, which after a FIFO reset sends one stray end or the rest of a cut packet without a start, dropped by the core side because no descriptor context is open.
 
+The top configurations of releases 1.1 to 1.3 leave top mutant 103 alive, which holds the discard condition at one for lane 6's Gray-coded discard count (``discard_gray`` in the lane front end) and leaves its binary count alone.
+The count that crosses to ``core_clk`` then stands one above the lane side's own count whenever the lane clock side is out of reset.
+At power-up that step reaches the registers while the core reset still holds them, so the mutant shows only after a lane reset of lane 6, as one count too many in that lane's ``PKT_DISCARDED`` for each reset since the last core reset.
+None of the listed runs reads that register exactly after a lane reset of lane 6.
+The ``mixed`` run does so only on lane 0 and on lane ``seed`` mod 8, and on a copy of release 1.3's RTL with the mutant it fails at ``+seed=6`` and passes at ``+seed=1``.
+The run ``+test=discard_exact`` reads ``PKT_DISCARDED`` of every lane exactly, through the next lane, at power-up, after a lane reset of every lane with no discard, after one with three runts sent while ``lane_rst_n`` is low (discarded and not counted), after five to eight runts per lane in a core reset's sweep, and after two more lane resets on top of those counts, the second again with runts inside it.
+It passes on the RTL of releases 1.0 and 1.3.
+On the mutated copy it fails at each of the four reads that follow a lane reset, on lane 6 alone, reading 1 and 2 where 0 is expected and, at the default seed, 9 and 10 where 8 is.
+``make test`` runs it on release 1.3's RTL (gate ``discard_exact``), but the sign-off configurations' bench lists, fixed at release 1.3's run, do not hold it yet, so the sign-off's mutant check still counts mutant 103 as alive.
+
 In release 1.0 the drop and discard counts reach the registers as steps of one of a Gray-coded count that each lane reset restarts, so a lane reset at 15 drops or 65,535 discards adds one count too many; release 1.1 holds the registers' counting through the restart (Specification, section Engineering change 1).
 The partition's release 1.1 sign-off simulates its netlists with the count bench only, so the gate-level runs see runts, resets and scan-clock discards, not full packet traffic.
 The round-robin order of one flow bank is not checked, because requests reach the bank with one core cycle of uncertainty and the Interface document fixes no order for same-bucket requests that close.

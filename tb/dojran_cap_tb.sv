@@ -2427,6 +2427,76 @@ module dojran_cap_tb;
     if (w.number != 1 || w.reason != 4) model.fail($sformatf("first trigger after the second core reset: number %0d, reason %0d", w.number, w.reason));
   endtask
 
+  // discard counts of every lane read through its neighbour
+  task automatic discards_exact(int expected[LANES], string when);
+    Access reads[LANES];
+    model.counters_read = 1;
+    for (int lane = 0; lane < LANES; lane++) reads[lane] = model.config_read((lane + 1) % LANES, 16'(256 * lane + 'h08));
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_access(reads[lane], 3000.0);
+      if (reads[lane].responded && reads[lane].read_data != expected[lane])
+        model.fail($sformatf("PKT_DISCARDED of lane %0d read %0d %s, expected exactly %0d", lane, reads[lane].read_data, when, expected[lane]));
+    end
+  endtask
+
+  // The runts start ten lane cycles after lane_rst_n falls and end ten before it rises, well inside the
+  // window in which a discard is not counted.
+  task automatic reset_all_lanes(int runts);
+    for (int lane = 0; lane < LANES; lane++) lane_reset_assert(lane);
+    #20;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < runts; k++) begin
+        Spec s = model.plain_spec(20);
+        s.shape = SHAPE_RUNT;
+        model.send_now(model.build_packet(lane, s));
+      end
+    wait_lanes_idle(2000.0);
+    #20;
+    for (int lane = 0; lane < LANES; lane++) lane_reset_release(lane);
+    #SETTLE_NS;
+  endtask
+
+  task automatic run_discard_exact();
+    int expected[LANES];
+    Walk w;
+    model.ready_mode = READY_HIGH;
+
+    // power-up, then lane resets without discards
+    foreach (expected[lane]) expected[lane] = 0;
+    #SETTLE_NS;
+    discards_exact(expected, "after power-up");
+    reset_all_lanes(0);
+    discards_exact(expected, "after a lane reset with no discard");
+    reset_all_lanes(3);
+    discards_exact(expected, "after a lane reset with runts inside it");
+
+    // counted discards in a core reset's sweep, then lane resets on top of them
+    core_reset_assert();
+    #60;
+    core_reset_release();
+    #70;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected[lane] = 5 + (lane + seed) % 4;
+      for (int k = 0; k < expected[lane]; k++) begin
+        Spec s = model.plain_spec(20);
+        s.shape = SHAPE_RUNT;
+        model.send_now(model.build_packet(lane, s));
+      end
+    end
+    wait_ready();
+    wait_lanes_idle(2000.0);
+    #SETTLE_NS;
+    discards_exact(expected, "after runts in the sweep");
+    reset_all_lanes(0);
+    discards_exact(expected, "after runts in the sweep and a lane reset");
+    reset_all_lanes(2);
+    discards_exact(expected, "after runts in the sweep and a lane reset with runts inside it");
+
+    w = model.trigger_flow(model.new_flow(1'b0, 1'b1));
+    wait_walk(w, 2000.0);
+    if (w.reason != 4) model.fail($sformatf("trigger on an unused flow ended with reason %0d", w.reason));
+  endtask
+
   // every other trial sends one more packet first, so the short packet takes each descriptor context in turn
   Packet request_trials[$];
   Flow request_trial_flows[$];
@@ -3212,6 +3282,7 @@ module dojran_cap_tb;
       "backpressure": run_backpressure();
       "lap": run_lap();
       "core_reset": run_core_reset();
+      "discard_exact": run_discard_exact();
       "lane_reset": begin
         run_lane_reset();
         run_early_cut();
