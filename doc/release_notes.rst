@@ -7,7 +7,8 @@ Release 1.3
 Release 1.3 of Dojran-CAP is release 1.2 with engineering change 3, made on the routed databases of release 1.2 as a third chip-level ECO (Specification, section Engineering change 3).
 The three engineering changes are patches in eco/ on the RTL of release 1.0, each laid out as an ECO stage on the routed databases of the release before, and the RTL and the first two patches are frozen and locked.
 It is commit 6b918f2, which brings these notes and the README to run 22; its design files are those of commit 1160297, on which run 22, ``make signoff`` on a clean checkout, built all four releases and signed them off, at most two tops at once.
-The commits after 1160297 add run 22's figures, excerpts, picture and records, the flow latency test, and the partition's ECO 2 constraints in release 1.3's hand-off; none changes the RTL, the patches, the stage scripts, the constraints or the sign-off configurations.
+The commits after 1160297 add run 22's figures, excerpts, picture and records, the flow latency test, and the partition's ECO 2 constraints in release 1.3's hand-off; none changes the RTL, the patches, the stage scripts or the constraints.
+After the release commit the top bench gains the run ``discard_exact``, which catches a surviving top mutant, and ``dojran_cap_eco3``'s sign-off configuration lists it among its extra bench runs (Verification document); the rest of that configuration and the other seven are those of run 22.
 The repository holds no release tags.
 
 Fixed
@@ -78,7 +79,7 @@ Every item below but the last five has a row in signoff/pending.
 * ``review_eco1``, ``count_restart_1v1`` and ``count_reset_1v0``: expected failures on the released RTL of releases 1.1 and 1.0.
 * ``front_depth3``: at ``FIFO_DEPTH`` 3, a depth the design does not use, back-to-back 2-byte runts lose 4 entries in the front test.
 * Two minor findings of the review of engineering change 2 lie outside the Interface's rules, which now state them (Design review): a lane clock that starts only after ``core_rst_n`` has risen, with ``lane_rst_n`` low, and an access sampled while ``core_rst_n`` is low.
-* Mutants that survive at the default seed are listed in the Verification document; release 1.3's partition leaves the same two parser mutants alive as release 1.2's, now numbered 94 and 97.
+* Mutants that survive at the default seed are listed in the Verification document; release 1.3's partition leaves the same two parser mutants alive as release 1.2's, now numbered 94 and 97, and its top those of release 1.2's but mutant 103, which the bench run ``discard_exact`` now catches.
 * The top's IR drop is read with ideal supplies on its M9 pins, as the sign-off command does by default; the chip's bumps are not modelled.
 * The SRAM timing and power figures rest on typical-only views and the limits' power estimates, so they are estimates.
 * Release 1.1's partition sign-off simulates its netlists with the count bench alone, as released.

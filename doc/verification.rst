@@ -222,7 +222,9 @@ The ``mixed`` run does so only on lane 0 and on lane ``seed`` mod 8, and on a co
 The run ``+test=discard_exact`` reads ``PKT_DISCARDED`` of every lane exactly, through the next lane, at power-up, after a lane reset of every lane with no discard, after one with three runts sent while ``lane_rst_n`` is low (discarded and not counted), after five to eight runts per lane in a core reset's sweep, and after two more lane resets on top of those counts, the second again with runts inside it.
 It passes on the RTL of releases 1.0 and 1.3.
 On the mutated copy it fails at each of the four reads that follow a lane reset, on lane 6 alone, reading 1 and 2 where 0 is expected and, at the default seed, 9 and 10 where 8 is.
-``make test`` runs it on release 1.3's RTL (gate ``discard_exact``), but the sign-off configurations' bench lists, fixed at release 1.3's run, do not hold it yet, so the sign-off's mutant check still counts mutant 103 as alive.
+``make test`` runs it on release 1.3's RTL (gate ``discard_exact``), and ``dojran_cap_eco3``'s sign-off configuration lists it among its extra bench runs since run 22.
+The sign-off command's bench, coverage and mutant checks of that configuration with it (``--only lock,design,bench,coverage,mutants``, a development run after run 22) caught 27 of 30 mutants and 18 of 20 in control logic, mutant 103 among them, where run 22 caught 17 of 20; coverage stayed at 99.2% of lines and 99.1% of branches.
+The configurations of releases 1.0 to 1.2 stay as released.
 
 In release 1.0 the drop and discard counts reach the registers as steps of one of a Gray-coded count that each lane reset restarts, so a lane reset at 15 drops or 65,535 discards adds one count too many; release 1.1 holds the registers' counting through the restart (Specification, section Engineering change 1).
 The partition's release 1.1 sign-off simulates its netlists with the count bench only, so the gate-level runs see runts, resets and scan-clock discards, not full packet traffic.
