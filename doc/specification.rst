@@ -489,7 +489,7 @@ The targets follow from the change's own estimate, and the nets target from its 
      - the change's own nets are 24 (the eleven new outputs, five byte-count bits, the two first-word flags, three decoded tags and the three flags' former inputs); the first layout run measured 26, because the router moved the wires of two neighbouring nets, without changing their connections, to reach the pins of the IPv4 and IPv6 flags' gates
    * - top cells added, moved, nets rerouted
      - 0
-     - the partition keeps its outline, pins and abstract, so the top's own cells and wires stay as in release 1.2 and only its partition views change
+     - the partition keeps its outline, pins and routing obstructions (its abstract differs only in two implant rectangles), so the top's own cells and wires stay as in release 1.2 and only its partition views change
 
 The change lengthens the paths from the first word to the three flags by one gate.
 On the first layout the worst core-clock setup slack inside the partition at SS fell from 56.1 ps to 52.8 ps, on the path from ``word_data`` through the tag and type compares to the IPv4 flag, and no lane-clock path changed.
