@@ -85,8 +85,8 @@ unit: $(ci_rtl)
 	wait
 	@sh scripts/ci_summary.sh $(unit_logs) $(unit_gates)
 
-# Two chains of sign-off runs side by side on seven cores in all: the top's run, the longest, on five and
-# the ECO partitions after it, the partition's run on two and the ECO tops after it.
+# Two chains of sign-off runs side by side: the top's run, the longest, on five cores and the ECO partitions
+# after it, the partition's run on two and the ECO tops after it on four, since the unit gates have ended by then.
 signoff_ci_logs = build/ci/signoff-ci
 signoff_ci_levels = cap_lane dojran_cap cap_lane_eco1 dojran_cap_eco1 cap_lane_eco2 dojran_cap_eco2 cap_lane_eco3 dojran_cap_eco3
 function_checks = lock,design,bench,coverage,mutants
@@ -104,9 +104,9 @@ signoff-ci: $(ci_rtl)
 		$(call signoff_ci,cap_lane_eco3,$(bench_checks),5); \
 	} & { \
 		$(call signoff_ci,cap_lane,$(function_checks),2); \
-		$(call signoff_ci,dojran_cap_eco1,$(bench_checks),2); \
-		$(call signoff_ci,dojran_cap_eco2,$(bench_checks),2); \
-		$(call signoff_ci,dojran_cap_eco3,$(bench_checks),2); \
+		$(call signoff_ci,dojran_cap_eco1,$(bench_checks),4); \
+		$(call signoff_ci,dojran_cap_eco2,$(bench_checks),4); \
+		$(call signoff_ci,dojran_cap_eco3,$(bench_checks),4); \
 	} & \
 	wait
 	@sh scripts/ci_summary.sh $(signoff_ci_logs) $(signoff_ci_levels)
