@@ -325,6 +325,10 @@ The partitions' sign-offs took 13 to 25 minutes each, and the tops ran in two ch
 Releases 1.1 and 1.0 started side by side after 30 and 39 minutes and took 89 and 84 minutes, then releases 1.3 and 1.2 after 1 hour 59 minutes and 2 hours 2 minutes, taking 76 and 75 minutes.
 The project's own checks ran beside the first two tops and ended 1 hour 59 minutes after the start, and the run ended 3 hours 18 minutes after its start (3:17:51 wall clock).
 
+After run 22 the top bench gained the run ``discard_exact`` and ``dojran_cap_eco3``'s configuration lists it.
+The sign-off command, run on that configuration in the working tree on the layouts that equal run 22's, took 63 minutes at six jobs, passed 29 checks and caught 18 of 20 control mutants, and left open only the two 'tool:' goals.
+Its levels check failed at first, because the working tree's partition report came from a development run made before the partition's goals were settled; the partition's sign-off, run again there, printed SIGNOFF PASS with 30 checks (its record check matching run 22's figures), and the top's levels check then passed.
+
 .. _FIFO depth: fifo_depth.rst
 .. _First placement: first_placement.rst
 .. _Top timing in the RTL: top_timing.rst
