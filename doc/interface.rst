@@ -202,7 +202,7 @@ The five-tuple is 296 bits:
 The flow hash is CRC-32C (Castagnoli polynomial 0x1EDC6F41, reflected input and output, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over the 37 bytes of the tuple, taken most significant byte first: tuple[295:288] is the first byte.
 The check value of the ASCII string ``123456789`` under these parameters is 0xE3069283.
 
-The flow table uses hash bits [2:0] to choose a bank, [10:3] as the bucket address in it, and [27:11] as the tag.
+The flow table uses hash bits [2:0] to choose a bank, [10:3] as the bucket address in it, and [26:11] as the tag.
 
 Export records
 --------------
@@ -302,6 +302,7 @@ The port holds up to two triggers (a skid buffer), and ``trig_ready`` comes from
 One trigger is walked at a time, in the order of arrival.
 The walker looks up the bucket of ``trig_hash``.
 If it holds a valid head with a matching tag, the walker follows back-pointers from that packet to older ones.
+Packets of one flow are chained in the order in which their first half-words reached the lane pins, on one lane or across lanes, when those half-words are at least 1 ns apart; two packets of different lanes that start closer than that are chained in either order.
 A link is dropped when its lane's write pointer has lapped it, when the descriptor's own lane, address, lap or hash differs from the link and the trigger, or at the configured packet limit.
 A link that names a lane's open packet (see below) is passed in one cycle by that packet's back-pointer, with no bank read and no export.
 An aborted descriptor is not exported, but its back-pointer is followed.
@@ -498,13 +499,13 @@ Ordering on shared resources
      - never meet: bank b is read only in cycles of phase b and written only in cycles of phase 1 - b
    * - flow bank
      - two lane requests for one bank in one cycle
-     - round-robin over the eight lanes and the walker, with the scrubber in cycles that none of them asks for; each lane request is an atomic read-modify-write, and the later one returns the earlier one's head as its back-pointer
+     - lane requests in order of arrival at the flow table, in lane order within one cycle; the walker and the scrubber, alternately, only in cycles that no lane request waits for; each lane request is an atomic read-modify-write, and the later one returns the earlier one's head as its back-pointer
    * - flow bucket
      - a lane's head update and a trigger lookup
      - the lookup sees the bucket either before or after the update; if after, the new head is an open packet and is passed by its back-pointer
    * - flow bucket
      - the scrubber and a lane update
-     - the arbiter serializes them; the scrubber clears a bucket only if it is still one lap or more behind when it writes
+     - the arbiter serializes them; a lane's head write to the bucket between the scrubber's read and its clear cancels the clear, so the scrubber clears a bucket only if it is still one lap or more behind when it writes
    * - sub-ring word
      - the walker's read and the lane's overwrite
      - the read is checked against the write pointer after it; if lapped, a descriptor ends the walk and a data word leaves with ``exp_tkeep`` low
@@ -598,8 +599,7 @@ The ``core_rst_n`` pin of the partition is a synchronous reset in the ``core_clk
      - 8
      - chain 0 lane clock rising edge, chain 1 lane clock falling edge, chains 2 and 3 core clock
 
-A lane has at most one flow request outstanding.
 Without contention, the lane's ``flow_rsp`` register loads five edges after its ``flow_req`` register, six stages in all against the six allowed.
-Requests of other lanes waiting for the same bank delay it by up to three cycles each, a walker lookup by one and a scrubber clear by two, so the response can load up to 29 edges after the request.
-Requests of one lane can leave as little as 27 core cycles apart (packets of 46 lane bytes back to back), and a response that loads 27 or more edges after its request is credited to the lane's next packet, an open fault of releases 1.0 to 1.3 (Design review).
+Requests of other lanes that reached the same bank earlier delay it by three cycles each, so the response loads at most 26 edges after the request; walker lookups and scrubber clears never delay it.
+Requests of one lane leave at least 27 core cycles apart (packets of 46 lane bytes back to back), so a lane has at most one flow request outstanding.
 The request of every packet leaves exactly 24 lane cycles after the packet's first half-word at the pins, plus a fixed latency, whatever its length.

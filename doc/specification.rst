@@ -45,8 +45,11 @@ Sizes and rates
      - 68 lane bytes, 17 lane cycles
      - 8-byte lane header and a 60-byte frame
    * - flow requests
-     - at most one per lane every 36 ns (38 core cycles)
-     - shortest packet and one idle lane cycle
+     - at most one per lane every 26 ns (27.6 core cycles)
+     - the shortest packet with a flow (46 lane bytes, 12 lane cycles) and one idle lane cycle
+   * - flow requests, well-formed traffic
+     - at most one per lane every 36 ns (38.3 core cycles)
+     - the shortest well-formed packet and one idle lane cycle
    * - flow table
      - 2,048 buckets of 32 bits
      - eight 256 x 32 banks
@@ -91,6 +94,17 @@ A run of runts therefore needs four entries, and ``FIFO_DEPTH`` 3 drops entries 
 Even a reader that pops in the cycle an entry appears would need four entries at most phases, so no FIFO of this structure holds that input at depth 3, and 4 is the least depth that holds every input.
 Well-formed traffic writes at most four entries in 17 lane cycles (a 68-byte packet has three words and a mark) and needs two.
 An entry that meets a full FIFO is dropped and counted, and the count reaches ``LANE_STATUS`` through a Gray-coded counter like the discard count.
+
+Count restarts
+~~~~~~~~~~~~~~
+
+The lane clock side keeps its discard and drop counts as Gray codes, the core side copies them through two-flop synchronizers, and the lane registers add every step of one.
+A lane reset restarts the counts at zero, and that clear must not read as a step.
+The lane side raises a restart flag, its lane reset taken one lane edge late, and clears its counts only while that flag is already high, and the flag falls one lane edge after the last clear.
+The core side takes the flag through a two-flop synchronizer and, two core cycles later to match the copies' own two registers, holds the registers' step counting while it is high.
+A step of a count comes at least one lane cycle (2.13 core cycles) before the flag rises or two lane cycles after it falls, and each crossing bit arrives two or three core cycles after it changes, so every step of a restart falls inside the hold and every other step outside it, wherever the lane clock stops.
+Neither the pin nor the FIFO's acknowledge serves for the hold, because neither shows when the lane clock ran.
+The core side's copies of the counts and the hold take no core reset, so that a copy restarted at zero does not read as a step and the hold stays in step with the copies across a core reset.
 Above four entries ``FIFO_DEPTH`` is an area setting, not a throughput one, and it is set after the first synthesis to bring the partition nearest its planned 22,000 cells.
 
 Core clock side
@@ -99,6 +113,9 @@ Core clock side
 The parser takes every entry in the cycle after it appears and reads the lane header and the first three words.
 It finds zero to two VLAN tags, IPv4 with options or IPv6 with its fixed header, and the TCP or UDP ports, and forms the five-tuple.
 Configuration packets go to the configuration decoder and are not stored.
+The gearbox never clears its packing register at a packet's start, so a first word shorter than 32 bytes still holds an earlier packet's bytes beyond its byte count.
+Each type field therefore counts only when the first word reaches its end (22, 26 or 30 lane bytes behind zero, one or two tags), and the configuration, IPv4 and IPv6 flags are zero otherwise.
+The tags need no such qualifier, because a tag read from stale bytes selects a type field beyond the byte count, and the other fields of the first word are used only for packets long enough to hold them.
 
 The flow hash is CRC-32C over the five-tuple, computed in pipeline stages of XOR trees.
 
@@ -107,13 +124,14 @@ At a stored packet's first word it reserves the descriptor word, and each data w
 The flow request leaves a fixed number of core cycles after the request mark leaves the FIFO.
 Every request therefore leaves 24 lane cycles after its packet's start at the pins, plus a fixed latency, whatever the packet's length, and lanes order their requests as the MAC ordered the packets, to within the synchronizer's uncertainty of one core cycle.
 The descriptor word is written once, when both the packet's end and its back-pointer are in, with every field.
-The writer holds two descriptor contexts, because a short packet's back-pointer can return after the next packet has started, and a new packet takes whichever context is free.
+The writer holds four descriptor contexts, because a packet's back-pointer can return after later packets have started, and a new packet takes any free context (see Writer contexts and open packets).
 A packet too short to carry a transport header (under 46 lane bytes) is settled at its end and frees its context at once.
 The parser keeps a waiting packet's flow decision until that packet's own request mark, so a runt that starts and ends before the previous packet's mark cannot take its place.
 Once a request has left, the descriptor is always written, as aborted if the packet was cut short.
 
 The configuration decoder turns each configuration packet into one register access and forwards it to the top over ``cfg_``, because the MAC chooses the lane and any lane's packet may address any register.
 The top reaches each lane's own registers over ``reg_``, and the lane answers every access two cycles after it arrives.
+The access flag takes the ``core_rst_n`` pin rather than the registers' own copy of it, so an access in the first cycle after ``core_rst_n`` rises is answered.
 
 Every partition port is registered inside the partition on both sides, except clocks, resets and scan, so that the top can time its paths against flops at the partition's edge.
 
@@ -135,34 +153,48 @@ Flow table
 ~~~~~~~~~~
 
 The flow table holds 2,048 buckets in eight 256 x 32 banks, interleaved by hash bits [2:0].
-A bucket holds valid, a 17-bit hash tag, the lane, the word address and the two low bits of the lap.
+A bucket holds valid, a 16-bit hash tag (hash bits [26:11]), the lane, the word address and the three low bits of the lap.
 A lane request is an atomic read-modify-write.
 The old head is returned as the back-pointer if it is valid with a matching tag, else a null link, and the new head is written two edges after the read.
 The bank takes no other access between the read and the write, so a later request for the same bucket always sees the earlier one's head.
-Each bank has its own round-robin arbiter over the eight lanes, the walker and the scrubber.
+
+Each bank serves lane requests in the order in which they reach the flow table's request registers, and requests that arrive in one cycle in lane order, lowest first.
+An 8 x 8 age matrix over the lanes' pending requests gives the order, since a lane has at most one request pending.
+Same-flow packets on two lanes whose first half-words reach the pins at least one core cycle apart are therefore linked in pin order, whatever other lanes wait for the bank.
+A round-robin pointer, as in release 1.3, could serve a later request of lane 3 before an earlier one of lane 5 while lanes 0 to 2 waited, which exported the chain out of order.
+
+A walker lookup takes a bank cycle only when no lane request waits for that bank, and its read does not hold the bank in the next cycle.
+The scrubber takes the same leftover cycles, alternating with the walker.
+Neither therefore delays a lane request.
 
 After a core reset a sweep clears every bucket in 256 cycles.
 Until it ends, ``trig_ready`` and ``flow_ready`` stay low and the lanes discard whole packets.
 
-The scrubber uses bank cycles that no request takes.
-It clears every bucket whose link is one lap or more behind its lane's write pointer.
-A lane request holds its bank for three cycles (read, compare, write), so with eight lanes sending their shortest packets to one bank 24 cycles in 38 are busy, and a pass over the 256 buckets of a bank takes about 1,400 cycles (1.3 us).
-A bucket that the walker reads is therefore less than 1 lap and 1.3 us behind its lane, well inside the four laps that two lap bits tell apart, so the expansion of the short lap is exact.
+The scrubber clears every bucket whose link is one lap or more behind its lane's write pointer.
+It reads one bucket at a time, and when the link is stale it writes zero to that bucket in a later leftover cycle, in one write without a second read.
+A lane's head write to the same bucket between the scan read and the clear cancels the clear, and the bucket is scanned again.
 
 Lap counts
 ~~~~~~~~~~
 
 Write pointers, descriptors, open-packet entries and the walker carry the full 48-bit lap.
-At 8.2 us per lap it wraps after about 73 years, so an old position can never look fresh however long export is held off or a link is kept in a descriptor.
-Only the flow bucket keeps two lap bits, which the scrubbing above makes unambiguous, and a bucket's lap is expanded on read to the largest lap not above the lane's write-pointer lap with the same two low bits.
+At 8.2 us per lap at full rate it wraps after about 73 years, so an old position can never look fresh however long export is held off or a link is kept in a descriptor.
+Only the flow bucket keeps three lap bits, and a bucket's lap is expanded on read to the largest lap not above the lane's write-pointer lap with the same three low bits.
+The expansion is exact while the scrubber clears every link before its lane has written eight laps past it, which the following worst case shows with a margin of 1.8 us.
+
+The fastest lap comes from back-to-back 2-byte runts, one every two lane cycles, each taking a descriptor and one data word, so a lane laps its 512 positions in 1.02 us.
+A link that such a lane has left behind becomes stale one lap after it was written and would alias eight laps after, so the scrubber has at least six laps, 6.1 us, to reach it.
+The slowest scrub pass has the seven other lanes sending 46-byte flow packets into the same bank, which hold it for 21 of every 27 cycles, and a walker lookup in every cycle that the lanes leave, so the scrubber gets half of the remaining six, three cycles in 27.
+With every one of the bank's 256 buckets stale, a pass takes 256 scan reads and 256 clears, 512 cycles, or 4,608 core cycles (4.3 us).
+Two lap bits, as in release 1.3, allowed only two laps (2.0 us) between stale and alias, which this pass exceeds.
 
 Open packets
 ~~~~~~~~~~~~
 
-The new head of a flow is written to the flow table two or three cycles before its descriptor can reach its bank, because the descriptor waits for the packet's end and its own back-pointer.
-For each lane the top keeps the link, hash and back-pointer of the packet whose head is in the flow table but whose descriptor is not yet written, taken from the flow response as it passes.
-The entry is cleared when that descriptor write is sampled by its bank.
-A lane has at most one such packet, because its next request leaves at least 24 lane cycles after the next packet's start, after the previous descriptor has been written.
+The new head of a flow is written to the flow table several cycles before its descriptor can reach its bank, because the descriptor waits for the packet's end and its own back-pointer.
+For each lane the top keeps two open-packet entries, each with the link, hash and back-pointer of a packet whose head is in the flow table but whose descriptor is not yet written, taken from the flow response as it passes.
+An entry is cleared when that descriptor's write is sampled by the column, and the walker compares a link with both entries of its lane.
+Two entries are enough, and one is not (see Writer contexts and open packets).
 
 Trigger port and walker
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,6 +252,68 @@ The lap expansion took a stage of its own after placement showed the bank read, 
 A 1,500-byte packet's record is 49 words, so one phase wait per hop at most costs 2% of the export rate.
 Short records pay more: a 68-byte packet's record is four words (descriptor and three data words), so a hop of four or five cycles limits a chain of such packets to four words in five cycles, and the one-word-per-cycle export rate holds for records of about five words and more.
 The hop and flow-response cycle counts rest on the banks' typical-only Liberty views, so they are estimates until the SRAMs have corner views.
+
+Writer contexts and open packets
+--------------------------------
+
+The writer's contexts, the order of flow responses and the top's open-packet entries follow from the flow table's worst response, the shortest spacings that the lane pins allow and the time a context is held.
+Times are in core cycles from the packet's first half-word at the pins, and a lane cycle is 2.125 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - flow response, no contention
+     - 5 edges
+     - lane ``flow_req`` register to lane ``flow_rsp`` register (Cycle budgets)
+   * - flow response, worst
+     - 26 edges
+     - seven other lanes' requests ahead in the bank, 3 cycles each; the walker and the scrubber take only cycles that no lane request waits for
+   * - packet starts, one lane
+     - 2 lane cycles (4.25) for 2-byte runts, 13 (27.6) for 46-byte packets, 18 (38.3) for 68-byte packets
+     - a packet starts on a rising-edge half-word and packets are separated by one whole lane cycle with the frame low
+   * - flow requests, one lane
+     - at least 27 cycles apart
+     - a packet with a flow has at least 46 lane bytes, and each request leaves 24 lane cycles after its start plus a fixed latency, with one cycle of synchronizer uncertainty
+   * - first word at the writer
+     - 28 cycles for a packet of 32 lane bytes or more, about 13 for a 2-byte runt
+     - the word's last half-word, plus about 11 cycles through the gearbox, the FIFO and the parser
+   * - request at the lane's ``flow_req`` register
+     - 65 to 66 cycles
+     - 24 lane cycles plus the fixed latency; the traffic bench's ``short_packets`` run on release 1.3 printed "requests: 55, 65 to 66 core cycles after the packet's start"
+   * - context held, packet with a flow
+     - from 28 to at most 98 cycles
+     - response at most 26 edges after the request, taken by the writer one edge later and written in the next cycle, after at most four cycles of waiting for a data word of the next packet or for the bank phase
+   * - open-packet entry held
+     - 4 to 8 edges after the top's response register
+     - lane ``flow_rsp`` register, writer's response, ring write register, column sample, and the same four cycles of waiting
+
+A packet with a flow holds its context from its first word until its descriptor is written, at most 70 cycles, and such packets start at least 27.6 cycles apart, so three of them can hold contexts at once.
+A fourth packet with a flow, starting 82.9 cycles after the first, takes its first word at 110.9, after the first has freed its context.
+A runt in its place takes its first word at about 96, up to two cycles before the first packet's context can be free.
+The writer therefore holds four contexts, enough for three 46-byte packets 13 lane cycles apart and a runt behind them.
+A runt is settled at its end and frees its context within four cycles of its word, before the next runt's word arrives 4.25 cycles later.
+Packets without a flow are settled at their end or at their request point, which is earlier.
+Well-formed traffic needs two contexts: a 68-byte packet's context is free at 98, and the packet two behind it takes its first word at 104.5.
+No pin sequence leaves a packet without a context, so the writer builds no path for one, and simulation asserts it.
+The chain model and the lane's directed spacing test check the count (Verification document).
+
+Decisions and flow requests leave in packet order.
+A lane's response comes at most 26 edges after its request and its next request at least 27 cycles after, so a lane never has two requests outstanding, and the response belongs to the context of the last request.
+The flow table's request register of the lane is also free by then, so the link that the response carries back to the open packets is the request's own.
+
+At the top, two responses of one lane come at least 6 cycles apart (27 cycles between requests, less 21 of waiting for the first), and an entry is held for up to 8 edges after its response, so a lane needs two open-packet entries.
+A third response comes at least 33 cycles after the first (54 less 21), when the first entry is free.
+Four entries per lane would have cost about 6,600 cells, against about 3,500 left under the top's size check.
+
+Release 1.3 answered after up to 29 edges, because a round-robin arbiter let the walker take a cycle and a scrubber clear, a read followed by a write, hold the bank for two more.
+Its lanes could then have two requests outstanding, and the writer's single response register credited the first response to the second packet.
+Revision 2.0 removes those three edges at the flow table, which costs an age matrix of 56 flops, a toggle between walker and scrubber, and no state in the lanes.
+Keeping the 29-edge response would instead have needed a queue of two waiting contexts in each writer and a second request and link register per lane at the flow table, about 700 more flops at the top.
+Shortening the response also fixes the cross-lane order, which needed the arbiter changed in any case.
+The margin is one cycle between the worst response and the next request, and it is exact, since every figure in it is a count of clock edges.
 
 Clocks
 ------
@@ -369,127 +463,11 @@ The partition is smaller than planned because its parser, hash and writer came o
 The top is larger than planned for three reasons: every flop of the kit's scan-ready set has only an inverted output, so about 11,000 inverters follow its 13,000 flops; the 48-bit laps that keep positions from aliasing widen the write-pointer copies, the open-packet entries, the walker's checks and the flow table's lap expansion; and the column registers, the export queue and the trigger buffer hold some 4,000 bits of data.
 Nothing was added to reach a size, and the floorplan is drawn for the measured sizes.
 
-Engineering change 1
---------------------
+Revision 2.0
+------------
 
-Release 1.1 changes the partition's count logic on the routed databases of release 1.0, without new synthesis or placement.
-The lane clock side keeps its discard and drop counts as Gray codes, the core side copies them through two-flop synchronizers, and the lane registers add every step of one.
-In release 1.0 a lane reset cleared the Gray counts, and a clear from 65,535 discards or 15 drops reads as a step, so the register gained one.
-A core reset cleared the core side's copies, and their return to a lane count of one read as a step as well.
+Releases 1.1 to 1.3 were engineering changes made on the routed databases of release 1.0: the count restart of the discard and drop counts (1.1 and 1.2), the ``reg_`` access in the first cycle after ``core_rst_n`` rises (1.2), and the type decode of a short first word (1.3).
+Revision 2.0 writes them into the units that they patched (see Count restarts and the parser paragraph of Core clock side), and adds the writer's four contexts, the flow table's arrival-order arbitration and single-write clears, three lap bits in the bucket and two open-packet entries per lane.
+It is synthesized and laid out at both levels from its RTL.
+The figures of the engineering changes' layouts are kept in the Release notes.
 
-In release 1.1 the lane clock side clears its counts only while its acknowledge is already high, which holds them in the first cycle of its reset, and its acknowledge falls one lane cycle after the last clear.
-The core side holds the registers' step counting while the acknowledge, taken two core cycles late to match the copies' own two registers, is high after a lane reset.
-A flag that the core side's copy of the lane reset sets, and a low acknowledge clears, keeps the acknowledge of the core side's own request from holding anything.
-A step of a count comes at least one lane cycle (2.13 core cycles) before the acknowledge rises, each crossing bit arrives two or three core cycles after it changes, and so every step of a restart falls inside the hold and every other step outside it.
-The core side's copies of the counts take no core reset.
-The three new registers are scan flops on the partition's core-clock chain 3, which grows from 1,191 to 1,194 flops.
-
-The change is made as an ECO stage on the routed partition, whose targets follow from the logic:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - target
-     - reason
-   * - cells added
-     - at most 16
-     - three registers, four gates for their next states, an inverter and two gates that hold the step flags, two gates for the lane side's clear under the acknowledge, two gates that keep the reset cycle's events out of the counts, and a tie-high and a tie-low cell in place of the copies' reset
-   * - cells moved
-     - 0
-     - the partition has gone to chip integration, so every cell of release 1.0 keeps its place, and the new cells take gaps beside their loads
-   * - nets rerouted
-     - at most 40
-     - the change rewires 34 nets, and the router may move a few neighbours in the same routing cells
-   * - top cells added, moved, nets rerouted
-     - 0
-     - the partition keeps its outline, pins and abstract, so the top's own cells and wires stay as released and only its partition views change
-
-Engineering change 2
---------------------
-
-Release 1.2 changes the partition's count restart and its register port on the routed databases of release 1.1, again without new synthesis or placement.
-In release 1.1 the core side judged a restart from its own copy of ``lane_rst_n`` and from the acknowledge, and neither shows when the lane clock ran.
-With the lane clock stopped inside a lane reset and the pin released during the stop, the core side ended its hold before the lane side cleared its counts, so a count at its wrap gained one.
-A lane reset that met the acknowledge of the core side's own request started the hold a lane cycle early, so a discard in that cycle was lost.
-
-In release 1.2 the lane clock side raises a restart flag, its lane reset taken one lane edge late, and clears its counts only while that flag is already high.
-The flag falls one lane edge after the last clear.
-The core side takes the flag through a two-flop synchronizer and, two core cycles later to match the copies' own two registers, holds the registers' step counting while it is high.
-A step of a count comes at least one lane cycle (2.13 core cycles) before the flag rises or two lane cycles after it falls, and each crossing bit arrives two or three core cycles after it changes, so every step of a restart falls inside the hold and every other step outside it, wherever the lane clock stops.
-The hold takes no core reset, like the copies of the counts, so that it stays in step with them across a core reset.
-The access flag of the ``reg_`` port takes the ``core_rst_n`` pin in place of the registered copy that the registers use, so an access in the first core cycle after ``core_rst_n`` rises is answered.
-
-The flag and its synchronizer's two stages are scan flops, the flag on the lane-clock chain 0 beside the acknowledge and the stages on the core-clock chain 3.
-Release 1.1's armed flag and its two gates are removed, and its register that followed the acknowledge now follows the flag under the name ``restart_seen``.
-The targets follow from the change's own estimate, made before its layout run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - target
-     - reason
-   * - cells added
-     - at most 8
-     - three registers and the two inverters between them, since the release's flops have only an inverted output; the renamed register counts once as added; two more for hold buffers on the new lane-clock path, if repair needs them
-   * - cells moved
-     - 0
-     - the partition is at chip integration, so every cell of release 1.1 keeps its place, and the new cells take gaps beside the registers they join
-   * - cells removed
-     - at most 4
-     - the armed flag, its two gates and the renamed register
-   * - nets rerouted
-     - at most 30
-     - about 22 nets change: the flag's input, output and clock and scan-enable leaves, the two clears' input, the synchronizer's four nets, two leaves each of the core clock and scan enable, the hold's three inputs, the tie and reset nets that lose loads, three scan links and the access flag's two nets; the router may move a few neighbours
-   * - top cells added, moved, nets rerouted
-     - 0
-     - the partition keeps its outline, pins and abstract, so the top's own cells and wires stay as in release 1.1 and only its partition views change
-
-Engineering change 3
---------------------
-
-Release 1.3 changes the parser's type decode on the routed databases of release 1.2, again without new synthesis or placement.
-The gearbox fills its packing register half-word by half-word and never clears it at a packet's start, so a first word shorter than 32 bytes still holds an earlier packet's bytes beyond its byte count.
-The parser decoded the TPIDs at lane bytes 20 and 24 and the EtherType at byte 20, 24 or 28 whatever the word's byte count was.
-A packet of 28 lane bytes or fewer could then take 0x88B5 from those bytes, be treated as a configuration packet, and be neither stored nor counted, where the Interface requires it stored as aborted.
-
-Two fixes close the whole class.
-The packing register's bytes beyond the byte count can be cleared, or masked where the first word leaves the gearbox, or each decode of the first word can be qualified by its byte count.
-Clearing or masking touches 224 or 256 register bits and their data paths, which is over twenty times the cells of the second fix, for no change at the ports, since the Interface leaves the bytes beyond ``stored_bytes`` of a last data word undefined.
-The second fix is chosen.
-A type field counts only when the first word reaches its end (22, 26 or 30 bytes behind zero, one or two tags), and the configuration, IPv4 and IPv6 flags load as zero otherwise.
-The tags themselves need no qualifier, because a tag read from stale bytes selects a type field beyond the byte count, which then does not count.
-The other decodes of the first word need none either.
-The IPv4 header length and the fragment, address and port fields are used only for a packet whose lane bytes reach the end of its transport ports (lane byte 46 or later), so all of them lie inside the packet.
-The configuration command is carried out only for a well-formed packet of at least 68 lane bytes, and the writer already takes the lane header bytes by the byte count.
-
-In the routed netlist the three flags' next states pass through a gate each that forces zero when the first word is taken and its type field is out of reach.
-Three pairs of gates compare the byte count with 22, 26 and 30, and one gate picks the threshold by the decoded tags, taken where the tag flags' own next-state gates read them.
-No flop is added, so the scan chains and the clock tree stay as in release 1.2.
-The targets follow from the change's own estimate, and the nets target from its first layout run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - target
-     - reason
-   * - cells added
-     - at most 11
-     - two gates for each of the three byte-count thresholds, one that picks the threshold by the tags, one for the first-word condition and one at each of the three flags' inputs
-   * - cells moved
-     - 0
-     - the partition is at chip integration, so every cell of release 1.2 keeps its place, and the new cells take gaps beside the registers they read or feed
-   * - cells removed
-     - 0
-     - the change only adds gates
-   * - nets rerouted
-     - at most 26
-     - the change's own nets are 24 (the eleven new outputs, five byte-count bits, the two first-word flags, three decoded tags and the three flags' former inputs); the first layout run measured 26, because the router moved the wires of two neighbouring nets, without changing their connections, to reach the pins of the IPv4 and IPv6 flags' gates
-   * - top cells added, moved, nets rerouted
-     - 0
-     - the partition keeps its outline, pins and routing obstructions (its abstract differs only in two implant rectangles), so the top's own cells and wires stay as in release 1.2 and only its partition views change
-
-The change lengthens the paths from the first word to the three flags by one gate.
-On the first layout the worst core-clock setup slack inside the partition at SS fell from 56.1 ps to 52.8 ps, on the path from ``word_data`` through the tag and type compares to the IPv4 flag, and no lane-clock path changed.
