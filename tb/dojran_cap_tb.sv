@@ -304,11 +304,20 @@ module dojran_cap_tb;
     Flow flows[$];
     Flow lone_flows[$];
 
+    // top bit of the bucket tag: hash[26:11], or hash[27:11] in release 1.3's format
+    int tag_top = 26;
+
     // reporting
 
     function void fail(string message);
       errors++;
       if (errors <= 40) $display("%10.3f ns  ERROR %s", $realtime, message);
+    endfunction
+
+    // a run's closing verdict, printed whatever the count of earlier errors
+    function void fail_final(string message);
+      errors++;
+      $display("%10.3f ns  ERROR %s", $realtime, message);
     endfunction
 
     function void note(string message);
@@ -359,6 +368,11 @@ module dojran_cap_tb;
       if (value !== 32'hE3069283) fail($sformatf("crc32c check value %08h, expected e3069283", value));
     endfunction
 
+    function bit same_tag(logic [31:0] a, logic [31:0] b);
+      logic [31:0] mask = ((32'd1 << (tag_top + 1)) - 32'd1) & ~32'h7FF;
+      return (a & mask) == (b & mask);
+    endfunction
+
     // flows
 
     function void finish_flow(Flow f);
@@ -389,7 +403,7 @@ module dojran_cap_tb;
       Flow f;
       for (int tries = 0; tries < 100000; tries++) begin
         f = new_flow(ipv6, udp);
-        if (f.hash[10:0] == other[10:0] && f.hash[27:11] != other[27:11]) return f;
+        if (f.hash[10:0] == other[10:0] && !same_tag(f.hash, other)) return f;
       end
       fail("bench: no colliding flow found");
       return f;
@@ -410,6 +424,25 @@ module dojran_cap_tb;
         end
       end
       fail("bench: no free bucket for a flow");
+      return f;
+    endfunction
+
+    // an IPv4 flow of the given bank in a bucket of its own
+    function Flow new_flow_in_bank(int bank);
+      Flow f;
+      for (int tries = 0; tries < 200000; tries++) begin
+        bit taken;
+        f = new_flow(1'b0, chance(50));
+        if (f.hash[2:0] != bank[2:0]) continue;
+        taken = bucket_head.exists(int'(f.hash[10:0]));
+        foreach (flows[i]) if (flows[i].hash[10:0] == f.hash[10:0]) taken = 1;
+        foreach (lone_flows[i]) if (lone_flows[i].hash[10:0] == f.hash[10:0]) taken = 1;
+        if (!taken) begin
+          lone_flows.push_back(f);
+          return f;
+        end
+      end
+      fail($sformatf("bench: no free bucket left in bank %0d", bank));
       return f;
     endfunction
 
@@ -624,6 +657,26 @@ module dojran_cap_tb;
       return s;
     endfunction
 
+    // an aborted packet cut to the given lane bytes that still reaches its transport ports
+    function Spec short_flow_spec(Flow f, int lane_bytes);
+      Spec s = flow_spec(f, rand_range(60, 1500));
+      s.shape = SHAPE_RUNT;
+      s.lane_bytes = lane_bytes;
+      while (8 + header_bytes(s) > lane_bytes && (s.vlans > 0 || s.ihl > 5)) begin
+        if (s.vlans > 0) s.vlans--;
+        else s.ihl = 5;
+      end
+      if (8 + header_bytes(s) > lane_bytes) fail($sformatf("bench: a packet of %0d lane bytes cannot carry the flow's headers", lane_bytes));
+      return s;
+    endfunction
+
+    function Spec runt_spec(int lane_bytes);
+      Spec s = plain_spec(60);
+      s.shape = SHAPE_RUNT;
+      s.lane_bytes = lane_bytes;
+      return s;
+    endfunction
+
     function Spec plain_spec(int wire_len);
       Spec s = new;
       s.kind = KIND_NON_IP;
@@ -788,7 +841,7 @@ module dojran_cap_tb;
         fail($sformatf("bench: requests of packets %0d and %0d to one bucket %.2f ns apart", old.id, p.id, $realtime - old.t_request));
       p.bp = null;
       p.bp_null_allowed = 0;
-      if (old != null && old.hash[27:11] == p.hash[27:11]) begin
+      if (old != null && same_tag(old.hash, p.hash)) begin
         p.bp = old;
         p.bp_null_allowed = possibly_lapped(old);
       end
@@ -1194,7 +1247,7 @@ module dojran_cap_tb;
       int index = 0;
       int records = w.records.size();
 
-      if (head == null || head.hash[27:11] != w.hash[27:11]) begin
+      if (head == null || !same_tag(head.hash, w.hash)) begin
         if (records == 0 && w.reason == 4 && counts_match(w, 0, 0, 0, 0)) return 1;
         why = "head none: expected reason 4 with nothing passed";
         return 0;
@@ -1654,6 +1707,186 @@ module dojran_cap_tb;
 
   // scan capture monitor
   always @(posedge scan_clk) if (scan_capture) sample_ports();
+
+  // flow requests and responses at the partitions' ports, and the time each writer context and open-packet
+  // entry is held; the probes reach inside the design, so they are built only with INTERNAL_CHECKS, which the
+  // sign-off's benches (pins only, and a flattened design for mutants) never define
+  localparam int HOLD_BOUND = 5200;
+  localparam int MONITOR_REPORTS = 5;
+
+`ifdef INTERNAL_CHECKS
+  localparam bit MONITOR_BUILT = 1'b1;
+`else
+  localparam bit MONITOR_BUILT = 1'b0;
+`endif
+
+  longint monitor_edge;
+  longint request_edges[LANES][$];
+  longint last_response_edge[LANES];
+  int response_latency[LANES][$];
+  real response_time[LANES][$];
+  int latency_count[64];
+  int worst_latency;
+  int worst_lane;
+  real worst_time;
+  int least_latency;
+  int late_responses;
+  int monitor_reports[4];
+  int monitor_misses[4];
+  int busy_age[LANES][16];
+  int open_age[32];
+  int contexts;
+  int open_entries;
+
+  function automatic void monitor_fail(int kind, string message);
+    monitor_misses[kind]++;
+    if (monitor_reports[kind] < MONITOR_REPORTS) begin
+      monitor_reports[kind]++;
+      model.fail_final(message);
+    end else begin
+      model.errors++;
+    end
+  endfunction
+
+  function automatic void monitor_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      request_edges[lane].delete();
+      last_response_edge[lane] = -10;
+      for (int c = 0; c < 16; c++) busy_age[lane][c] = 0;
+    end
+    for (int e = 0; e < 32; e++) open_age[e] = 0;
+  endfunction
+
+  function automatic void monitor_summary();
+    string kinds[4] = '{"flow responses at or after the next request", "flow responses without a request",
+                        "writer contexts held too long", "open-packet entries held too long"};
+    for (int k = 0; k < 4; k++)
+      if (monitor_misses[k] > monitor_reports[k]) $display("%10.3f ns  ERROR %0d more %s", $realtime, monitor_misses[k] - monitor_reports[k], kinds[k]);
+  endfunction
+
+  initial begin
+    monitor_edge = 0;
+    worst_latency = 0;
+    worst_lane = -1;
+    least_latency = 1000;
+    late_responses = 0;
+    foreach (latency_count[i]) latency_count[i] = 0;
+    foreach (monitor_reports[k]) monitor_reports[k] = 0;
+    foreach (monitor_misses[k]) monitor_misses[k] = 0;
+    monitor_clear();
+  end
+
+`ifdef INTERNAL_CHECKS
+  wire [LANES-1:0] flow_req_pins = {dut.u_lane7.flow_req_valid, dut.u_lane6.flow_req_valid, dut.u_lane5.flow_req_valid, dut.u_lane4.flow_req_valid,
+                                    dut.u_lane3.flow_req_valid, dut.u_lane2.flow_req_valid, dut.u_lane1.flow_req_valid, dut.u_lane0.flow_req_valid};
+  wire [LANES-1:0] flow_rsp_pins = {dut.u_lane7.flow_rsp_valid, dut.u_lane6.flow_rsp_valid, dut.u_lane5.flow_rsp_valid, dut.u_lane4.flow_rsp_valid,
+                                    dut.u_lane3.flow_rsp_valid, dut.u_lane2.flow_rsp_valid, dut.u_lane1.flow_rsp_valid, dut.u_lane0.flow_rsp_valid};
+  wire [15:0] writer_busy[LANES];
+  wire [31:0] open_valid = 32'(dut.u_open_packets.open_valid);
+
+  assign writer_busy[0] = 16'(dut.u_lane0.u_writer.busy);
+  assign writer_busy[1] = 16'(dut.u_lane1.u_writer.busy);
+  assign writer_busy[2] = 16'(dut.u_lane2.u_writer.busy);
+  assign writer_busy[3] = 16'(dut.u_lane3.u_writer.busy);
+  assign writer_busy[4] = 16'(dut.u_lane4.u_writer.busy);
+  assign writer_busy[5] = 16'(dut.u_lane5.u_writer.busy);
+  assign writer_busy[6] = 16'(dut.u_lane6.u_writer.busy);
+  assign writer_busy[7] = 16'(dut.u_lane7.u_writer.busy);
+
+  initial begin
+    contexts = $bits(dut.u_lane0.u_writer.busy);
+    open_entries = $bits(dut.u_open_packets.open_valid);
+  end
+
+  // A request is counted from the edge that loads the partition's flow_req register and a response at the
+  // edge that loads its flow_rsp register, one edge after each shows at the pins.
+  always @(posedge core_clk) begin : flow_monitor
+    int latency;
+    monitor_edge++;
+    if (!core_rst_n || model == null || !model.checks_armed) begin
+      monitor_clear();
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (flow_req_pins[lane]) begin
+          if (request_edges[lane].size() > 0)
+            monitor_fail(0, $sformatf("lane %0d flow request leaves while the response to its request of edge %0d is outstanding",
+                                      lane, request_edges[lane][0]));
+          else if (last_response_edge[lane] == monitor_edge - 1)
+            monitor_fail(0, $sformatf("lane %0d flow request leaves at the edge that loads the response to its previous request", lane));
+          request_edges[lane].push_back(monitor_edge - 1);
+          if ($test$plusargs("trace_flow")) $display("%10.3f ns  TRACE lane %0d request edge %0d", $realtime, lane, monitor_edge - 1);
+        end
+        if (flow_rsp_pins[lane]) begin
+          if (request_edges[lane].size() == 0) begin
+            monitor_fail(1, $sformatf("lane %0d flow response without a request", lane));
+          end else begin
+            latency = int'(monitor_edge - request_edges[lane].pop_front());
+            if ($test$plusargs("trace_flow")) $display("%10.3f ns  TRACE lane %0d response after %0d", $realtime, lane, latency);
+            response_latency[lane].push_back(latency);
+            response_time[lane].push_back($realtime);
+            latency_count[latency < 63 ? latency : 63]++;
+            if (latency > worst_latency) begin
+              worst_latency = latency;
+              worst_lane = lane;
+              worst_time = $realtime;
+            end
+            if (latency < least_latency) least_latency = latency;
+            if (latency >= 27) late_responses++;
+          end
+          last_response_edge[lane] = monitor_edge;
+        end
+
+        for (int c = 0; c < contexts; c++) begin
+          if (writer_busy[lane][c]) begin
+            busy_age[lane][c]++;
+            if (busy_age[lane][c] == HOLD_BOUND + 1)
+              monitor_fail(2, $sformatf("writer context %0d of lane %0d held for more than %0d core cycles", c, lane, HOLD_BOUND));
+          end else begin
+            busy_age[lane][c] = 0;
+          end
+        end
+      end
+      for (int e = 0; e < open_entries; e++) begin
+        if (open_valid[e]) begin
+          open_age[e]++;
+          if (open_age[e] == HOLD_BOUND + 1)
+            monitor_fail(3, $sformatf("open-packet entry %0d held for more than %0d core cycles", e, HOLD_BOUND));
+        end else begin
+          open_age[e] = 0;
+        end
+      end
+    end
+  end
+
+  function automatic int held_now();
+    int held = 0;
+    for (int lane = 0; lane < LANES; lane++) for (int c = 0; c < contexts; c++) held += writer_busy[lane][c];
+    for (int e = 0; e < open_entries; e++) held += open_valid[e];
+    return held;
+  endfunction
+`else
+  function automatic int held_now();
+    return 0;
+  endfunction
+`endif
+
+  task automatic require_monitor();
+    if (!MONITOR_BUILT) model.fail($sformatf("run %s measures flow responses inside the design, and this build has no INTERNAL_CHECKS", test_name));
+  endtask
+
+  // with every lane idle and every descriptor written, no writer context or open-packet entry may be held
+  task automatic check_all_free(string when);
+    int held = held_now();
+    if (held != 0) model.fail($sformatf("%0d writer contexts and open-packet entries still held %s", held, when));
+  endtask
+
+  function automatic void print_latencies();
+    string line = "";
+    for (int i = 0; i < 64; i++) if (latency_count[i] > 0) line = {line, $sformatf(" %0d:%0d", i, latency_count[i])};
+    $display("FLOW_RESPONSE worst %0d edges (lane %0d at %.1f ns), least %0d, %0d of 27 edges or more; counts by edges:%s",
+             worst_latency, worst_lane, worst_time, least_latency, late_responses, line);
+    $display("HELD %0d writer contexts per lane and %0d open-packet entries watched", contexts, open_entries);
+  endfunction
 
   // resets
 
@@ -3164,6 +3397,375 @@ module dojran_cap_tb;
     if (w.open_passed != 8 || w.exported != 8) model.fail($sformatf("flow in progress on all lanes: open %0d, exported %0d", w.open_passed, w.exported));
   endtask
 
+  // scheduling on lane edges
+
+  // the first rising edge at or after t that a packet queued now can start on
+  function automatic real edge_at_or_after(int lane, real t);
+    real first = model.projected_start(lane, 0);
+    real period = model.lane_period[lane];
+    if (t <= first) return first;
+    return first + $ceil((t - first) / period - 1.0e-6) * period;
+  endfunction
+
+  // the last such edge at or before t, or the first free one if t lies before it
+  function automatic real edge_at_or_before(int lane, real t);
+    real first = model.projected_start(lane, 0);
+    real period = model.lane_period[lane];
+    if (t <= first) return first;
+    return first + $floor((t - first) / period + 1.0e-6) * period;
+  endfunction
+
+  function automatic void send_at(Packet p, real rise);
+    int idle = int'($floor((rise - model.projected_start(p.lane, 0)) / model.lane_period[p.lane] + 0.5));
+    if (idle < 0) model.fail($sformatf("bench: packet %0d planned for %.3f ns, before lane %0d is free", p.id, rise, p.lane));
+    model.push_idle(p.lane, idle < 0 ? 0 : idle);
+    model.send_now(p);
+  endfunction
+
+  task automatic wait_all_idle();
+    for (int lane = 0; lane < LANES; lane++) while (!model.lane_idle(lane)) #2;
+  endtask
+
+  // keeps a trigger waiting in front of the port, so the walker looks up one after another
+  bit walker_busy;
+
+  task automatic keep_walker_busy(Flow lookups[$], Flow chains[$], int chain_percent);
+    walker_busy = 1;
+    fork
+      begin
+        while (walker_busy) begin
+          if (model.trigger_queue.size() == 0) begin
+            if (chains.size() > 0 && model.chance(chain_percent)) void'(model.trigger_flow(chains[model.rand_range(0, chains.size() - 1)]));
+            else void'(model.trigger_flow(lookups[model.rand_range(0, lookups.size() - 1)]));
+          end
+          #1;
+        end
+      end
+    join_none
+  endtask
+
+  // settles the lanes, then checks every write pointer, the counters and the chain of every flow given
+  task automatic final_checks(Flow chains[$]);
+    wait_walks(40000.0);
+    wait_lanes_idle(20000.0);
+    #SETTLE_NS;
+    check_all_free("after every lane went idle");
+    for (int lane = 0; lane < LANES; lane++) resync(lane, (lane + 1) % LANES);
+    read_counters_exact(0, "PKT_STORED");
+    read_counters_exact(1, "PKT_DISCARDED");
+    read_counters_exact(2, "PKT_ABORTED");
+    foreach (chains[i]) void'(model.trigger_flow(chains[i]));
+    wait_walks(80000.0);
+  endtask
+
+  // aborted packets of 46 to 66 lane bytes back to back, each lane on its own flows of one bank
+  task automatic short_burst(int lane, Flow own[$], int packets, int long_percent);
+    for (int k = 0; k < packets; k++) begin
+      int bytes = model.chance(long_percent) ? 2 * model.rand_range(25, 33) : (model.chance(50) ? 46 : 48);
+      model.send_now(model.build_packet(lane, model.short_flow_spec(own[k % own.size()], bytes)));
+    end
+  endtask
+
+  task automatic run_flow_contention();
+    int bank = (seed + 4) % 8;
+    Flow own[LANES][$];
+    Flow stale[$];
+    Flow lookups[$];
+    Flow chains[$];
+    real start;
+    int offsets[4][LANES] = '{'{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 1, 2, 3, 0, 1, 2, 3}, '{3, 0, 2, 1, 1, 3, 0, 2}, '{0, 0, 0, 0, 0, 0, 0, 0}};
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    require_monitor();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 3; k++) begin
+        own[lane].push_back(model.new_flow_in_bank(bank));
+        chains.push_back(own[lane][k]);
+      end
+    for (int i = 0; i < 16; i++) lookups.push_back(model.new_flow_in_bank(bank));
+
+    // links that the burst never refreshes, one lap behind their lanes as the burst starts, for the scrubber
+    start = $realtime + 20.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 16; k++) begin
+        Flow f = model.new_flow_in_bank(bank);
+        Packet p = model.build_packet(lane, model.short_flow_spec(f, 46));
+        stale.push_back(f);
+        if (k == 0) send_at(p, edge_at_or_after(lane, start));
+        else model.send_now(p);
+      end
+      for (int k = 0; k < 236; k++) model.send_now(model.build_packet(lane, model.runt_spec(2)));
+    end
+    wait_all_idle();
+    model.note($sformatf("flow contention in bank %0d: %0d links one lap old, %0d flows of the burst", bank, stale.size(), chains.size()));
+
+    // four rounds of back-to-back short packets on all lanes, the lanes shifted by 0 to 3 lane cycles per round
+    keep_walker_busy(lookups, chains, 5);
+    for (int round = 0; round < 4; round++) begin
+      start = $realtime + 10.0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        Packet p = model.build_packet(lane, model.short_flow_spec(own[lane][0], 46));
+        send_at(p, edge_at_or_after(lane, start + 2.0 * offsets[round][lane]));
+        short_burst(lane, own[lane], 60, round == 3 ? 25 : 0);
+      end
+      wait_all_idle();
+    end
+    walker_busy = 0;
+    wait_walks(20000.0);
+
+    // a closed packet at the head of every flow of the burst, so each chain exports one descriptor
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (own[lane][k]) model.send_now(model.build_packet(lane, model.flow_spec(own[lane][k], 60)));
+    foreach (stale[i]) if (i % 4 == 0) chains.push_back(stale[i]);
+    final_checks(chains);
+
+    if (late_responses > 0)
+      model.fail_final($sformatf("%0d flow responses came 27 core edges or more after their request, the worst after %0d on lane %0d; the bound is 26",
+                           late_responses, worst_latency, worst_lane));
+    if (least_latency != 5) model.fail_final($sformatf("the least flow response took %0d core edges, where an uncontended one takes 5", least_latency));
+  endtask
+
+  // same-flow packets of two lanes, the later lane first in the bank's round-robin order, while six lanes wait
+  task automatic run_cross_lane_order();
+    int bank = (seed + 2) % 8;
+    int pairs[8][2] = '{'{5, 3}, '{6, 1}, '{7, 2}, '{4, 0}, '{3, 1}, '{7, 4}, '{6, 2}, '{5, 0}};
+    real shifts[8] = '{-3.0, -1.5, 0.0, 1.0, 2.0, 3.0, 4.5, 6.0};
+    real spacings[2] = '{6.6, 8.0};
+    Flow own[LANES][$];
+    Flow chains[$];
+    Flow pair_flows[$];
+    Packet earlier[$];
+    Packet later[$];
+    Walk walks[$];
+    int in_order = 0;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      own[lane].push_back(model.new_flow_in_bank(bank));
+      chains.push_back(own[lane][0]);
+    end
+
+    for (int trial = 0; trial < 128; trial++) begin
+      int first = pairs[trial % 8][0];
+      int second = pairs[trial % 8][1];
+      real shift = shifts[(trial / 8) % 8];
+      real spacing = spacings[trial / 64];
+      Flow f = model.new_flow_in_bank(bank);
+      Packet a;
+      Packet b;
+      real start;
+      real rise;
+      wait_all_idle();
+      #20;
+      start = $realtime + 10.0;
+
+      // Two packets back to back on each of the six other lanes, the pair beside the second of them. A third
+      // would reach a writer of two contexts while both wait for their responses, a fault of its own.
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == first || lane == second) continue;
+        send_at(model.build_packet(lane, model.short_flow_spec(own[lane][0], 46)), edge_at_or_after(lane, start));
+        short_burst(lane, own[lane], 1, 0);
+      end
+      a = model.build_packet(first, model.flow_spec(f, 60));
+      b = model.build_packet(second, model.flow_spec(f, 60));
+      rise = edge_at_or_after(first, start + 26.0 + shift);
+      send_at(a, rise);
+      send_at(b, edge_at_or_after(second, rise + spacing));
+      while (!b.started) #1;
+      if (b.t_start - a.t_start < 6.5)
+        model.fail($sformatf("bench: pair %0d and %0d started only %.3f ns apart", a.id, b.id, b.t_start - a.t_start));
+      pair_flows.push_back(f);
+      earlier.push_back(a);
+      later.push_back(b);
+
+      // every eight trials the pairs are walked, long before their lanes lap them
+      if (trial % 8 == 7) begin
+        wait_all_idle();
+        #SETTLE_NS;
+        for (int i = trial - 7; i <= trial; i++) walks.push_back(model.trigger_flow(pair_flows[i]));
+        wait_walks(8000.0);
+        for (int i = trial - 7; i <= trial; i++) begin
+          Walk w = walks[i];
+          Packet first_packet = earlier[i];
+          Packet second_packet = later[i];
+          if (w.records.size() == 2 && w.records[0].words[0][13:11] == first_packet.lane && w.records[1].words[0][13:11] == second_packet.lane)
+            model.fail($sformatf("packet %0d (lane %0d) exported before packet %0d (lane %0d), which started %.2f ns after it at the pins",
+                                 first_packet.id, first_packet.lane, second_packet.id, second_packet.lane, second_packet.t_start - first_packet.t_start));
+          else if (w.records.size() == 2 && w.reason == 0) in_order++;
+        end
+      end
+    end
+
+    final_checks(chains);
+    model.note($sformatf("%0d of %0d pairs exported in the order of the pins", in_order, walks.size()));
+    if (in_order != walks.size())
+      model.fail_final($sformatf("only %0d of %0d same-flow pairs exported whole in the order of the pins", in_order, walks.size()));
+  endtask
+
+  // two short packets open on one lane, the first answered after every other lane, and a trigger in each cycle
+  task automatic run_open_two();
+    int bank = (seed + 6) % 8;
+    Flow own[LANES][$];
+    Flow chains[$];
+    Flow trial_flows[$];
+    int first_latency[$];
+    int worst_first = 0;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    require_monitor();
+    for (int lane = 0; lane < LANES; lane++) begin
+      own[lane].push_back(model.new_flow_in_bank(bank));
+      chains.push_back(own[lane][0]);
+    end
+
+    for (int trial = 0; trial < 96; trial++) begin
+      int offset = trial - 8;
+      Flow f = model.new_flow_in_bank(bank);
+      int lane = -1;
+      int next;
+      real a_start;
+      real next_start;
+      Packet closed;
+      Packet z;
+      Packet a;
+      Packet b;
+      int responses_before;
+      wait_walks(4000.0);
+      wait_all_idle();
+
+      // the lane whose neighbour above can start up to 0.9 ns ahead of it
+      for (int wait_round = 0; wait_round < 50 && lane < 0; wait_round++) begin
+        for (int k = 0; k < LANES && lane < 0; k++) begin
+          int candidate = (trial + k) % LANES;
+          int above = (candidate + 1) % LANES;
+          real t = edge_at_or_after(candidate, $realtime + 340.0 + 26.0);
+          real lead = t - edge_at_or_before(above, t);
+          if (lead >= 0.1 && lead <= 0.9) lane = candidate;
+        end
+        if (lane < 0) #50;
+      end
+      if (lane < 0) begin
+        model.fail("bench: no lane pair in the phase that the open_two trial needs");
+        continue;
+      end
+      next = (lane + 1) % LANES;
+
+      // a closed packet of the flow long before, then a priming packet and the two open ones back to back
+      closed = model.build_packet(lane, model.flow_spec(f, 60));
+      send_at(closed, edge_at_or_after(lane, $realtime + 2.0));
+      z = model.build_packet(lane, model.short_flow_spec(own[lane][0], 46));
+      a = model.build_packet(lane, model.short_flow_spec(f, 46));
+      b = model.build_packet(lane, model.short_flow_spec(f, 46));
+      a_start = edge_at_or_after(lane, $realtime + 340.0);
+      send_at(z, a_start);
+      a_start += 13.0 * model.lane_period[lane];
+      model.send_now(a);
+      model.send_now(b);
+
+      // the neighbour above first, then the other six, all answered before the first open packet
+      next_start = edge_at_or_before(next, a_start - 0.05);
+      send_at(model.build_packet(next, model.short_flow_spec(own[next][0], 46)), next_start);
+      for (int k = 2; k < LANES; k++) begin
+        int other = (lane + k) % LANES;
+        send_at(model.build_packet(other, model.short_flow_spec(own[other][0], 46)), edge_at_or_after(other, next_start + 0.05));
+      end
+      responses_before = response_latency[lane].size();
+      while (!a.started) #1;
+      if (a.t_start - a_start > 0.01 || a_start - a.t_start > 0.01) model.fail($sformatf("bench: packet %0d started at %.3f ns, planned for %.3f", a.id, a.t_start, a_start));
+      wait_until(a.t_start + 24 * model.lane_period[lane] + offset * period_ns - period_ns / 2.0);
+      void'(model.trigger_flow(f));
+      while (!b.ended) #1;
+      #200;
+      if (MONITOR_BUILT) begin
+        if (response_latency[lane].size() >= responses_before + 4) begin
+          int la = response_latency[lane][responses_before + 2];
+          int lb = response_latency[lane][responses_before + 3];
+          first_latency.push_back(la);
+          if (la > worst_first) worst_first = la;
+          model.note($sformatf("open_two trial %0d on lane %0d, trigger %0d cycles after the pins' request point: responses after %0d and %0d edges",
+                               trial, lane, offset, la, lb));
+        end else begin
+          model.fail($sformatf("bench: lane %0d shows %0d flow responses in trial %0d, four expected", lane, response_latency[lane].size() - responses_before, trial));
+        end
+      end
+      trial_flows.push_back(f);
+    end
+
+    foreach (trial_flows[i]) chains.push_back(trial_flows[i]);
+    final_checks(chains);
+    $display("OPEN_TWO first open packet answered after at most %0d edges over %0d trials", worst_first, first_latency.size());
+  endtask
+
+  // a lane of back-to-back runts laps its sub-ring every microsecond while the others load the same bank
+  task automatic run_runt_laps();
+    int bank = (seed + 1) % 8;
+    int runt_lane = (seed + 1) % LANES;
+    Flow own[LANES][$];
+    Flow idle[$];
+    Flow prefill[$];
+    Flow lookups[$];
+    Flow chains[$];
+    Packet idle_packets[$];
+    real start;
+    int laps = 10;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != runt_lane)
+        for (int k = 0; k < 3; k++) begin
+          own[lane].push_back(model.new_flow_in_bank(bank));
+          chains.push_back(own[lane][k]);
+        end
+    for (int i = 0; i < 8; i++) lookups.push_back(model.new_flow_in_bank(bank));
+    for (int i = 0; i < 8; i++) idle.push_back(model.new_flow_in_bank(bank));
+    for (int i = 0; i < 96; i++) prefill.push_back(model.new_flow_in_bank(bank));
+
+    // The runt lane links the prefill and idle flows, then sends nothing but 2-byte runts. Its short packets
+    // are 20 lane cycles apart, so a writer of two contexts still finds one free for each.
+    start = $realtime + 20.0;
+    foreach (prefill[i]) begin
+      Packet p = model.build_packet(runt_lane, model.short_flow_spec(prefill[i], 46));
+      if (i == 0) send_at(p, edge_at_or_after(runt_lane, start));
+      else model.send_now(p);
+      model.push_idle(runt_lane, 7);
+    end
+    foreach (idle[i]) begin
+      Packet p = model.build_packet(runt_lane, model.flow_spec(idle[i], 60));
+      idle_packets.push_back(p);
+      model.send_now(p);
+    end
+    for (int k = 0; k < laps * RING_WORDS / 2; k++) model.send_now(model.build_packet(runt_lane, model.runt_spec(2)));
+
+    // the other lanes load the bank for as long as the runts run
+    for (int lane = 0; lane < LANES; lane++) begin
+      int packets;
+      if (lane == runt_lane) continue;
+      packets = int'((model.projected_start(runt_lane, 0) - start) / (13.0 * model.lane_period[lane])) + 2;
+      send_at(model.build_packet(lane, model.short_flow_spec(own[lane][0], 46)), edge_at_or_after(lane, start));
+      short_burst(lane, own[lane], packets - 1, 10);
+    end
+    model.note($sformatf("runt laps on lane %0d in bank %0d: %0d runts after %0d prefill and %0d idle flows", runt_lane, bank,
+                         laps * RING_WORDS / 2, prefill.size(), idle.size()));
+    keep_walker_busy(lookups, idle, 0);
+
+    // the idle flows, and some of the prefill flows, walked every 400 ns once the runts have started
+    while (!idle_packets[idle.size() - 1].ended) #10;
+    for (int round = 0; !model.lane_idle(runt_lane); round++) begin
+      #400;
+      foreach (idle[i]) void'(model.trigger_flow(idle[i]));
+      for (int i = 0; i < 4; i++) void'(model.trigger_flow(prefill[(4 * round + i) % prefill.size()]));
+    end
+    walker_busy = 0;
+    wait_walks(20000.0);
+    model.note($sformatf("lane %0d wrote up to position %0d, %0d laps past the idle flows", runt_lane, model.lane_wptr[runt_lane],
+                         (model.lane_wptr[runt_lane] - idle_packets[0].pos) / RING_WORDS));
+
+    foreach (idle[i]) chains.push_back(idle[i]);
+    foreach (prefill[i]) chains.push_back(prefill[i]);
+    foreach (lookups[i]) chains.push_back(lookups[i]);
+    final_checks(chains);
+  endtask
+
   // setup
 
   task automatic start_run();
@@ -3210,6 +3812,8 @@ module dojran_cap_tb;
     for (int i = 0; i < LANES; i++) if (model.reads_pending[i].size() > 0 && !model.reads_pending[i][0].optional && !model.reads_pending[i][0].droppable)
       model.fail($sformatf("lane %0d has reads without response", i));
     if (model.trigger_count == 0 && test_name != "config") model.fail("no trigger was walked");
+    monitor_summary();
+    if (MONITOR_BUILT) print_latencies();
     $display("%0d packets sent, %0d walks checked, %0d packet records, %0d errors", model.packets.size(), model.walks_done.size(), model.packet_records_seen, model.errors);
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -3257,13 +3861,17 @@ module dojran_cap_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     model.debug_plans = $test$plusargs("debug_plans");
+    model.tag_top = $test$plusargs("bucket_1v3") ? 27 : 26;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
     model.rng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hD1B54A32D192ED03);
     if (model.rng_state == 0) model.rng_state = 1;
-    $display("test %s, seed %0d, core period %.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, core period %.3f ns, bucket tag hash[%0d:11], port monitor %s", test_name, seed, period_ns, model.tag_top,
+             MONITOR_BUILT ? "built in" : "left out");
     model.check_crc();
 
     watchdog_ns = test_name == "lap" ? 80000.0 : test_name == "lane_reset" || test_name == "clock_stop" ? 60000.0 : 30000.0;
+    if (test_name == "flow_contention" || test_name == "cross_lane_order" || test_name == "runt_laps") watchdog_ns = 150000.0;
+    if (test_name == "open_two") watchdog_ns = 250000.0;
     fork
       begin
         #(watchdog_ns);
@@ -3293,6 +3901,10 @@ module dojran_cap_tb;
       "odd_abort": run_odd_abort();
       "unaligned": run_unaligned();
       "clock_stop": run_clock_stop();
+      "flow_contention": run_flow_contention();
+      "cross_lane_order": run_cross_lane_order();
+      "open_two": run_open_two();
+      "runt_laps": run_runt_laps();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
