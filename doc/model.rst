@@ -1,9 +1,10 @@
 Models
 ======
 
-The block has three models ahead of its RTL.
+The block has four models ahead of its RTL.
 A reference model in Python describes the behaviour at the ports at transaction level.
-Two Murphi models check the chain protocol: one as messages between lanes, flow table, ring and walker, and one as the flow table's pipeline cycle by cycle.
+Three Murphi models check the chain protocol: one as messages between lanes, flow table, ring and walker, one as the flow table's pipeline cycle by cycle, and one as a lane's writer in core cycles against the packet starts that its pins allow.
+The pipeline and writer models each have a constant ``RELEASE`` that selects release 1.3's design (13) or revision 2.0's (20), and the files are set for revision 2.0.
 
 Reference model
 ---------------
@@ -73,6 +74,7 @@ Each message has a slot of one, and a message that its receiver's state does not
 Positions are kept as ages, the write pointer minus the position, and each ring shifts on every reservation.
 The 48-bit lap therefore needs no bound in the model and states do not repeat by lap.
 The bucket keeps the true age of its link, and each use of the bucket asserts that the link is less than three laps old, which is where two lap bits expand exactly whatever the address.
+Revision 2.0's three lap bits expand exactly up to seven laps, so the check is stricter than that format needs.
 
 The model checks the following.
 
@@ -93,7 +95,8 @@ The model checks the following.
      - after traffic stops, every state reaches the drained state; a state without a successor is an error
 
 Two bounds stand for timing that the message model does not have.
-A lane sends its next flow request only after its previous descriptor was written, because requests leave 24 lane cycles apart and a response returns within a few core cycles.
+A lane sends its next flow request only after its previous descriptor was written.
+The writer model below checks the timing behind this for revision 2.0: a response comes before the lane's next request, and a context is freed within ten core edges of its end and its response.
 A lane never reserves past its own unwritten descriptor, because a packet stores at most 290 words of the 512.
 The scrubber visits the bucket at least once while a lane writes four words, so a link is cleared before it is two laps old.
 
@@ -105,13 +108,27 @@ Each rule firing is one rising edge of ``core_clk``, and the rule's parameters a
 The model has two lanes, the walker, the scrubber and two buckets of the bank.
 Flow 0 uses the tracked bucket, whose heads the model keeps.
 Flow 1 uses another bucket of the same bank, whose contents the model does not keep, so its requests only take bank cycles and a scrubber read of it finds a stale link or not at will.
-The model holds the lanes' request registers, the round-robin arbiter, the read stage, the compare stage, the response registers, the write at the bank's pins, the scrubber's address and clear flag, the open entries and the walker's lookup and link registers.
+The model holds the lanes' request registers, the arbiter, the read stage, the bucket register (the compare stage, which presents the new head for writing), the response registers after the lap expansion, the write at the bank's pins, the scrubber's address and clear flag, the open entries and the walker's lookup and link registers.
+A lane request therefore passes six stages from the lane's ``flow_req`` register to its ``flow_rsp`` register, as the Specification's section Cycle budgets gives.
 
-A lane request or a scrubber clear holds its bank for three cycles, and a lookup or a scrubber scan for one.
-The bank takes no grant in the cycle after a lane's or a clear's grant and none while a write is at its pins.
-The walker asks while its lookup waits and is masked for the two cycles after its grant.
-The scrubber takes only cycles that no lane and no lookup asks for, and never the cycle after its own grant.
-A scan that finds a stale link makes the scrubber's next access a clear at that address, which reads the bucket again and writes only if the link is still stale.
+A lane request holds its bank for three cycles (read, compare, write), and a lookup or a scrubber scan for one.
+The bank takes no grant in the cycle after a lane's grant and none while a write is at its pins.
+The walker asks while its lookup waits, and a scan that finds a stale link makes the scrubber's next access a clear at that address.
+The two releases arbitrate and clear as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - arbitration
+     - scrubber clear
+   * - release 1.3 (``RELEASE`` 13)
+     - round robin over the lanes and the walker, starting after the last grant; the scrubber takes only cycles that no lane and no lookup asks for, and never the cycle after its own grant
+     - reads the bucket again and writes only if the link is still stale; the bank takes no grant in the two cycles after it
+   * - revision 2.0 (``RELEASE`` 20)
+     - lanes in order of arrival at their request registers, the lower lane first for requests that arrive at one edge, from an age matrix over the lanes' pending requests; the walker and the scrubber take the cycles that no lane asks for, in turn, and the scrubber never the cycle after its own scan
+     - one write of zero, at the edge after its grant, in a cycle that no lane asks for; a lane's head write to that bucket between the scan and the clear cancels it, and the bucket is scanned again
+
 Open entries load at the edge after the response register and clear at the edge that samples the lane's descriptor write, which may be any edge after they load.
 The walker's link register loads at the edge after ``look_done`` and is compared with the open entries in that cycle or any later one.
 A link found open passes to the entry's back-pointer, which is compared in the next cycle or later.
@@ -120,7 +137,7 @@ A link not found open is taken as a descriptor read, and the walk ends there.
 A packet is named by its lane and a one-bit count of its lane's requests, which stands for its address and lap.
 A lane's lap is one bit, and a head is one lap or more behind when its lap bit differs from its lane's.
 The model counts latency from the request register and adds the lane's ``flow_req`` register one edge before it and the lane's ``flow_rsp`` register one edge after the response register.
-A request is uncontended when in its first cycle the bank takes grants and no other lane and no lookup asks.
+A request is uncontended when in its first cycle the bank takes grants and no other lane asks (in release 1.3, no other lane and no lookup).
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +146,8 @@ A request is uncontended when in its first cycle the bank takes grants and no ot
      - check
    * - order
      - every lane request to the tracked bucket returns the head of the request linked before it
+   * - arrival order
+     - a lane request is never granted while a request of another lane for the same bucket waits that reached its request register earlier, or at the same edge from a lower lane
    * - lookup
      - a lookup reads the head linked last, or the one before it while that update has not yet been written
    * - open packets
@@ -138,55 +157,167 @@ A request is uncontended when in its first cycle the bank takes grants and no ot
    * - idle bank
      - the bank holds the head linked last whenever no access to the tracked bucket is in flight
    * - response latency
-     - an uncontended request's ``flow_rsp`` register loads four edges after its ``flow_req`` register, which is five stages, and every request's within ten edges, which is eleven stages
+     - an uncontended request's ``flow_rsp`` register loads five edges after its ``flow_req`` register, and every request's within 8 edges in revision 2.0 and 11 in release 1.3
    * - lookup latency
-     - ``look_done`` loads within ten edges of ``look_valid``
+     - revision 2.0: a waiting lookup is never passed over in a cycle that the lanes leave; release 1.3: ``look_done`` loads within 11 edges of ``look_valid``
    * - deadlock
-     - every state has a successor, and the two latency bounds hold for every request and for the lookup
+     - every state has a successor, and the latency checks hold for every request and for the lookup
 
-Both bounds are the worst cases that the model reaches, and a bound one edge lower fails.
-The worst response starts with a scrubber clear of the other bucket, granted in the cycle before both lanes' request registers load.
-The clear keeps the bank for two more cycles, the lookup then wins the round robin, and the other lane's request takes three cycles, so the request is granted in its seventh cycle.
-The worst lookup waits in the same way for a clear and for both lanes' requests.
+The response bounds are the worst cases that the model reaches, and a bound one edge lower fails in each setting.
+With two lanes, revision 2.0's worst response is the second of two requests that load their request registers at one edge: the other lane's read, compare and write take three cycles, so the request is granted in its fourth cycle and its ``flow_rsp`` register loads 8 edges after its ``flow_req`` register.
+The walker and the scrubber never delay a lane in revision 2.0.
+Each other lane costs three cycles, so with the seven other lanes of a bank the worst response is 5 + 7 x 3 = 26 edges, the figure that the Specification derives; the model checks the cost per lane at two lanes and not at eight.
+Release 1.3's worst response of 11 edges adds a lookup won in the round robin (one cycle) and a clear of the other bucket granted just before the request (two cycles), which at eight lanes gives 29 edges.
+
+In revision 2.0 a lookup waits behind every lane request.
+The model's lanes may request again as soon as their open entry has cleared, so they can hold the bank for as long as they keep requesting, and a run with a lookup bound of 12 edges failed that way.
+The model checks instead that a lookup takes the first cycle that the lanes leave.
+In the chip a lane's requests are at least 27 core cycles apart, so eight lanes of one bank can keep it busy for about 8 x 3 / (1 - 24/27) = 216 cycles, and a lookup can wait that long; this figure is derived and was not run.
+Release 1.3 served a lookup within its round robin, at most eight lane requests and a clear after it asked.
 
 Each check was run once on a bad input and fails on it.
 
 .. list-table::
    :header-rows: 1
 
-   * - bad input
+   * - bad input (revision 2.0 unless stated)
      - result
    * - the bank takes a grant in the cycle after a lane's grant
-     - order fails four edges in, as described below
-   * - response bound of nine edges
-     - response latency fails on the worst case above
-   * - lookup bound of nine edges
-     - lookup latency fails on the worst case above
-   * - uncontended response in four stages
+     - order fails when a second request reads the bucket before the first one's head is written
+   * - response bound of 7 edges
+     - response latency fails on two requests that arrive at one edge
+   * - uncontended response in 4 edges
      - response latency fails on the first request
-   * - a clear writes without checking the link again
+   * - the lower lane is not preferred for requests that arrive at one edge
+     - arrival order fails
+   * - the walker is served ahead of the lanes
+     - response latency fails on the second of two requests that arrive at one edge, when a lookup starts while it waits
+   * - the scrubber takes a spare cycle ahead of a waiting lookup
+     - lookup latency fails
+   * - a clear is not cancelled by a lane's head write
      - scrubber fails when a lane links a fresh head between the scan and the clear
-   * - lookups take any cycle, and a read in a write cycle returns the word before the write
-     - lookup fails when a lookup reads at the edge that writes the head linked before it
-   * - an open entry clears when the descriptor write is at the pins, an edge before the ring samples it
-     - open packets fails when the walker compares its link in that cycle
    * - a lane's head is written with its lane's lap at the write instead of its request's lap
      - idle bank fails when the lap steps between the request and the write
-
-Without the free cycle after a grant, both lanes' request registers load at edge 0 with requests for the empty tracked bucket.
-Lane 0 is granted in cycle 0 and lane 1 in cycle 1, so both read the bucket empty, at edges 1 and 2.
-Lane 0's response register loads at edge 2 and its head is written at edge 3.
-Lane 1's response register loads at edge 3 without a back-pointer although lane 0's packet was linked before it, and its head would then overwrite lane 0's and drop that packet from the chain.
+   * - release 1.3, response bound of 10 edges (arrival order not checked)
+     - response latency fails
+   * - release 1.3, lookup bound of 10 edges (arrival order not checked)
+     - lookup latency fails
+   * - release 1.3's round robin
+     - arrival order fails, as described below
 
 The model leaves out the following to finish within five minutes.
 
+* There are two lanes. A run with three lanes had explored 4,820,000 states in 869 s with two threads, without an error and with 1,433,401 states still queued, when it was stopped, so arrival order among three or more lanes is not checked.
 * Only one bucket is checked. Requests to the other bucket get no checked back-pointer, and tag mismatches inside a bucket are not modelled.
-* A run has a single lookup, and the walk ends at its first descriptor read, so links from a descriptor's back-pointer are not followed.
+* A run has a single lookup, and the walk ends at its first descriptor read, so links from a descriptor's back-pointer are not followed. With one lookup the walker always holds its turn against the scrubber when it asks, so the alternation is exercised only by the bad input above.
 * An edge carries at most one lane event, either one descriptor write or one lap step. Two lanes' descriptor writes, or a descriptor write and a lap step, never meet at one edge.
-* A lane sends its next request only after its open entry has cleared, as in the chain model, and only once nothing still names the packet two requests back.
+* A lane sends its next request only after its open entry has cleared, and only once nothing still names the packet two requests back. Revision 2.0's second open entry per lane, and the lane's request spacing of 27 cycles, are not modelled.
 * A lap bit steps only when no head of that lane is a lap behind, so no head is ever two laps behind.
 * The scrubber alternates between the two buckets, so it returns to the tracked bucket after one scan of the other bucket instead of 255.
 * The clear sweep, the ring banks' phase and reset are not modelled.
+
+Writer model
+------------
+
+``model/murphi/writer.m`` follows one lane's packets from its pins to its descriptor writes, one rule firing for each rising edge of ``core_clk``.
+It holds the lane's packet at the pins, its pending request points, the crossing and parser delay, the writer's descriptor contexts, the decision pipeline, the single response target, the ring write register with its hold and the write pointer's bit 0, and a flow table that answers the lane's requests.
+``RELEASE`` 13 gives the writer two contexts and flow responses after up to 29 edges, and ``RELEASE`` 20 gives it four contexts and responses after up to 26 edges.
+With ``LOSS_STOPS`` false, a packet that finds no context is dropped as release 1.3's writer drops it instead of ending the run, so that the faults behind it can be reached.
+
+Packets come in four classes of length, which the model picks at each start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane bytes
+     - lane cycles
+     - kind
+   * - 2
+     - 1
+     - runt, settled at its end
+   * - 42 to 44
+     - 11
+     - runt with two words, the longest that is settled at its end
+   * - 46 to 48
+     - 12
+     - aborted, with or without a flow, starts 13 lane cycles apart back to back
+   * - 101 to 104
+     - 26
+     - well-formed or aborted, with or without a flow, ending after its request point
+
+Time is abstracted as follows.
+
+* A lane cycle is taken as 17/8 core cycles (2.125 against 2,000/941 = 2.1254), and lane edges fall on a grid of one eighth of a core cycle. The phase between the clocks is free at the start.
+* The lane side follows the gearbox: a packet that starts in lane cycle 0 and lasts n lane cycles writes its first word's entry at lane edge min(n, 8) + 1, a further word every eight lane cycles, its last word at edge n + 1 and its request point at edge 25, and the next packet can start in lane cycle n + 1. A runt of 2 lane bytes therefore starts every two lane cycles, and 46-byte packets every 13 (27.6 core cycles), as the Specification states.
+* A lane edge that meets a core edge may be captured at that edge or the next, which stands for the synchronizer's uncertainty. Requests of back-to-back 46-byte packets then leave 27 or 28 core cycles apart.
+* An entry reaches the writer's registers five core edges after the edge that captures it (two synchronizer flops, the FIFO pop, the parser's word and item registers), and a request point reaches the ``flow_req`` register three edges after that (the parser's tuple register and two hash stages). Entries are at least two core cycles apart, so the parser's pop never waits.
+* The flow table answers requests in order, and the lane's ``flow_rsp`` register loads any number of edges from 5 to the setting's worst after its ``flow_req`` register. The writer takes the response at the next edge, into the context that the response target names.
+* A context is taken at its packet's first word and freed when its descriptor is written. A runt is settled at its end, and a longer packet at its flow decision and, with a flow, at its response. The oldest ready context is written, in a cycle whose ring phase matches its address bit and in which no data word is loaded or held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - contexts
+     - every packet's first word finds a free context
+   * - ownership
+     - every flow response is credited to the context of the packet whose request it answers
+   * - order
+     - every descriptor's back-pointer is the flow's request before its own
+   * - requests
+     - revision 2.0: a flow request never leaves while the lane's previous one waits for its ``flow_rsp`` register
+   * - deadlock
+     - every context is freed within 10 core edges of the edge that completes both its end and its response (its flow decision when it has no flow), well inside the 64 that the bound for assertions allows; every state has a successor
+
+Revision 2.0's setting passes.
+The free bound of 10 edges is the worst that the model reaches, and a bound of 9 fails.
+In that case a 2-byte runt is ready first, but the descriptors of two older 46-byte packets, completed after it, are written ahead of it, each in its own ring phase, and the next runts' data words take the ring write register in between.
+With three contexts instead of four the run fails: two 46-byte packets with a flow, a 44-byte runt a lane cycle after them and two 2-byte runts, with the first response after 26 edges and the second after 5, leave no context for the second 2-byte runt.
+Four contexts are therefore both needed and enough for the packets that the model covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input (revision 2.0 unless stated)
+     - result
+   * - three contexts
+     - contexts fails, as above
+   * - responses after up to 27 edges
+     - requests fails on two 46-byte packets whose requests leave 27 edges apart
+   * - free bound of 9 edges
+     - deadlock fails
+   * - a response's back-pointer stored as its own request
+     - order fails at the first descriptor written with a back-pointer
+   * - release 1.3
+     - contexts fails and, with ``LOSS_STOPS`` false, ownership fails, as described below
+
+The model leaves out the following.
+
+* It has one lane and one flow, so order across lanes is left to the pipeline model, and the descriptor's fields other than its back-pointer are not modelled.
+* Packets of 66 to 68 lane bytes, the shortest well-formed packets, are left out so that the run keeps a margin below five minutes. With them as a fifth class the run passed with 44,946,894 states in 263 s with four threads. They end before their request point like a 46-byte packet and start 18 lane cycles apart, which the 46-byte class with idle lane cycles covers except for their third data word.
+* Lengths inside a class (3 to 40 lane bytes, 50 to 100, longer than 104) are not modelled. A longer packet holds its context longer, but no other packet of the lane starts meanwhile. The hold bound of 5,200 core cycles is not checked.
+* Responses come at any edge of the window, not from the flow table's state, and release 1.3's single request register per lane in the flow table, whose link feeds the open entry and is overwritten when the lane's next request reaches it by the edge at which the response register loads, is in neither Murphi model.
+* Responses are credited through one response target, which the lane's next request loads. A writer that keeps its waiting contexts in request order and takes each response for the oldest credits them the same way while at most one request is outstanding, which the requests check holds.
+* Lane resets, clock stops, early cuts, configuration packets and a full crossing FIFO are not modelled.
+
+Release 1.3's counterexamples
+-----------------------------
+
+``bash model/murphi/run.sh release13`` runs both models with ``RELEASE`` 13 and succeeds when each shows its counterexample; it fails if one of them passes.
+The traces stay in the logs beside the models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - counterexample
+   * - writer
+     - a 46-byte packet with a flow, a 46-byte packet 13 lane cycles after its start and a 2-byte runt 13 lane cycles after that: the runt's first word reaches the writer two edges after the first packet's request, while both contexts wait for their request point or response, and finds no context, whatever the response's latency
+   * - writer, ``LOSS_STOPS`` false
+     - two 46-byte packets with a flow 13 lane cycles apart, whose requests leave 27 edges apart; the first response loads the ``flow_rsp`` register 27 edges after its request, at the edge at which the second request loads the response target, so it is credited to the second packet
+   * - pipeline
+     - the round robin's last grant is the walker's lookup; lane 1 requests the tracked bucket while an access holds the bank, lane 0 requests it one edge later, and when the bank is free the round robin, starting after the walker, grants lane 0 first
 
 Sizes and run times
 -------------------
@@ -201,14 +332,19 @@ Sizes and run times
    * - ``chain.m``
      - 2 lanes, 4 words, 1 flow, 1 bucket, limit 2
      - 26,089,914
-     - 108 s
+     - 131 s
    * - ``flow_pipeline.m``
      - 2 lanes, 1 tracked and 1 other bucket, 2 flows, 1 lookup, scrubber
-     - 2,639,764
-     - 46 s
+     - 1,377,984
+     - 61 s
+   * - ``writer.m``
+     - 1 lane, 4 contexts, 4 length classes, 1 flow
+     - 20,218,886
+     - 111 s
 
-Both run with four threads from ``model/murphi/run.sh``, which fails on any error and on a run longer than five minutes.
-Both passed in the runs that the table lists.
+All three run with four threads from ``model/murphi/run.sh``, which ``make model`` calls and which fails on any error and on a run longer than five minutes.
+The table lists one ``make model`` run of these files, in which all three passed.
+With four threads the search order varies, so a counterexample's trace can differ from one run to the next.
 
 Limits
 ------
@@ -216,5 +352,5 @@ Limits
 The chain model keeps a single flow: with two flows sharing the bucket it did not finish in five minutes.
 Tag mismatches are therefore checked only by the reference model.
 It has no packets without a flow and no lane reset.
-The pipeline model has one bank, so the other seven flow banks are not in it, and its other cuts are listed with it above.
+The pipeline model has one bank, so the other seven flow banks are not in it, and its other cuts are listed with it above, as are the writer model's.
 The reference model does not model lane resets, the crossing FIFO, the trigger skid buffer or the export back-pressure.
