@@ -137,6 +137,39 @@ if [ "${1:-}" = stale ]; then
     exit $status
 fi
 
+# every packet length at the shortest spacing, frame glitches, configuration packets and the four-context case,
+# flow responses up to the worst latency (run.sh spacing +worst_response=N)
+if [ "${1:-}" = spacing ]; then
+    shift
+    build=${BUILD_DIR:-$root/build/spacing}/$(echo "$rtl_dir" | tr '/' '_')
+    mkdir -p "$build"
+    echo "spacing: RTL $rtl_dir"
+    if ! verilator --binary --timing -j 2 --assert -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+        -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module spacing_tb -Mdir "$build/spacing" \
+        "$root/tests/lane/spacing_tb.sv" $sources $cell_models > "$build/spacing.build.log" 2>&1; then
+        echo "spacing: FAIL (build, see $build/spacing.build.log)"
+        exit 1
+    fi
+    log=$build/spacing$(echo "$*" | tr -d '+' | tr ' =' '__' | sed 's/^./_&/').log
+    started=$(date +%s.%N)
+    timeout 1200 "$build/spacing/Vspacing_tb" "$@" > "$log" 2>&1
+    code=$?
+    wall=$(awk -v start="$started" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
+    last=$(grep -E '^(PASS|FAIL):' "$log" | tail -1)
+    grep -E '^(request delay:|writer contexts held|four contexts:|glitch streams:|configuration packets:)' "$log"
+    if [ $code -eq 0 ] && [ "${last%%,*}" = "PASS: spacing" ] && ! grep -q ' ERROR ' "$log"; then
+        echo "$last"
+        echo "spacing: PASS (wall ${wall} s, see $log)"
+    else
+        echo "${last:-no result line}"
+        grep -E '^latency .* cases failed' "$log" | grep -v ': 0 of '
+        grep -E ' ERROR ' "$log" | head -10
+        echo "spacing: FAIL (exit $code, wall ${wall} s, see $log)"
+        status=1
+    fi
+    exit $status
+fi
+
 mkdir -p "$build"
 
 # hash unit
