@@ -9,6 +9,7 @@ The 3.5:1 outline was reviewed the same way when the floorplan changed, and its 
 The count-restart change of release 1.1 was reviewed before it was laid out, from the Interface and the change alone, with a bench of its own whose synchronizers take two or three cycles per bit (tests/review_eco1), and its rows follow the floorplan's.
 The change of release 1.2 was reviewed the same way with a second bench (tests/review_eco2), and its three rows follow; the row after them comes from a probe of the partition's traffic bench and a directed test written for it.
 The change of release 1.3 was reviewed the same way with a third bench (tests/review_eco3), which drives three partitions at FIFO depths 6, 5 and 4 with one stimulus; it found no fault in the change, and the last two rows are older faults of the writer that it found on the way.
+Revision 2.0 changes the architecture, so it was reviewed as the plan was, in its own section below.
 
 .. list-table::
    :header-rows: 1
@@ -156,11 +157,100 @@ The change of release 1.3 was reviewed the same way with a third bench (tests/re
      - ``tests/lane/run.sh stale`` (``stale_type_tb``, 8,850 cases over every even length from 2 to 64 lane bytes and ten leftovers): 1,326 fail on release 1.2's RTL (gate ``stale_type_1v2``), all pass on release 1.3's (gate ``stale_type``); traffic bench ``short_packets`` in the partition's sign-off bench; the review bench's 165 cases on the change, all passed, every length at 20/22, 24/26 and 28/30 lane bytes and at each end of the transport ports behind eight leftovers, configuration packets ending inside their command, runts back to back at depths 4 to 6, lane and core resets and a lane clock stop between the packets.
    * - A short packet that reaches the writer while both descriptor contexts are held is neither stored nor counted. Two IPv4 packets of 46 lane bytes, one lane cycle apart, each hold a context until their request point and the flow response, so a runt of 2 to 8 lane bytes right behind them finds none, with the flow response after 5 core edges; with responses after 27 to 29 edges runts of 2 to 30 bytes are lost behind packets of 46 to 68 bytes.
      - moderate
-     - Open in releases 1.0 to 1.3; engineering change 3 does not touch the writer. The fix needs enough contexts for the packets that can wait for a request point (about four at a 29-edge response), or a packet that finds none stored as a descriptor alone like an early-cut packet. It needs a further engineering change.
+     - Open in releases 1.0 to 1.3. Fixed in revision 2.0 by four writer contexts, derived in the Specification (Writer contexts and open packets).
      - review bench of ECO 3 (``tests/review_eco3/run.sh``, gate ``review_eco3``, listed in signoff/pending): "runt of 2 lane bytes after IPv4 packets of 46 and 46 lane bytes that wait for their request point, flow response after 5 edges", ``PKT_STORED`` stepped by 3 where 4 are due; 10 such cases fail on releases 1.2 and 1.3 alike.
    * - A flow response that reaches the lane one core cycle or less before the lane's next request is credited to the later packet. The writer keeps the context that waits for a response in one register, which each request overwrites; packets of 46 or 48 lane bytes start 13 lane cycles apart, so their requests leave 27 or 28 core cycles apart, and a response after 27 to 29 edges meets the next request. The first packet's descriptor is never written and its context stays busy until a reset, so the lane stores only every other packet after it.
      - serious
-     - Open in releases 1.0 to 1.3. The Interface's earlier bound of 30 core cycles between two requests of one lane did not hold for such packets, and the Interface now gives 27 cycles and the fault. The fix is a two-entry queue of waiting contexts, popped by each response, or a bound on the flow table's response below the request spacing; either needs a further engineering change. The case needs a flow response of 27 or more edges, which the review bench's flow-table model gives at a fixed delay. The top's flow table alone, driven at its ports by eight lanes in one bank, answers after 26 edges at worst, 27 with a walker lookup, 28 with a scrubber clear and 29 with both, so the case is reachable in the top; whether the top's own traffic ever aligns seven other lanes in one bank that way was not simulated.
+     - Open in releases 1.0 to 1.3. Fixed in revision 2.0: the flow table answers within 26 edges, before the lane's next request, and the writer keeps its waiting contexts in request order, two deep (Specification, Writer contexts and open packets). The Interface's earlier bounds of 30 and then 27 core cycles between two requests of one lane are replaced.
      - review bench of ECO 3: "packets of 46 lane bytes back to back with flow responses after 29 edges, then spaced well-formed packets", 291 mismatches on releases 1.2 and 1.3 alike. Flow latency test (``tests/flow_latency/run.sh``, gate ``flow_latency``): worst response 29 edges, and with requests every 27 cycles and a walker and scrubber busier than the real ones, 450 of 15,705 responses come 27 edges or more after their request.
+
+Revision 2.0
+------------
+
+The plan of revision 2.0 was first reviewed by reading, against the requirements and the Specification and Interface of release 1.3, and its five rows (V1 to V5) come first.
+The changed Specification and Interface were then reviewed by three reviewers who had no part in the change, given only the requirements and the two releases' Specification and Interface side by side, each hunting one kind of failure: ordinary operation, limits, errors, resets and clock stops, and budgets of cycles, state, area and timing.
+They worked concrete cases and reported only faults they could show; where two found the same fault it has one row.
+Their rows follow V5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - V1. Bank 3's round-robin pointer is at lane 0 with lanes 0 to 2 waiting. P1 of flow F arrives from lane 5 at cycle 0 and P2 of F, which started 7.5 ns later at lane 3's pins, at cycle 8. Lanes 0 to 2 are served, then lane 3 before lane 5, so the walker exports P1, P2, P0.
+     - moderate
+     - Each bank serves lane requests in order of arrival, lower lane first within one cycle (age matrix).
+     - ``cross_lane_order`` (tests/top_rev2): 13 of 128 same-flow pairs 6.6 to 9.9 ns apart exported later packet first on release 1.3, 128 of 128 in pin order on revision 2.0; the flow-table unit bench checks arrival order; the flow-table pipeline model checks cross-lane order.
+   * - V2. Open-packet entries live from the flow response to the descriptor write. Two responses of one lane can come 6 cycles apart and an entry is held up to 8 edges, so one entry per lane is not enough; four per lane would exceed the top's size check.
+     - moderate
+     - Two entries per lane, each with the address, hash bits [31:27] and back-pointer; the walker matches a link to either entry by address inside the lane's last 512 positions.
+     - ``open_two`` (tests/top_rev2, a trigger in each cycle around two open packets of one lane); the walker unit bench's cases for both entries, a reused entry and stale links at an open packet's address; the top's first synthesis, 45,521 cells (Size).
+   * - V3. A fallback for a packet that finds no context is either unreachable or, for a flow packet, leaves its request in the parser, whose response then pops another packet's context.
+     - minor
+     - No fallback: four contexts, derived so that no pin sequence finds none, and a simulation assertion in the writer.
+     - Lane spacing test (``tests/lane/run.sh spacing``), every length from 1 to 96 lane bytes at the shortest spacing with responses after 5 to 26 edges: at most 3 of the 4 contexts were held; the writer model.
+   * - V4. Stale figures: spacings under 30 cycles come from 46- to 52-byte packets, flow packets can request every 27.6 cycles, not 38, the scrubber's load is 24 busy cycles in 27.6, and a lane can have two requests outstanding and two open packets.
+     - minor
+     - The Specification and Interface restate them; the response bound of 26 edges leaves one request outstanding.
+     - Lane spacing test; ``flow_latency`` (worst 26 edges with lanes, walker and scrubber clears, none of about 15,700 responses at or after the lane's next request).
+   * - V5. Back-to-back 2-byte runts lap a sub-ring in about 1 us, and a scrub pass under contention takes longer than the two laps between a link becoming stale and aliasing with two lap bits.
+     - minor
+     - Three lap bits in the bucket (tag hash[26:11]); six laps between stale and alias against a worst pass of 4.3 us.
+     - ``runt_laps`` (tests/top_rev2): idle flows' links alias about four laps into the runts on release 1.3 (walks end as a descriptor mismatch), none in ten laps on revision 2.0.
+   * - The cross-lane order was promised for packets 1 ns apart, but two lanes' synchronizers may sample up to 70 ps apart within the core clock's skew, so two requests that start 1 ns apart can reach the flow table in one cycle and be served in lane order, later packet first.
+     - serious
+     - The Interface promises pin order for packets at least 2 ns (one lane cycle) apart, and for a lane whose clock runs until the packet's request point.
+     - ``order_boundary`` (tests/top_rev2): pairs 2.0 to 2.5 ns apart with the later packet on the lower lane.
+   * - A lane clock that stops between a packet's start and its request point delays its request, so a packet of another lane that started later is chained ahead of it.
+     - moderate
+     - The Interface states the order for lanes whose clock runs until the request point, and otherwise by the request.
+     - Interface text; not simulated.
+   * - The scrubber cleared a link one lap or more behind (W - P of 512 or more), but the walker drops a link only when W - P is over 512. A lane that stops at exactly W = P + 512 lost its flow's head while its packets were intact.
+     - moderate
+     - The scrubber's stale test is the walker's lapped test, W - P over 512.
+     - ``lap_boundary`` (tests/top_rev2).
+   * - The lap-alias budget counted a scrub pass of one bank, but the Specification did not say that each bank has its own scrubber; one scrubber over 2,048 buckets would take 7.7 us.
+     - moderate
+     - The Specification states one scrubber per bank, as the RTL has.
+     - ``runt_laps``; flow-table unit bench.
+   * - The 27-cycle request spacing is 26 ns counted in core cycles less one, so it holds only for a core period of at most 962 ps; a 1 ns test clock would let a second request leave before the first response.
+     - moderate
+     - The Interface states the 962 ps condition, and the writer keeps its waiting contexts in request order, two deep, so a second request in flight is still credited right.
+     - Lane spacing test at 29 edges on revision 2.0; ``review_eco3`` cases at 27 to 29 edges (the bench's own check of one request outstanding still fails them, listed in signoff/pending).
+   * - The partition's outline (5,192 um2 at 58% for release 1.3's 15,048 cells) cannot hold the two new contexts, and the top's size headroom of 3,487 cells was computed on release 1.3's count.
+     - serious
+     - Outlines derived again at the first synthesis: 17,950 partition cells on 95.04 x 63.18 um and 45,521 top cells under the 48,000 size check, the top at about 3.5:1 (Size, Floorplan); the locked die-area goals are listed as pending until the RTL freeze.
+     - First full pass (runs/rev2_first_pass.rst).
+   * - Configuration packets count as lane starts, so a lane reset would store phantom descriptors if the core side counted only stored starts.
+     - not a fault
+     - The writer counts every start it takes, configuration packets included; the Specification says so.
+     - Lane spacing test, case of configuration packets before a lane reset.
+   * - A frame low for only one half-word between packets would let 46-byte packets start every 12 lane cycles, under the spacings that the derivation rests on.
+     - not a fault
+     - The gearbox takes no start in the lane cycle after a packet that ends on a rising-edge half-word, and a packet ending on a falling-edge half-word ends only at a low rising-edge half-word, so starts stay 13 lane cycles apart; the Specification says so.
+     - Lane spacing test, frame glitch cases.
+   * - ``FIFO_DEPTH`` 3 drops entries on back-to-back runts, and a dropped mark entry shifts every later flow request to the next packet until a reset.
+     - moderate
+     - The Interface allows ``FIFO_DEPTH`` 4 to 6 only; the partition is built at 6.
+     - ``front_depth3`` (listed in signoff/pending).
+   * - The Specification's new sentence on packets without a flow contradicted the Interface's rule that a 46- to 95-byte packet waits for its request point.
+     - minor
+     - Corrected: such a packet is settled at its request point.
+     - Text.
+   * - The four-context count rests on a request latency of 65 to 66 cycles measured on release 1.3, and the scrub pass on a clear two cycles after its scan.
+     - minor
+     - The lane spacing test asserts the request latency; the flow-table unit bench runs scan and clear in the leftover cycles.
+     - Lane spacing test; flow-table unit bench.
+   * - A walker lookup now waits behind every lane request of its bank. The writer model's analysis puts the longest wait at about 216 cycles with eight lanes sending 46-byte flow packets into one bank, where release 1.3's round robin served it after at most eight lane requests and a clear.
+     - minor
+     - Kept: the requirements bound no trigger latency, and the lanes' load leaves the bank free for 3 of every 27 cycles on average. The wait delays one walk, not a packet.
+     - Derived only; the flow-table unit bench checks that a waiting lookup takes the first cycle that the lanes leave. Not simulated at eight lanes.
+   * - Stale text: a 46-bit decrement (now 45), a lap wrap of 73 years (nine at the fastest lap), no row for a scrubber clear against a trigger lookup, floorplan figures rounded off the 0.432 um grid.
+     - minor
+     - Corrected; the outline figures are those of the floorplan script.
+     - Text.
 
 .. _Back end closure: ../runs/back_end_closure.rst

@@ -302,7 +302,7 @@ The port holds up to two triggers (a skid buffer), and ``trig_ready`` comes from
 One trigger is walked at a time, in the order of arrival.
 The walker looks up the bucket of ``trig_hash``.
 If it holds a valid head with a matching tag, the walker follows back-pointers from that packet to older ones.
-Packets of one flow are chained in the order in which their first half-words reached the lane pins, on one lane or across lanes, when those half-words are at least 1 ns apart; two packets of different lanes that start closer than that are chained in either order.
+Packets of one flow are chained in the order in which their first half-words reached the lane pins, on one lane or across lanes, when those half-words are at least 2 ns (one lane cycle) apart and each lane's clock runs until the packet's request point, 24 lane cycles after its start; two packets of different lanes that start closer than that are chained in either order, and a packet whose lane clock stops before its request point is chained when its request leaves.
 A link is dropped when its lane's write pointer has lapped it, when the descriptor's own lane, address, lap or hash differs from the link and the trigger, or at the configured packet limit.
 A link that names a lane's open packet (see below) is passed in one cycle by that packet's back-pointer, with no bank read and no export.
 An aborted descriptor is not exported, but its back-pointer is followed.
@@ -505,7 +505,10 @@ Ordering on shared resources
      - the lookup sees the bucket either before or after the update; if after, the new head is an open packet and is passed by its back-pointer
    * - flow bucket
      - the scrubber and a lane update
-     - the arbiter serializes them; a lane's head write to the bucket between the scrubber's read and its clear cancels the clear, so the scrubber clears a bucket only if it is still one lap or more behind when it writes
+     - the arbiter serializes them; a lane's head write to the bucket between the scrubber's read and its clear cancels the clear, so the scrubber clears a bucket only if its link is still lapped when it writes
+   * - flow bucket
+     - the scrubber's clear and a trigger lookup
+     - the lookup sees the lapped link and ends the walk as lapped, or sees the cleared bucket and ends it with no bucket
    * - sub-ring word
      - the walker's read and the lane's overwrite
      - the read is checked against the write pointer after it; if lapped, a descriptor ends the walk and a data word leaves with ``exp_tkeep`` low
@@ -522,7 +525,7 @@ Ordering on shared resources
 Lane partition ports
 --------------------
 
-``cap_lane`` has one parameter, ``FIFO_DEPTH`` (3 to 6).
+``cap_lane`` has one parameter, ``FIFO_DEPTH`` (4 to 6); at 3, which is not supported, a run of back-to-back runts drops FIFO entries (Specification).
 Every port but clocks, resets and scan is registered inside the partition, and every output comes from a flop.
 The ``core_rst_n`` pin of the partition is a synchronous reset in the ``core_clk`` domain, driven by a flop of the top.
 ``lane_rst_n`` is the raw, asynchronous pin of the top.
@@ -602,4 +605,5 @@ The ``core_rst_n`` pin of the partition is a synchronous reset in the ``core_clk
 Without contention, the lane's ``flow_rsp`` register loads five edges after its ``flow_req`` register, six stages in all against the six allowed.
 Requests of other lanes that reached the same bank earlier delay it by three cycles each, so the response loads at most 26 edges after the request; walker lookups and scrubber clears never delay it.
 Requests of one lane leave at least 27 core cycles apart (packets of 46 lane bytes back to back), so a lane has at most one flow request outstanding.
+That spacing needs a ``core_clk`` period of at most 962 ps.
 The request of every packet leaves exactly 24 lane cycles after the packet's first half-word at the pins, plus a fixed latency, whatever its length.

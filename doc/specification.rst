@@ -87,6 +87,8 @@ The pointers cross through ``cap_sync``, and the read side selects its word by t
 
 A long packet writes one data entry every eight lane cycles.
 The densest input the pins can give is a run of 2-byte runts, one every two lane cycles, each with its request mark 24 lane cycles later, which is one entry every lane cycle.
+The gearbox enforces that spacing whatever the pins do: after a packet that ends on a rising-edge half-word it takes no start in the next lane cycle, and a packet that ends on a falling-edge half-word ends only at a lane cycle whose rising-edge half-word is low, so a new start always follows at least one lane cycle without one.
+Packet starts of one lane are therefore at least the packet's own lane cycles plus one apart, 13 lane cycles for any packet of 46 lane bytes or more.
 A slot that the lane side fills at a lane edge W is free again for that side only after a round trip.
 On the core side the write pointer passes two synchronizer flops, the parser pops the entry in the next cycle and the read pointer changes at the end of that cycle, three to four core cycles (2.8 to 3.8 ns) after W.
 On the lane side the read pointer then passes two synchronizer flops, so the full flag clears at W + 6 ns and the first write that can reuse the slot comes at W + 8 ns, whatever the phase of the two clocks.
@@ -170,7 +172,8 @@ Neither therefore delays a lane request.
 After a core reset a sweep clears every bucket in 256 cycles.
 Until it ends, ``trig_ready`` and ``flow_ready`` stay low and the lanes discard whole packets.
 
-The scrubber clears every bucket whose link is one lap or more behind its lane's write pointer.
+The scrubber clears every bucket whose link its lane's write pointer has lapped, by the walker's own test (more than 512 positions behind).
+Each bank has a scrubber of its own, with its own scan address, pending clear and turn against the walker.
 It reads one bucket at a time, and when the link is stale it writes zero to that bucket in a later leftover cycle, in one write without a second read.
 A lane's head write to the same bucket between the scan read and the clear cancels the clear, and the bucket is scanned again.
 
@@ -178,7 +181,7 @@ Lap counts
 ~~~~~~~~~~
 
 Write pointers, descriptors, open-packet entries and the walker carry the full 48-bit lap.
-At 8.2 us per lap at full rate it wraps after about 73 years, so an old position can never look fresh however long export is held off or a link is kept in a descriptor.
+At the fastest lap, 1.02 us, it wraps after about nine years, so an old position can never look fresh however long export is held off or a link is kept in a descriptor.
 Only the flow bucket keeps three lap bits, and a bucket's lap is expanded on read to the largest lap not above the lane's write-pointer lap with the same three low bits.
 The expansion is exact while the scrubber clears every link before its lane has written eight laps past it, which the following worst case shows with a margin of 1.8 us.
 
@@ -192,8 +195,13 @@ Open packets
 ~~~~~~~~~~~~
 
 The new head of a flow is written to the flow table several cycles before its descriptor can reach its bank, because the descriptor waits for the packet's end and its own back-pointer.
-For each lane the top keeps two open-packet entries, each with the link, hash and back-pointer of a packet whose head is in the flow table but whose descriptor is not yet written, taken from the flow response as it passes.
-An entry is cleared when that descriptor's write is sampled by the column, and the walker compares a link with both entries of its lane.
+For each lane the top keeps two open-packet entries for packets whose head is in the flow table but whose descriptor is not yet written, taken from the flow response as it passes.
+A response fills the lane's first free entry, and an entry is cleared when that descriptor's write is sampled by the column.
+An entry keeps only the packet's word address, hash bits [31:27] and the back-pointer.
+An open packet lies less than 512 positions behind its lane's write pointer, since a packet has at most 289 words and its entry is cleared at its descriptor write, and within that window each address occurs once.
+The walker therefore takes a link to name an entry when the addresses agree and the link lies in that window, which needs no lap in the entry.
+A link that reaches an open packet has come through a bucket of the trigger's hash bits [26:0], from the walker's lookup or from a back-pointer that the flow table returned for the same bucket and tag, so the entry's five high hash bits complete the hash check.
+Full entries, with the 48-bit lap and the whole hash, came to 50,219 cells at the first synthesis, over the size check's 48,000.
 Two entries are enough, and one is not (see Writer contexts and open packets).
 
 Trigger port and walker
@@ -248,7 +256,7 @@ Cycle budgets
      - 5
 
 The hop loop is four clock edges from one link register load to the next, five with a phase wait.
-The lap expansion took a stage of its own after placement showed the bank read, the pointer select and the 46-bit decrement 120 ps too long for one cycle, so the flow response uses all six stages that the requirement allows.
+The lap expansion took a stage of its own after placement showed the bank read, the pointer select and the wide decrement 120 ps too long for one cycle, so the flow response uses all six stages that the requirement allows.
 A 1,500-byte packet's record is 49 words, so one phase wait per hop at most costs 2% of the export rate.
 Short records pay more: a 68-byte packet's record is four words (descriptor and three data words), so a hop of four or five cycles limits a chain of such packets to four words in five cycles, and the one-word-per-cycle export rate holds for records of about five words and more.
 The hop and flow-response cycle counts rest on the banks' typical-only Liberty views, so they are estimates until the SRAMs have corner views.
@@ -295,13 +303,14 @@ A fourth packet with a flow, starting 82.9 cycles after the first, takes its fir
 A runt in its place takes its first word at about 96, up to two cycles before the first packet's context can be free.
 The writer therefore holds four contexts, enough for three 46-byte packets 13 lane cycles apart and a runt behind them.
 A runt is settled at its end and frees its context within four cycles of its word, before the next runt's word arrives 4.25 cycles later.
-Packets without a flow are settled at their end or at their request point, which is earlier.
+A packet of 46 lane bytes or more without a flow is settled at its request point, earlier than one with a flow.
 Well-formed traffic needs two contexts: a 68-byte packet's context is free at 98, and the packet two behind it takes its first word at 104.5.
 No pin sequence leaves a packet without a context, so the writer builds no path for one, and simulation asserts it.
 The chain model and the lane's directed spacing test check the count (Verification document).
 
 Decisions and flow requests leave in packet order.
-A lane's response comes at most 26 edges after its request and its next request at least 27 cycles after, so a lane never has two requests outstanding, and the response belongs to the context of the last request.
+A lane's response comes at most 26 edges after its request and its next request at least 27 cycles after, so a lane never has two requests outstanding.
+The writer still keeps the contexts that wait for a response in request order, two deep, because responses come in request order and a core clock slower than 962 ps would let two requests be in flight; the two entries cost six flops.
 The flow table's request register of the lane is also free by then, so the link that the response carries back to the open packets is the request's own.
 
 At the top, two responses of one lane come at least 6 cycles apart (27 cycles between requests, less 21 of waiting for the first), and an entry is held for up to 8 edges after its response, so a lane needs two open-packet entries.
@@ -310,10 +319,11 @@ Four entries per lane would have cost about 6,600 cells, against about 3,500 lef
 
 Release 1.3 answered after up to 29 edges, because a round-robin arbiter let the walker take a cycle and a scrubber clear, a read followed by a write, hold the bank for two more.
 Its lanes could then have two requests outstanding, and the writer's single response register credited the first response to the second packet.
-Revision 2.0 removes those three edges at the flow table, which costs an age matrix of 56 flops, a toggle between walker and scrubber, and no state in the lanes.
-Keeping the 29-edge response would instead have needed a queue of two waiting contexts in each writer and a second request and link register per lane at the flow table, about 700 more flops at the top.
+Revision 2.0 removes those three edges at the flow table, which costs an age matrix of 56 flops and a toggle between walker and scrubber in each bank.
+Keeping the 29-edge response would instead have needed a second request and link register per lane at the flow table, about 700 more flops at the top, beside the writer's queue of two waiting contexts, which revision 2.0 keeps.
 Shortening the response also fixes the cross-lane order, which needed the arbiter changed in any case.
-The margin is one cycle between the worst response and the next request, and it is exact, since every figure in it is a count of clock edges.
+The margin is one cycle between the worst response and the next request.
+The 27-cycle spacing is 26 ns of lane time counted in core cycles less one, so it holds for a core period of at most 962 ps against the 941 ps required, and a slower core clock (a 1 ns test clock, for example) lets a lane's second request leave before its first response.
 
 Clocks
 ------
@@ -375,7 +385,7 @@ The core side waits for the acknowledge to rise, which shows that the lane clock
 While a lane clock is stopped the core side stays in reset and accepts nothing, and its registers still answer, because they and the ``reg_`` port are reset by ``core_rst_n`` alone.
 
 A lane reset also cuts packets that the lane side has accepted but whose first word the writer has not yet taken, because that word is still in the gearbox, the FIFO or the parser.
-The lane side counts accepted packet starts in a 4-bit Gray counter that only the core side's request clears, and the core side counts the starts that the writer takes.
+The lane side counts accepted packet starts in a 4-bit Gray counter that only the core side's request clears, and the core side counts the starts that the writer takes, configuration packets included, which it takes without storing.
 When a lane reset stops a running core side, the core side takes the difference just before it raises its request, once the acknowledge has risen and fallen, by which time the lane side has stopped accepting packets.
 The writer then stores one aborted descriptor for each such packet, with no data word and with zero time stamp, length and stored bytes, and the read side is released only after the last of them.
 The count is right only if the lane side sees the reset before the core side leaves it, so ``lane_rst_n`` must stay low for at least four lane cycles while the lane clock runs.
@@ -400,10 +410,10 @@ Floorplan
      - size
      - derivation
    * - partition
-     - 92.45 x 56.16 um
-     - 3,000 um2 of placed cells, scan flops and taps at 58% utilization on 208 rows of 0.27 um; 1,712 sites (107 lane-pin pitches of 0.864 um) wide, so that eight partitions and their channels span a top of 3.5:1; 5,192 um2, 0.9% under the outline limit of 5,240 um2
+     - 95.04 x 63.18 um
+     - about 3,480 um2 of placed cells, scan flops and taps at 58% utilization on 234 rows of 0.27 um; 1,760 sites (110 lane-pin pitches of 0.864 um) wide, so that eight partitions and their channels span a top of about 3.5:1; 6,005 um2
    * - partition pitch
-     - 103.25 um
+     - 105.84 um
      - partition width and a 10.8 um channel, on the 0.432 um grid common to the sites and the M3 and M5 tracks, so that the top's wires meet the partitions' pins and straps on track
    * - channel between partitions
      - 10.8 um
@@ -413,16 +423,16 @@ Floorplan
      - fakeram7_256x256
    * - bank pair with its channel
      - 86.4 um
-     - two banks and a channel of 19.9 um, centred over one partition, 3.0 um inside its edges
+     - two banks and a channel of 19.9 um, centred over one partition, 4.3 um inside its edges
    * - gap between bank pairs
-     - 16.85 um
+     - 19.44 um
      - pitch less the pair; its rows are cut out, so it carries routing only
    * - flow bank
      - 8.36 x 42 um
      - fakeram7_256x32
    * - die
-     - 826.4 x 236.25 um (3.50:1)
-     - across: seven pitches, one partition and 5.6 um at each end (half a channel, rounded up to the 0.432 um grid); up: a 2.16 um margin, a 2.16 um lift, 56.16 um partitions, a 15.12 um cell band, 84 um banks and a 76.7 um north band that includes the top margin of 2.16 um, sized for 52% utilization; 195,241 um2, under the limit of 197,000 um2
+     - 847.152 x 245.7 um (3.45:1)
+     - across: seven pitches, one partition and 5.616 um at each end (half a channel, rounded up to the 0.432 um grid); up: a 2.16 um margin, a 2.16 um lift, 63.18 um partitions, a 15.12 um cell band, 84 um banks and a 79.08 um north band that includes the top margin of 2.16 um, sized for 52% utilization; 208,145 um2
 
 The partitions sit in a row along the south edge, with the lanes' pins in lane order facing the MAC.
 Above them runs a band of standard-cell rows at least 14 um tall.
@@ -431,15 +441,16 @@ The north band holds the flow-table banks in facing pairs at the centre, the wal
 
 The width follows from the partition: each partition stands in a slot of one pitch, its width and a channel, so the die is about eight pitches wide.
 The height stacks, from the south edge, the margin, four rows of lift that hold the lane ports' buffers under the lane pins, the partition, the cell band, the ring banks and a north band of at least 64.8 um; the floorplan script then grows the north band until the placed design fills 52% of the core.
-The partition's outline is chosen for the top's aspect: at its area of about 5,200 um2, 92.45 um of width gives the 103.25 um pitch at which a die of 52% utilization comes out at 3.5:1.
-The partition was 86.4 x 59.94 um until run 13, the width of the bank pair above it, and the die then 778 x 250.6 um (3.11:1), since the pitch and the 12 um channel limit held the width.
+The partition's outline is chosen for the top's aspect: at its area of about 6,000 um2, 95.04 um of width gives the 105.84 um pitch at which a die of 52% utilization comes out nearest 3.5:1 on the lane-pin grid (94.18 um gives 3.42:1).
+The outlines were derived again at revision 2.0's first synthesis, because its four writer contexts grow the partition from 15,550 to 17,950 cells.
+Release 1.3's partition was 92.45 x 56.16 um (5,192 um2) and its die 826.4 x 236.25 um (195,241 um2), under the locked limits of 5,240 and 197,000 um2, which revision 2.0's outlines exceed (listed in signoff/pending until the RTL freeze).
 
-The wider partition leaves 16.85 um between neighbouring bank pairs, against 10.8 um when the pair spanned its partition.
-Such a gap is wide enough for rows, and the first run of this outline placed a fifth of the top's cells there, whose nets reached their neighbours only over the banks and ran up to four times their distance on global routes.
-The floorplan script cuts the rows out of these gaps, so they carry routing only, as the narrower gaps did.
+Neighbouring bank pairs leave 19.44 um between them.
+Such a gap is wide enough for rows, and an early run with rows there placed a fifth of the top's cells in the gaps, whose nets reached their neighbours only over the banks and ran up to four times their distance on global routes.
+The floorplan script cuts the rows out of these gaps, so they carry routing only.
 
 Top utilization, counting standard cells, SRAMs and partition outlines over the core, starts at 52%.
-The partitions take 41,500 um2, the ring banks 44,700 um2 and the flow banks 2,800 um2.
+The partitions take 48,040 um2, the ring banks 44,700 um2 and the flow banks 2,800 um2.
 The top's own cells came out at about three times the plan (see Size), which is why the north band is grown for utilization rather than kept at its least height.
 
 Layers and power
@@ -458,9 +469,11 @@ Size
 The partition is planned at 22,000 cells and the top's own logic at 16,000, 192,000 cells in all.
 The limits plan 44,000 cells for the partition and 32,000 for the top's own logic, twice these, because synthesis settings alone move the count by half, and the sign-off size check allows half as much again (66,000 and 48,000).
 
-Synthesis gives the partition 15,048 cells at a FIFO depth of 6, the allowed depth nearest the plan, and the top's own logic 44,513 (with the RTL of the lane-reset fix).
+Synthesis of revision 2.0 gives the partition 17,950 cells at a FIFO depth of 6, the allowed depth nearest the plan, against 15,550 for release 1.3's RTL, and the top's own logic 45,521 against 44,513.
+The writer's two extra contexts add about 2,400 cells.
+At the top, the second open-packet entry of each lane would have taken the top to 50,219 cells with full entries, over the size check's 48,000; entries that keep the address, five hash bits and the back-pointer bring it to 45,521 (see Open packets).
 The partition is smaller than planned because its parser, hash and writer came out at 2,000 to 5,000 cells each.
-The top is larger than planned for three reasons: every flop of the kit's scan-ready set has only an inverted output, so about 11,000 inverters follow its 13,000 flops; the 48-bit laps that keep positions from aliasing widen the write-pointer copies, the open-packet entries, the walker's checks and the flow table's lap expansion; and the column registers, the export queue and the trigger buffer hold some 4,000 bits of data.
+The top is larger than planned for three reasons: every flop of the kit's scan-ready set has only an inverted output, so about 11,000 inverters follow its 13,000 flops; the 48-bit laps that keep positions from aliasing widen the write-pointer copies, the walker's checks and the flow table's lap expansion; and the column registers, the export queue and the trigger buffer hold some 4,000 bits of data.
 Nothing was added to reach a size, and the floorplan is drawn for the measured sizes.
 
 Revision 2.0

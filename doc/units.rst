@@ -135,7 +135,7 @@ The top's units and their owners of each signal:
      - response registers, wired to the partitions' ``flow_rsp_`` pins
    * - ``lane_rsp_hash[255:0]``, ``lane_rsp_addr[71:0]``, ``lane_rsp_lap[383:0]``
      - out
-     - the request's own hash and link, beside each response, for the open packets
+     - the request's own hash and link, beside each response; the open packets take its address and hash bits [31:27]
    * - ``look_valid``, ``look_hash[31:0]``
      - in
      - walker lookup, held until ``look_done``
@@ -150,18 +150,20 @@ The top's units and their owners of each signal:
      - level; drives ``flow_ready`` and the trigger port's ``ready_in``
 
 Cycles of a lane request: edge 0 the request register loads; cycle 0 arbiter grant and bank address; edge 1 the bank reads; cycle 1 tag compare; edge 2 the bucket fields are registered and the new head is presented for writing; edge 3 the bank writes it, and the response register loads with the lap expanded against the lane's write pointer of that cycle.
-The write pointer only grows and a linked position is less than two laps behind it, so the later pointer expands the lap exactly.
-A lane request or a scrubber clear therefore holds its bank for three cycles, and a lookup or a scrubber scan for one.
-After a read-modify-write grant the bank takes no grant in the next cycle, and none while a write is at its pins, so the next read of the bank is at edge 4 or later and sees the new head.
+The write pointer only grows and a linked position is less than eight laps behind it, so the later pointer expands the lap exactly.
+Each lane's lap less one is formed beside the pointer, so the expansion is a select by the link's lane and the three-bit compare.
+A lane request holds its bank for three cycles, and a lookup, a scrubber scan and a scrubber clear for one.
+After a lane's grant the bank takes no grant in the next cycle, and none while its write is at the pins, so the next read of the bank is at edge 4 or later and sees the new head.
+Each bank grants the oldest waiting lane request, by an 8 x 8 age matrix shared by the banks and set when a request register loads, lower lane first for requests that load in one cycle.
+The walker and the bank's scrubber take only cycles in which no lane request waits for the bank, and take turns when both ask.
 The walker is masked for the three cycles after its grant, while its ``look_valid`` is still high, and its lookup result loads at edge 3 alike.
-The scrubber takes only bank cycles that no lane and no lookup asks for.
-A scan read that finds a stale link turns the scrubber's next access into a clear at that address, and the clear reads the bucket again in its own read-modify-write slot and writes only if the link is still stale.
+A scan read that finds a link more than 512 positions behind its lane's pointer sets the scrubber's pending clear, which writes zero to that bucket in a later free cycle; a lane's head write to the same bucket address in between cancels it, and the bucket is scanned again.
 A lookup that reads the bucket at edge 4 or later sees the new head.
-The short lap in a bucket is expanded to the largest lap not above the named lane's write pointer lap with the same two low bits.
+The short lap in a bucket is expanded to the largest lap not above the named lane's write pointer lap with the same three low bits.
 
 ``cap_ring_column`` (one per lane, in the channel between its two banks): the two ``cap_ring_bank`` instances, the write and read muxes by phase, the column register, and the lane's ``ring_phase`` output.
 
-``cap_open_packets``: one entry per lane, loaded at the edge after ``lane_rsp_valid`` with the request's link and hash and the response's back-pointer, and cleared at the edge at which that lane's write to the entry's address is sampled by the bank.
+``cap_open_packets``: two entries per lane, each loaded at the edge after ``lane_rsp_valid`` into the lane's first free entry with the request's word address, hash bits [31:27] and the response's back-pointer, and cleared at the edge at which that lane's write to the entry's address is sampled by the bank.
 
 ``cap_read_tree``: registered AND-OR tree from the eight column registers to the centre register.
 
