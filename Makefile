@@ -8,26 +8,17 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/backend_top.mk
-include flow/eco.mk
-include flow/eco_top.mk
-include flow/eco2.mk
-include flow/eco2_top.mk
-include flow/eco3.mk
-include flow/eco3_top.mk
 
 gate = sh scripts/gate.sh
 
 .PHONY: test unit signoff-ci flow-ci model clean signoff handoff
 
 # make test runs the unit gates and then the layout gates on eight threads, beside the sign-off runs on
-# seven. Each part writes build/ci/PART.log, and the logs are printed in a fixed order once all have ended.
-# The patched copies of the RTL are made once, before the parts start, because two makes that refresh one
-# copy at the same time break each other's stamps.
-ci_rtl = eco-rtl eco2-rtl eco3-rtl
-ci_part = start=$$(date +%s); $(MAKE) --no-print-directory $(1) ci_rtl= > build/ci/$(1).log 2>&1; \
+# eight. Each part writes build/ci/PART.log, and the logs are printed in a fixed order once all have ended.
+ci_part = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; \
 	echo $$? > build/ci/$(1).status; echo $$(( $$(date +%s) - start )) > build/ci/$(1).seconds
 
-test: $(ci_rtl)
+test:
 	mkdir -p build/ci
 	rm -f build/ci/*.log build/ci/*.status build/ci/*.seconds
 	@{ $(call ci_part,unit); $(call ci_part,flow-ci); } & \
@@ -45,11 +36,11 @@ test: $(ci_rtl)
 # and the review benches' four simulations take. Gates that share a build folder stay in one chain, in order.
 unit_logs = build/ci/unit
 unit_gates = fifo front front_depth3 model lane lane_early_cut walker export flow_table \
-	count_reset count_reset_core count_reset_1v0 review_eco1 \
-	count_restart count_restart_1v1 traffic_resets traffic_clock_stops traffic_count_wrap traffic_runt_after_config review_eco2 \
-	stale_type stale_type_1v2 traffic_short_packets review_eco3 flow_latency discard_exact
+	count_reset count_reset_core review_eco1 \
+	count_restart traffic_resets traffic_clock_stops traffic_count_wrap traffic_runt_after_config review_eco2 \
+	stale_type traffic_short_packets review_eco3 flow_latency discard_exact spacing top_rev2
 
-unit: $(ci_rtl)
+unit:
 	rm -rf $(unit_logs)
 	mkdir -p $(unit_logs)
 	@export GATE_LOGS=$(unit_logs); \
@@ -57,7 +48,9 @@ unit: $(ci_rtl)
 		$(gate) review_eco2 bash tests/review_eco2/run.sh; \
 		$(gate) review_eco1 bash tests/review_eco1/run.sh; \
 		$(gate) flow_latency bash tests/flow_latency/run.sh; \
-		$(gate) discard_exact env RTL_DIR=build/eco3/rtl PLATFORM_DIR=$(PLATFORM_DIR) bash tests/bench/run.sh discard_exact; \
+		$(gate) discard_exact env PLATFORM_DIR=$(PLATFORM_DIR) bash tests/bench/run.sh discard_exact; \
+		$(gate) top_rev2 env PLATFORM_DIR=$(PLATFORM_DIR) bash tests/top_rev2/run.sh build/top_rev2; \
+		$(gate) spacing bash tests/lane/run.sh spacing +worst_response=26; \
 	} & { \
 		$(gate) review_eco3 bash tests/review_eco3/run.sh; \
 		$(gate) fifo bash tests/fifo/run.sh; \
@@ -69,45 +62,32 @@ unit: $(ci_rtl)
 		$(gate) walker bash tests/walker/run.sh; \
 		$(gate) export bash tests/export/run.sh; \
 		$(gate) flow_table make -C tests/flow_table; \
-		$(gate) count_reset env RTL_DIR=build/eco1/rtl bash tests/lane/run.sh count; \
-		$(gate) count_reset_core env RTL_DIR=build/eco1/rtl bash tests/lane/run.sh count +test=core_reset_alone; \
-		$(gate) count_reset_1v0 env RTL_DIR=rtl bash tests/lane/run.sh count; \
-		$(gate) traffic_resets env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=traffic_resets; \
-		$(gate) traffic_clock_stops env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=clock_stops; \
-		$(gate) traffic_count_wrap env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=count_wrap; \
-		$(gate) traffic_runt_after_config env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh traffic +test=traffic_resets +runt_after_config; \
-		$(gate) stale_type env RTL_DIR=build/eco3/rtl bash tests/lane/run.sh stale; \
-		$(gate) stale_type_1v2 env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh stale; \
-		$(gate) traffic_short_packets env RTL_DIR=build/eco3/rtl bash tests/lane/run.sh traffic +test=short_packets; \
-		$(gate) count_restart env RTL_DIR=build/eco2/rtl bash tests/lane/run.sh restart; \
-		$(gate) count_restart_1v1 env RTL_DIR=build/eco1/rtl bash tests/lane/run.sh restart; \
+		$(gate) count_reset bash tests/lane/run.sh count; \
+		$(gate) count_reset_core bash tests/lane/run.sh count +test=core_reset_alone; \
+		$(gate) traffic_resets bash tests/lane/run.sh traffic +test=traffic_resets; \
+		$(gate) traffic_clock_stops bash tests/lane/run.sh traffic +test=clock_stops; \
+		$(gate) traffic_count_wrap bash tests/lane/run.sh traffic +test=count_wrap; \
+		$(gate) traffic_runt_after_config bash tests/lane/run.sh traffic +test=traffic_resets +runt_after_config; \
+		$(gate) stale_type bash tests/lane/run.sh stale; \
+		$(gate) traffic_short_packets bash tests/lane/run.sh traffic +test=short_packets; \
+		$(gate) count_restart bash tests/lane/run.sh restart; \
 	} & \
 	wait
 	@sh scripts/ci_summary.sh $(unit_logs) $(unit_gates)
 
-# Two chains of sign-off runs side by side: the top's run, the longest, on five cores and the ECO partitions
-# after it, the partition's run on two and the ECO tops after it on four, since the unit gates have ended by then.
+# The two sign-off runs go side by side, the top's on six cores and the partition's, the shorter, on two,
+# so that with the unit and layout gates' eight they take about the machine's fifteen.
 signoff_ci_logs = build/ci/signoff-ci
-signoff_ci_levels = cap_lane dojran_cap cap_lane_eco1 dojran_cap_eco1 cap_lane_eco2 dojran_cap_eco2 cap_lane_eco3 dojran_cap_eco3
+signoff_ci_levels = cap_lane dojran_cap
 function_checks = lock,design,bench,coverage,mutants
-bench_checks = lock,design,bench
 signoff_ci = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out build/signoff-ci/$(1) -j $(3) > $(signoff_ci_logs)/$(1).log 2>&1; \
 	echo $$? > $(signoff_ci_logs)/$(1).status
 
-signoff-ci: $(ci_rtl)
+signoff-ci:
 	rm -rf $(signoff_ci_logs)
 	mkdir -p $(signoff_ci_logs)
-	@{ \
-		$(call signoff_ci,dojran_cap,$(function_checks),5); \
-		$(call signoff_ci,cap_lane_eco1,$(bench_checks),5); \
-		$(call signoff_ci,cap_lane_eco2,$(bench_checks),5); \
-		$(call signoff_ci,cap_lane_eco3,$(bench_checks),5); \
-	} & { \
-		$(call signoff_ci,cap_lane,$(function_checks),2); \
-		$(call signoff_ci,dojran_cap_eco1,$(bench_checks),4); \
-		$(call signoff_ci,dojran_cap_eco2,$(bench_checks),4); \
-		$(call signoff_ci,dojran_cap_eco3,$(bench_checks),4); \
-	} & \
+	@{ $(call signoff_ci,dojran_cap,$(function_checks),6); } & \
+	{ $(call signoff_ci,cap_lane,$(function_checks),2); } & \
 	wait
 	@sh scripts/ci_summary.sh $(signoff_ci_logs) $(signoff_ci_levels)
 
@@ -122,37 +102,26 @@ model:
 own_checks = check-floorplan equiv-cap_lane scan-shift-cap_lane scan-shift-dojran_cap flat-timing abstract-timing insertion lane-windows slvt xcheck
 
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
-# Each top is signed off after its own partition, since a top's check of its levels reads the partition's
-# finished report. At most two tops run at once: a top's sign-off holds up to 13 GB, and three of them beside
-# the own checks ran out of the machine's 47 GB. The three changed partitions run one after another beside
-# release 1.0's partition, so that the tops of releases 1.0 and 1.1 start together and those of releases 1.2
-# and 1.3 follow them. The lines start a minute apart, so that no two write runs/signoff.csv at the same
-# moment. The own checks run beside them.
+# The top is signed off after the partition, since the top's check of its levels reads the partition's
+# finished report. The own checks run beside them.
 SIGNOFF_FLAGS ?=
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) > build/signoff-logs/$(1).log 2>&1; \
 	echo $$? > build/signoff-logs/$(1).status
 
-signoff_wait = until [ -f build/signoff-logs/$(1).status ]; do sleep 30; done
-signoff_levels = cap_lane dojran_cap cap_lane_eco1 dojran_cap_eco1 cap_lane_eco2 dojran_cap_eco2 cap_lane_eco3 dojran_cap_eco3
+signoff_levels = cap_lane dojran_cap
+
+# The own checks' make is named through this variable, because make -n runs any recipe line that names
+# $(MAKE) itself, and would then start the sign-off runs on the same line.
+own_check_runs = for check in $(own_checks); do $(gate) $$check $(MAKE) $$check || echo $$check >> build/signoff-logs/own.failed; done \
+	> build/signoff-logs/own.log 2>&1
 
 signoff:
 	$(MAKE) gds-cap_lane picture-cap_lane views-final-cap_lane
-	$(MAKE) eco-rtl synth-cap_lane_eco1 eco-cap_lane gds-cap_lane_eco1 picture-cap_lane_eco1 views-final-cap_lane_eco1
 	$(MAKE) gds-dojran_cap picture-dojran_cap views-final-dojran_cap
-	$(MAKE) eco2-rtl synth-cap_lane_eco2 eco2-cap_lane gds-cap_lane_eco2 picture-cap_lane_eco2 views-final-cap_lane_eco2
-	$(MAKE) eco3-rtl synth-cap_lane_eco3 eco3-cap_lane gds-cap_lane_eco3 picture-cap_lane_eco3 views-final-cap_lane_eco3
-	$(MAKE) dojran_cap_eco1
-	$(MAKE) dojran_cap_eco2
-	$(MAKE) dojran_cap_eco3
 	rm -rf build/signoff-logs
 	mkdir -p build/signoff-logs
-	{ $(call signoff_level,cap_lane); $(call signoff_level,dojran_cap); \
-		$(call signoff_wait,cap_lane_eco2); $(call signoff_level,dojran_cap_eco2); } & \
-	{ sleep 60; $(call signoff_level,cap_lane_eco1); $(call signoff_level,cap_lane_eco2); $(call signoff_level,cap_lane_eco3); } & \
-	{ sleep 120; $(call signoff_wait,cap_lane_eco1); $(call signoff_level,dojran_cap_eco1); \
-		$(call signoff_wait,cap_lane_eco3); $(call signoff_level,dojran_cap_eco3); } & \
-	{ for check in $(own_checks) $(eco_own_checks) $(eco2_own_checks) $(eco3_own_checks); do $(gate) $$check $(MAKE) $$check || echo $$check >> build/signoff-logs/own.failed; done \
-		> build/signoff-logs/own.log 2>&1; } & \
+	{ $(call signoff_level,cap_lane); $(call signoff_level,dojran_cap); } & \
+	{ $(own_check_runs); } & \
 	wait
 	status=0; \
 	for level in $(signoff_levels); do \

@@ -78,6 +78,8 @@ crossing [get_clocks lane_fclk] [get_cells {u_front.u_acknowledge_sync.stage1*}]
 crossing [get_clocks lane_fclk] [get_cells {u_front.u_discard_sync.stage1*}]
 crossing [get_clocks lane_fclk] [get_cells {u_front.u_drop_sync.stage1*}]
 crossing [get_clocks lane_fclk] [get_cells {u_front.u_start_sync.stage1*}]
+# restart flag of the counts
+crossing [get_clocks lane_fclk] [get_cells {u_front.u_restart_sync.stage1*}]
 
 # core to lane
 # read pointer, gray coded

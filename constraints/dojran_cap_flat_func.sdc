@@ -27,6 +27,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
     lane_crossing $lane_clock [get_cells $front.u_discard_sync.stage1*]
     lane_crossing $lane_clock [get_cells $front.u_drop_sync.stage1*]
     lane_crossing $lane_clock [get_cells $front.u_start_sync.stage1*]
+    # restart flag of the counts
+    lane_crossing $lane_clock [get_cells $front.u_restart_sync.stage1*]
 
     # core to lane
     # read pointer, gray coded

@@ -49,28 +49,19 @@
     }
   ],
   "bench": {
-    "top": "dojran_cap_tb",
+    "top": "traffic_restart_tb",
     "files": [
-      "rtl/top/cap_config.v",
-      "rtl/top/cap_export.v",
-      "rtl/top/cap_flow_arbiter.v",
-      "rtl/top/cap_flow_table.v",
-      "rtl/top/cap_open_packets.v",
-      "rtl/top/cap_read_tree.v",
-      "rtl/top/cap_ring_column.v",
-      "rtl/top/cap_trigger_port.v",
-      "rtl/top/cap_walker.v",
-      "rtl/top/dojran_cap.v",
-      "tb/dojran_cap_tb.sv"
+      "tests/lane/traffic_restart_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload",
-      "+test=mixed"
-    ]
+      "+test=traffic_resets",
+      "+test=clock_stops",
+      "+test=short_packets"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dojran_cap.py",

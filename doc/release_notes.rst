@@ -1,6 +1,19 @@
 Release notes
 =============
 
+Revision 2.0 (in development)
+-----------------------------
+
+The main branch holds revision 2.0, a new RTL of both levels that is not yet released.
+It folds engineering changes 1 to 3 into the units they patched and fixes the two writer faults that releases 1.0 to 1.3 share (Design review): a short packet lost while both descriptor contexts are held, and a flow response after 27 or more edges credited to the lane's next packet.
+The writer holds four contexts, the flow table serves lane requests in order of arrival and answers within 26 edges, the top keeps two open-packet entries per lane, and the bucket keeps three lap bits (Specification).
+Both levels are synthesized and laid out again from the RTL, with outlines derived again at the first synthesis, and the release 1.x ECO levels, their patches and stage scripts have left the main branch.
+The first full pass of both levels and the RTL freeze are in the run record Revision 2.0 first pass.
+
+Release 1.3 stays the signed-off release until revision 2.0 is released.
+To rebuild it, check out its commit 6b918f2 and run ``make signoff`` there; that tree holds release 1.0's RTL, the three patches and the ECO stages, and builds and signs off all eight levels of releases 1.0 to 1.3 as in run 22.
+The gates that expected a failure on released RTL (``count_reset_1v0``, ``review_eco1`` on release 1.1, ``count_restart_1v1`` and ``stale_type_1v2``) ran only there; they stay those releases' known faults as listed below.
+
 Release 1.3
 -----------
 

@@ -3,7 +3,7 @@ Verification
 
 The top of Dojran-CAP is verified by one self-checking SystemVerilog testbench, ``dojran_cap_tb``, which drives every top port and checks every exported word against a model of its own.
 The model follows the Interface document only, and the ports' meaning from the Units document, so the bench sees the design as the MAC, the rule engine and the DMA engine do.
-The design stands once in the bench, as ``dut``, with no parameter override and no reference into it.
+The design stands once in the bench, as ``dut``, with no parameter override and no reference into it, except for probes that only a build with the define ``INTERNAL_CHECKS`` contains (Revision 2.0 tests).
 
 Stimulus
 --------
@@ -166,7 +166,7 @@ A third run, ``+test=count_wrap``, repeats the clock-stop cases after 65,535 run
 The sign-off form sees the drop count at zero, the design's depth of 6 dropping no entry.
 
 The directed ``count_restart_tb`` (``tests/lane/run.sh restart``) runs at depth 3 with both counts at their wraps: the clock stopped at each of the first six edges of a lane reset, resets of 1 to 4 running edges, the Interface's least reset of four edges, a second lane reset in each phase of the handshake, accesses in the first cycle after each reset, and overlapping resets.
-``make unit`` runs it on release 1.2 as ``count_restart`` and on release 1.1 as ``count_restart_1v1``, which fails and is listed as pending; the traffic runs are ``traffic_resets``, ``traffic_clock_stops`` and ``traffic_count_wrap``, and the review bench of the change is ``review_eco2``.
+``make unit`` runs it on the RTL as ``count_restart``; release 1.1's RTL failed it (Release notes).
 Their results are in the run record Count restarts and first accesses.
 
 Short first words
@@ -181,16 +181,37 @@ A packet that ends before a field never takes that field from another packet: it
 On release 1.2's RTL the test fails in 1,326 of the 8,850 cases, each a short packet lost behind a configuration leftover, at every length up to 20 lane bytes behind no tag, 24 behind one and 28 behind two; a lane or a core reset between the packets changes nothing, since neither clears the packing register (gate ``stale_type_1v2``, listed in signoff/pending).
 On release 1.3's RTL it passes (gate ``stale_type``).
 The traffic bench's ``+test=short_packets`` mixes 128 short packets behind the same leftovers into normal traffic with lane and core resets, and is part of the partition's sign-off bench from release 1.3; it fails on release 1.2's RTL with 14 packets never stored.
-The sign-off configuration's fault ``eco3_fix_out`` takes the change out and must fail that bench.
+Release 1.3's partition configuration carried a fault, ``eco3_fix_out``, that took the change out and failed that bench; revision 2.0 has the change in its RTL and no such fault.
 
 Flow response latency
 ---------------------
 
-``tests/flow_latency/run.sh`` drives the top's flow table alone at its ports, with the lanes' request and response registers in the bench, and measures each response in core edges from the request register's load.
+``tests/flow_latency/run.sh`` drives the top's flow table alone at its ports, with the lanes' request and response registers in the bench, and measures each response in core edges from the request register to the response register.
 Eight lanes request one bank, each as soon as its last response has arrived or every 27 or 28 cycles, alone, with a walker lookup after each of its results, with scrubber clears of stale links, and with both.
-The worst responses are 26, 27, 28 and 29 edges in the four groups, which the arbitration gives when every other requester is served once ahead of the last lane, and the test fails unless each worst figure is exactly that.
-With requests every 27 cycles, responses after 27 edges or more appear only with the walker or the scrubber in the bank, which the bench keeps busier than the real walker and scrubber; such a response is credited to the lane's next packet (Design review).
-The bench does not run the top, so whether seven other lanes of the top's traffic ever meet in one bank that way was not simulated.
+On revision 2.0 the worst response is 26 edges in all four groups, and none of about 15,700 responses comes at or after the lane's next request; the test fails unless each worst figure is 26.
+Release 1.3's flow table gives 26, 27, 28 and 29 edges on the same bench.
+
+Revision 2.0 tests
+------------------
+
+The tests below were written for revision 2.0 from its Specification and Interface and were run on release 1.3's RTL first, where each fails; the failing runs are in the run record Revision 2.0 first pass.
+
+The top bench's runs ``flow_contention``, ``cross_lane_order``, ``open_two``, ``runt_laps``, ``order_boundary`` and ``lap_boundary`` are built and run by ``tests/top_rev2/run.sh`` with the define ``INTERNAL_CHECKS``, which adds probes at each partition's ``flow_req`` and ``flow_rsp`` ports, on the writers' context vectors and on the open-packet entries.
+The probes fail a run when a lane's request leaves while its previous response is outstanding, when a response comes without a request, and when a context or entry is held for more than 5,200 core cycles or is still held once every lane has been idle for 300 ns.
+The sign-off command rejects a bench that reaches inside ``dut``, so the sign-off build has no probes; ``cross_lane_order`` and ``runt_laps`` run there with their pin-level checks alone, as extra bench runs of ``dojran_cap``, and ``flow_contention`` and ``open_two`` stop at once without the define.
+``tests/top_rev2/README.rst`` describes each run.
+
+The lane spacing test (``tests/lane/run.sh spacing +worst_response=N``) drives one partition at its pins with every length from 1 to 96 lane bytes at the shortest spacing the pins allow, trains of three 46-byte packets and a runt, frame glitches of one half-word, configuration packets before a lane reset, and lane resets, core resets and clock stops, with flow responses after 5 to N edges.
+Every packet must be stored with its own back-pointer or counted; requests must leave 65 to 66 cycles after their packet's start and at least 27 cycles apart, and no request may leave while a response is outstanding.
+``make unit`` runs it at N = 26, the Interface's bound.
+At N = 29, beyond the bound, revision 2.0 stores every packet with its own back-pointer, since the writer keeps two waiting contexts in request order, and the test fails only on its own rule of one request outstanding.
+No case held all four contexts of revision 2.0 at once; the most was three, with the first context free one cycle before the runt's word in the closest case.
+
+The Murphi writer model checks the four contexts for one lane (three fail), and the flow-table pipeline model the arrival order of two lanes (Models document).
+The unit benches of the flow table, the walker and the flow latency were brought to revision 2.0 together with its RTL: the flow-table bench checks arrival order, single-write clears and their cancels, and the walker bench both entries of a lane, a reused entry and stale links at an open packet's address.
+
+``review_eco3`` passes 173 of its 176 cases on revision 2.0.
+Its three failing cases drive responses after 29 edges, and the bench counts the lane's next request as a mismatch by release 1.3's rule of one request outstanding; every packet in them is stored with its own back-pointer (listed in signoff/pending).
 
 Not covered
 -----------
@@ -222,13 +243,13 @@ The ``mixed`` run does so only on lane 0 and on lane ``seed`` mod 8, and on a co
 The run ``+test=discard_exact`` reads ``PKT_DISCARDED`` of every lane exactly, through the next lane, at power-up, after a lane reset of every lane with no discard, after one with three runts sent while ``lane_rst_n`` is low (discarded and not counted), after five to eight runts per lane in a core reset's sweep, and after two more lane resets on top of those counts, the second again with runts inside it.
 It passes on the RTL of releases 1.0 and 1.3.
 On the mutated copy it fails at each of the four reads that follow a lane reset, on lane 6 alone, reading 1 and 2 where 0 is expected and, at the default seed, 9 and 10 where 8 is.
-``make test`` runs it on release 1.3's RTL (gate ``discard_exact``), and ``dojran_cap_eco3``'s sign-off configuration lists it among its extra bench runs since run 22.
+``make test`` runs it on the RTL (gate ``discard_exact``), and ``dojran_cap``'s sign-off configuration lists it among its extra bench runs.
 The sign-off command's bench, coverage and mutant checks of that configuration with it (``--only lock,design,bench,coverage,mutants``, a development run after run 22) caught 27 of 30 mutants and 18 of 20 in control logic, mutant 103 among them, where run 22 caught 17 of 20; coverage stayed at 99.2% of lines and 99.1% of branches.
 The configurations of releases 1.0 to 1.2 stay as released.
 
 In release 1.0 the drop and discard counts reach the registers as steps of one of a Gray-coded count that each lane reset restarts, so a lane reset at 15 drops or 65,535 discards adds one count too many; release 1.1 holds the registers' counting through the restart (Specification, section Engineering change 1).
 The partition's release 1.1 sign-off simulates its netlists with the count bench only, so the gate-level runs see runts, resets and scan-clock discards, not full packet traffic.
-The round-robin order of one flow bank is not checked, because requests reach the bank with one core cycle of uncertainty and the Interface document fixes no order for same-bucket requests that close.
+Release 1.3's round-robin order of one flow bank was not checked; revision 2.0 serves a bank's requests in order of arrival, which ``cross_lane_order`` and ``order_boundary`` check for packets at least 2 ns apart at the pins.
 Counter wrap, the trigger number's wrap and laps beyond 2\ :sup:`32` are not reached, and the drop count of ``LANE_STATUS`` is seen only at zero by the top bench.
 An aborted packet's ``stored_bytes``, pad byte and data words are not exported, so the top bench sees them only through the write pointer, which a pad byte never moves, and only the lane partition's bench checks them.
 Where a runt ahead of an early cut may or may not have reached the core side, the write pointer alone cannot tell a runt stored whole with the cut packet lost from both kept as descriptors alone, and only the exact counters separate the two.

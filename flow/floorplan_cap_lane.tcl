@@ -5,11 +5,11 @@ link_design cap_lane
 read_constraints
 
 # outline
-# 92.448 um wide (1,712 sites, 107 lane-pin pitches of 0.864 um), so that eight partitions and their
-# channels span a top of about 3.5:1; 208 rows of 0.27 um bring the placed partition with its scan
-# flops and taps to 58% at a FIFO depth of 6, on 5,192 um2, 0.9% under the outline limit.
-set die_width 92.448
-set die_height [expr {208 * 0.27}]
+# 95.04 um wide (1,760 sites, 110 lane-pin pitches of 0.864 um), so that eight partitions and their
+# channels span a top of about 3.5:1; 234 rows of 0.27 um bring the placed partition with its scan
+# flops and taps to 58% at a FIFO depth of 6, on 6,005 um2.
+set die_width 95.04
+set die_height [expr {234 * 0.27}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 

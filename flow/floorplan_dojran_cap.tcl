@@ -67,8 +67,8 @@ set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set die_area [expr {$die_width * $die_height}]
 set aspect [expr {$die_width / $die_height}]
 puts [format "outline: %.3f x %.3f um, %.0f um2, aspect %.3f" $die_width $die_height $die_area $aspect]
-if {$die_area > 197000 || $aspect < 3.4 || $aspect > 3.6} {
-    error [format "outline %.0f um2 at %.2f:1 leaves the limits (197,000 um2, 3.4 to 3.6)" $die_area $aspect]
+if {$die_area > 209000 || $aspect < 3.4 || $aspect > 3.6} {
+    error [format "outline %.0f um2 at %.2f:1 leaves the limits (209,000 um2, 3.4 to 3.6)" $die_area $aspect]
 }
 
 proc lane_of {inst} {

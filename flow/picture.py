@@ -20,9 +20,6 @@ STYLES = [
     ("clock net", 0x9a6a22, 0x9a6a22, "clock nets"),
     ("clock", 0xffb02e, 0xffb02e, "clock cells"),
     ("tree", 0xff3d7f, 0xff3d7f, "{} to the partitions: root, H-tree, branches"),
-    ("change 1.1", 0x00e5ff, 0xffffff, "ECO 1 cells"),
-    ("change 1.2", 0xff2d2d, 0xffffff, "ECO 2 cells"),
-    ("change 1.3", 0xc6ff00, 0xffffff, "ECO 3 cells"),
     ("port", 0xffffff, 0xffffff, ""),
     ("backing", BACKGROUND, BACKGROUND, ""),
     ("die", BACKGROUND, 0x909090, ""),
@@ -179,7 +176,6 @@ def main():
     parser.add_argument("--width", type=int, default=1400, help="pixels")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the partitions")
     parser.add_argument("--clock", action="append", default=[], help="clock port to name and to draw on to the partitions")
-    parser.add_argument("--mark", help="file of engineering-change cells, one 'release name' a line")
     arguments = parser.parse_args()
     def_file = arguments.def_file
     out_file = arguments.out_file
@@ -275,25 +271,6 @@ def main():
     def at_least(box, size):
         return box.enlarged(max(0, (size - box.width()) // 2), max(0, (size - box.height()) // 2))
 
-    # engineering-change cells
-    # They are drawn a dozen pixels wide in their release's colour, on top of the rest.
-    marked = {}
-    if arguments.mark:
-        plain = {name.replace("\\", ""): name for name in instances}
-        for line in open(arguments.mark):
-            if not line.strip():
-                continue
-            release, name = line.split()
-            kind = f"change {release}"
-            if kind not in layers:
-                sys.exit(f"{arguments.mark}: no colour for release {release}")
-            if name.replace("\\", "") not in plain:
-                sys.exit(f"{arguments.mark}: no cell {name} in {def_file}")
-            marked[plain[name.replace("\\", "")]] = kind
-        if not marked:
-            sys.exit(f"{arguments.mark}: no cells")
-        print(f"{len(marked)} engineering-change cells marked")
-
     # cells
     for name, (master, _, box) in instances.items():
         if name in banks:
@@ -311,8 +288,6 @@ def main():
         else:
             kind = "logic"
         top.shapes(layers[kind]).insert(box)
-        if name in marked:
-            top.shapes(layers[marked[name]]).insert(at_least(box, 12 * pixel))
     if top.shapes(layers["flop"]).is_empty() or top.shapes(layers["logic"]).is_empty():
         sys.exit(f"{def_file}: no flops or no logic placed")
 

@@ -263,9 +263,9 @@ while {[llength $front]} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master -> kind]} {
+            if {[regexp {^(BUF|INV|CKINV)} $master -> kind]} {
                 lappend stale $inst
-                lappend next [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+                lappend next [list [[$inst findITerm Y] getNet] [expr {$kind ne "BUF" ? !$inverted : $inverted}]]
                 continue
             }
             if {$inverted} { error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] inverted" }

@@ -11,7 +11,7 @@ import os
 import re
 import sys
 
-LEVELS = ["cap_lane", "cap_lane_eco1", "cap_lane_eco2", "cap_lane_eco3", "dojran_cap", "dojran_cap_eco1", "dojran_cap_eco2", "dojran_cap_eco3"]
+LEVELS = ["cap_lane", "dojran_cap"]
 CHECK = re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR|SKIP)\s+\S+\s")
 ITEM = re.compile(r"^\s+(error|fail|open)\s")
 VERDICT = re.compile(r"^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)\b")

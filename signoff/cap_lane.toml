@@ -67,8 +67,8 @@ load_ff = 5
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["flow_ready_in", "u_front.acknowledge", "u_front.core_run", "u_front.discard_gray", "u_front.drop_gray", "u_front.start_gray", "u_front.request", "u_front.u_fifo.read_gray", "u_front.u_fifo.write_gray"]
-reason = "levels of the reset handshake and flow_ready, the Gray-coded discard, drop and packet-start counts and the FIFO's Gray pointers, each through cap_sync"
+from = ["flow_ready_in", "u_front.acknowledge", "u_front.count_restart", "u_front.core_run", "u_front.discard_gray", "u_front.drop_gray", "u_front.start_gray", "u_front.request", "u_front.u_fifo.read_gray", "u_front.u_fifo.write_gray"]
+reason = "levels of the reset handshake, the count restart flag and flow_ready, the Gray-coded discard, drop and packet-start counts and the FIFO's Gray pointers, each through cap_sync"
 
 [[crossing]]
 scheme = "reset"

@@ -67,6 +67,7 @@ wire         fifo_cut;
 wire         fifo_req;
 wire         core_run;
 wire         lane_up;
+wire         count_hold;
 wire [15:0]  discard_count;
 wire [3:0]   drop_count;
 wire         early_cut;
@@ -132,12 +133,19 @@ always @(posedge core_clk) begin
     if (!core_reset_n) begin
         flow_ready_in <= 1'b0;
         response_valid <= 1'b0;
-        access_valid <= 1'b0;
     end else begin
         flow_ready_in <= flow_ready;
         response_valid <= flow_rsp_valid;
-        access_valid <= reg_req_valid;
     end
+end
+
+// the access flag takes the pin's reset, a cycle ahead of core_reset_n, so an access in the first cycle
+// out of reset is answered by registers that have just left it
+always @(posedge core_clk) begin
+    if (!core_rst_n)
+        access_valid <= 1'b0;
+    else
+        access_valid <= reg_req_valid;
 end
 
 cap_lane_front #(
@@ -164,6 +172,7 @@ cap_lane_front #(
     .lane_up       (lane_up),
     .discard_count (discard_count),
     .drop_count    (drop_count),
+    .count_hold    (count_hold),
     .early_cut     (early_cut),
     .early_taken   (early_taken),
     .sop_taken     (sop_taken),
@@ -288,6 +297,7 @@ cap_lane_regs u_regs (
     .config_event  (config_event),
     .discard_count (discard_count),
     .drop_count    (drop_count),
+    .count_hold    (count_hold),
     .wptr_addr     (wptr_addr),
     .wptr_lap      (wptr_lap[31:0])
 );

@@ -22,6 +22,7 @@ module cap_lane_front #(
     output reg         lane_up,
     output reg [15:0]  discard_count,
     output reg [3:0]   drop_count,
+    output reg         count_hold,
     output             early_cut,
     input              early_taken,
     input              sop_taken,
@@ -79,6 +80,9 @@ wire         acknowledge_core;
 wire [15:0]  discard_gray_core;
 wire [3:0]   start_gray_core;
 wire [3:0]   drop_gray_core;
+reg          count_restart;
+wire         restart_core;
+reg          restart_seen;
 reg  [1:0]   state;
 reg          request;
 reg          lane_cut;
@@ -127,6 +131,10 @@ cap_sync u_flow_ready_sync (
 always @(posedge lane_clk)
     acknowledge <= !lane_reset_n || request_lane;
 
+// count restart flag
+always @(posedge lane_clk)
+    count_restart <= !lane_reset_n;
+
 cap_lane_gearbox u_gearbox (
     .clk          (lane_clk),
     .rst_n        (lane_reset_n),
@@ -148,10 +156,14 @@ cap_lane_gearbox u_gearbox (
 );
 
 // discard counter
+// a lane reset clears the count only while the restart flag is high, and the flag falls one edge after the
+// last clear, so the core side's copy of the flag spans every restart wherever the lane clock stops
 always @(posedge lane_clk) begin
     if (!lane_reset_n) begin
-        discard_binary <= 16'd0;
-        discard_gray <= 16'd0;
+        if (count_restart) begin
+            discard_binary <= 16'd0;
+            discard_gray <= 16'd0;
+        end
     end else if (discard) begin
         discard_binary <= discard_next;
         discard_gray <= discard_next ^ (discard_next >> 1);
@@ -169,11 +181,13 @@ always @(posedge lane_clk) begin
     end
 end
 
-// entries that met a full fifo
+// entries that met a full fifo, cleared like the discard count
 always @(posedge lane_clk) begin
     if (!lane_reset_n) begin
-        drop_binary <= 4'd0;
-        drop_gray <= 4'd0;
+        if (count_restart) begin
+            drop_binary <= 4'd0;
+            drop_gray <= 4'd0;
+        end
     end else if (drop) begin
         drop_binary <= drop_next;
         drop_gray <= drop_next ^ (drop_next >> 1);
@@ -209,6 +223,12 @@ cap_sync u_acknowledge_sync (
     .clk (core_clk),
     .d   (acknowledge),
     .q   (acknowledge_core)
+);
+
+cap_sync u_restart_sync (
+    .clk (core_clk),
+    .d   (count_restart),
+    .q   (restart_core)
 );
 
 cap_sync #(.WIDTH(16)) u_discard_sync (
@@ -269,15 +289,24 @@ end
 wire [15:0] drop_core = gray_to_binary({12'd0, drop_gray_core});
 
 always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
         lane_up <= 1'b0;
-        discard_count <= 16'd0;
-        drop_count <= 4'd0;
-    end else begin
+    else
         lane_up <= lane_reset_core_n && !acknowledge_core;
-        discard_count <= gray_to_binary(discard_gray_core);
-        drop_count <= drop_core[3:0];
-    end
+end
+
+// no core reset on the copies of the counts, since a copy restarted at zero would read as a step
+always @(posedge core_clk) begin
+    discard_count <= gray_to_binary(discard_gray_core);
+    drop_count <= drop_core[3:0];
+end
+
+// count restart hold
+// the counts reach the registers two cycles after the restart flag, so the hold is the flag two cycles
+// late, and like the copies it takes no core reset
+always @(posedge core_clk) begin
+    restart_seen <= restart_core;
+    count_hold <= restart_seen;
 end
 
 // packets cut before the core side took their first word

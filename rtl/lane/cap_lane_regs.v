@@ -14,6 +14,7 @@ module cap_lane_regs (
     input             config_event,
     input      [15:0] discard_count,
     input      [3:0]  drop_count,
+    input             count_hold,
     input      [8:0]  wptr_addr,
     input      [31:0] wptr_lap
 );
@@ -56,7 +57,7 @@ always @(posedge clk) begin
     end
 end
 
-// the front's count restarts at every lane reset, so only its steps of one are added
+// only the front's steps of one are added, and none while its count restarts after a lane reset
 always @(posedge clk) begin
     discard_expected <= discard_count + 16'd1;
 end
@@ -67,7 +68,7 @@ always @(posedge clk) begin
         discarded <= 32'd0;
     end else begin
         discard_step <= discard_count == discard_expected;
-        if (discard_step)
+        if (discard_step && !count_hold)
             discarded <= discarded + 32'd1;
     end
 end
@@ -83,7 +84,7 @@ always @(posedge clk) begin
         dropped <= 16'd0;
     end else begin
         drop_step <= drop_count == drop_expected;
-        if (drop_step)
+        if (drop_step && !count_hold)
             dropped <= dropped + 16'd1;
     end
 end

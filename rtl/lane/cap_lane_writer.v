@@ -42,18 +42,31 @@ localparam [15:0] MIN_FRAME = 16'd60;
 localparam [15:0] MAX_FRAME = 16'd9216;
 // lane bytes up to the end of the nearest transport ports
 localparam [13:0] FLOW_BYTES = 14'd46;
+localparam CONTEXTS = 4;
 
 wire lane_rst_n = rst_n && run;
 wire item_take = item_valid && run;
 wire item_word = item_bytes != 6'd0;
 
 integer c;
+integer d;
+
+// lowest set bit of a context vector
+function [1:0] first_context;
+    input [CONTEXTS-1:0] vector;
+    integer i;
+    begin
+        first_context = 2'd0;
+        for (i = CONTEXTS - 1; i >= 0; i = i - 1)
+            if (vector[i])
+                first_context = i[1:0];
+    end
+endfunction
 
 // open packet
 reg         in_packet;
 reg         holds_context;
-reg         open_context;
-reg         next_context;
+reg [1:0]   open_context;
 reg [13:0]  count;
 reg         cut;
 reg         ending;
@@ -66,30 +79,36 @@ reg [3:0]   started;
 reg [3:0]   marks;
 
 // descriptor contexts
-reg [1:0]   busy;
-reg [1:0]   ended;
-reg [1:0]   aborted;
-reg [1:0]   marked;
-reg [1:0]   decided;
-reg [1:0]   linked;
-reg [1:0]   answered;
-reg [3:0]   context_number [0:1];
-reg [8:0]   context_addr [0:1];
-reg [47:0]  context_lap [0:1];
-reg [47:0]  context_time [0:1];
-reg [15:0]  context_length [0:1];
-reg [13:0]  context_size [0:1];
-reg [31:0]  context_hash [0:1];
-reg         context_bp_valid [0:1];
-reg [2:0]   context_bp_lane [0:1];
-reg [8:0]   context_bp_addr [0:1];
-reg [47:0]  context_bp_lap [0:1];
+reg [CONTEXTS-1:0] busy;
+reg [CONTEXTS-1:0] ended;
+reg [CONTEXTS-1:0] aborted;
+reg [CONTEXTS-1:0] marked;
+reg [CONTEXTS-1:0] decided;
+reg [CONTEXTS-1:0] linked;
+reg [CONTEXTS-1:0] answered;
+// the contexts taken after each one
+reg [CONTEXTS-1:0] younger [0:CONTEXTS-1];
+reg [3:0]   context_number [0:CONTEXTS-1];
+reg [8:0]   context_addr [0:CONTEXTS-1];
+reg [47:0]  context_lap [0:CONTEXTS-1];
+reg [47:0]  context_time [0:CONTEXTS-1];
+reg [15:0]  context_length [0:CONTEXTS-1];
+reg [13:0]  context_size [0:CONTEXTS-1];
+reg [31:0]  context_hash [0:CONTEXTS-1];
+reg         context_bp_valid [0:CONTEXTS-1];
+reg [2:0]   context_bp_lane [0:CONTEXTS-1];
+reg [8:0]   context_bp_addr [0:CONTEXTS-1];
+reg [47:0]  context_bp_lap [0:CONTEXTS-1];
 
 // marks waiting for their decision, oldest first
 reg [1:0]   queue_count;
 reg [1:0]   queue_keep;
-reg [1:0]   queue_target;
-reg         response_target;
+reg [1:0]   queue_target [0:1];
+
+// contexts waiting for their flow response, in request order
+reg [1:0]   waiting_count;
+reg [1:0]   waiting [0:1];
+wire [1:0]  response_target = waiting[0];
 
 reg [47:0]  lap_next;
 reg         hold;
@@ -106,22 +125,26 @@ generate
 endgenerate
 
 // packet events
-wire sop_take = item_take && item_sop;
-// the older context first; a runt frees its context early, so the newer one may be the free one
-wire free_context = busy[next_context] ? !next_context : next_context;
-wire allocate = sop_take && !item_config && !busy[free_context];
+wire       sop_take = item_take && item_sop;
+wire       context_free = busy != {CONTEXTS{1'b1}};
+wire [1:0] free_context = first_context(~busy);
+wire       allocate = sop_take && !item_config;
 // a packet cut before its first word came gets a descriptor alone while the lane is held
-wire early_allocate = early_cut && !run && !busy[free_context];
-wire any_allocate = allocate || early_allocate;
-wire data_load = item_take && item_word && (item_sop ? allocate : holds_context);
-wire mark = item_take && item_req;
-wire decision_keep = decision_valid && queue_keep[0];
-wire [1:0] mark_match;
-wire mark_keep = mark_match != 2'b00;
-wire mark_target = mark_match[1];
+wire       early_allocate = early_cut && !run && context_free;
+wire       any_allocate = allocate || early_allocate;
+wire       data_load = item_take && item_word && (item_sop ? allocate : holds_context);
+wire       mark = item_take && item_req;
+wire       decision_keep = decision_valid && queue_keep[0];
 
-assign mark_match[0] = busy[0] && !marked[0] && context_number[0] == marks;
-assign mark_match[1] = busy[1] && !marked[1] && context_number[1] == marks;
+reg [CONTEXTS-1:0] mark_match;
+
+always @(*) begin
+    for (d = 0; d < CONTEXTS; d = d + 1)
+        mark_match[d] = busy[d] && !marked[d] && context_number[d] == marks;
+end
+
+wire       mark_keep = mark_match != {CONTEXTS{1'b0}};
+wire [1:0] mark_target = first_context(mark_match);
 
 // a well-formed packet has at least 67 bytes, so its length checks are settled before its end
 wire [13:0] good_bytes = length[0] ? {half_odd, 1'b1} : {half_even, 1'b0};
@@ -133,9 +156,19 @@ wire        abort = !run && in_packet && holds_context;
 assign end_valid = end_take;
 assign end_good = good;
 
-// descriptor selection, older context first
-wire [1:0] ready = busy & ended & decided & (~linked | answered);
-wire       select = ready[next_context] ? next_context : !next_context;
+// descriptor selection, oldest ready context first
+wire [CONTEXTS-1:0] ready = busy & ended & decided & (~linked | answered);
+wire [CONTEXTS-1:0] oldest;
+
+genvar a;
+generate
+    for (a = 0; a < CONTEXTS; a = a + 1) begin : age
+        wire [CONTEXTS-1:0] self = {{(CONTEXTS-1){1'b0}}, 1'b1} << a;
+        assign oldest[a] = ready[a] && (ready & ~younger[a] & ~self) == {CONTEXTS{1'b0}};
+    end
+endgenerate
+
+wire [1:0] select = first_context(oldest);
 wire       descriptor_go = ready[select] && context_addr[select][0] == phase && !data_load && !hold;
 
 wire [255:0] descriptor = {
@@ -215,19 +248,16 @@ end
 // contexts
 always @(posedge clk) begin
     if (!rst_n) begin
-        next_context <= 1'b0;
-        busy <= 2'b00;
-        ended <= 2'b00;
-        aborted <= 2'b00;
-        marked <= 2'b00;
-        decided <= 2'b00;
-        linked <= 2'b00;
-        answered <= 2'b00;
+        busy <= {CONTEXTS{1'b0}};
+        ended <= {CONTEXTS{1'b0}};
+        aborted <= {CONTEXTS{1'b0}};
+        marked <= {CONTEXTS{1'b0}};
+        decided <= {CONTEXTS{1'b0}};
+        linked <= {CONTEXTS{1'b0}};
+        answered <= {CONTEXTS{1'b0}};
     end else begin
-        if (any_allocate)
-            next_context <= !free_context;
-        for (c = 0; c < 2; c = c + 1) begin
-            if (any_allocate && free_context == c[0]) begin
+        for (c = 0; c < CONTEXTS; c = c + 1) begin
+            if (any_allocate && free_context == c[1:0]) begin
                 busy[c] <= 1'b1;
                 ended[c] <= early_allocate;
                 aborted[c] <= early_allocate;
@@ -236,28 +266,28 @@ always @(posedge clk) begin
                 linked[c] <= 1'b0;
                 answered[c] <= 1'b0;
             end else begin
-                if (descriptor_go && select == c[0])
+                if (descriptor_go && select == c[1:0])
                     busy[c] <= 1'b0;
-                if (((end_take && holds_context) || abort) && open_context == c[0]) begin
+                if (((end_take && holds_context) || abort) && open_context == c[1:0]) begin
                     ended[c] <= 1'b1;
                     aborted[c] <= abort || !good;
                 end
                 // a packet too short for a flow is settled at its end, since its mark may come after the next packet has started;
                 // marks lost with the fifo at a lane reset never come, so those packets go without a flow
-                if (mark && mark_keep && mark_target == c[0])
+                if (mark && mark_keep && mark_target == c[1:0])
                     marked[c] <= 1'b1;
-                else if (end_take && holds_context && count < FLOW_BYTES && open_context == c[0]) begin
+                else if (end_take && holds_context && count < FLOW_BYTES && open_context == c[1:0]) begin
                     marked[c] <= 1'b1;
                     decided[c] <= 1'b1;
                 end else if (!run && busy[c] && !marked[c]) begin
                     marked[c] <= 1'b1;
                     decided[c] <= 1'b1;
                 end
-                if (decision_keep && queue_target[0] == c[0]) begin
+                if (decision_keep && queue_target[0] == c[1:0]) begin
                     decided[c] <= 1'b1;
                     linked[c] <= decision_flow;
                 end
-                if (response_valid && response_target == c[0])
+                if (response_valid && response_target == c[1:0])
                     answered[c] <= 1'b1;
             end
         end
@@ -265,23 +295,26 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    for (c = 0; c < 2; c = c + 1) begin
-        if (any_allocate && free_context == c[0]) begin
+    for (c = 0; c < CONTEXTS; c = c + 1) begin
+        if (any_allocate && free_context == c[1:0]) begin
+            younger[c] <= {CONTEXTS{1'b0}};
             context_number[c] <= started;
             context_addr[c] <= wptr_addr;
             context_lap[c] <= wptr_lap;
             context_time[c] <= early_allocate ? 48'd0 : header[63:16];
             context_length[c] <= early_allocate ? 16'd0 : header[15:0];
+        end else if (any_allocate) begin
+            younger[c][free_context] <= 1'b1;
         end
-        if (end_take && holds_context && open_context == c[0])
+        if (end_take && holds_context && open_context == c[1:0])
             context_size[c] <= good ? good_bytes : count;
-        else if (abort && open_context == c[0])
+        else if (abort && open_context == c[1:0])
             context_size[c] <= count;
-        else if (early_allocate && free_context == c[0])
+        else if (early_allocate && free_context == c[1:0])
             context_size[c] <= 14'd0;
-        if (decision_keep && queue_target[0] == c[0])
+        if (decision_keep && queue_target[0] == c[1:0])
             context_hash[c] <= decision_hash;
-        if (response_valid && response_target == c[0]) begin
+        if (response_valid && response_target == c[1:0]) begin
             context_bp_valid[c] <= response_bp_valid;
             context_bp_lane[c] <= response_bp_lane;
             context_bp_addr[c] <= response_bp_addr;
@@ -312,9 +345,22 @@ always @(posedge clk) begin
     end
 end
 
+// The flow table answers within 26 edges, before the lane's next request, but responses come in request
+// order in any case, so a second request in flight under a slower core clock still finds its own context.
 always @(posedge clk) begin
-    if (request_valid)
-        response_target <= queue_target[0];
+    if (!rst_n)
+        waiting_count <= 2'd0;
+    else
+        waiting_count <= waiting_count + {1'b0, request_valid} - {1'b0, response_valid && waiting_count != 2'd0};
+end
+
+always @(posedge clk) begin
+    if (response_valid)
+        waiting[0] <= waiting[1];
+    if (request_valid && (waiting_count == 2'd0 || (waiting_count == 2'd1 && response_valid)))
+        waiting[0] <= queue_target[0];
+    else if (request_valid)
+        waiting[1] <= queue_target[0];
 end
 
 // write pointer; the lap carry uses lap_next, which trails a change of lap by one cycle, long before the next carry
@@ -358,5 +404,16 @@ always @(posedge clk) begin
         ring_data <= descriptor;
     end
 end
+
+`ifndef SYNTHESIS
+always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+        assert (!(allocate && !context_free))
+            else $error("packet started with every descriptor context busy");
+        assert (!(request_valid && !response_valid && waiting_count == 2'd2))
+            else $error("third flow request left with two responses outstanding");
+    end
+end
+`endif
 
 endmodule

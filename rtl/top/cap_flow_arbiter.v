@@ -2,30 +2,43 @@ module cap_flow_arbiter (
     input clk,
     input rst_n,
     input enable,
-    input [9:0] request,
+    input [7:0] lane_request,
+    input [63:0] older,
+    input walker_request,
+    input scrub_request,
     output [9:0] grant
 );
 
     // lanes in bits 7:0, walker in bit 8, scrubber in bit 9
-    reg [8:0] priority_mask;
+    genvar i;
 
-    wire [8:0] shared_request = request[8:0];
-    wire [8:0] masked_request = shared_request & priority_mask;
-    wire [8:0] masked_pick = masked_request & (~masked_request + 9'd1);
-    wire [8:0] lowest_pick = shared_request & (~shared_request + 9'd1);
-    wire [8:0] pick = (|masked_request) ? masked_pick : lowest_pick;
+    // oldest waiting lane: row i of older marks the lanes whose requests came before lane i's
+    wire [7:0] lane_pick;
 
-    assign grant[8:0] = pick & {9{enable}};
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_pick
+            assign lane_pick[i] = lane_request[i] & ~(|(lane_request & older[8*i+7:8*i]));
+        end
+    endgenerate
 
-    // the scrubber only takes cycles that no lane or walker asks for
-    assign grant[9] = enable & request[9] & ~(|shared_request);
+    assign grant[7:0] = lane_pick & {8{enable}};
 
-    // round robin: priority starts above the last grant
+    // walker and scrubber share the cycles that no lane asks for, taking turns when both ask
+    reg walker_turn;
+
+    wire spare = enable & ~(|lane_request);
+    wire walker_pick = walker_request & (walker_turn | ~scrub_request);
+
+    assign grant[8] = spare & walker_pick;
+    assign grant[9] = spare & scrub_request & ~walker_pick;
+
     always @(posedge clk) begin
         if (!rst_n)
-            priority_mask <= 9'h1ff;
-        else if (|grant[8:0])
-            priority_mask <= ~(grant[8:0] | (grant[8:0] - 9'd1));
+            walker_turn <= 1'b1;
+        else if (grant[8])
+            walker_turn <= 1'b0;
+        else if (grant[9])
+            walker_turn <= 1'b1;
     end
 
 endmodule

@@ -24,41 +24,43 @@ module cap_flow_table (
     output reg sweep_done
 );
 
-    // bucket word {valid, tag[16:0], lane[2:0], addr[8:0], lap[1:0]}
+    // bucket word {valid, tag[15:0], lane[2:0], addr[8:0], lap[2:0]}, tag = hash[26:11]
     localparam VALID = 31;
     localparam TAG_HIGH = 30;
-    localparam TAG_LOW = 14;
-    localparam LANE_HIGH = 13;
-    localparam LANE_LOW = 11;
-    localparam ADDR_HIGH = 10;
-    localparam ADDR_LOW = 2;
-    localparam LAP_HIGH = 1;
+    localparam TAG_LOW = 15;
+    localparam LANE_HIGH = 14;
+    localparam LANE_LOW = 12;
+    localparam ADDR_HIGH = 11;
+    localparam ADDR_LOW = 3;
+    localparam LAP_HIGH = 2;
     localparam LAP_LOW = 0;
 
     function [47:0] expand_lap;
-        input [1:0] short_lap;
+        input [2:0] short_lap;
         input [47:0] pointer_lap;
+        input [44:0] lap_below;
         begin
-            expand_lap[1:0] = short_lap;
-            expand_lap[47:2] = pointer_lap[47:2] - {45'd0, short_lap > pointer_lap[1:0]};
+            expand_lap[2:0] = short_lap;
+            expand_lap[47:3] = short_lap > pointer_lap[2:0] ? lap_below : pointer_lap[47:3];
         end
     endfunction
 
-    // true when the write pointer is 512 positions or more past the link, modulo 2^57
+    // the walker's lapped test: the write pointer more than 512 positions past the link, modulo eight laps
     function stale_link;
-        input [1:0] short_lap;
+        input [2:0] short_lap;
         input [8:0] link_addr;
-        input [10:0] pointer;
-        reg [1:0] laps_behind;
-        reg [11:0] distance;
+        input [11:0] pointer;
+        reg [2:0] laps_behind;
+        reg [12:0] distance;
         begin
-            laps_behind = pointer[10:9] - short_lap;
-            distance = {1'b0, laps_behind, pointer[8:0]} - {3'd0, link_addr};
-            stale_link = |distance[11:9];
+            laps_behind = pointer[11:9] - short_lap;
+            distance = {1'b0, laps_behind, pointer[8:0]} - {4'd0, link_addr};
+            stale_link = distance > 13'd512;
         end
     endfunction
 
     genvar i;
+    genvar j;
     genvar b;
     integer lane;
     integer bank;
@@ -67,12 +69,16 @@ module cap_flow_table (
 
     // write pointers by lane
     wire [47:0] pointer_lap [0:7];
-    wire [10:0] pointer_short [0:7];
+    wire [11:0] pointer_short [0:7];
+
+    // each lane's lap less one is formed ahead of the select by the link's lane, which arrives late
+    wire [44:0] pointer_below [0:7];
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_pointer
             assign pointer_lap[i] = wptr[57*i+56:57*i+9];
-            assign pointer_short[i] = wptr[57*i+10:57*i];
+            assign pointer_short[i] = wptr[57*i+11:57*i];
+            assign pointer_below[i] = wptr[57*i+56:57*i+12] - 45'd1;
         end
     endgenerate
 
@@ -83,12 +89,41 @@ module cap_flow_table (
     reg [383:0] request_lap;
     reg [7:0] lane_granted;
 
+    wire [7:0] request_waiting = request_valid & ~lane_granted;
+
     always @(posedge clk) begin
         if (!rst_n)
             request_valid <= 8'd0;
         else
-            request_valid <= lane_req_valid | (request_valid & ~lane_granted);
+            request_valid <= lane_req_valid | request_waiting;
     end
+
+    // age of the waiting requests: bit 8*i+j is set when lane j's request came before lane i's, or in the same
+    // cycle from a lower lane; a new request of lane j clears its column, so only the current requests count
+    wire [63:0] older;
+
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_age_row
+            for (j = 0; j < 8; j = j + 1) begin : g_age_column
+                if (i == j) begin : g_self
+                    assign older[8*i+j] = 1'b0;
+                end else begin : g_other
+                    reg earlier;
+
+                    always @(posedge clk) begin
+                        if (!rst_n)
+                            earlier <= 1'b0;
+                        else if (lane_req_valid[i])
+                            earlier <= request_waiting[j] | (lane_req_valid[j] & (j < i));
+                        else if (lane_req_valid[j])
+                            earlier <= 1'b0;
+                    end
+
+                    assign older[8*i+j] = earlier;
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
@@ -110,7 +145,7 @@ module cap_flow_table (
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_head
             localparam [2:0] LANE = i;
-            assign lane_head[i] = {1'b1, request_hash[32*i+27:32*i+11], LANE, request_addr[9*i+8:9*i], request_lap[48*i+1:48*i]};
+            assign lane_head[i] = {1'b1, request_hash[32*i+26:32*i+11], LANE, request_addr[9*i+8:9*i], request_lap[48*i+2:48*i]};
         end
     endgenerate
 
@@ -146,40 +181,41 @@ module cap_flow_table (
             reg read_walker;
             reg read_scrub;
             reg [7:0] write_lane;
-            reg write_scrub;
             reg [7:0] scrub_address;
             reg scrub_clear;
             reg bank_ce;
             reg bank_we;
             reg [7:0] bank_address;
+            reg [7:0] head_address;
             reg [31:0] bank_wdata;
             integer k;
-            wire [9:0] request;
+            wire [7:0] lane_request;
             wire [9:0] grant;
             wire [31:0] rdata;
 
             for (i = 0; i < 8; i = i + 1) begin : g_lane_request
-                assign request[i] = request_valid[i] & (request_hash[32*i+2:32*i] == b);
+                assign lane_request[i] = request_valid[i] & (request_hash[32*i+2:32*i] == b);
             end
 
-            assign request[8] = look_valid & ~look_busy & (look_hash[2:0] == b);
-            assign request[9] = ~read_scrub;
+            wire walker_request = look_valid & ~look_busy & (look_hash[2:0] == b);
 
-            // after a read-modify-write grant the bank takes no grant in the next cycle, whose read would miss the
-            // pending write, nor in the cycle of the write itself, so the next access reads at edge 4 or later
-            wire read_modify = (|read_lane) | (read_scrub & scrub_clear);
-            wire write_active = (|write_lane) | write_scrub;
+            // no new scan in the cycle that judges the last one
+            wire scrub_request = ~read_scrub;
+
+            // after a lane's grant the bank takes no grant in the next cycle, whose read would miss the pending
+            // write, nor in the cycle of the write itself, so the next access reads at edge 4 or later
+            wire write_active = |write_lane;
 
             cap_flow_arbiter u_arbiter (
                 .clk(clk),
                 .rst_n(rst_n),
-                .enable(sweep_done & ~read_modify & ~write_active),
-                .request(request),
+                .enable(sweep_done & ~(|read_lane) & ~write_active),
+                .lane_request(lane_request),
+                .older(older),
+                .walker_request(walker_request),
+                .scrub_request(scrub_request),
                 .grant(grant)
             );
-
-            // tag compare side of the scrubber
-            wire stale = rdata[VALID] & stale_link(rdata[LAP_HIGH:LAP_LOW], rdata[ADDR_HIGH:ADDR_LOW], pointer_short[rdata[LANE_HIGH:LANE_LOW]]);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -187,26 +223,33 @@ module cap_flow_table (
                     read_walker <= 1'b0;
                     read_scrub <= 1'b0;
                     write_lane <= 8'd0;
-                    write_scrub <= 1'b0;
                 end else begin
                     read_lane <= grant[7:0];
                     read_walker <= grant[8];
-                    read_scrub <= grant[9];
+                    read_scrub <= grant[9] & ~scrub_clear;
                     write_lane <= read_lane;
-                    write_scrub <= read_scrub & scrub_clear & stale;
                 end
             end
 
-            // a scan read that finds a stale link turns the next access into a clear at the same address, which
-            // reads the bucket again and writes only if it is still stale, because a lane may have linked it since
+            // scrubber
+            // A scan read that finds a stale link makes the scrubber's next grant a plain write of zero there.
+            // A lane head written to that bucket in between cancels the clear, and the bucket is scanned again.
+            wire stale = rdata[VALID] & stale_link(rdata[LAP_HIGH:LAP_LOW], rdata[ADDR_HIGH:ADDR_LOW], pointer_short[rdata[LANE_HIGH:LANE_LOW]]);
+            wire head_on_clear = write_active & (head_address == scrub_address);
+
             always @(posedge clk) begin
                 if (!rst_n) begin
                     scrub_address <= 8'd0;
                     scrub_clear <= 1'b0;
-                end else if (read_scrub) begin
-                    if (scrub_clear)
+                end else if (scrub_clear) begin
+                    if (head_on_clear)
                         scrub_clear <= 1'b0;
-                    else if (stale)
+                    else if (grant[9]) begin
+                        scrub_clear <= 1'b0;
+                        scrub_address <= scrub_address + 8'd1;
+                    end
+                end else if (read_scrub) begin
+                    if (stale)
                         scrub_clear <= 1'b1;
                     else
                         scrub_address <= scrub_address + 8'd1;
@@ -215,16 +258,18 @@ module cap_flow_table (
 
             // bank port
             always @* begin
-                bank_ce = ~sweep_done | write_active | (|grant);
-                bank_we = ~sweep_done | write_active;
+                head_address = 8'd0;
+                bank_wdata = 32'd0;
                 bank_address = {8{~sweep_done}} & sweep_address;
                 bank_address = bank_address | ({8{grant[8]}} & look_hash[10:3]);
-                bank_address = bank_address | ({8{grant[9] | write_scrub}} & scrub_address);
-                bank_wdata = 32'd0;
+                bank_address = bank_address | ({8{grant[9]}} & scrub_address);
                 for (k = 0; k < 8; k = k + 1) begin
+                    head_address = head_address | ({8{write_lane[k]}} & request_hash[32*k+3 +: 8]);
                     bank_address = bank_address | ({8{grant[k] | write_lane[k]}} & request_hash[32*k+3 +: 8]);
                     bank_wdata = bank_wdata | ({32{write_lane[k]}} & lane_head[k]);
                 end
+                bank_ce = ~sweep_done | write_active | (|grant);
+                bank_we = ~sweep_done | write_active | (grant[9] & scrub_clear);
             end
 
             cap_flow_bank u_bank (
@@ -269,13 +314,13 @@ module cap_flow_table (
 
     // lane responses
     // the bucket fields are registered first and the lap is expanded in the next cycle against a pointer
-    // that is one cycle later, which only grows and keeps a scrubbed link less than two laps behind
+    // that is one cycle later, which only grows and keeps a scrubbed link well inside the eight laps of the field
     reg [7:0] lane_stage1;
     reg [7:0] lane_stage2;
     reg [7:0] bucket_hit;
     reg [23:0] bucket_lane;
     reg [71:0] bucket_addr;
-    reg [15:0] bucket_lap;
+    reg [23:0] bucket_lap;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_response
@@ -283,16 +328,16 @@ module cap_flow_table (
             wire [2:0] link_lane = bucket_lane[3*i+2:3*i];
 
             always @(posedge clk) begin
-                bucket_hit[i] <= bucket[VALID] & (bucket[TAG_HIGH:TAG_LOW] == request_hash[32*i+27:32*i+11]);
+                bucket_hit[i] <= bucket[VALID] & (bucket[TAG_HIGH:TAG_LOW] == request_hash[32*i+26:32*i+11]);
                 bucket_lane[3*i+2:3*i] <= bucket[LANE_HIGH:LANE_LOW];
                 bucket_addr[9*i+8:9*i] <= bucket[ADDR_HIGH:ADDR_LOW];
-                bucket_lap[2*i+1:2*i] <= bucket[LAP_HIGH:LAP_LOW];
+                bucket_lap[3*i+2:3*i] <= bucket[LAP_HIGH:LAP_LOW];
             end
 
             always @(posedge clk) begin
                 lane_rsp_bp_lane[3*i+2:3*i] <= link_lane;
                 lane_rsp_bp_addr[9*i+8:9*i] <= bucket_addr[9*i+8:9*i];
-                lane_rsp_bp_lap[48*i+47:48*i] <= expand_lap(bucket_lap[2*i+1:2*i], pointer_lap[link_lane]);
+                lane_rsp_bp_lap[48*i+47:48*i] <= expand_lap(bucket_lap[3*i+2:3*i], pointer_lap[link_lane], pointer_below[link_lane]);
             end
         end
     endgenerate
@@ -315,10 +360,10 @@ module cap_flow_table (
     reg look_bucket_hit;
     reg [2:0] look_bucket_lane;
     reg [8:0] look_bucket_addr;
-    reg [1:0] look_bucket_lap;
+    reg [2:0] look_bucket_lap;
 
     always @(posedge clk) begin
-        look_bucket_hit <= look_bucket[VALID] & (look_bucket[TAG_HIGH:TAG_LOW] == look_hash[27:11]);
+        look_bucket_hit <= look_bucket[VALID] & (look_bucket[TAG_HIGH:TAG_LOW] == look_hash[26:11]);
         look_bucket_lane <= look_bucket[LANE_HIGH:LANE_LOW];
         look_bucket_addr <= look_bucket[ADDR_HIGH:ADDR_LOW];
         look_bucket_lap <= look_bucket[LAP_HIGH:LAP_LOW];
@@ -341,7 +386,10 @@ module cap_flow_table (
     always @(posedge clk) begin
         look_lane <= look_bucket_lane;
         look_addr <= look_bucket_addr;
-        look_lap <= expand_lap(look_bucket_lap, pointer_lap[look_bucket_lane]);
+        look_lap <= expand_lap(look_bucket_lap, pointer_lap[look_bucket_lane], pointer_below[look_bucket_lane]);
     end
+
+    // the request registers feed the head write and the response, so a lane's next request must wait for both
+    one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (lane_req_valid & (request_valid | lane_stage1 | lane_stage2)) == 8'd0);
 
 endmodule

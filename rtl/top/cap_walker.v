@@ -17,14 +17,13 @@ module cap_walker (
 
     input      [455:0] wptr,
 
-    input      [7:0]   open_valid,
-    input      [71:0]  open_addr,
-    input      [383:0] open_lap,
-    input      [255:0] open_hash,
-    input      [7:0]   open_bp_valid,
-    input      [63:0]  open_bp_hot,
-    input      [71:0]  open_bp_addr,
-    input      [383:0] open_bp_lap,
+    input      [15:0]  open_valid,
+    input      [143:0] open_addr,
+    input      [79:0]  open_hash,
+    input      [15:0]  open_bp_valid,
+    input      [127:0] open_bp_hot,
+    input      [143:0] open_bp_addr,
+    input      [767:0] open_bp_lap,
 
     output reg [7:0]   rd_select,
     output     [8:0]   rd_addr,
@@ -75,6 +74,7 @@ reg issue_valid;
 reg issue_armed;
 reg issue_open;
 reg issue_desc;
+reg issue_entry;
 reg [2:0] issue_lane;
 reg [7:0] issue_hot;
 reg [8:0] issue_addr;
@@ -108,7 +108,7 @@ reg packet_export;
 reg [9:0] packet_words;
 reg [4:0] packet_tail;
 
-reg [7:0] open_hash_ok;
+reg [15:0] open_hash_ok;
 
 assign look_hash = trigger_hash;
 assign rd_addr = issue_addr;
@@ -168,36 +168,43 @@ wire data_out = data_word & packet_export & (s3_index <= packet_words);
 wire data_last = s3_index == packet_words;
 wire [31:0] packet_tail_keep = packet_tail == 5'd0 ? 32'hffffffff : ~(32'hffffffff << packet_tail);
 
-// an open packet is the newest of its lane, so a passed link needs no lap check
-// the hash compare is registered per lane: an entry that a link names stays loaded for many cycles
+// an open packet lies within the last lap of its lane, so a passed link needs no lap check
+// the hash compare is registered per entry: an entry that a link names stays loaded for many cycles
 reg pass_hash_ok;
-reg pass_bp_valid;
-reg [7:0] pass_bp_hot;
-reg [8:0] pass_bp_addr;
-reg [47:0] pass_bp_lap;
 integer lane;
+integer entry;
 
 always @* begin
     pass_hash_ok = 1'b0;
     for (lane = 0; lane < 8; lane = lane + 1)
-        pass_hash_ok = pass_hash_ok | (issue_hot[lane] & open_hash_ok[lane]);
+        pass_hash_ok = pass_hash_ok | (issue_hot[lane] & open_hash_ok[2*lane + issue_entry]);
 end
 
+// back-pointers of both entries of the candidate's lane, registered each cycle; the pass picks one by issue_entry
+reg [1:0] pass_pair_valid;
+reg [15:0] pass_pair_hot;
+reg [17:0] pass_pair_addr;
+reg [95:0] pass_pair_lap;
+
+wire pass_bp_valid = pass_pair_valid[issue_entry];
+wire [7:0] pass_bp_hot = pass_pair_hot[8*issue_entry +: 8];
+wire [8:0] pass_bp_addr = pass_pair_addr[9*issue_entry +: 9];
+wire [47:0] pass_bp_lap = pass_pair_lap[48*issue_entry +: 48];
 wire [2:0] pass_bp_lane = {|pass_bp_hot[7:4], |(pass_bp_hot & 8'hcc), |(pass_bp_hot & 8'haa)};
 
-// open entry that the passed back-pointer names
-reg pass_named_valid;
-reg [8:0] pass_named_addr;
-reg [47:0] pass_named_lap;
+// open entries that the passed back-pointer's lane holds
+reg [1:0] pass_named_valid;
+reg [17:0] pass_named_addr;
+reg [56:0] pass_named_pointer;
 
 always @* begin
-    pass_named_valid = 1'b0;
-    pass_named_addr = 9'd0;
-    pass_named_lap = 48'd0;
+    pass_named_valid = 2'd0;
+    pass_named_addr = 18'd0;
+    pass_named_pointer = 57'd0;
     for (lane = 0; lane < 8; lane = lane + 1) begin
-        pass_named_valid = pass_named_valid | (pass_bp_hot[lane] & open_valid[lane]);
-        pass_named_addr = pass_named_addr | ({9{pass_bp_hot[lane]}} & open_addr[9*lane +: 9]);
-        pass_named_lap = pass_named_lap | ({48{pass_bp_hot[lane]}} & open_lap[48*lane +: 48]);
+        pass_named_valid = pass_named_valid | ({2{pass_bp_hot[lane]}} & open_valid[2*lane +: 2]);
+        pass_named_addr = pass_named_addr | ({18{pass_bp_hot[lane]}} & open_addr[18*lane +: 18]);
+        pass_named_pointer = pass_named_pointer | ({57{pass_bp_hot[lane]}} & wptr[57*lane +: 57]);
     end
 end
 
@@ -220,38 +227,85 @@ wire [8:0] candidate_addr = check ? desc_bp_addr : pass ? pass_bp_addr : link_ad
 wire [47:0] candidate_lap = check ? desc_bp_lap : pass ? pass_bp_lap : link_lap;
 wire [7:0] candidate_hot = check ? 8'd1 << desc_bp_lane : pass ? pass_bp_hot : 8'd1 << link_lane;
 
-// a pass follows its issue load by one cycle, so the back-pointer of the candidate's open entry is registered
-// each cycle; an entry's fields change only when it is loaded, which cannot happen while it is open
-reg candidate_bp_valid;
-reg [7:0] candidate_bp_hot;
-reg [8:0] candidate_bp_addr;
-reg [47:0] candidate_bp_lap;
+// a pass follows its issue load by one cycle, so the back-pointers of the candidate's open entries are
+// registered each cycle; an entry's fields change only when it is loaded, which cannot happen while it is open
+reg [1:0] candidate_bp_valid;
+reg [15:0] candidate_bp_hot;
+reg [17:0] candidate_bp_addr;
+reg [95:0] candidate_bp_lap;
 
 always @* begin
-    candidate_bp_valid = 1'b0;
-    candidate_bp_hot = 8'd0;
-    candidate_bp_addr = 9'd0;
-    candidate_bp_lap = 48'd0;
+    candidate_bp_valid = 2'd0;
+    candidate_bp_hot = 16'd0;
+    candidate_bp_addr = 18'd0;
+    candidate_bp_lap = 96'd0;
     for (lane = 0; lane < 8; lane = lane + 1) begin
-        candidate_bp_valid = candidate_bp_valid | (candidate_hot[lane] & open_bp_valid[lane]);
-        candidate_bp_hot = candidate_bp_hot | ({8{candidate_hot[lane]}} & open_bp_hot[8*lane +: 8]);
-        candidate_bp_addr = candidate_bp_addr | ({9{candidate_hot[lane]}} & open_bp_addr[9*lane +: 9]);
-        candidate_bp_lap = candidate_bp_lap | ({48{candidate_hot[lane]}} & open_bp_lap[48*lane +: 48]);
+        candidate_bp_valid = candidate_bp_valid | ({2{candidate_hot[lane]}} & open_bp_valid[2*lane +: 2]);
+        candidate_bp_hot = candidate_bp_hot | ({16{candidate_hot[lane]}} & open_bp_hot[16*lane +: 16]);
+        candidate_bp_addr = candidate_bp_addr | ({18{candidate_hot[lane]}} & open_bp_addr[18*lane +: 18]);
+        candidate_bp_lap = candidate_bp_lap | ({96{candidate_hot[lane]}} & open_bp_lap[96*lane +: 96]);
     end
 end
 
 always @(posedge clk) begin
-    pass_bp_valid <= candidate_bp_valid;
-    pass_bp_hot <= candidate_bp_hot;
-    pass_bp_addr <= candidate_bp_addr;
-    pass_bp_lap <= candidate_bp_lap;
+    pass_pair_valid <= candidate_bp_valid;
+    pass_pair_hot <= candidate_bp_hot;
+    pass_pair_addr <= candidate_bp_addr;
+    pass_pair_lap <= candidate_bp_lap;
 end
 
-// each source is compared on its own, so the descriptor check and the compare run side by side
-wire check_bp_open = open_valid[desc_bp_lane] && open_addr[9*desc_bp_lane +: 9] == desc_bp_addr && open_lap[48*desc_bp_lane +: 48] == desc_bp_lap;
-wire pass_bp_open = pass_named_valid && pass_named_addr == pass_bp_addr && pass_named_lap == pass_bp_lap;
-wire link_open = open_valid[link_lane] && open_addr[9*link_lane +: 9] == link_addr && open_lap[48*link_lane +: 48] == link_lap;
-wire candidate_open = check ? check_bp_open : pass ? pass_bp_open : link_open;
+// An open entry keeps no lap. Its packet lies within the last 512 positions of its lane, where each address
+// occurs once, so a link names it exactly when the addresses agree and the link lies in that window.
+function lap_follows;
+    input [47:0] earlier;
+    input [47:0] later;
+    reg [47:0] same;
+    reg [47:0] carry;
+    begin
+        same = ~(earlier ^ later);
+        carry = earlier & ~later;
+        lap_follows = ~same[0] & (&(carry[46:0] ^ same[47:1]));
+    end
+endfunction
+
+function in_window;
+    input [47:0] named_lap;
+    input [8:0] named_addr;
+    input [56:0] pointer;
+    begin
+        in_window = (named_lap == pointer[56:9] && named_addr < pointer[8:0]) ||
+                    (lap_follows(named_lap, pointer[56:9]) && named_addr > pointer[8:0]);
+    end
+endfunction
+
+// each source is compared on its own against both entries of its lane, so the descriptor check and the
+// compares run side by side
+wire check_bp_recent = in_window(desc_bp_lap, desc_bp_addr, wptr[57*desc_bp_lane +: 57]);
+wire pass_bp_recent = in_window(pass_bp_lap, pass_bp_addr, pass_named_pointer);
+wire link_recent = in_window(link_lap, link_addr, wptr[57*link_lane +: 57]);
+wire [1:0] check_bp_match;
+wire [1:0] pass_bp_match;
+wire [1:0] link_match;
+
+genvar side;
+
+generate
+    for (side = 0; side < 2; side = side + 1) begin : g_match
+        localparam [0:0] SIDE = side;
+        wire [3:0] check_entry = {desc_bp_lane, SIDE};
+        wire [3:0] link_entry = {link_lane, SIDE};
+
+        assign check_bp_match[side] = check_bp_recent && open_valid[check_entry] && open_addr[9*check_entry +: 9] == desc_bp_addr;
+        assign pass_bp_match[side] = pass_bp_recent && pass_named_valid[side] && pass_named_addr[9*side +: 9] == pass_bp_addr;
+        assign link_match[side] = link_recent && open_valid[link_entry] && open_addr[9*link_entry +: 9] == link_addr;
+    end
+endgenerate
+
+wire check_bp_open = |check_bp_match;
+wire pass_bp_open = |pass_bp_match;
+wire link_open = |link_match;
+wire [1:0] candidate_match = check ? check_bp_match : pass ? pass_bp_match : link_match;
+wire candidate_open = |candidate_match;
 
 // three data reads follow a descriptor before its check tells how many the packet has
 wire [9:0] stream_limit = check ? (check_export ? check_words : 10'd0) : stream_last;
@@ -409,6 +463,7 @@ always @(posedge clk) begin
         issue_index <= issue_index + 10'd1;
     end else if (issue_free && take_link) begin
         issue_desc <= 1'b1;
+        issue_entry <= candidate_match[1];
         issue_lane <= candidate_lane;
         issue_hot <= candidate_hot;
         issue_addr <= candidate_addr;
@@ -465,11 +520,9 @@ always @(posedge clk) begin
     s3_lapped <= lapped;
 end
 
-integer entry;
-
 always @(posedge clk)
-    for (entry = 0; entry < 8; entry = entry + 1)
-        open_hash_ok[entry] <= open_hash[32*entry +: 32] == trigger_hash;
+    for (entry = 0; entry < 16; entry = entry + 1)
+        open_hash_ok[entry] <= open_hash[5*entry +: 5] == trigger_hash[31:27];
 
 // packet being exported
 always @(posedge clk) begin
@@ -524,7 +577,17 @@ end
 // the narrowed compares and the registered hash compare and back-pointer rely on these
 check_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && check && issue_valid && !issue_desc |-> issue_index != 10'd0 && issue_index <= 10'd3);
 limit_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && check_export |-> limit_hit == limit_next);
-pass_hash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && pass |-> pass_hash_ok == (open_hash[32*issue_lane +: 32] == trigger_hash));
-pass_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && pass |-> pass_bp_valid == open_bp_valid[issue_lane] && pass_bp_hot == open_bp_hot[8*issue_lane +: 8] && pass_bp_addr == open_bp_addr[9*issue_lane +: 9] && pass_bp_lap == open_bp_lap[48*issue_lane +: 48]);
+pass_hash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && pass |-> pass_hash_ok == (open_hash[5*{issue_lane, issue_entry} +: 5] == trigger_hash[31:27]));
+pass_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && pass |-> pass_bp_valid == open_bp_valid[{issue_lane, issue_entry}] && pass_bp_hot == open_bp_hot[8*{issue_lane, issue_entry} +: 8] && pass_bp_addr == open_bp_addr[9*{issue_lane, issue_entry} +: 9] && pass_bp_lap == open_bp_lap[48*{issue_lane, issue_entry} +: 48]);
+one_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_link |-> candidate_match != 2'b11);
+
+// the window match needs every open packet less than a lap behind its lane's pointer
+genvar held;
+
+generate
+    for (held = 0; held < 16; held = held + 1) begin : g_recent
+        open_recent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) open_valid[held] |-> wptr[57*(held/2) +: 9] != open_addr[9*held +: 9]);
+    end
+endgenerate
 
 endmodule

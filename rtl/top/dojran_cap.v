@@ -501,15 +501,14 @@ always @(posedge clk) begin
     end
 end
 
-// open packets
-wire [7:0]   open_valid;
-wire [71:0]  open_addr;
-wire [383:0] open_lap;
-wire [255:0] open_hash;
-wire [7:0]   open_bp_valid;
-wire [63:0]  open_bp_hot;
-wire [71:0]  open_bp_addr;
-wire [383:0] open_bp_lap;
+// open packets, two entries per lane
+wire [15:0]  open_valid;
+wire [143:0] open_addr;
+wire [79:0]  open_hash;
+wire [15:0]  open_bp_valid;
+wire [127:0] open_bp_hot;
+wire [143:0] open_bp_addr;
+wire [767:0] open_bp_lap;
 
 cap_open_packets u_open_packets (
     .clk               (clk),
@@ -526,7 +525,6 @@ cap_open_packets u_open_packets (
     .ring_wr_addr      (ring_wr_addr),
     .open_valid        (open_valid),
     .open_addr         (open_addr),
-    .open_lap          (open_lap),
     .open_hash         (open_hash),
     .open_bp_valid     (open_bp_valid),
     .open_bp_hot       (open_bp_hot),
@@ -582,7 +580,6 @@ cap_walker u_walker (
     .wptr          (wptr),
     .open_valid    (open_valid),
     .open_addr     (open_addr),
-    .open_lap      (open_lap),
     .open_hash     (open_hash),
     .open_bp_valid (open_bp_valid),
     .open_bp_hot   (open_bp_hot),

@@ -160,7 +160,7 @@ module flow_latency_tb;
     end
 
     always @(posedge clk)
-        if (recording && dut.g_bank[BANK].read_scrub && dut.g_bank[BANK].scrub_clear)
+        if (recording && dut.g_bank[BANK].grant[9] && dut.g_bank[BANK].scrub_clear)
             clear_reads++;
 
     task automatic drain();
@@ -319,7 +319,7 @@ module flow_latency_tb;
             if (periodic_max[k] > group_max)
                 group_max = periodic_max[k];
 
-        $display("group %s: %0d runs, %0d walker lookups, %0d scrubber clear reads", group, runs, lookups, clear_reads);
+        $display("group %s: %0d runs, %0d walker lookups, %0d scrubber clear writes", group, runs, lookups, clear_reads);
         $display("  closed loop: %0d responses, max %0d edges (%s), %0d with staggered or random starts", closed_responses,
                  closed_max, closed_max_run, staggered_max);
         for (int i = 0; i < 8; i++)

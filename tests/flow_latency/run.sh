@@ -8,11 +8,12 @@ rtl=${RTL_DIR:-rtl}
 mkdir -p "$out"
 
 # expected maxima: eight lanes alone, with the walker, with scrubber clears, with both
+# Walker lookups and scrubber clears take only cycles that no lane request waits for, so all four are 26.
 expect_lanes=${EXPECT_LANES:-26}
-expect_walker=${EXPECT_WALKER:-27}
-expect_scrubber=${EXPECT_SCRUBBER:-28}
-expect_both=${EXPECT_BOTH:-29}
-expect_max=${EXPECT_MAX:-29}
+expect_walker=${EXPECT_WALKER:-26}
+expect_scrubber=${EXPECT_SCRUBBER:-26}
+expect_both=${EXPECT_BOTH:-26}
+expect_max=${EXPECT_MAX:-26}
 
 verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style --assert \
     --top-module flow_latency_tb --Mdir "$out/obj" -o flow_latency \

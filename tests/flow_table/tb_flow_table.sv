@@ -2,7 +2,7 @@ module tb_flow_table;
 
     localparam int BUCKETS = 2048;
     localparam int REQUEST_SPACING = 30;
-    localparam int RESPONSE_LIMIT = 30;
+    localparam int RESPONSE_LIMIT = 25;
     localparam int LOOK_LIMIT = 40;
     localparam int TRAFFIC_CYCLES = 30000;
     localparam int QUIET_CYCLES = 12000;
@@ -52,10 +52,10 @@ module tb_flow_table;
 
     // bucket model
     bit model_valid [BUCKETS];
-    bit [16:0] model_tag [BUCKETS];
+    bit [15:0] model_tag [BUCKETS];
     bit [2:0] model_lane [BUCKETS];
     bit [56:0] model_position [BUCKETS];
-    bit [16:0] probe_tag [BUCKETS];
+    bit [15:0] probe_tag [BUCKETS];
 
     // lanes
     bit [56:0] pointer [8];
@@ -106,18 +106,18 @@ module tb_flow_table;
     int offset_before [8];
     int offset_after [8];
 
-    function automatic bit [47:0] expand_lap(bit [1:0] short_lap, bit [47:0] pointer_lap);
+    function automatic bit [47:0] expand_lap(bit [2:0] short_lap, bit [47:0] pointer_lap);
         bit [47:0] lap;
-        lap = {pointer_lap[47:2], short_lap};
-        if (short_lap > pointer_lap[1:0])
-            lap[47:2] = pointer_lap[47:2] - 46'd1;
+        lap = {pointer_lap[47:3], short_lap};
+        if (short_lap > pointer_lap[2:0])
+            lap[47:3] = pointer_lap[47:3] - 45'd1;
         return lap;
     endfunction
 
     function automatic bit [56:0] expanded_position(int index);
         bit [56:0] link;
         link = model_position[index];
-        return {expand_lap(link[10:9], pointer[model_lane[index]][56:9]), link[8:0]};
+        return {expand_lap(link[11:9], pointer[model_lane[index]][56:9]), link[8:0]};
     endfunction
 
     // order of positions modulo 2^57
@@ -140,7 +140,7 @@ module tb_flow_table;
         if ($urandom_range(3) != 0) begin
             hash[2:0] = 3'($urandom_range(7));
             hash[10:3] = $urandom_range(1) ? 8'd3 : 8'd200;
-            hash[27:11] = $urandom_range(2) != 0 ? 17'h0aaaa : 17'h15555;
+            hash[26:11] = $urandom_range(2) != 0 ? 16'haaaa : 16'h5555;
         end
         return hash;
     endfunction
@@ -167,22 +167,32 @@ module tb_flow_table;
         end
     endtask
 
-    // round robin: the granted requester is the first waiting one after the last granted, in the order lanes 0 to 7, walker
+    // order of arrival: a lane is granted only when no lane request to the bank arrived before it, or in the same
+    // cycle from a lower lane, and the walker only when no lane request waits for the bank
     int last_grant [8];
+    int walker_grants = 0;
+    int walker_grants_behind = 0;
 
     task automatic check_order(int bank, int granted);
         longint grant_cycle;
         grant_cycle = cycle - 3;
-        for (int j = 0; j < 9; j++) begin
+        for (int j = 0; j < 8; j++) begin
             bit waiting;
             if (j == granted)
                 continue;
-            if (j < 8)
-                waiting = pending[j] && pending_hash[j][2:0] == 3'(bank) && pending_cycle[j] < grant_cycle;
-            else
-                waiting = look_active && look_hash[2:0] == 3'(bank) && look_cycle < grant_cycle;
-            if (waiting && (j - last_grant[bank] + 8) % 9 < (granted - last_grant[bank] + 8) % 9)
-                fail($sformatf("bank %0d granted requester %0d before waiting requester %0d, last grant %0d", bank, granted, j, last_grant[bank]));
+            waiting = pending[j] && pending_hash[j][2:0] == 3'(bank) && pending_cycle[j] < grant_cycle;
+            if (!waiting)
+                continue;
+            if (granted == 8)
+                fail($sformatf("bank %0d granted the walker while lane %0d waited", bank, j));
+            else if (pending_cycle[j] < pending_cycle[granted] || (pending_cycle[j] == pending_cycle[granted] && j < granted))
+                fail($sformatf("bank %0d granted lane %0d of cycle %0d before lane %0d of cycle %0d", bank, granted,
+                    pending_cycle[granted], j, pending_cycle[j]));
+        end
+        if (granted == 8) begin
+            walker_grants++;
+            if (grant_cycle > look_cycle + 1)
+                walker_grants_behind++;
         end
         last_grant[bank] = granted;
     endtask
@@ -216,7 +226,7 @@ module tb_flow_table;
                     fail($sformatf("lane %0d response without its head written in the cycle before", i));
                 if (lane_rsp_hash[32*i +: 32] != hash || lane_rsp_addr[9*i +: 9] != link[8:0] || lane_rsp_lap[48*i +: 48] != link[56:9])
                     fail($sformatf("lane %0d response carries the wrong request link", i));
-                expect_valid = model_valid[index] && model_tag[index] == hash[27:11];
+                expect_valid = model_valid[index] && model_tag[index] == hash[26:11];
                 if (lane_rsp_bp_valid[i] != expect_valid)
                     fail($sformatf("lane %0d bucket %0d back-pointer valid %0d, model %0d", i, index, lane_rsp_bp_valid[i], expect_valid));
                 else if (expect_valid) begin
@@ -231,7 +241,7 @@ module tb_flow_table;
                     chained++;
                 end
                 model_valid[index] = 1'b1;
-                model_tag[index] = hash[27:11];
+                model_tag[index] = hash[26:11];
                 model_lane[index] = 3'(i);
                 model_position[index] = link;
                 responses++;
@@ -262,7 +272,7 @@ module tb_flow_table;
                 found = 1'b0;
                 for (int i = 0; i < 8; i++) begin
                     bit [31:0] head;
-                    head = {1'b1, pending_hash[i][27:11], 3'(i), pending_link[i][8:0], pending_link[i][10:9]};
+                    head = {1'b1, pending_hash[i][26:11], 3'(i), pending_link[i][8:0], pending_link[i][11:9]};
                     if (pending[i] && pending_hash[i][2:0] == 3'(b) && bank_addr[b] == pending_hash[i][10:3] && bank_wdata[b] == head) begin
                         found = 1'b1;
                         head_cycle[i] = cycle;
@@ -303,7 +313,7 @@ module tb_flow_table;
             int index;
             bit expect_hit;
             index = int'(look_hash[10:0]);
-            expect_hit = model_valid[index] && model_tag[index] == look_hash[27:11];
+            expect_hit = model_valid[index] && model_tag[index] == look_hash[26:11];
             if (look_hit != expect_hit)
                 fail($sformatf("lookup of bucket %0d hit %0d, model %0d", index, look_hit, expect_hit));
             else if (expect_hit) begin
@@ -412,7 +422,7 @@ module tb_flow_table;
         if (mode == MODE_SCAN) begin
             if (scan_index >= BUCKETS)
                 return;
-            look_hash = {4'($urandom), probe_tag[scan_index], 11'(scan_index)};
+            look_hash = {5'($urandom), probe_tag[scan_index], 11'(scan_index)};
             scan_index++;
         end else if (look_scheduled) begin
             if (look_delay > 0) begin
@@ -437,14 +447,21 @@ module tb_flow_table;
         check_sweep();
         if (rst_n) begin
             check_responses();
-            check_writes();
             check_lookup();
-            watch_reads();
             if (cycle % 8 == 0)
                 check_age();
         end
         drive_lanes();
         drive_walker();
+    end
+
+    // the bank pins depend on look_valid, which this bench drives at the falling edge, so they are sampled at the
+    // rising edge, where cycle still holds the value of the falling edge before it
+    always @(posedge clk) begin
+        if (rst_n) begin
+            check_writes();
+            watch_reads();
+        end
     end
 
     // reset in mid-traffic with the lanes' pointers restarting at the given lap
@@ -454,7 +471,7 @@ module tb_flow_table;
         mode = MODE_RESET;
         quiet = 1'b0;
         for (int index = 0; index < BUCKETS; index++) begin
-            probe_tag[index] = model_valid[index] ? model_tag[index] : 17'h1ffff;
+            probe_tag[index] = model_valid[index] ? model_tag[index] : 16'hffff;
             model_valid[index] = 1'b0;
         end
         for (int b = 0; b < 8; b++)
@@ -508,6 +525,7 @@ module tb_flow_table;
         $display("responses %0d, chained %0d, longest wait %0d cycles", responses, chained, max_latency);
         $display("lookups %0d, hits %0d, scrubber clears %0d, oldest link %0d positions", lookups, look_hits, scrub_clears, max_distance);
         $display("lane requests sent to a bucket just read while stale: %0d", races);
+        $display("walker grants %0d, %0d of them after waiting behind lanes", walker_grants, walker_grants_behind);
         for (int d = 0; d < 8; d++)
             $display("lookup %0d cycles after a lane request: %0d before its update, %0d after", d, offset_before[d], offset_after[d]);
         if (responses == 0 || chained == 0 || look_hits == 0 || scrub_clears == 0 || races == 0)

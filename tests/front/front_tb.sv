@@ -54,6 +54,7 @@ cap_lane_front #(
     .lane_up       (lane_up),
     .discard_count (discard_count),
     .drop_count    (drop_count),
+    .count_hold    (),
     .early_cut     (early_cut),
     .early_taken   (early_cut && !core_run),
     .sop_taken     (fifo_pop && fifo_sop),

@@ -693,7 +693,7 @@ always @(negedge core_clk) begin
     if (core_rst_n) begin
         assert (!(dut.u_writer.hold && dut.u_writer.data_load))
             else fail("data word arrived while another waited for its phase");
-        assert (!(dut.u_writer.sop_take && !dut.item_config && dut.u_writer.busy == 2'b11))
+        assert (!(dut.u_writer.sop_take && !dut.item_config && (&dut.u_writer.busy)))
             else fail("packet started with no free descriptor context");
         assert (!(dut.u_writer.queue_count == 2'd2 && dut.u_writer.mark && !dut.u_writer.decision_valid))
             else fail("decision queue overflow");

@@ -2,7 +2,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/review_eco1
-rtl=$(cd "${RTL_DIR:-$root/build/eco1/rtl}" && pwd) || { echo "FAIL: RTL_DIR not found"; exit 1; }
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd) || { echo "FAIL: RTL_DIR not found"; exit 1; }
 build=${BUILD_DIR:-$root/build/review-eco1}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 cases=${CASES:-discard_values drop_values discard_boundary drop_boundary handshake core_reset clock_stop}

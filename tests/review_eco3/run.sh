@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-RTL_DIR=${RTL_DIR:-build/eco3/rtl}
+RTL_DIR=${RTL_DIR:-rtl}
 work=build/review_eco3/$(echo "$RTL_DIR" | tr '/' '_')
 
 lane_files="cap_lane.v cap_lane_capture.v cap_lane_config.v cap_lane_fifo.v cap_lane_front.v cap_lane_gearbox.v

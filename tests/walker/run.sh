@@ -4,13 +4,14 @@ cd "$(dirname "$0")/../.."
 
 out=${1:-build/t2/walker}
 seed=${SEED:-1}
+rtl=${RTL_DIR:-rtl}
 mkdir -p "$out"
 
 verilator --binary --timing --build-jobs 4 -Wno-fatal --assert \
     --x-assign unique --x-initial unique \
     --top-module tb_walker --Mdir "$out/obj" -o tb_walker \
-    rtl/top/cap_ring_column.v rtl/top/cap_read_tree.v rtl/top/cap_open_packets.v rtl/top/cap_walker.v \
-    rtl/common/cap_ring_bank.v tb/models/fakeram7_256x256.v tests/walker/tb_walker.sv \
+    "$rtl"/top/cap_ring_column.v "$rtl"/top/cap_read_tree.v "$rtl"/top/cap_open_packets.v "$rtl"/top/cap_walker.v \
+    "$rtl"/common/cap_ring_bank.v tb/models/fakeram7_256x256.v tests/walker/tb_walker.sv \
     > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
 run() {

@@ -63,14 +63,13 @@ logic [23:0]   rsp_bp_lane = '0;
 logic [71:0]   rsp_bp_addr = '0;
 logic [383:0]  rsp_bp_lap = '0;
 
-logic [7:0]    open_valid;
-logic [71:0]   open_addr;
-logic [383:0]  open_lap;
-logic [255:0]  open_hash;
-logic [7:0]    open_bp_valid;
-logic [63:0]   open_bp_hot;
-logic [71:0]   open_bp_addr;
-logic [383:0]  open_bp_lap;
+logic [15:0]   open_valid;
+logic [143:0]  open_addr;
+logic [79:0]   open_hash;
+logic [15:0]   open_bp_valid;
+logic [127:0]  open_bp_hot;
+logic [143:0]  open_bp_addr;
+logic [767:0]  open_bp_lap;
 
 logic          tq_valid = 1'b0;
 logic [31:0]   tq_hash = '0;
@@ -134,7 +133,6 @@ cap_open_packets u_open (
     .ring_wr_addr      (wr_addr),
     .open_valid        (open_valid),
     .open_addr         (open_addr),
-    .open_lap          (open_lap),
     .open_hash         (open_hash),
     .open_bp_valid     (open_bp_valid),
     .open_bp_hot       (open_bp_hot),
@@ -159,7 +157,6 @@ cap_walker u_walker (
     .wptr          (wptr),
     .open_valid    (open_valid),
     .open_addr     (open_addr),
-    .open_lap      (open_lap),
     .open_hash     (open_hash),
     .open_bp_valid (open_bp_valid),
     .open_bp_hot   (open_bp_hot),
@@ -183,9 +180,9 @@ logic [255:0] memory [8][512];
 logic [56:0]  written [8][512];
 lane_write_t  lane_queue [8][$];
 logic [56:0]  next_position [8];
-link_t        open_link [8];
-link_t        open_bp [8];
-logic [31:0]  open_flow [8];
+link_t        open_link [16];
+link_t        open_bp [16];
+logic [31:0]  open_flow [16];
 word_t        expected [$];
 int           errors = 0;
 int           cycle = 0;
@@ -281,24 +278,49 @@ always @(posedge clk) begin
     end
 end
 
-// open entries: load one cycle after the response and clear one cycle after the descriptor write
-logic [7:0] clear_due = '0;
-logic [7:0] load_due = '0;
+// open entries, two per lane (2i and 2i+1): a response loads the lane's first free entry at the next edge, and a
+// descriptor write clears the entry of its address at the edge that samples it
+int open_loads [16];
 
 always @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-        if (load_due[i] && !open_valid[i]) begin
-            $display("error: open entry %0d not loaded after its response", i);
-            errors++;
+        bit [1:0] held;
+        int e;
+        held = {open_link[2*i+1].valid, open_link[2*i].valid};
+        for (int k = 0; k < 2; k++) begin
+            e = 2 * i + k;
+            if (wr_valid[i] && open_link[e].valid && wr_addr[9*i +: 9] == open_link[e].addr)
+                open_link[e].valid = 1'b0;
         end
-        if (clear_due[i] && open_valid[i]) begin
-            $display("error: open entry %0d not cleared after its descriptor write", i);
-            errors++;
+        if (rsp_valid[i]) begin
+            if (held == 2'b11) begin
+                $display("error: lane %0d response found no free open entry in the model", i);
+                errors++;
+            end else begin
+                e = held[0] ? 2 * i + 1 : 2 * i;
+                open_link[e] = link_at(i, {rsp_lap[48*i +: 48], rsp_addr[9*i +: 9]});
+                open_bp[e] = '{valid: rsp_bp_valid[i], lane: rsp_bp_lane[3*i +: 3], addr: rsp_bp_addr[9*i +: 9], lap: rsp_bp_lap[48*i +: 48]};
+                open_flow[e] = rsp_hash[32*i +: 32];
+                open_loads[e]++;
+            end
         end
-        load_due[i] <= rsp_valid[i];
-        clear_due[i] <= wr_valid[i] && open_valid[i] && wr_addr[9*i +: 9] == open_addr[9*i +: 9] && !rsp_valid[i];
-        if (wr_valid[i] && open_link[i].valid && wr_addr[9*i +: 9] == open_link[i].addr)
-            open_link[i].valid = 1'b0;
+    end
+end
+
+always @(negedge clk) begin
+    if (rst_n) begin
+        for (int e = 0; e < 16; e++) begin
+            if (open_valid[e] !== open_link[e].valid) begin
+                $display("error: open entry %0d valid %b, model %b", e, open_valid[e], open_link[e].valid);
+                errors++;
+            end else if (open_valid[e] && (open_addr[9*e +: 9] !== open_link[e].addr
+                         || open_hash[5*e +: 5] !== open_flow[e][31:27] || open_bp_valid[e] !== open_bp[e].valid
+                         || (open_bp[e].valid && (open_bp_hot[8*e +: 8] !== 8'd1 << open_bp[e].lane
+                             || open_bp_addr[9*e +: 9] !== open_bp[e].addr || open_bp_lap[48*e +: 48] !== open_bp[e].lap)))) begin
+                $display("error: open entry %0d fields differ from the model", e);
+                errors++;
+            end
+        end
     end
 end
 
@@ -453,6 +475,16 @@ function automatic void push_packet(link_t l);
     end
 endfunction
 
+function automatic int open_entry(link_t l);
+    for (int k = 0; k < 2; k++) begin
+        int e;
+        e = 2 * int'(l.lane) + k;
+        if (open_link[e].valid && open_link[e].addr == l.addr && open_link[e].lap == l.lap)
+            return e;
+    end
+    return -1;
+endfunction
+
 // reference walk over the model state at trigger time
 function automatic void model_walk(int number, logic [31:0] hash, logic [295:0] tuple, int limit);
     link_t l;
@@ -477,17 +509,19 @@ function automatic void model_walk(int number, logic [31:0] hash, logic [295:0] 
             reason = 1;
             break;
         end
-        if (open_link[l.lane].valid && open_link[l.lane].addr == l.addr && open_link[l.lane].lap == l.lap) begin
-            if (open_flow[l.lane] != hash) begin
+        if (open_entry(l) >= 0) begin
+            int e;
+            e = open_entry(l);
+            if (open_flow[e] != hash) begin
                 reason = 2;
                 break;
             end
             opened++;
-            if (!open_bp[l.lane].valid) begin
+            if (!open_bp[e].valid) begin
                 reason = 0;
                 break;
             end
-            l = open_bp[l.lane];
+            l = open_bp[e];
             continue;
         end
         d = memory[l.lane][l.addr];
@@ -514,6 +548,7 @@ function automatic void model_walk(int number, logic [31:0] hash, logic [295:0] 
         l.lap = d[163:116];
     end
     push_end(number, exported, opened, aborted, reason);
+    $display("walker: model of walk %0d: %0d exported, %0d open, %0d aborted, reason %0d", number, exported, opened, aborted, reason);
 endfunction
 
 int trigger_count = 0;
@@ -562,6 +597,8 @@ initial begin
     link_t null_link;
     link_t open_first;
     link_t open_second;
+    link_t open_third;
+    link_t open_fourth;
     link_t newer;
     link_t older;
     logic [31:0] flow_one = 32'h6a09e667;
@@ -578,10 +615,14 @@ initial begin
     for (int i = 0; i < 8; i++) begin
         lane_w[i] = '0;
         next_position[i] = 57'd512;
-        open_link[i] = null_link;
-        open_bp[i] = null_link;
         for (int a = 0; a < 512; a++)
             written[i][a] = '0;
+    end
+    for (int e = 0; e < 16; e++) begin
+        open_link[e] = null_link;
+        open_bp[e] = null_link;
+        open_flow[e] = '0;
+        open_loads[e] = 0;
     end
 
     repeat (6) @(posedge clk);
@@ -597,11 +638,14 @@ initial begin
     // chain of flow one over all lanes, oldest first, one aborted packet in it
     for (int j = 0; j < CHAIN; j++)
         store_packet(j % 8, j == ABORTED ? 2 : 1, flow_one, j == 0 ? null_link : chain[j - 1], STORED, 1'b0, chain[j]);
-    store_packet(6, 1, flow_one, chain[CHAIN - 1], STORED, 1'b1, open_second);
+    store_packet(6, 1, flow_one, chain[CHAIN - 1], STORED, 1'b1, open_fourth);
+    store_packet(5, 1, flow_one, open_fourth, STORED, 1'b1, open_third);
+    store_packet(6, 1, flow_one, open_third, STORED, 1'b1, open_second);
     store_packet(5, 1, flow_one, open_second, STORED, 1'b1, open_first);
     wait_lanes_idle();
 
-    // both newest packets are open: head in the flow table, descriptor not yet written
+    // the four newest packets are open, two on each of lanes 5 and 6: heads in the flow table, descriptors not
+    // yet written; lane 5 loads its newer packet first and lane 6 its older one, so each entry side is named
     @(negedge clk);
     rsp_valid = 8'b0110_0000;
     rsp_hash[32*5 +: 32] = flow_one;
@@ -612,27 +656,36 @@ initial begin
     rsp_bp_addr[9*5 +: 9] = open_second.addr;
     rsp_bp_lap[48*5 +: 48] = open_second.lap;
     rsp_hash[32*6 +: 32] = flow_one;
-    rsp_addr[9*6 +: 9] = open_second.addr;
-    rsp_lap[48*6 +: 48] = open_second.lap;
+    rsp_addr[9*6 +: 9] = open_fourth.addr;
+    rsp_lap[48*6 +: 48] = open_fourth.lap;
     rsp_bp_valid[6] = 1'b1;
     rsp_bp_lane[3*6 +: 3] = chain[CHAIN - 1].lane;
     rsp_bp_addr[9*6 +: 9] = chain[CHAIN - 1].addr;
     rsp_bp_lap[48*6 +: 48] = chain[CHAIN - 1].lap;
-    open_link[5] = open_first;
-    open_bp[5] = open_second;
-    open_flow[5] = flow_one;
-    open_link[6] = open_second;
-    open_bp[6] = chain[CHAIN - 1];
-    open_flow[6] = flow_one;
+    @(negedge clk);
+    rsp_addr[9*5 +: 9] = open_third.addr;
+    rsp_lap[48*5 +: 48] = open_third.lap;
+    rsp_bp_lane[3*5 +: 3] = open_fourth.lane;
+    rsp_bp_addr[9*5 +: 9] = open_fourth.addr;
+    rsp_bp_lap[48*5 +: 48] = open_fourth.lap;
+    rsp_addr[9*6 +: 9] = open_second.addr;
+    rsp_lap[48*6 +: 48] = open_second.lap;
+    rsp_bp_lane[3*6 +: 3] = open_third.lane;
+    rsp_bp_addr[9*6 +: 9] = open_third.addr;
+    rsp_bp_lap[48*6 +: 48] = open_third.lap;
     @(negedge clk);
     rsp_valid = '0;
+    if (open_valid !== 16'h3c00) begin
+        $display("error: open entries %b after four responses", open_valid);
+        errors++;
+    end
 
     bucket_hash.push_back(flow_one);
     bucket_head.push_back(open_first);
     bucket_hash.push_back(flow_three);
     bucket_head.push_back(chain[20]);
 
-    // walk one: two open packets passed, an aborted packet skipped, lanes writing at full rate meanwhile
+    // walk one: four open packets passed, an aborted packet skipped, lanes writing at full rate meanwhile
     trigger_count++;
     model_walk(trigger_count, flow_one, tuple_one, 0);
     if (corrupt)
@@ -650,16 +703,124 @@ initial begin
     end
     wait_lanes_idle();
 
-    // walk two: the first open packet's descriptor is written, so it is read and exported
+    // walk two: the first open packet's descriptor is written, so it is read and exported, and its back-pointer
+    // names the second entry of lane 6
     queue_write(5, position_of(open_first), descriptor(1, open_first, flow_one, open_second, STORED));
     wait_lanes_idle();
-    if (open_valid[5] || !open_valid[6]) begin
+    if (open_valid !== 16'h3800) begin
         $display("error: open entries %b after the descriptor write", open_valid);
         errors++;
     end
     trigger_count++;
     model_walk(trigger_count, flow_one, tuple_one, 0);
     walk(flow_one, tuple_one, "after descriptor write", rate);
+
+    // walk two b: the bucket names the open packet in the second entry of lane 5
+    bucket_hash.push_back(flow_one);
+    bucket_head.push_back(open_third);
+    trigger_count++;
+    model_walk(trigger_count, flow_one, tuple_one, 0);
+    walk(flow_one, tuple_one, "head in a second entry", rate);
+
+    // walk two c: the third packet's descriptor is written, so the lookup reads it and its back-pointer names
+    // the first entry of lane 6; a response of lane 5 then reuses the freed entry for a packet of another flow
+    queue_write(5, position_of(open_third), descriptor(1, open_third, flow_one, open_fourth, STORED));
+    wait_lanes_idle();
+    if (open_valid !== 16'h3000) begin
+        $display("error: open entries %b after the second descriptor write", open_valid);
+        errors++;
+    end
+    trigger_count++;
+    model_walk(trigger_count, flow_one, tuple_one, 0);
+    walk(flow_one, tuple_one, "descriptor names a first entry", rate);
+    store_packet(5, 1, flow_two, null_link, STORED, 1'b1, newer);
+    wait_lanes_idle();
+    @(negedge clk);
+    rsp_valid = 8'b0010_0000;
+    rsp_hash[32*5 +: 32] = flow_two;
+    rsp_addr[9*5 +: 9] = newer.addr;
+    rsp_lap[48*5 +: 48] = newer.lap;
+    rsp_bp_valid[5] = 1'b0;
+    @(negedge clk);
+    rsp_valid = '0;
+    if (open_valid !== 16'h3400) begin
+        $display("error: open entries %b after a response into a freed entry", open_valid);
+        errors++;
+    end
+    for (int e = 0; e < 16; e++)
+        if (open_loads[e] != (e == 10 ? 2 : e == 11 || e == 12 || e == 13 ? 1 : 0)) begin
+            $display("error: open entry %0d loaded %0d times", e, open_loads[e]);
+            errors++;
+        end
+
+    // walk two d: a closed packet links to lane 6 one lap and eight laps before an open packet there, at the
+    // open packet's address, so the link is lapped and must not pass as open
+    begin
+        link_t stale_bp;
+        link_t closed_one;
+        logic [31:0] flow_four = 32'h510e527f;
+        for (int laps = 1; laps <= 8; laps += 7) begin
+            stale_bp = open_fourth;
+            stale_bp.lap = open_fourth.lap - 48'(laps);
+            store_packet(4, 1, flow_four, stale_bp, STORED, 1'b0, closed_one);
+            wait_lanes_idle();
+            bucket_hash.push_back(flow_four);
+            bucket_head.push_back(closed_one);
+            trigger_count++;
+            model_walk(trigger_count, flow_four, tuple_one, 0);
+            walk(flow_four, tuple_one, $sformatf("link %0d laps behind an open packet", laps), rate);
+        end
+    end
+
+    // walk two e: two open packets of lane 7 lie in the lap before its pointer's, linked from a closed packet of
+    // lane 1 and from the bucket in turn
+    begin
+        link_t first_closed;
+        link_t lap_first;
+        link_t lap_second;
+        link_t last_closed;
+        logic [31:0] flow_five = 32'h9b05688c;
+        store_packet(0, 1, flow_five, null_link, STORED, 1'b0, first_closed);
+        while (next_position[7] < 57'd964) begin
+            queue_write(7, next_position[7], random_word());
+            next_position[7]++;
+        end
+        store_packet(7, 1, flow_five, first_closed, STORED, 1'b1, lap_first);
+        store_packet(7, 1, flow_five, lap_first, STORED, 1'b1, lap_second);
+        store_packet(1, 1, flow_five, lap_second, STORED, 1'b0, last_closed);
+        wait_lanes_idle();
+        for (int k = 0; k < 2; k++) begin
+            link_t own;
+            link_t bp;
+            own = k == 0 ? lap_first : lap_second;
+            bp = k == 0 ? first_closed : lap_first;
+            @(negedge clk);
+            rsp_valid = 8'b1000_0000;
+            rsp_hash[32*7 +: 32] = flow_five;
+            rsp_addr[9*7 +: 9] = own.addr;
+            rsp_lap[48*7 +: 48] = own.lap;
+            rsp_bp_valid[7] = 1'b1;
+            rsp_bp_lane[3*7 +: 3] = bp.lane;
+            rsp_bp_addr[9*7 +: 9] = bp.addr;
+            rsp_bp_lap[48*7 +: 48] = bp.lap;
+        end
+        @(negedge clk);
+        rsp_valid = '0;
+        if (lane_w[7][56:9] != lap_first.lap + 48'd1 || lane_w[7][8:0] >= lap_first.addr) begin
+            $display("error: lane 7 pointer %0d is not in the lap after its open packets", lane_w[7]);
+            errors++;
+        end
+        bucket_hash.push_back(flow_five);
+        bucket_head.push_back(last_closed);
+        trigger_count++;
+        model_walk(trigger_count, flow_five, tuple_one, 0);
+        walk(flow_five, tuple_one, "descriptor names an open packet of the lap before", rate);
+        bucket_hash.push_back(flow_five);
+        bucket_head.push_back(lap_second);
+        trigger_count++;
+        model_walk(trigger_count, flow_five, tuple_one, 0);
+        walk(flow_five, tuple_one, "bucket names an open packet of the lap before", rate);
+    end
 
     // walk three: packet limit
     walk_limit = 16'd5;
