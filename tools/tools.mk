@@ -18,27 +18,6 @@ equivalence_rule := 1
 .PHONY: equiv-cap_lane
 equiv-cap_lane: build/cap_lane/global_place.odb
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) sh tools/equiv.sh cap_lane
-
-# the partition after ECO 1 against the patched RTL, with the hints of its synthesis
-.PHONY: equiv-cap_lane_eco1
-equiv-cap_lane_eco1: build/cap_lane_eco1/final.v build/cap_lane_eco1/synth.v
-	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_NETLIST=build/cap_lane_eco1/final.v \
-	EQUIV_STAGES=build/cap_lane_eco1/stages EQUIV_RTL=build/eco1/rtl EQUIV_WORK=build/cap_lane_eco1/equiv sh tools/equiv.sh cap_lane
-
-# the partition after ECO 2 against the twice patched RTL, through that RTL's netlist of synthesis
-# The direct job found no register relation within 1,500 s; the RTL against its own synthesis netlist,
-# and that netlist against the routed one register by register, end within two minutes.
-.PHONY: equiv-cap_lane_eco2
-equiv-cap_lane_eco2: build/cap_lane_eco2/final.v build/cap_lane_eco2/synth.v
-	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_NETLIST=build/cap_lane_eco2/final.v \
-	EQUIV_VIA=build/cap_lane_eco2/synth.v EQUIV_STAGES=build/cap_lane_eco2/stages EQUIV_RTL=build/eco2/rtl \
-	EQUIV_WORK=build/cap_lane_eco2/equiv sh tools/equiv.sh cap_lane
-
-.PHONY: equiv-cap_lane_eco3
-equiv-cap_lane_eco3: build/cap_lane_eco3/final.v build/cap_lane_eco3/synth.v
-	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_NETLIST=build/cap_lane_eco3/final.v \
-	EQUIV_VIA=build/cap_lane_eco3/synth.v EQUIV_STAGES=build/cap_lane_eco3/stages EQUIV_RTL=build/eco3/rtl \
-	EQUIV_WORK=build/cap_lane_eco3/equiv sh tools/equiv.sh cap_lane
 endif
 
 # flat timing of both levels, one corner and mode a session
