@@ -307,6 +307,15 @@ module dojran_cap_tb;
     // top bit of the bucket tag: hash[26:11], or hash[27:11] in release 1.3's format
     int tag_top = 26;
 
+    real request_guard = REQUEST_GUARD_NS;
+
+    // same-flow pairs of two lanes that may be chained in either order, older first in the model's chain
+    Packet either_older[$];
+    Packet either_newer[$];
+    bit either_settled[$];
+    int either_swapped;
+    string walk_reasons[$];
+
     // reporting
 
     function void fail(string message);
@@ -830,6 +839,34 @@ module dojran_cap_tb;
       end
     endfunction
 
+    function bit either_order(Packet a, Packet b);
+      foreach (either_older[i])
+        if ((either_older[i] == a && either_newer[i] == b) || (either_older[i] == b && either_newer[i] == a)) return 1;
+      return 0;
+    endfunction
+
+    // exchanges two neighbours of one chain; newer.bp must be older
+    function void swap_order(Packet older, Packet newer);
+      int bucket = newer.hash[10:0];
+      int older_index = -1;
+      int newer_index = -1;
+      real t = older.t_request;
+      newer.bp = older.bp;
+      newer.bp_null_allowed = older.bp_null_allowed;
+      older.bp = newer;
+      older.bp_null_allowed = 0;
+      older.t_request = newer.t_request;
+      newer.t_request = t;
+      foreach (linked[i]) begin
+        if (linked[i] == older) older_index = i;
+        if (linked[i] == newer) newer_index = i;
+        if (linked[i] != older && linked[i].bp == newer) linked[i].bp = older;
+      end
+      linked[older_index] = newer;
+      linked[newer_index] = older;
+      if (bucket_head.exists(bucket) && bucket_head[bucket] == newer) bucket_head[bucket] = older;
+    endfunction
+
     function void flow_request(Packet p);
       Packet old;
       int bucket;
@@ -837,7 +874,7 @@ module dojran_cap_tb;
       bucket = p.hash[10:0];
       old = bucket_head.exists(bucket) ? bucket_head[bucket] : null;
       if (old != null && old.epoch != epoch) old = null;
-      if (old != null && old.lane != p.lane && $realtime - old.t_request < REQUEST_GUARD_NS)
+      if (old != null && old.lane != p.lane && $realtime - old.t_request < request_guard && !either_order(old, p))
         fail($sformatf("bench: requests of packets %0d and %0d to one bucket %.2f ns apart", old.id, p.id, $realtime - old.t_request));
       p.bp = null;
       p.bp_null_allowed = 0;
@@ -1317,13 +1354,13 @@ module dojran_cap_tb;
       return 0;
     endfunction
 
-    function void check_walk(Walk w);
+    function bit walk_allowed(Walk w, output string head);
       Packet candidates[$];
       Packet previous = null;
       bit none_possible = 0;
-      string reasons[$];
       string why;
       real low = w.t_accept - FLOW_LATENCY_NS;
+      walk_reasons.delete();
 
       foreach (linked[i]) begin
         Packet p = linked[i];
@@ -1337,17 +1374,52 @@ module dojran_cap_tb;
 
       if (none_possible) begin
         if (walk_from(w, null, why)) begin
-          walk_passed(w, "none");
-          return;
+          head = "none";
+          return 1;
         end
-        reasons.push_back(why);
+        walk_reasons.push_back(why);
       end
       foreach (candidates[i]) begin
         if (walk_from(w, candidates[i], why)) begin
-          walk_passed(w, $sformatf("packet %0d", candidates[i].id));
+          head = $sformatf("packet %0d", candidates[i].id);
+          return 1;
+        end
+        walk_reasons.push_back($sformatf("from packet %0d: %s", candidates[i].id, why));
+      end
+      return 0;
+    endfunction
+
+    function void settle_pairs(Walk w);
+      if (w.exported == 0) return;
+      foreach (either_older[i]) if (either_older[i].hash[10:0] == w.hash[10:0]) either_settled[i] = 1;
+    endfunction
+
+    // A pair that may be chained in either order is tried the other way round when the walk fails as it
+    // stands. The first walk that exports from the pair's bucket fixes the order for every later walk.
+    function void check_walk(Walk w);
+      string head;
+      string reasons[$];
+      if (walk_allowed(w, head)) begin
+        settle_pairs(w);
+        walk_passed(w, head);
+        return;
+      end
+      reasons = walk_reasons;
+      foreach (either_older[i]) begin
+        Packet older = either_older[i];
+        Packet newer = either_newer[i];
+        if (either_settled[i] || newer.bp != older || older.hash[10:0] != w.hash[10:0]) continue;
+        swap_order(older, newer);
+        if (walk_allowed(w, head)) begin
+          either_older[i] = newer;
+          either_newer[i] = older;
+          either_swapped++;
+          settle_pairs(w);
+          note($sformatf("walk %0d shows packet %0d chained after packet %0d", w.number, older.id, newer.id));
+          walk_passed(w, head);
           return;
         end
-        reasons.push_back($sformatf("from packet %0d: %s", candidates[i].id, why));
+        swap_order(newer, older);
       end
       fail($sformatf("walk %0d (hash %08h) exported %0d, open %0d, aborted %0d, reason %0d matches no chain the model allows",
                      w.number, w.hash, w.exported, w.open_passed, w.aborted_passed, w.reason));
@@ -1724,6 +1796,7 @@ module dojran_cap_tb;
   longint request_edges[LANES][$];
   longint last_response_edge[LANES];
   int response_latency[LANES][$];
+  int requests_ahead[LANES][$];
   real response_time[LANES][$];
   int latency_count[64];
   int worst_latency;
@@ -1813,6 +1886,12 @@ module dojran_cap_tb;
                                       lane, request_edges[lane][0]));
           else if (last_response_edge[lane] == monitor_edge - 1)
             monitor_fail(0, $sformatf("lane %0d flow request leaves at the edge that loads the response to its previous request", lane));
+          begin
+            int ahead;
+            ahead = 0;
+            for (int other = 0; other < LANES; other++) if (other != lane && request_edges[other].size() > 0) ahead++;
+            requests_ahead[lane].push_back(ahead);
+          end
           request_edges[lane].push_back(monitor_edge - 1);
           if ($test$plusargs("trace_flow")) $display("%10.3f ns  TRACE lane %0d request edge %0d", $realtime, lane, monitor_edge - 1);
         end
@@ -3766,6 +3845,350 @@ module dojran_cap_tb;
     final_checks(chains);
   endtask
 
+  // Same-flow pairs of two lanes one lane cycle apart at the pins, the later on the lower lane, behind 4 to 6
+  // other lanes' requests to the same bank. Every seventh pair starts 0.5 ns apart, which the flow table
+  // may chain in either order.
+  task automatic run_order_boundary();
+    int bank = (seed + 5) % 8;
+    int pair_high[$];
+    int pair_low[$];
+    Flow own[LANES][$];
+    Flow chains[$];
+    Flow pair_flows[$];
+    Packet earlier[$];
+    Packet later[$];
+    bit close_pair[$];
+    Walk walks[$];
+    int in_order = 0;
+    int boundary_pairs = 0;
+    int close_whole = 0;
+    int close_reversed = 0;
+    int close_pairs = 0;
+    int contended = 0;
+    int measured = 0;
+    real least_spacing = 10.0;
+    real most_spacing = 0.0;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      own[lane].push_back(model.new_flow_in_bank(bank));
+      chains.push_back(own[lane][0]);
+    end
+    for (int high = 1; high < LANES; high++)
+      for (int low = 0; low < high; low++) begin
+        pair_high.push_back(high);
+        pair_low.push_back(low);
+      end
+
+    // requests of a boundary pair leave 1.97 ns apart or more, since the lanes' periods differ by up to 560 ppm
+    model.request_guard = 1.9;
+
+    for (int trial = 0; trial < 112; trial++) begin
+      bit close = trial % 7 == 6;
+      int boundary_index = trial - trial / 7;
+      real target = close ? 0.5 : 2.0 + 0.5 * (boundary_index % 12) / 11.0;
+      real low_bound = close ? 0.4 : 2.0;
+      real high_bound = close ? 0.6 : 2.5;
+      real lead = 0.1 + 0.9 * ((trial / 3) % 3);
+      int others = 4 + trial % 3;
+      int first = -1;
+      int second = -1;
+      int sent = 0;
+      int before_first;
+      int before_second;
+      int requests_before;
+      real rise = 0.0;
+      real spacing;
+      Flow f = model.new_flow_in_bank(bank);
+      Packet a;
+      Packet b;
+      wait_all_idle();
+      #20;
+
+      // a lane pair whose edges give the target spacing, within 30 ps when one turns up in 1 us
+      for (int round = 0; round < 21 && first < 0; round++) begin
+        real best = 1.0e9;
+        real base = $realtime + 30.0;
+        for (int k = 0; k < pair_high.size(); k++) begin
+          int j = (k + 5 * trial) % pair_high.size();
+          real ta = edge_at_or_after(pair_high[j], base);
+          real tb = edge_at_or_after(pair_low[j], ta + low_bound - 1.0e-6);
+          real miss = tb - ta > target ? tb - ta - target : target - (tb - ta);
+          if (tb - ta < low_bound - 1.0e-6 || tb - ta > high_bound + 1.0e-6) continue;
+          if ((miss <= 0.03 || round == 20) && miss < best) begin
+            best = miss;
+            first = pair_high[j];
+            second = pair_low[j];
+            rise = ta;
+          end
+        end
+        if (first < 0) #50;
+      end
+      if (first < 0) begin
+        model.fail($sformatf("bench: no lane pair %.1f to %.1f ns apart for trial %0d", low_bound, high_bound, trial));
+        continue;
+      end
+
+      // the other lanes start 0.1 to 3.9 ns ahead of the pair, so their requests wait in the bank when the pair's arrive
+      for (int k = 0; k < LANES && sent < others; k++) begin
+        int lane = (trial + k) % LANES;
+        if (lane == first || lane == second) continue;
+        send_at(model.build_packet(lane, model.short_flow_spec(own[lane][0], 46)), edge_at_or_before(lane, rise - lead));
+        sent++;
+      end
+      a = model.build_packet(first, model.flow_spec(f, 60));
+      b = model.build_packet(second, model.flow_spec(f, 60));
+      before_first = response_latency[first].size();
+      before_second = response_latency[second].size();
+      requests_before = requests_ahead[first].size();
+      if (close) begin
+        model.either_older.push_back(a);
+        model.either_newer.push_back(b);
+        model.either_settled.push_back(0);
+      end
+      send_at(a, rise);
+      send_at(b, edge_at_or_after(second, rise + low_bound - 1.0e-6));
+      while (!b.started) #1;
+      spacing = b.t_start - a.t_start;
+      if (spacing < low_bound - 1.0e-6 || spacing > high_bound + 1.0e-6)
+        model.fail($sformatf("bench: pair %0d and %0d started %.3f ns apart, planned %.1f to %.1f", a.id, b.id, spacing, low_bound, high_bound));
+      if (!close && spacing < least_spacing) least_spacing = spacing;
+      if (!close && spacing > most_spacing) most_spacing = spacing;
+      pair_flows.push_back(f);
+      earlier.push_back(a);
+      later.push_back(b);
+      close_pair.push_back(close);
+
+      wait_all_idle();
+      #100;
+      if (MONITOR_BUILT && response_latency[first].size() > before_first && response_latency[second].size() > before_second &&
+          requests_ahead[first].size() > requests_before) begin
+        int ahead = requests_ahead[first][requests_before];
+        measured += !close;
+        if (!close && ahead >= 3) contended++;
+        model.note($sformatf("order_boundary trial %0d: lane %0d then lane %0d %.3f ns later, %0d other lanes %.1f ns ahead, %0d requests outstanding, responses after %0d and %0d edges",
+                             trial, first, second, spacing, others, lead, ahead, response_latency[first][before_first], response_latency[second][before_second]));
+      end else if (MONITOR_BUILT) begin
+        model.fail($sformatf("bench: no flow response seen for the pair of trial %0d", trial));
+      end
+
+      if (trial % 8 == 7) begin
+        #SETTLE_NS;
+        for (int i = trial - 7; i <= trial; i++) walks.push_back(model.trigger_flow(pair_flows[i]));
+        wait_walks(8000.0);
+        for (int i = trial - 7; i <= trial; i++) begin
+          Walk w = walks[i];
+          Packet older = earlier[i];
+          Packet newer = later[i];
+          bit whole = w.records.size() == 2 && w.reason == 0;
+          bit newer_first = whole && w.records[0].words[0][13:11] == newer.lane && {w.records[0].words[0][70:23], w.records[0].words[0][22:14]} == 57'(newer.pos) &&
+                            w.records[1].words[0][13:11] == older.lane && {w.records[1].words[0][70:23], w.records[1].words[0][22:14]} == 57'(older.pos);
+          bit older_first = whole && w.records[0].words[0][13:11] == older.lane && {w.records[0].words[0][70:23], w.records[0].words[0][22:14]} == 57'(older.pos) &&
+                            w.records[1].words[0][13:11] == newer.lane && {w.records[1].words[0][70:23], w.records[1].words[0][22:14]} == 57'(newer.pos);
+          if (close_pair[i]) begin
+            close_pairs++;
+            if (newer_first || older_first) close_whole++;
+            else model.fail($sformatf("walk %0d of the pair %0d (lane %0d) and %0d (lane %0d), %.2f ns apart: %0d records, reason %0d, expected both packets",
+                                      w.number, older.id, older.lane, newer.id, newer.lane, newer.t_start - older.t_start, w.records.size(), w.reason));
+            if (older_first) close_reversed++;
+          end else begin
+            boundary_pairs++;
+            if (newer_first) in_order++;
+            else if (older_first) model.fail($sformatf("walk %0d exported packet %0d (lane %0d) before packet %0d (lane %0d), which started %.3f ns after it at the pins",
+                                                    w.number, older.id, older.lane, newer.id, newer.lane, newer.t_start - older.t_start));
+            else model.fail($sformatf("walk %0d of packet %0d (lane %0d) and packet %0d (lane %0d), %.3f ns apart: %0d records, reason %0d, expected the later packet, then the earlier",
+                                      w.number, older.id, older.lane, newer.id, newer.lane, newer.t_start - older.t_start, w.records.size(), w.reason));
+          end
+        end
+      end
+    end
+
+    foreach (pair_flows[i]) chains.push_back(pair_flows[i]);
+    final_checks(chains);
+    $display("ORDER_BOUNDARY %0d of %0d pairs %.3f to %.3f ns apart exported in pin order, %0d of %0d with three or more other lanes' requests outstanding; %0d of %0d pairs 0.4 to 0.6 ns apart exported whole, %0d earlier packet first",
+             in_order, boundary_pairs, least_spacing, most_spacing, contended, measured, close_whole, close_pairs, close_pairs - close_reversed);
+    if (in_order != boundary_pairs)
+      model.fail_final($sformatf("only %0d of %0d same-flow pairs 2.0 to 2.5 ns apart exported whole in pin order", in_order, boundary_pairs));
+    if (MONITOR_BUILT && 4 * contended < 3 * measured)
+      model.fail_final($sformatf("bench: only %0d of %0d boundary pairs left with three or more other lanes' requests outstanding", contended, measured));
+  endtask
+
+  // plain packets that take exactly the given number of ring words, none or at least two
+  task automatic fill_words(int lane, int words);
+    while (words > 0) begin
+      int take = words;
+      Packet p;
+      if (take > 290) take = words - 290 >= 2 ? 290 : words - 2;
+      if (take < 2) begin
+        model.fail($sformatf("bench: %0d ring words cannot be filled", take));
+        return;
+      end
+      if (take <= 3) p = model.build_packet(lane, model.runt_spec(take == 2 ? 2 : 40));
+      else p = model.build_packet(lane, model.plain_spec(take == 290 ? 9216 : 32 * (take - 1) - 8));
+      if (1 + model.words_of(p.stored_bytes) != take) model.fail($sformatf("bench: packet %0d takes %0d words, planned %0d", p.id, 1 + model.words_of(p.stored_bytes), take));
+      model.send_now(p);
+      words -= take;
+    end
+  endtask
+
+  // walks on one flow back to back, as long as walker_busy stays high
+  Walk burst_walks[$];
+
+  task automatic walk_burst(Flow f);
+    burst_walks.delete();
+    walker_busy = 1;
+    fork
+      begin
+        while (walker_busy) begin
+          if (model.trigger_queue.size() == 0) burst_walks.push_back(model.trigger_flow(f));
+          #1;
+        end
+      end
+    join_none
+  endtask
+
+  function automatic bit walk_exports_head(Walk w, Packet head, int chain);
+    return w.exported == chain && w.reason == 0 && w.records.size() == chain && w.records[0].words[0][13:11] == head.lane &&
+           {w.records[0].words[0][70:23], w.records[0].words[0][22:14]} == 57'(head.pos);
+  endfunction
+
+  // A lane writes a flow's head at P and then exactly 511 more words, so its write pointer W = P + 512 leaves P
+  // intact, and stays idle for several scrub passes. A lane reset cut 3.5 lane cycles into the next packet
+  // stores its descriptor alone, which takes W to P + 513 exactly.
+  task automatic run_lap_boundary();
+    int bank = (seed + 3) % 8;
+    int lanes[3] = '{(seed + 2) % LANES, (seed + 5) % LANES, (seed + 7) % LANES};
+    // the head at the ring's last address, wherever the pointer stands, and at its first address
+    int addresses[3] = '{511, -1, 0};
+    real idle_ns = 3000.0;
+    Flow chains[$];
+    Flow lookups[$];
+    int intact = 0;
+    int lapped = 0;
+    int cleared = 0;
+    int burst_counts[3] = '{0, 0, 0};
+    int burst_misses = 0;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    for (int i = 0; i < 8; i++) lookups.push_back(model.new_flow_in_bank(bank));
+
+    for (int round = 0; round < 3; round++) begin
+      int lane = lanes[round];
+      int via = (lane + 1) % LANES;
+      Flow f = model.new_flow_in_bank(bank);
+      Packet head;
+      Packet cut;
+      Walk w;
+      int distance;
+      chains.push_back(f);
+
+      // two older packets of the flow on other lanes, then the head
+      for (int k = 1; k <= 2; k++) send_wait(model.build_packet((lane + 3 * k) % LANES, model.flow_spec(f, 60 + 40 * k)));
+      wait_all_idle();
+      if (addresses[round] >= 0) begin
+        distance = (addresses[round] - int'(model.lane_wptr[lane] % RING_WORDS) + RING_WORDS) % RING_WORDS;
+        fill_words(lane, distance == 1 ? distance + RING_WORDS : distance);
+      end
+      head = model.build_packet(lane, model.flow_spec(f, 100 + 300 * round));
+      model.send(head);
+      fill_words(lane, RING_WORDS - 1 - model.words_of(head.stored_bytes));
+      wait_all_idle();
+      #SETTLE_NS;
+      resync(lane, via);
+      model.note($sformatf("lap_boundary round %0d: lane %0d head packet %0d at %0d (address %0d), write pointer %0d", round, lane, head.id,
+                           head.pos, head.pos % RING_WORDS, model.lane_wptr[lane]));
+      if (model.lane_wptr[lane] != head.pos + RING_WORDS)
+        model.fail($sformatf("bench: lane %0d write pointer %0d, planned %0d", lane, model.lane_wptr[lane], head.pos + RING_WORDS));
+
+      // W = P + 512, at once and after several scrub passes, the walker busy on the bank in the middle round
+      w = model.trigger_flow(f);
+      wait_walk(w, 4000.0);
+      if (walk_exports_head(w, head, 3)) intact++;
+      else model.fail($sformatf("walk %0d with W = P + 512 on lane %0d: exported %0d, reason %0d; expected packet %0d at %0d and the two older packets, reason 0",
+                                w.number, lane, w.exported, w.reason, head.id, head.pos));
+      if (round == 1) keep_walker_busy(lookups, lookups, 0);
+      #(idle_ns);
+      walker_busy = 0;
+      w = model.trigger_flow(f);
+      wait_walk(w, 4000.0);
+      if (walk_exports_head(w, head, 3)) intact++;
+      else model.fail($sformatf("walk %0d with W = P + 512 on lane %0d after %.0f ns idle: exported %0d, reason %0d; expected packet %0d at %0d and the two older packets, reason 0",
+                                w.number, lane, idle_ns, w.exported, w.reason, head.id, head.pos));
+      wait_walks(4000.0);
+
+      // One more word, with walks on the flow back to back until the pointer has been read back. Each walk
+      // exports the head and its chain while W is P + 512, ends lapped once W is P + 513, and ends with no
+      // bucket once the scrubber has cleared it, in that order.
+      walk_burst(f);
+      cut = model.build_packet(lane, model.plain_spec(400));
+      model.send(cut);
+      while (!cut.started) #1;
+      wait_until(cut.t_start + 3.5 * model.lane_period[lane]);
+      lane_reset_assert(lane);
+      cut.max_words = 0;
+      #40;
+      lane_reset_release(lane);
+      while (model.lane_mode[lane] != MODE_STORE) #5;
+      resync(lane, via);
+      walker_busy = 0;
+      wait_walks(4000.0);
+      if (model.lane_wptr[lane] != head.pos + RING_WORDS + 1)
+        model.fail($sformatf("bench: lane %0d write pointer %0d after the cut, planned %0d", lane, model.lane_wptr[lane], head.pos + RING_WORDS + 1));
+      begin
+        int stage = 0;
+        int counts[3] = '{0, 0, 0};
+        foreach (burst_walks[i]) begin
+          Walk b = burst_walks[i];
+          int next = -1;
+          if (walk_exports_head(b, head, 3)) next = 0;
+          else if (b.exported == 0 && b.open_passed == 0 && b.aborted_passed == 0 && b.reason == 1) next = 1;
+          else if (b.exported == 0 && b.open_passed == 0 && b.aborted_passed == 0 && b.reason == 4) next = 2;
+          if (next < 0) begin
+            burst_misses++;
+            model.fail($sformatf("walk %0d around the cut on lane %0d: exported %0d, open %0d, aborted %0d, reason %0d",
+                                 b.number, lane, b.exported, b.open_passed, b.aborted_passed, b.reason));
+          end else if (next < stage) begin
+            burst_misses++;
+            model.fail($sformatf("walk %0d around the cut on lane %0d ended at stage %0d (0 head exported, 1 lapped, 2 no bucket) after a walk at stage %0d",
+                                 b.number, lane, next, stage));
+          end else begin
+            stage = next;
+            counts[next]++;
+          end
+        end
+        burst_counts[0] += counts[0];
+        burst_counts[1] += counts[1];
+        burst_counts[2] += counts[2];
+        model.note($sformatf("lap_boundary round %0d: %0d walks around the cut, %0d exported the head, %0d ended lapped, %0d with no bucket",
+                             round, burst_walks.size(), counts[0], counts[1], counts[2]));
+      end
+
+      // W = P + 513: lapped link or cleared bucket at once, cleared after several scrub passes
+      w = model.trigger_flow(f);
+      wait_walk(w, 4000.0);
+      if (w.exported == 0 && w.open_passed == 0 && w.aborted_passed == 0 && (w.reason == 1 || w.reason == 4)) lapped++;
+      else model.fail($sformatf("walk %0d with W = P + 513 on lane %0d: exported %0d, open %0d, aborted %0d, reason %0d; expected reason 1 or 4 with nothing passed",
+                                w.number, lane, w.exported, w.open_passed, w.aborted_passed, w.reason));
+      model.note($sformatf("lap_boundary round %0d: walk %0d with W = P + 513 ended with reason %0d", round, w.number, w.reason));
+      #(idle_ns);
+      w = model.trigger_flow(f);
+      wait_walk(w, 4000.0);
+      if (w.exported == 0 && w.reason == 4) cleared++;
+      else model.fail($sformatf("walk %0d with W = P + 513 on lane %0d after %.0f ns idle: exported %0d, reason %0d; the scrubber should have cleared the bucket",
+                                w.number, lane, idle_ns, w.exported, w.reason));
+    end
+
+    foreach (lookups[i]) chains.push_back(lookups[i]);
+    final_checks(chains);
+    $display("LAP_BOUNDARY %0d of 6 walks with W = P + 512 exported the head and its chain; around the cut %0d exported it, %0d ended lapped, %0d with no bucket; %0d of 3 with W = P + 513 read back ended lapped or with no bucket, %0d of 3 found the bucket cleared later",
+             intact, burst_counts[0], burst_counts[1], burst_counts[2], lapped, cleared);
+    if (intact != 6) model.fail_final($sformatf("%0d of 6 walks with the link exactly 512 positions behind the write pointer lost it", 6 - intact));
+    if (burst_misses != 0) model.fail_final($sformatf("%0d walks around the cuts ended otherwise than the pointer and the scrubber allow", burst_misses));
+    if (lapped != 3 || cleared != 3)
+      model.fail_final($sformatf("with the link 513 positions behind, %0d of 3 walks ended lapped or with no bucket, and %0d of 3 found the bucket cleared after %.0f ns",
+                                 lapped, cleared, idle_ns));
+  endtask
+
   // setup
 
   task automatic start_run();
@@ -3870,7 +4293,8 @@ module dojran_cap_tb;
     model.check_crc();
 
     watchdog_ns = test_name == "lap" ? 80000.0 : test_name == "lane_reset" || test_name == "clock_stop" ? 60000.0 : 30000.0;
-    if (test_name == "flow_contention" || test_name == "cross_lane_order" || test_name == "runt_laps") watchdog_ns = 150000.0;
+    if (test_name == "flow_contention" || test_name == "cross_lane_order" || test_name == "runt_laps" || test_name == "lap_boundary") watchdog_ns = 150000.0;
+    if (test_name == "order_boundary") watchdog_ns = 250000.0;
     if (test_name == "open_two") watchdog_ns = 250000.0;
     fork
       begin
@@ -3905,6 +4329,8 @@ module dojran_cap_tb;
       "cross_lane_order": run_cross_lane_order();
       "open_two": run_open_two();
       "runt_laps": run_runt_laps();
+      "order_boundary": run_order_boundary();
+      "lap_boundary": run_lap_boundary();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
