@@ -145,13 +145,16 @@ The top's units and their owners of each signal:
    * - ``wptr[455:0]``
      - in
      - each lane's registered write pointer
+   * - ``wptr_below[359:0]``
+     - in
+     - each lane's write-pointer lap bits [47:3] less one, registered with ``wptr``
    * - ``sweep_done``
      - out
      - level; drives ``flow_ready`` and the trigger port's ``ready_in``
 
 Cycles of a lane request: edge 0 the request register loads; cycle 0 arbiter grant and bank address; edge 1 the bank reads; cycle 1 tag compare; edge 2 the bucket fields are registered and the new head is presented for writing; edge 3 the bank writes it, and the response register loads with the lap expanded against the lane's write pointer of that cycle.
 The write pointer only grows and a linked position is less than eight laps behind it, so the later pointer expands the lap exactly.
-Each lane's lap less one is formed beside the pointer, so the expansion is a select by the link's lane and the three-bit compare.
+The top registers each lane's lap less one (``wptr_below[359:0]``) beside its copy of the lane's pointer, so the expansion is a select by the link's lane and the three-bit compare.
 A lane request holds its bank for three cycles, and a lookup, a scrubber scan and a scrubber clear for one.
 After a lane's grant the bank takes no grant in the next cycle, and none while its write is at the pins, so the next read of the bank is at edge 4 or later and sees the new head.
 Each bank grants the oldest waiting lane request, by an 8 x 8 age matrix shared by the banks and set when a request register loads, lower lane first for requests that load in one cycle.

@@ -21,6 +21,7 @@ module cap_flow_table (
     output reg [8:0] look_addr,
     output reg [47:0] look_lap,
     input [455:0] wptr,
+    input [359:0] wptr_below,
     output reg sweep_done
 );
 
@@ -53,9 +54,11 @@ module cap_flow_table (
         reg [2:0] laps_behind;
         reg [12:0] distance;
         begin
+            // pointer less link less one, so that a distance over 512 is a carry into bit 9 and up, as in a plain
+            // 512 test, and a link at the pointer itself reads as lapped, as the walker takes it
             laps_behind = pointer[11:9] - short_lap;
-            distance = {1'b0, laps_behind, pointer[8:0]} - {4'd0, link_addr};
-            stale_link = distance > 13'd512;
+            distance = {1'b0, laps_behind, pointer[8:0]} + {4'b1111, ~link_addr};
+            stale_link = |distance[12:9];
         end
     endfunction
 
@@ -71,14 +74,14 @@ module cap_flow_table (
     wire [47:0] pointer_lap [0:7];
     wire [11:0] pointer_short [0:7];
 
-    // each lane's lap less one is formed ahead of the select by the link's lane, which arrives late
+    // each lane's lap less one comes registered beside the pointer, so the expansion is a select
     wire [44:0] pointer_below [0:7];
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_pointer
             assign pointer_lap[i] = wptr[57*i+56:57*i+9];
             assign pointer_short[i] = wptr[57*i+11:57*i];
-            assign pointer_below[i] = wptr[57*i+56:57*i+12] - 45'd1;
+            assign pointer_below[i] = wptr_below[45*i+44:45*i];
         end
     endgenerate
 

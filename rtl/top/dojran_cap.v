@@ -76,11 +76,16 @@ wire [255:0]  reg_rsp_rdata;
 always @(posedge clk)
     lane_core_rst_n <= {8{rst_n}};
 
-// write pointers
+// write pointers, and each lane's lap above its three low bits less one for the flow table's lap expansion
 reg [455:0] wptr;
+reg [359:0] wptr_below;
+integer pointer;
 
-always @(posedge clk)
+always @(posedge clk) begin
     wptr <= ring_wptr;
+    for (pointer = 0; pointer < 8; pointer = pointer + 1)
+        wptr_below[45*pointer +: 45] <= ring_wptr[57*pointer+12 +: 45] - 45'd1;
+end
 
 cap_lane u_lane0 (
     .core_clk          (clk),
@@ -485,6 +490,7 @@ cap_flow_table u_flow_table (
     .look_addr         (look_addr),
     .look_lap          (look_lap),
     .wptr              (wptr),
+    .wptr_below        (wptr_below),
     .sweep_done        (sweep_done)
 );
 

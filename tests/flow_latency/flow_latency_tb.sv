@@ -33,6 +33,12 @@ module flow_latency_tb;
     logic [8:0] look_addr;
     logic [47:0] look_lap;
     logic [455:0] wptr = '0;
+    logic [359:0] wptr_below;
+
+    // the top registers each lane's lap less one beside its pointer
+    always_comb
+        for (int lane = 0; lane < 8; lane++)
+            wptr_below[45*lane +: 45] = wptr[57*lane+12 +: 45] - 45'd1;
     logic sweep_done;
 
     cap_flow_table dut (.*);
