@@ -1808,6 +1808,8 @@ module dojran_cap_tb;
   int monitor_misses[4];
   int busy_age[LANES][16];
   int open_age[32];
+  int second_loads[LANES];
+  bit second_seen[LANES];
   int contexts;
   int open_entries;
 
@@ -1925,6 +1927,10 @@ module dojran_cap_tb;
           end
         end
       end
+      for (int lane = 0; lane < LANES && open_entries == 2 * LANES; lane++) begin
+        if (open_valid[2 * lane + 1] && !second_seen[lane]) second_loads[lane]++;
+        second_seen[lane] = open_valid[2 * lane + 1];
+      end
       for (int e = 0; e < open_entries; e++) begin
         if (open_valid[e]) begin
           open_age[e]++;
@@ -1965,6 +1971,9 @@ module dojran_cap_tb;
     $display("FLOW_RESPONSE worst %0d edges (lane %0d at %.1f ns), least %0d, %0d of 27 edges or more; counts by edges:%s",
              worst_latency, worst_lane, worst_time, least_latency, late_responses, line);
     $display("HELD %0d writer contexts per lane and %0d open-packet entries watched", contexts, open_entries);
+    line = "";
+    for (int lane = 0; lane < LANES; lane++) line = {line, $sformatf(" %0d", second_loads[lane])};
+    $display("SECOND_ENTRY loads by lane:%s", line);
   endfunction
 
   // resets
@@ -3775,6 +3784,93 @@ module dojran_cap_tb;
     $display("OPEN_TWO first open packet answered after at most %0d edges over %0d trials", worst_first, first_latency.size());
   endtask
 
+  // lane 7's first open packet answered after the seven other lanes' requests, its second right behind it
+  task automatic run_open_second();
+    int lane = LANES - 1;
+    int bank = (seed + 3) % 8;
+    Flow own[LANES][$];
+    Flow chains[$];
+    Flow trial_flows[$];
+    int crowded = 0;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    for (int other = 0; other < LANES; other++) begin
+      own[other].push_back(model.new_flow_in_bank(bank));
+      chains.push_back(own[other][0]);
+    end
+
+    for (int trial = 0; trial < 96; trial++) begin
+      int offset = 22 + trial % 32;
+      Flow f = model.new_flow_in_bank(bank);
+      real a_start;
+      real best_start;
+      int best_count;
+      longint a_position;
+      int skip;
+      Packet closed;
+      Packet z;
+      Packet a;
+      Packet b;
+      Packet c;
+      wait_walks(4000.0);
+      wait_all_idle();
+
+      // A lands at an address with bit 6 low
+      a_position = model.lane_wptr[lane] + 7;
+      if (a_position[6]) begin
+        skip = 128 - int'(a_position % 128);
+        if (skip < 2) skip += 2;
+        fill_words(lane, skip);
+        wait_all_idle();
+      end
+
+      // the start at which most other lanes have an edge up to 1 ns ahead of lane 7
+      best_count = -1;
+      best_start = 0.0;
+      for (int step = 0; step < 400; step++) begin
+        real t = edge_at_or_after(lane, $realtime + 340.0 + 26.0) + step * model.lane_period[lane];
+        int count = 0;
+        for (int other = 0; other < lane; other++) begin
+          real lead = t - edge_at_or_before(other, t - 0.05);
+          if (lead <= 1.0) count++;
+        end
+        if (count > best_count) begin
+          best_count = count;
+          best_start = t;
+        end
+      end
+      if (best_count == lane) crowded++;
+
+      // a closed packet of the flow, a priming packet, then A, B and C back to back
+      a_start = best_start;
+      closed = model.build_packet(lane, model.flow_spec(f, 60));
+      send_at(closed, edge_at_or_after(lane, $realtime + 2.0));
+      z = model.build_packet(lane, model.short_flow_spec(own[lane][0], 46));
+      a = model.build_packet(lane, model.short_flow_spec(f, 46));
+      b = model.build_packet(lane, model.short_flow_spec(f, 46));
+      c = model.build_packet(lane, model.short_flow_spec(own[lane][0], 46));
+      send_at(z, a_start - 13.0 * model.lane_period[lane]);
+      model.send_now(a);
+      model.send_now(b);
+      model.send_now(c);
+      for (int other = 0; other < lane; other++)
+        send_at(model.build_packet(other, model.short_flow_spec(own[other][0], 46)), edge_at_or_before(other, a_start - 0.05));
+
+      while (!a.started) #1;
+      if (a.t_start - a_start > 0.01 || a_start - a.t_start > 0.01) model.fail($sformatf("bench: packet %0d started at %.3f ns, planned for %.3f", a.id, a.t_start, a_start));
+      if (a.pos % 128 >= 64) model.fail($sformatf("bench: packet %0d stored at address %0d, planned with bit 6 low", a.id, a.pos % 512));
+      wait_until(a.t_start + 24 * model.lane_period[lane] + offset * period_ns - period_ns / 2.0);
+      void'(model.trigger_flow(f));
+      while (!c.ended) #1;
+      #200;
+      trial_flows.push_back(f);
+    end
+
+    foreach (trial_flows[i]) chains.push_back(trial_flows[i]);
+    final_checks(chains);
+    $display("OPEN_SECOND %0d of 96 trials with all seven other lanes up to 1 ns ahead of lane 7", crowded);
+  endtask
+
   // a lane of back-to-back runts laps its sub-ring every microsecond while the others load the same bank
   task automatic run_runt_laps();
     int bank = (seed + 1) % 8;
@@ -4194,6 +4290,13 @@ module dojran_cap_tb;
   task automatic start_run();
     real ppm[LANES] = '{120.0, -250.0, 310.0, 260.0, -80.0, -130.0, 200.0, 150.0};
     real phase[LANES] = '{0.33, 1.47, 0.15, 0.85, 1.10, 1.80, 0.61, 1.31};
+    // open_second: every lane at one frequency, lanes 0 to 6 leading lane 7 by 0.06 to 0.30 ns
+    if (test_name == "open_second") begin
+      for (int i = 0; i < LANES; i++) begin
+        ppm[i] = 40.0;
+        phase[i] = i == LANES - 1 ? 1.0 : 0.70 + 0.04 * i;
+      end
+    end
     for (int i = 0; i < LANES; i++) begin
       model.lane_period[i] = 2.0 * (1.0 + ppm[i] * 1.0e-6);
       model.lane_phase[i] = phase[i];
@@ -4295,7 +4398,7 @@ module dojran_cap_tb;
     watchdog_ns = test_name == "lap" ? 80000.0 : test_name == "lane_reset" || test_name == "clock_stop" ? 60000.0 : 30000.0;
     if (test_name == "flow_contention" || test_name == "cross_lane_order" || test_name == "runt_laps" || test_name == "lap_boundary") watchdog_ns = 150000.0;
     if (test_name == "order_boundary") watchdog_ns = 250000.0;
-    if (test_name == "open_two") watchdog_ns = 250000.0;
+    if (test_name == "open_two" || test_name == "open_second") watchdog_ns = 250000.0;
     fork
       begin
         #(watchdog_ns);
@@ -4328,6 +4431,7 @@ module dojran_cap_tb;
       "flow_contention": run_flow_contention();
       "cross_lane_order": run_cross_lane_order();
       "open_two": run_open_two();
+      "open_second": run_open_second();
       "runt_laps": run_runt_laps();
       "order_boundary": run_order_boundary();
       "lap_boundary": run_lap_boundary();
