@@ -59,7 +59,8 @@
     "plusargs": [
       "+test=traffic_resets",
       "+test=clock_stops",
-      "+test=short_packets"
+      "+test=short_packets",
+      "+test=writer_contexts"
     ],
     "timescale": "1ns/1ps"
   },

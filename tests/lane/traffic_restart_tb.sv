@@ -19,6 +19,7 @@ typedef struct {
     longint       position;
     int           written;
     bit           request_seen;
+    bit           answered;
     logic [60:0]  back_pointer;
     longint       start_cycle;
     bit           configuration;
@@ -644,6 +645,8 @@ task automatic check_descriptor(input int n, input logic [255:0] word);
         fail($sformatf("%s: descriptor after %0d data words, want %0d", name, packet.written, packet.words));
     if (flow && !packet.request_seen)
         fail($sformatf("%s: descriptor written before its request", name));
+    else if (flow && !packet.answered)
+        fail($sformatf("%s: descriptor written before its flow response", name));
 
     expect_value({name, " state"}, word[9:8], packet.good && !packet.cut && !packet.alone ? 2'd1 : 2'd2);
     expect_value({name, " flow"}, word[10], flow);
@@ -662,9 +665,10 @@ task automatic check_descriptor(input int n, input logic [255:0] word);
         aborted_count++;
 endtask
 
-// flow table: three cycles from request to response at the pins
+// flow table: the lane's flow_rsp register loads response_low to response_high edges after its flow_req register
 typedef struct {
     longint      due;
+    int          number;
     logic [60:0] back_pointer;
 } response_t;
 
@@ -672,6 +676,8 @@ response_t   responses[$];
 logic [56:0] heads[logic [31:0]];
 int          requests = 0;
 int          outstanding = 0;
+int          response_low = 4;
+int          response_high = 4;
 
 always @(negedge core_clk) begin
     if (core_rst_n && flow_req_valid)
@@ -704,7 +710,9 @@ task automatic flow_request();
     // back-pointer {lap, address, lane, valid}, lane 5 for the earlier head
     response.back_pointer = heads.exists(flow_req_hash) ? {heads[flow_req_hash], 3'd5, 1'b1} : 61'd0;
     heads[flow_req_hash] = {flow_req_lap, flow_req_addr};
-    response.due = cycle + 3;
+    response.due = cycle - 1 + (response_low == response_high ? response_low
+                                                              : response_low + random(response_high - response_low + 1));
+    response.number = n;
     responses.push_back(response);
     book[n].request_seen = 1'b1;
     book[n].back_pointer = response.back_pointer;
@@ -726,6 +734,8 @@ always @(posedge core_clk) begin
         flow_rsp_bp_lane <= response_out.back_pointer[3:1];
         flow_rsp_bp_addr <= response_out.back_pointer[12:4];
         flow_rsp_bp_lap <= response_out.back_pointer[60:13];
+        if (book.exists(response_out.number))
+            book[response_out.number].answered = 1'b1;
         outstanding--;
     end
 end
@@ -1567,6 +1577,100 @@ task automatic short_packet_checks();
     check_state("after runts one after another");
 endtask
 
+// timestamps drawn over all 48 bits
+function automatic longint any_timestamp();
+    return {16'(random(65536)), 16'(random(65536)), 16'(random(65536))};
+endfunction
+
+// IPv4 without tags or options, so that 46 lane bytes reach the ports; keep 0 leaves the 68-byte packet well-formed
+function automatic bytes_t flow_packet(input int flow_number, input int keep);
+    return lane_packet(any_timestamp(), traffic_frame(0, flow_number), 60, 60, keep);
+endfunction
+
+// wait for the write pointer's bank and for a lane edge at the chosen sixteenth of the core period
+task automatic align_train(input int bank, input int phase);
+    realtime edge_time;
+    int bin = -1;
+    for (int i = 0; i < 1000 && book.size() > 0; i++)
+        @(posedge core_clk);
+    if (position[0] != bank[0]) begin
+        send_packet(lane_packet(any_timestamp(), traffic_frame(4, 0), 60, 60, 34), 1'b1, 0);
+        idle(60);
+    end
+    // the first half-word is sampled two lane edges after the edge found here
+    for (int i = 0; i < 400 && bin != phase; i++) begin
+        @(posedge lane_fclk);
+        edge_time = $realtime + 2.0;
+        bin = int'($floor((edge_time - 2 * CORE_HALF * $floor(edge_time / (2 * CORE_HALF))) / (2 * CORE_HALF) * 16));
+    end
+    if (bin != phase)
+        fail($sformatf("lane phase %0d/16 not found", phase));
+endtask
+
+// Packets 13 or 18 lane cycles apart that each hold a writer context until their flow response, and a short
+// packet behind them, so that three or four contexts are held at once:
+// 0 and 1, three 46- or 48-byte packets and a runt of 2 to 8 bytes
+// 2, two 46-byte packets, a well-formed packet and a runt that ends while the third waits for its response
+// 3, three 46-byte packets and a well-formed packet that ends while the third waits
+// 4, two 46-byte packets and a runt
+task automatic context_train(input int kind, input int step);
+    int length = kind == 1 ? 48 : 46;
+    int runt = 2 + 2 * (step % 4);
+    send_packet(flow_packet(step % 3, length), 1'b1, 0);
+    send_packet(flow_packet(1 + step % 3, length), 1'b1, 0);
+    case (kind)
+        0, 1: begin
+            send_packet(flow_packet(2 + step % 3, length), 1'b1, 0);
+            send_packet(flow_packet(3, runt), 1'b1, 0);
+        end
+        2: begin
+            send_packet(flow_packet(2 + step % 3, 0), 1'b1, 0);
+            send_packet(flow_packet(3, runt), 1'b1, 0);
+        end
+        3: begin
+            send_packet(flow_packet(2 + step % 3, 46), 1'b1, 0);
+            send_packet(flow_packet(step % 2 ? 3 : 4, 0), 1'b1, 0);
+        end
+        default:
+            send_packet(flow_packet(3, runt), 1'b1, 0);
+    endcase
+endtask
+
+// short packets of a few flows back to back, each request answered after 5 to 26 edges
+task automatic short_flow_traffic(input int packets);
+    int lengths[6] = '{46, 48, 50, 0, 2, 6};
+    for (int i = 0; i < packets; i++) begin
+        int length = lengths[random(6)];
+        send_packet(flow_packet(random(5), length), 1'b1, random(4) == 0 ? random(3) : 0);
+    end
+endtask
+
+// Flow responses come at the Interface's latest, 26 edges after the request, while trains hold the writer's
+// contexts at every phase of the two clocks and with the first descriptor in either bank.
+task automatic context_checks();
+    string kind_names[5] = '{"46-byte", "48-byte", "well-formed third", "well-formed fourth", "two and a runt"};
+    response_low = 26;
+    response_high = 26;
+    for (int kind = 0; kind < 5; kind++) begin
+        for (int step = 0; step < 32; step++) begin
+            align_train(step % 2, step / 2);
+            context_train(kind, step);
+            idle(20);
+        end
+        check_state({kind_names[kind], " trains"});
+    end
+
+    response_low = 5;
+    for (int round = 0; round < 4; round++) begin
+        short_flow_traffic(40);
+        timestamp = any_timestamp();
+        traffic(6);
+        check_state("short flow packets, responses after 5 to 26 edges");
+    end
+    response_low = 4;
+    response_high = 4;
+endtask
+
 initial begin
     if (!$value$plusargs("test=%s", test_name))
         test_name = "traffic_resets";
@@ -1699,6 +1803,12 @@ initial begin
             check_state("after the short packets");
         end
 
+        "writer_contexts": begin
+            context_checks();
+            traffic(4);
+            check_state("after the context trains");
+        end
+
         default: fail($sformatf("no test named %s", test_name));
     endcase
 
@@ -1749,6 +1859,17 @@ always @(negedge core_clk) begin
             else fail("decision queue overflow");
     end
 end
+
+// contexts already held when each packet takes one
+int context_takes[5] = '{0, 0, 0, 0, 0};
+
+always @(negedge core_clk)
+    if (core_rst_n && dut.u_writer.allocate)
+        context_takes[$countones(dut.u_writer.busy)]++;
+
+final
+    $display("contexts held when a packet took one: none %0d, one %0d, two %0d, three %0d, four %0d",
+             context_takes[0], context_takes[1], context_takes[2], context_takes[3], context_takes[4]);
 `endif
 
 initial begin
