@@ -49,8 +49,6 @@ unit:
 		$(gate) review_eco1 bash tests/review_eco1/run.sh; \
 		$(gate) flow_latency bash tests/flow_latency/run.sh; \
 		$(gate) discard_exact env PLATFORM_DIR=$(PLATFORM_DIR) bash tests/bench/run.sh discard_exact; \
-		$(gate) top_rev2 env PLATFORM_DIR=$(PLATFORM_DIR) bash tests/top_rev2/run.sh build/top_rev2; \
-		$(gate) spacing bash tests/lane/run.sh spacing +worst_response=26; \
 	} & { \
 		$(gate) review_eco3 bash tests/review_eco3/run.sh; \
 		$(gate) fifo bash tests/fifo/run.sh; \
@@ -71,6 +69,8 @@ unit:
 		$(gate) stale_type bash tests/lane/run.sh stale; \
 		$(gate) traffic_short_packets bash tests/lane/run.sh traffic +test=short_packets; \
 		$(gate) count_restart bash tests/lane/run.sh restart; \
+		$(gate) top_rev2 env PLATFORM_DIR=$(PLATFORM_DIR) bash tests/top_rev2/run.sh build/top_rev2; \
+		$(gate) spacing bash tests/lane/run.sh spacing +worst_response=26; \
 	} & \
 	wait
 	@sh scripts/ci_summary.sh $(unit_logs) $(unit_gates)

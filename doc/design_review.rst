@@ -187,7 +187,7 @@ Their rows follow V5.
    * - V2. Open-packet entries live from the flow response to the descriptor write. Two responses of one lane can come 6 cycles apart and an entry is held up to 8 edges, so one entry per lane is not enough; four per lane would exceed the top's size check.
      - moderate
      - Two entries per lane, each with the address, hash bits [31:27] and back-pointer; the walker matches a link to either entry by address inside the lane's last 512 positions.
-     - ``open_two`` (tests/top_rev2, a trigger in each cycle around two open packets of one lane); the walker unit bench's cases for both entries, a reused entry and stale links at an open packet's address; the top's first synthesis, 45,521 cells (Size).
+     - The walker unit bench's cases for both entries, a reused entry and stale links at an open packet's address; the top's synthesis, 47,456 cells (Size). ``open_two`` and ``open_second`` (tests/top_rev2) drive the top's own traffic toward the overlap, but no lane's second entry loaded in them: the first descriptor was written within the 6 cycles before the next response.
    * - V3. A fallback for a packet that finds no context is either unreachable or, for a flow packet, leaves its request in the parser, whose response then pops another packet's context.
      - minor
      - No fallback: four contexts, derived so that no pin sequence finds none, and a simulation assertion in the writer.
@@ -222,7 +222,7 @@ Their rows follow V5.
      - Lane spacing test at 29 edges on revision 2.0; ``review_eco3`` cases at 27 to 29 edges (the bench's own check of one request outstanding still fails them, listed in signoff/pending).
    * - The partition's outline (5,192 um2 at 58% for release 1.3's 15,048 cells) cannot hold the two new contexts, and the top's size headroom of 3,487 cells was computed on release 1.3's count.
      - serious
-     - Outlines derived again at the first synthesis: 17,950 partition cells on 95.04 x 63.18 um and 45,521 top cells under the 48,000 size check, the top at about 3.5:1 (Size, Floorplan); the locked die-area goals are listed as pending until the RTL freeze.
+     - Outlines derived again at the first synthesis: 17,929 partition cells on 95.04 x 63.18 um and 47,456 top cells under the 48,000 size check, the top at about 3.5:1 (Size, Floorplan); the locked die-area goals are listed as pending until the RTL freeze.
      - First full pass (runs/rev2_first_pass.rst).
    * - Configuration packets count as lane starts, so a lane reset would store phantom descriptors if the core side counted only stored starts.
      - not a fault

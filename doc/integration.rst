@@ -1,6 +1,9 @@
 Integration
 ===========
 
+These notes describe release 1.3, the signed-off release, built from its commit 6b918f2. Revision 2.0 on the main branch changes both levels' outlines, the pins' positions along the wider partition and the views, and its notes will follow with its release.
+
+
 ``dojran_cap`` is delivered to the chip as one hardened block in the ASAP7 kit.
 It holds eight placements of the hardened partition ``cap_lane`` (``u_lane0`` to ``u_lane7``), the 16 ring banks, the eight flow-table banks and the top's own logic, and it carries its own power grid up to M9.
 The chip places it as a macro, joins its M9 power pins to the chip's grid and bumps, and wires its ports as given below.

@@ -431,8 +431,8 @@ Floorplan
      - 8.36 x 42 um
      - fakeram7_256x32
    * - die
-     - 847.152 x 245.7 um (3.45:1)
-     - across: seven pitches, one partition and 5.616 um at each end (half a channel, rounded up to the 0.432 um grid); up: a 2.16 um margin, a 2.16 um lift, 63.18 um partitions, a 15.12 um cell band, 84 um banks and a 79.08 um north band that includes the top margin of 2.16 um, sized for 52% utilization; 208,145 um2
+     - 847.152 x 246.51 um (3.44:1)
+     - across: seven pitches, one partition and 5.616 um at each end (half a channel, rounded up to the 0.432 um grid); up: a 2.16 um margin, a 2.16 um lift, 63.18 um partitions, a 15.12 um cell band, 84 um banks and a 79.89 um north band that includes the top margin of 2.16 um, sized for 52% utilization; 208,831 um2
 
 The partitions sit in a row along the south edge, with the lanes' pins in lane order facing the MAC.
 Above them runs a band of standard-cell rows at least 14 um tall.
@@ -441,7 +441,7 @@ The north band holds the flow-table banks in facing pairs at the centre, the wal
 
 The width follows from the partition: each partition stands in a slot of one pitch, its width and a channel, so the die is about eight pitches wide.
 The height stacks, from the south edge, the margin, four rows of lift that hold the lane ports' buffers under the lane pins, the partition, the cell band, the ring banks and a north band of at least 64.8 um; the floorplan script then grows the north band until the placed design fills 52% of the core.
-The partition's outline is chosen for the top's aspect: at its area of about 6,000 um2, 95.04 um of width gives the 105.84 um pitch at which a die of 52% utilization comes out nearest 3.5:1 on the lane-pin grid (94.18 um gives 3.42:1).
+The partition's outline is chosen for the top's aspect: at its area of about 6,000 um2, 95.04 um of width gives the 105.84 um pitch at which a die of 52% utilization comes out nearest 3.5:1 on the lane-pin grid (3.44:1; 94.18 um gives 3.42:1).
 The outlines were derived again at revision 2.0's first synthesis, because its four writer contexts grow the partition from 15,550 to 17,950 cells.
 Release 1.3's partition was 92.45 x 56.16 um (5,192 um2) and its die 826.4 x 236.25 um (195,241 um2), under the locked limits of 5,240 and 197,000 um2, which revision 2.0's outlines exceed (listed in signoff/pending until the RTL freeze).
 
@@ -469,9 +469,9 @@ Size
 The partition is planned at 22,000 cells and the top's own logic at 16,000, 192,000 cells in all.
 The limits plan 44,000 cells for the partition and 32,000 for the top's own logic, twice these, because synthesis settings alone move the count by half, and the sign-off size check allows half as much again (66,000 and 48,000).
 
-Synthesis of revision 2.0 gives the partition 17,950 cells at a FIFO depth of 6, the allowed depth nearest the plan, against 15,550 for release 1.3's RTL, and the top's own logic 45,521 against 44,513.
+Synthesis of revision 2.0 gives the partition 17,929 cells at a FIFO depth of 6, the allowed depth nearest the plan, against 15,550 for release 1.3's RTL, and the top's own logic 47,456 against 44,513, under the size check's 48,000.
 The writer's two extra contexts add about 2,400 cells.
-At the top, the second open-packet entry of each lane would have taken the top to 50,219 cells with full entries, over the size check's 48,000; entries that keep the address, five hash bits and the back-pointer bring it to 45,521 (see Open packets).
+At the top, the second open-packet entry of each lane would have taken the top to 50,219 cells with full entries, over the size check's 48,000; entries that keep the address, five hash bits and the back-pointer bring it to 45,521 (see Open packets), and the registered lap less one of each lane, which took the lap expansion's decrement out of the response path, adds about 1,900 cells.
 The partition is smaller than planned because its parser, hash and writer came out at 2,000 to 5,000 cells each.
 The top is larger than planned for three reasons: every flop of the kit's scan-ready set has only an inverted output, so about 11,000 inverters follow its 13,000 flops; the 48-bit laps that keep positions from aliasing widen the write-pointer copies, the walker's checks and the flow table's lap expansion; and the column registers, the export queue and the trigger buffer hold some 4,000 bits of data.
 Nothing was added to reach a size, and the floorplan is drawn for the measured sizes.
@@ -482,5 +482,6 @@ Revision 2.0
 Releases 1.1 to 1.3 were engineering changes made on the routed databases of release 1.0: the count restart of the discard and drop counts (1.1 and 1.2), the ``reg_`` access in the first cycle after ``core_rst_n`` rises (1.2), and the type decode of a short first word (1.3).
 Revision 2.0 writes them into the units that they patched (see Count restarts and the parser paragraph of Core clock side), and adds the writer's four contexts, the flow table's arrival-order arbitration and single-write clears, three lap bits in the bucket and two open-packet entries per lane.
 It is synthesized and laid out at both levels from its RTL.
+Its RTL is frozen on commit 279cca1, after the first full passes of both levels (runs index, section Revision 2.0).
 The figures of the engineering changes' layouts are kept in the Release notes.
 

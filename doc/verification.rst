@@ -216,6 +216,16 @@ Its three failing cases drive responses after 29 edges, and the bench counts the
 Not covered
 -----------
 
+Revision 2.0's sign-off configurations left these mutants alive in run 23, and the answers to them followed.
+The partition's (bench traffic_resets, clock_stops and short_packets) left 0 and 14 of 30 and 93, 95, 98 and 100 of the 20 in control logic.
+The partition bench's run ``writer_contexts`` (trains of short flow packets at the shortest spacing with responses at 26 edges over 16 clock phases, full 48-bit timestamps, and a check that no descriptor is written before its flow response) catches 14, 93 and 98 on hand-mutated copies and is now in ``designs/cap_lane.json``.
+A run of the command's bench, coverage and mutant checks on that configuration after run 25 (``--only lock,design,bench,coverage,mutants``) caught 29 of 30 and 18 of 20.
+Mutant 0 changes a timestamp bit of the writer's fourth context, which no simulated case reached (at most three contexts were held), so it survives.
+Mutants 95 and 100, ``item_sop`` stuck low and ``item_word`` stuck high in the parser, change the item stream only in cycles or mark entries that no reader takes, as in earlier releases.
+The top's (design.json's twelve runs and the extra runs) left 0, 12 and 20 of 30 and 98 and 108 of 20.
+Mutant 12, a back-pointer bit of lane 7's second open-packet entry, shows only when that entry loads, which no run of the top bench brought about, the run ``open_second`` included.
+Mutants 0, 20, 98 and 108 change only aborted runts' fields, a FIFO entry written half a lane cycle early with the same data, a drop count that stays zero at depth 6, and the stored bytes of aborted descriptors, which no port shows (tests/top_rev2/README.rst).
+
 The bench does not cover scan shift, because ``scan_en`` stays low and the RTL has no chains; the shift simulations of both levels cover them on the netlists.
 The shift constraints cut the functional paths between a partition's lane-clock and core-clock registers, which lie in one clock, ``scan_clk``, in shift mode.
 The shift simulations are the assertion behind that cut: they shift random patterns in runs of 1 to 32 cycles, so the functional logic behind every flop toggles, and a flop that captured its functional input with ``scan_en`` high would break the pattern that leaves its chain.
