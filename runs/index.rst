@@ -276,6 +276,39 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 0
      - 99,435 with macros (52%)
      - `ECO 3 on the routed databases`_
+   * - 23
+     - both, revision 2.0
+     - GDS, views and sign-off of commit 2de6efa's RTL in the working tree: cap_lane SIGNOFF OPEN (die-area goal, pending), dojran_cap SIGNOFF FAIL on setup at SS (-12.7 ps, scrubber stale test) with levels and die-area goal open; own checks: flat timing -19.5 ps at SS
+     - 17,929 and 47,243 at synthesis
+     - partition +52.0 (sign-off); top -36.7 placed, -19.5 flat
+     - +219.5 flat
+     - partition +8.8, top +1.6 (sign-off)
+     - 0
+     - 0
+     - 6,005 and 208,600 outlines
+     - `Revision 2.0 first pass`_
+   * - 24
+     - dojran_cap, revision 2.0
+     - GDS of the top with the stale test in carry form (worktree, development)
+     - 46,546 at synthesis
+     - -110.2 placed (lap expansion), +9.4 routed (flow report)
+     -
+     -
+     -
+     -
+     -
+     - `Revision 2.0 first pass`_
+   * - 25
+     - both, revision 2.0
+     - GDS, views and sign-off of commit 279cca1's design files (worktree); partition DEF byte for byte run 23's; dojran_cap SIGNOFF FAIL on functional hold (-2.5 ps at FF, 15 trigger inputs), levels and die-area goal open; all ten own checks pass
+     - 17,929 and 47,456 at synthesis
+     - +7.5 placed, +5.9 flat
+     - +219.5 flat
+     - flat +2.8 (FF), neighbours +5.7, shift +3.8; sign-off -2.5 (FF), shift +12.2
+     - 0
+     - 0
+     - 6,005 and 208,831 outlines
+     - `Revision 2.0 first pass`_
 
 Release runs
 ------------
@@ -342,3 +375,11 @@ Its levels check failed at first, because the working tree's partition report ca
 .. _Count restarts and first accesses: eco2_restart.rst
 .. _Release runs of 1.2: eco2_release_runs.rst
 .. _ECO 3 on the routed databases: eco3_layout.rst
+.. _Revision 2.0 first pass: rev2_first_pass.rst
+
+Revision 2.0
+------------
+
+Revision 2.0's RTL is frozen on commit 279cca1, whose design files run 25 laid out and signed off.
+The first full pass (run 23) and the review of the change asked for two RTL changes, both in the flow table's timing (runs 23 and 24), and run 25 asked for none; its open items are layout work for the closure of release 2.0.
+Later RTL changes need a reason from a report, a review or a failing test.
