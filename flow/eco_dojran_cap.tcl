@@ -38,6 +38,43 @@ set hold_margin [expr {$mode eq "shift" ? 20 : 5}]
 repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 foreach net $port_paths { $net setDoNotTouch 0 }
 
+# input hold against the mean arrival
+# The inputs' budgets count from the register nearest the mean core_clk arrival. This session picked that
+# register when it read the constraints, on the routed estimates, and after extraction it sits later than
+# the mean. On run 25 it launched the trigger inputs 10.7 ps later than sign-off at FF, whose extraction,
+# by another version of the extractor, also put the worst input's capture clock 4.8 ps later; sign-off read
+# hold misses of -2.5 ps at FF and -0.8 ps at TT where the back end's final report read +5.2 at worst. The
+# inputs' earliest arrival is moved by this session's largest gap between the reference register and the
+# mean, both midway between early and late, and by 12 ps more for the difference in extraction.
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/eco_inputs.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/eco_inputs.spef
+    }
+    set input_pad 0.0
+    set pad_report [open $build/eco_inputs.txt w]
+    puts $pad_report [format "%-6s %12s %12s %12s" corner launch_ps mean_ps gap_ps]
+    foreach corner $corners {
+        set launch {}
+        foreach delay {min max} {
+            with_output_to_variable text [list report_checks -path_delay $delay -corner $corner -from [get_clocks core_clk] -through [get_ports trig_valid] -to [get_clocks core_clk] -format full_clock_expanded -digits 3]
+            if {![regexp -line {^\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^] input external delay} $text -> budget time]} { error "no $delay input launch at $corner: $text" }
+            lappend launch [expr {$time - $budget}]
+        }
+        set launch [expr {([lindex $launch 0] + [lindex $launch 1]) / 2}]
+        set mean [mean_clock_arrival core_clk $corner]
+        set gap [expr {$launch - $mean}]
+        puts $pad_report [format "%-6s %12.1f %12.1f %12.1f" $corner $launch $mean $gap]
+        set input_pad [expr {max($input_pad, $gap)}]
+    }
+    set input_pad [expr {$input_pad + 12.0}]
+    puts $pad_report "inputs' earliest arrival moved by -[format %.1f $input_pad] ps"
+    close $pad_report
+    puts [exec cat $build/eco_inputs.txt]
+    set_input_delay {*}$::outside -min [expr {-$input_pad}] -add_delay [concat $::trigger_inputs $::export_inputs]
+}
+
 # output hold against the neighbours at FF
 # This round moves the neighbours' clock to its FF arrival and keeps it for the outputs' hold alone, so
 # that the output paths are padded for the fast corner, whose miss on run 13 was the larger one (33.5
