@@ -1583,8 +1583,11 @@ function automatic longint any_timestamp();
 endfunction
 
 // IPv4 without tags or options, so that 46 lane bytes reach the ports; keep 0 leaves the 68-byte packet well-formed
-function automatic bytes_t flow_packet(input int flow_number, input int keep);
-    return lane_packet(any_timestamp(), traffic_frame(0, flow_number), 60, 60, keep);
+function automatic bytes_t flow_packet(input int flow_number, input int keep, input int stamp_bits = -1);
+    longint stamp = any_timestamp();
+    if (stamp_bits >= 0)
+        stamp[27:20] = 8'(stamp_bits);
+    return lane_packet(stamp, traffic_frame(0, flow_number), 60, 60, keep);
 endfunction
 
 // wait for the write pointer's bank and for a lane edge at the chosen sixteenth of the core period
@@ -1613,26 +1616,28 @@ endtask
 // 2, two 46-byte packets, a well-formed packet and a runt that ends while the third waits for its response
 // 3, three 46-byte packets and a well-formed packet that ends while the third waits
 // 4, two 46-byte packets and a runt
+// Timestamp bits 27:20 differ between the packets of a train, and only the last packet, the one that would take a
+// fourth context, has bit 23 set. A runt of 2 bytes carries no timestamp byte 3, so only the longer runts show it.
 task automatic context_train(input int kind, input int step);
     int length = kind == 1 ? 48 : 46;
     int runt = 2 + 2 * (step % 4);
-    send_packet(flow_packet(step % 3, length), 1'b1, 0);
-    send_packet(flow_packet(1 + step % 3, length), 1'b1, 0);
+    send_packet(flow_packet(step % 3, length, 'h57), 1'b1, 0);
+    send_packet(flow_packet(1 + step % 3, length, 'hA6), 1'b1, 0);
     case (kind)
         0, 1: begin
-            send_packet(flow_packet(2 + step % 3, length), 1'b1, 0);
-            send_packet(flow_packet(3, runt), 1'b1, 0);
+            send_packet(flow_packet(2 + step % 3, length, 'h35), 1'b1, 0);
+            send_packet(flow_packet(3, runt, 'h88), 1'b1, 0);
         end
         2: begin
-            send_packet(flow_packet(2 + step % 3, 0), 1'b1, 0);
-            send_packet(flow_packet(3, runt), 1'b1, 0);
+            send_packet(flow_packet(2 + step % 3, 0, 'h35), 1'b1, 0);
+            send_packet(flow_packet(3, runt, 'h88), 1'b1, 0);
         end
         3: begin
-            send_packet(flow_packet(2 + step % 3, 46), 1'b1, 0);
-            send_packet(flow_packet(step % 2 ? 3 : 4, 0), 1'b1, 0);
+            send_packet(flow_packet(2 + step % 3, 46, 'h35), 1'b1, 0);
+            send_packet(flow_packet(step % 2 ? 3 : 4, 0, 'h88), 1'b1, 0);
         end
         default:
-            send_packet(flow_packet(3, runt), 1'b1, 0);
+            send_packet(flow_packet(3, runt, 'h88), 1'b1, 0);
     endcase
 endtask
 
@@ -1860,16 +1865,29 @@ always @(negedge core_clk) begin
     end
 end
 
-// contexts already held when each packet takes one
-int context_takes[5] = '{0, 0, 0, 0, 0};
+// contexts already held when each packet takes one, and how near a fourth came
+int     context_takes[5] = '{0, 0, 0, 0, 0};
+longint three_freed = -1;
+longint closest_fourth = -1;
 
-always @(negedge core_clk)
-    if (core_rst_n && dut.u_writer.allocate)
+always @(negedge core_clk) begin
+    if (core_rst_n && dut.u_writer.allocate) begin
         context_takes[$countones(dut.u_writer.busy)]++;
+        if ($countones(dut.u_writer.busy) == 2 && three_freed >= 0
+                && (closest_fourth < 0 || cycle - three_freed < closest_fourth))
+            closest_fourth = cycle - three_freed;
+    end
+    if (core_rst_n && dut.u_writer.descriptor_go && $countones(dut.u_writer.busy) == 3)
+        three_freed = cycle;
+end
 
-final
+final begin
     $display("contexts held when a packet took one: none %0d, one %0d, two %0d, three %0d, four %0d",
              context_takes[0], context_takes[1], context_takes[2], context_takes[3], context_takes[4]);
+    if (closest_fourth >= 0)
+        $display("closest to a fourth context, core cycles from freeing one of three held contexts to the next take: %0d",
+                 closest_fourth);
+end
 `endif
 
 initial begin
