@@ -3871,6 +3871,121 @@ module dojran_cap_tb;
     $display("OPEN_SECOND %0d of 96 trials with all seven other lanes up to 1 ns ahead of lane 7", crowded);
   endtask
 
+  // Lane 7's second open-packet entry. A is answered after the seven other lanes and B's request follows A's by
+  // 27 cycles. The word of runt C reaches the writer just after A's response and holds A's descriptor off for
+  // three cycles, so A's entry is still held when B's response comes and B takes the second entry. The word of
+  // runt D holds B's descriptor off in the same way, which leaves the walker a few cycles to find B as the
+  // bucket head and pass it by that entry.
+  task automatic run_second_entry();
+    int lane = LANES - 1;
+    int bank = (seed + 5) % 8;
+    Flow own[LANES][$];
+    Flow chains[$];
+    Flow trial_flows[$];
+    int outcomes[4] = '{0, 0, 0, 0};
+    int loads_before;
+    int loaded = 0;
+    int passed = 0;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    for (int other = 0; other < LANES; other++) begin
+      own[other].push_back(model.new_flow_in_bank(bank));
+      chains.push_back(own[other][0]);
+    end
+
+    for (int trial = 0; trial < 96; trial++) begin
+      int offset = 36 + trial % 12;
+      Flow f = model.new_flow_in_bank(bank);
+      real a_start = 0.0;
+      real best = 2.0;
+      real first;
+      longint a_position;
+      Packet closed;
+      Packet a;
+      Packet b;
+      Walk w;
+      wait_walks(4000.0);
+      wait_all_idle();
+
+      // A lands at an address with bit 6 low
+      a_position = model.lane_wptr[lane] + 4;
+      if (a_position[6]) begin
+        int skip = 128 - int'(a_position % 128);
+        if (skip < 2) skip += 2;
+        fill_words(lane, skip);
+        wait_all_idle();
+      end
+      a_position = model.lane_wptr[lane] + 4;
+
+      // A's start 0.86 of a core cycle past a rising edge, on a cycle whose count from the reset release differs
+      // in parity from A's address, so that A's request, C's word and the bank phase meet as described above
+      first = edge_at_or_after(lane, $realtime + 366.0);
+      for (int step = 0; step < 64; step++) begin
+        real t = first + step * model.lane_period[lane];
+        real cycles = (t - period_ns / 2.0) / period_ns;
+        real fraction = cycles - $floor(cycles);
+        real distance = fraction > 0.86 ? fraction - 0.86 : 0.86 - fraction;
+        longint count = longint'($floor((t - model.t_core_release) / period_ns));
+        if ((count + a_position) % 2 != 1) continue;
+        if (distance < best) begin
+          best = distance;
+          a_start = t;
+        end
+      end
+
+      closed = model.build_packet(lane, model.flow_spec(f, 60));
+      send_at(closed, edge_at_or_after(lane, $realtime + 2.0));
+      a = model.build_packet(lane, model.short_flow_spec(f, 46));
+      b = model.build_packet(lane, model.short_flow_spec(f, 46));
+      send_at(a, a_start);
+      model.send_now(b);
+      model.push_idle(lane, 12);
+      model.send_now(model.build_packet(lane, model.runt_spec(2)));
+      model.send_now(model.build_packet(lane, model.runt_spec(2)));
+      for (int other = 0; other < lane; other++)
+        send_at(model.build_packet(other, model.short_flow_spec(own[other][0], 46)), edge_at_or_before(other, a_start - 0.005));
+      loads_before = second_loads[lane];
+
+      while (!a.started) #1;
+      if (a.t_start - a_start > 0.01 || a_start - a.t_start > 0.01) model.fail($sformatf("bench: packet %0d started at %.3f ns, planned for %.3f", a.id, a.t_start, a_start));
+      if (a.pos != a_position || a.pos % 128 >= 64) model.fail($sformatf("bench: packet %0d stored at address %0d, planned at %0d with bit 6 low", a.id, a.pos % 512, a_position % 512));
+      wait_until(a.t_start + 24 * model.lane_period[lane] + offset * period_ns - period_ns / 2.0);
+      w = model.trigger_flow(f);
+      wait_walk(w, 4000.0);
+      trial_flows.push_back(f);
+
+      // the closed packet exported alone with reason 0, after A, or after B and A, passed open or read as aborted
+      if (w.done) begin
+        int passed_count = w.open_passed + w.aborted_passed;
+        bit closed_only = w.records.size() == 1 && w.records[0].words[0][13:11] == lane &&
+                          {w.records[0].words[0][70:23], w.records[0].words[0][22:14]} == 57'(closed.pos);
+        if (!closed_only || w.reason != 0 || passed_count < 1 || passed_count > 2)
+          model.fail($sformatf("trial %0d: walk %0d exported %0d, open %0d, aborted %0d, reason %0d; packet %0d alone after one or two packets passed, with reason 0, expected",
+                               trial, w.number, w.exported, w.open_passed, w.aborted_passed, w.reason, closed.id));
+        else if (passed_count == 2) outcomes[w.aborted_passed]++;
+        else outcomes[3]++;
+      end
+
+      // A's response took the first entry, so a second-entry load in the trial is B's, and a walk that
+      // passed B open and then read A went by that entry's back-pointer
+      if (MONITOR_BUILT && second_loads[lane] > loads_before) begin
+        loaded++;
+        if (w.done && w.open_passed == 1 && w.aborted_passed == 1) passed++;
+      end
+    end
+
+    foreach (trial_flows[i]) chains.push_back(trial_flows[i]);
+    final_checks(chains);
+    $display("SECOND_ENTRY_RUN walks from A %0d; from B with both open %0d, B open and A aborted %0d, both aborted %0d", outcomes[3], outcomes[0], outcomes[1], outcomes[2]);
+    if (outcomes[1] < 24)
+      model.fail_final($sformatf("only %0d of 96 walks passed B open and then read A, at least 24 expected", outcomes[1]));
+    if (MONITOR_BUILT) begin
+      $display("SECOND_ENTRY_RUN lane %0d second entry loaded in %0d trials and passed by the walker in %0d", lane, loaded, passed);
+      if (loaded != 96) model.fail_final($sformatf("lane %0d loaded its second open-packet entry in %0d of 96 trials", lane, loaded));
+      if (passed == 0) model.fail_final($sformatf("the walker never passed a packet by lane %0d's second open-packet entry", lane));
+    end
+  endtask
+
   // a lane of back-to-back runts laps its sub-ring every microsecond while the others load the same bank
   task automatic run_runt_laps();
     int bank = (seed + 1) % 8;
@@ -4297,6 +4412,13 @@ module dojran_cap_tb;
         phase[i] = i == LANES - 1 ? 1.0 : 0.70 + 0.04 * i;
       end
     end
+    // second_entry: every lane at one frequency, lanes 0 to 6 leading lane 7 by 0.14 to 0.02 ns
+    if (test_name == "second_entry") begin
+      for (int i = 0; i < LANES; i++) begin
+        ppm[i] = 40.0;
+        phase[i] = 1.0 - 0.02 * (LANES - 1 - i);
+      end
+    end
     for (int i = 0; i < LANES; i++) begin
       model.lane_period[i] = 2.0 * (1.0 + ppm[i] * 1.0e-6);
       model.lane_phase[i] = phase[i];
@@ -4398,7 +4520,7 @@ module dojran_cap_tb;
     watchdog_ns = test_name == "lap" ? 80000.0 : test_name == "lane_reset" || test_name == "clock_stop" ? 60000.0 : 30000.0;
     if (test_name == "flow_contention" || test_name == "cross_lane_order" || test_name == "runt_laps" || test_name == "lap_boundary") watchdog_ns = 150000.0;
     if (test_name == "order_boundary") watchdog_ns = 250000.0;
-    if (test_name == "open_two" || test_name == "open_second") watchdog_ns = 250000.0;
+    if (test_name == "open_two" || test_name == "open_second" || test_name == "second_entry") watchdog_ns = 250000.0;
     fork
       begin
         #(watchdog_ns);
@@ -4432,6 +4554,7 @@ module dojran_cap_tb;
       "cross_lane_order": run_cross_lane_order();
       "open_two": run_open_two();
       "open_second": run_open_second();
+      "second_entry": run_second_entry();
       "runt_laps": run_runt_laps();
       "order_boundary": run_order_boundary();
       "lap_boundary": run_lap_boundary();
