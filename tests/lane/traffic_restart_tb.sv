@@ -678,6 +678,8 @@ int          requests = 0;
 int          outstanding = 0;
 int          response_low = 4;
 int          response_high = 4;
+// delays for the next requests, one each, ahead of the window above
+int          planned_delays[$];
 
 always @(negedge core_clk) begin
     if (core_rst_n && flow_req_valid)
@@ -710,8 +712,11 @@ task automatic flow_request();
     // back-pointer {lap, address, lane, valid}, lane 5 for the earlier head
     response.back_pointer = heads.exists(flow_req_hash) ? {heads[flow_req_hash], 3'd5, 1'b1} : 61'd0;
     heads[flow_req_hash] = {flow_req_lap, flow_req_addr};
-    response.due = cycle - 1 + (response_low == response_high ? response_low
-                                                              : response_low + random(response_high - response_low + 1));
+    if (planned_delays.size() > 0)
+        response.due = cycle - 1 + planned_delays.pop_front();
+    else
+        response.due = cycle - 1 + (response_low == response_high ? response_low
+                                                                  : response_low + random(response_high - response_low + 1));
     response.number = n;
     responses.push_back(response);
     book[n].request_seen = 1'b1;
@@ -1590,8 +1595,8 @@ function automatic bytes_t flow_packet(input int flow_number, input int keep, in
     return lane_packet(stamp, traffic_frame(0, flow_number), 60, 60, keep);
 endfunction
 
-// wait for the write pointer's bank and for a lane edge at the chosen sixteenth of the core period
-task automatic align_train(input int bank, input int phase);
+// wait for the write pointer's bank and for a lane edge in the chosen bin of the core period
+task automatic align_train(input int bank, input int phase, input int phases = 16);
     realtime edge_time;
     int bin = -1;
     for (int i = 0; i < 1000 && book.size() > 0; i++)
@@ -1604,10 +1609,10 @@ task automatic align_train(input int bank, input int phase);
     for (int i = 0; i < 400 && bin != phase; i++) begin
         @(posedge lane_fclk);
         edge_time = $realtime + 2.0;
-        bin = int'($floor((edge_time - 2 * CORE_HALF * $floor(edge_time / (2 * CORE_HALF))) / (2 * CORE_HALF) * 16));
+        bin = int'($floor((edge_time - 2 * CORE_HALF * $floor(edge_time / (2 * CORE_HALF))) / (2 * CORE_HALF) * phases));
     end
     if (bin != phase)
-        fail($sformatf("lane phase %0d/16 not found", phase));
+        fail($sformatf("lane phase %0d/%0d not found", phase, phases));
 endtask
 
 // Packets 13 or 18 lane cycles apart that each hold a writer context until their flow response, and a short
@@ -1641,6 +1646,23 @@ task automatic context_train(input int kind, input int step);
     endcase
 endtask
 
+// The writer model's case for a fourth context: two 46-byte packets with a flow back to back, a runt of 40 to 44
+// bytes after idle lane cycles, then a 2-byte and a 4-byte runt back to back, the first response after 26 edges
+// and the second after 5. The 4-byte runt is the one that would take a fourth context, and only it has bit 23 set.
+// A gap of 1 in send_packet leaves no more idle lane cycles than a gap of 0, so n idle cycles take a gap of n + 1.
+task automatic model_train(input int length, input int idle_cycles, input int step);
+    int gap = idle_cycles > 0 ? idle_cycles + 1 : 0;
+    checks++;
+    if (planned_delays.size() != 0)
+        fail($sformatf("%0d planned responses left before a train", planned_delays.size()));
+    planned_delays = '{26, 5};
+    send_packet(flow_packet(step % 3, 46, 'h57), 1'b1, 0);
+    send_packet(flow_packet(1 + step % 3, 46, 'hA6), 1'b1, gap);
+    send_packet(flow_packet(2, length, 'h35), 1'b1, 0);
+    send_packet(flow_packet(3, 2, 'h61), 1'b1, 0);
+    send_packet(flow_packet(3, 4, 'h88), 1'b1, 0);
+endtask
+
 // short packets of a few flows back to back, each request answered after 5 to 26 edges
 task automatic short_flow_traffic(input int packets);
     int lengths[6] = '{46, 48, 50, 0, 2, 6};
@@ -1664,6 +1686,23 @@ task automatic context_checks();
         end
         check_state({kind_names[kind], " trains"});
     end
+
+    // the model's case, one idle lane cycle, over 64 phases and its neighbours over 16
+    for (int length = 40; length <= 44; length += 2)
+        for (int idle_cycles = 0; idle_cycles < 3; idle_cycles++) begin
+            int phases = idle_cycles == 1 ? 64 : 16;
+            for (int step = 0; step < 2 * phases; step++) begin
+                align_train(step % 2, step / 2, phases);
+                model_train(length, idle_cycles, step);
+                idle(20);
+            end
+            check_state($sformatf("model trains, %0d-byte runt after %0d idle lane cycles", length, idle_cycles));
+        end
+
+    checks++;
+    if (planned_delays.size() != 0)
+        fail($sformatf("%0d planned responses left after the trains", planned_delays.size()));
+    planned_delays = {};
 
     response_low = 5;
     for (int round = 0; round < 4; round++) begin
