@@ -187,11 +187,11 @@ Their rows follow V5.
    * - V2. Open-packet entries live from the flow response to the descriptor write. Two responses of one lane can come 6 cycles apart and an entry is held up to 8 edges, so one entry per lane is not enough; four per lane would exceed the top's size check.
      - moderate
      - Two entries per lane, each with the address, hash bits [31:27] and back-pointer; the walker matches a link to either entry by address inside the lane's last 512 positions.
-     - The walker unit bench's cases for both entries, a reused entry and stale links at an open packet's address; the top's synthesis, 47,456 cells (Size). ``open_two`` and ``open_second`` (tests/top_rev2) drive the top's own traffic toward the overlap, but no lane's second entry loaded in them: the first descriptor was written within the 6 cycles before the next response.
+     - The walker unit bench's cases for both entries, a reused entry and stale links at an open packet's address; the top's synthesis, 47,456 cells (Size). ``open_two`` and ``open_second`` (tests/top_rev2) drive the top's own traffic toward the overlap without loading a second entry; ``second_entry`` loads lane 7's second entry in all 96 trials and passes the walker by it.
    * - V3. A fallback for a packet that finds no context is either unreachable or, for a flow packet, leaves its request in the parser, whose response then pops another packet's context.
      - minor
      - No fallback: four contexts, derived so that no pin sequence finds none, and a simulation assertion in the writer.
-     - Lane spacing test (``tests/lane/run.sh spacing``), every length from 1 to 96 lane bytes at the shortest spacing with responses after 5 to 26 edges: at most 3 of the 4 contexts were held; the writer model.
+     - Lane spacing test (``tests/lane/run.sh spacing``), every length from 1 to 96 lane bytes at the shortest spacing with responses after 5 to 26 edges: at most 3 of the 4 contexts were held; the writer model; ``writer_contexts`` holds all four with the model's three-context counterexample at the pins.
    * - V4. Stale figures: spacings under 30 cycles come from 46- to 52-byte packets, flow packets can request every 27.6 cycles, not 38, the scrubber's load is 24 busy cycles in 27.6, and a lane can have two requests outstanding and two open packets.
      - minor
      - The Specification and Interface restate them; the response bound of 26 edges leaves one request outstanding.

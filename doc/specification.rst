@@ -302,6 +302,7 @@ A packet with a flow holds its context from its first word until its descriptor 
 A fourth packet with a flow, starting 82.9 cycles after the first, takes its first word at 110.9, after the first has freed its context.
 A runt in its place takes its first word at about 96, up to two cycles before the first packet's context can be free.
 The writer therefore holds four contexts, enough for three 46-byte packets 13 lane cycles apart and a runt behind them.
+In simulation at 941 ps that train came within one cycle of a fourth context, and the writer model's sequence held all four: two 46-byte flow packets answered after 26 and 5 edges, a 40- to 44-byte runt one idle lane cycle later and two short runts, where the long runt's descriptor waits four cycles behind a runt's word and the ring phase (Verification document).
 A runt is settled at its end and frees its context within four cycles of its word, before the next runt's word arrives 4.25 cycles later.
 A packet of 46 lane bytes or more without a flow is settled at its request point, earlier than one with a flow.
 Well-formed traffic needs two contexts: a 68-byte packet's context is free at 98, and the packet two behind it takes its first word at 104.5.

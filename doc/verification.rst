@@ -205,7 +205,9 @@ The lane spacing test (``tests/lane/run.sh spacing +worst_response=N``) drives o
 Every packet must be stored with its own back-pointer or counted; requests must leave 65 to 66 cycles after their packet's start and at least 27 cycles apart, and no request may leave while a response is outstanding.
 ``make unit`` runs it at N = 26, the Interface's bound.
 At N = 29, beyond the bound, revision 2.0 stores every packet with its own back-pointer, since the writer keeps two waiting contexts in request order, and the test fails only on its own rule of one request outstanding.
-No case held all four contexts of revision 2.0 at once; the most was three, with the first context free one cycle before the runt's word in the closest case.
+No case of the spacing test held all four contexts of revision 2.0 at once; the most was three, with the first context free one cycle before the runt's word in the closest case.
+The partition bench's run ``writer_contexts`` holds all four with the writer model's three-context counterexample at the pins: two 46-byte flow packets back to back, answered after 26 and 5 edges, a 40- to 44-byte runt one idle lane cycle later, then a 2-byte and a 4-byte runt, over 64 clock phases.
+The 4-byte runt found contexts 0 to 2 held and took the fourth in 16 of 384 such trains, in none with no idle cycle or two; the first packet's context is freed at cycle 67 from its first word, and the 44-byte runt's descriptor then waits four cycles behind the 2-byte runt's word, its hold and two cycles of the wrong ring phase.
 
 The Murphi writer model checks the four contexts for one lane (three fail), and the flow-table pipeline model the arrival order of two lanes (Models document).
 The unit benches of the flow table, the walker and the flow latency were brought to revision 2.0 together with its RTL: the flow-table bench checks arrival order, single-write clears and their cancels, and the walker bench both entries of a lane, a reused entry and stale links at an open packet's address.
@@ -220,11 +222,20 @@ Revision 2.0's sign-off configurations left these mutants alive in run 23, and t
 The partition's (bench traffic_resets, clock_stops and short_packets) left 0 and 14 of 30 and 93, 95, 98 and 100 of the 20 in control logic.
 The partition bench's run ``writer_contexts`` (trains of short flow packets at the shortest spacing with responses at 26 edges over 16 clock phases, full 48-bit timestamps, and a check that no descriptor is written before its flow response) catches 14, 93 and 98 on hand-mutated copies and is now in ``designs/cap_lane.json``.
 A run of the command's bench, coverage and mutant checks on that configuration after run 25 (``--only lock,design,bench,coverage,mutants``) caught 29 of 30 and 18 of 20.
-Mutant 0 changes a timestamp bit of the writer's fourth context, which no simulated case reached (at most three contexts were held), so it survives.
+Mutant 0 changes a timestamp bit of the writer's fourth context, which no case reached until ``writer_contexts`` gained the trains above; in them only the packet that takes the fourth context has timestamp bit 23 set, and a hand-mutated copy fails with 16 timestamp errors.
+The command's mutant check then caught 30 of 30 and 18 of 20 (run 27, runs/rev2_closure.rst).
+Only those 16 trains, which depend on the clock phase, reach the fourth context, and the count of them is printed only in a build with ``INTERNAL_CHECKS``, so a later timing change could lose them without a failing check.
+The bench's packet driver leaves no idle lane cycle for a gap of 1, as for a gap of 0, and a gap of n + 1 gives n; the new trains allow for it, and the older calls with a gap of 1 send their packets back to back.
 Mutants 95 and 100, ``item_sop`` stuck low and ``item_word`` stuck high in the parser, change the item stream only in cycles or mark entries that no reader takes, as in earlier releases.
 The top's (design.json's twelve runs and the extra runs) left 0, 12 and 20 of 30 and 98 and 108 of 20.
-Mutant 12, a back-pointer bit of lane 7's second open-packet entry, shows only when that entry loads, which no run of the top bench brought about, the run ``open_second`` included.
-Mutants 0, 20, 98 and 108 change only aborted runts' fields, a FIFO entry written half a lane cycle early with the same data, a drop count that stays zero at depth 6, and the stored bytes of aborted descriptors, which no port shows (tests/top_rev2/README.rst).
+Mutant 12, a back-pointer bit of lane 7's second open-packet entry, shows only when that entry loads, which ``open_second`` never brought about.
+The top bench's run ``second_entry`` loads it in each of its 96 trials: two 46-byte packets of one flow on lane 7 are answered after the seven other lanes, and the words of two runts behind them hold each descriptor write a few cycles, so the second response comes while the first entry is held and the walker passes the second packet by the second entry.
+On a copy of the RTL with that bit held high, the 40 walks that pass the second packet by that entry end lapped and the run fails with 81 errors; it passes on revision 2.0, and it is an extra bench run of the top's sign-off configuration.
+It reaches the entry only at a start phase and cycle parity found with the probes, and its pin-level checks cannot tell a pass by the second entry from a pass by the first, so outside the build with the define only its count of walks that pass the second packet open guards the arrangement.
+The second entries of lanes 0 to 6 are loaded by no run.
+From the writer's RTL, two data words of one packet in successive FIFO entries (the 32-byte word and the end word of a 34-byte packet) can hold a descriptor five cycles, which would hold an entry 9 edges against the Specification's 8; no run was made to show it.
+Two entries per lane still suffice then, because a lane's third response comes at least 33 cycles after its first.
+Top mutants 0, 20, 98 and 108 change only aborted runts' fields, a FIFO entry written half a lane cycle early with the same data, a drop count that stays zero at depth 6, and the stored bytes of aborted descriptors, which no port shows (tests/top_rev2/README.rst).
 
 The bench does not cover scan shift, because ``scan_en`` stays low and the RTL has no chains; the shift simulations of both levels cover them on the netlists.
 The shift constraints cut the functional paths between a partition's lane-clock and core-clock registers, which lie in one clock, ``scan_clk``, in shift mode.
