@@ -309,6 +309,28 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 0
      - 6,005 and 208,831 outlines
      - `Revision 2.0 first pass`_
+   * - 26
+     - both, revision 2.0
+     - make signoff on a clean checkout of ded43ca, the top's ECO stage padding the inputs' hold: cap_lane and dojran_cap SIGNOFF OPEN on their die-area goals alone (the top's levels check follows the partition's); all ten own checks pass
+     - 17,929 and 47,424 at synthesis
+     - top +3.3 (sign-off), +5.9 flat
+     - +219.5 flat
+     - top +6.0 (FF, sign-off), flat +11.8, neighbours +5.7, shift +3.8
+     - 0
+     - 0
+     - 6,005 and 208,831 outlines
+     - `Revision 2.0 closure`_
+   * - 27
+     - cap_lane, revision 2.0
+     - sign-off again on run 26's layout with the partition bench of 1cf24b9 (four writer contexts held): SIGNOFF OPEN on its die-area goal alone; mutants 30 of 30 and 18 of 20
+     - 17,929 at synthesis
+     - +52.0 (sign-off)
+     -
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 6,005 outline
+     - `Revision 2.0 closure`_
 
 Release runs
 ------------
@@ -376,6 +398,7 @@ Its levels check failed at first, because the working tree's partition report ca
 .. _Release runs of 1.2: eco2_release_runs.rst
 .. _ECO 3 on the routed databases: eco3_layout.rst
 .. _Revision 2.0 first pass: rev2_first_pass.rst
+.. _Revision 2.0 closure: rev2_closure.rst
 
 Revision 2.0
 ------------
@@ -383,3 +406,4 @@ Revision 2.0
 Revision 2.0's RTL is frozen on commit 279cca1, whose design files run 25 laid out and signed off.
 The first full pass (run 23) and the review of the change asked for two RTL changes, both in the flow table's timing (runs 23 and 24), and run 25 asked for none; its open items are layout work for the closure of release 2.0.
 Later RTL changes need a reason from a report, a review or a failing test.
+Run 26, the first ``make signoff`` of revision 2.0 on a clean checkout, needed no RTL change: the top's hold misses of run 25 were closed in the scripted ECO stage, and both levels are open only on the locked die-area goals, which are release 1.3's outlines.

@@ -13,16 +13,16 @@ cap_lane,synth_cells,17929
 cap_lane,timed_endpoints,21875
 cap_lane,wire_length_um,124131
 dojran_cap,bench_export_rate_pct,97
-dojran_cap,cell_area_um2,10399.5
+dojran_cap,cell_area_um2,10432.6
 dojran_cap,core_area_um2,204125
 dojran_cap,die_area_um2,208831
 dojran_cap,excepted_endpoints,52
 dojran_cap,exceptions,12
-dojran_cap,hold_slack_ns,-0.002471
+dojran_cap,hold_slack_ns,0.006004
 dojran_cap,max_delays_ns,2.941
 dojran_cap,period_ns,0.941
-dojran_cap,power_mw,230.286
-dojran_cap,setup_slack_ns,0.003297
+dojran_cap,power_mw,230.287
+dojran_cap,setup_slack_ns,0.003258
 dojran_cap,synth_cells,47424
 dojran_cap,timed_endpoints,58402
-dojran_cap,wire_length_um,2.57309e+06
+dojran_cap,wire_length_um,2.57339e+06
