@@ -182,6 +182,7 @@ module dojran_cap_tb;
     int limit;
     int epoch;
     real t_accept;
+    longint accept_cycle;
     real t_start_record;
     real t_end_record;
     longint first_cycle;
@@ -945,6 +946,7 @@ module dojran_cap_tb;
       w.accepted = 1;
       w.number = (trigger_count + 1) & 16'hFFFF;
       w.t_accept = $realtime;
+      w.accept_cycle = core_cycle;
       w.limit = walk_limit_model;
       w.epoch = epoch;
       trigger_count++;
@@ -1812,6 +1814,16 @@ module dojran_cap_tb;
   bit second_seen[LANES];
   int contexts;
   int open_entries;
+  int walker_wait_count[256];
+  int walker_lookups;
+  int walker_worst;
+  int walker_worst_bank;
+  int walker_worst_lanes;
+  int walker_worst_scrubs;
+  real walker_worst_time;
+  bit walker_window;
+  int window_lookups;
+  int window_worst;
 
   function automatic void monitor_fail(int kind, string message);
     monitor_misses[kind]++;
@@ -1846,6 +1858,16 @@ module dojran_cap_tb;
     least_latency = 1000;
     late_responses = 0;
     foreach (latency_count[i]) latency_count[i] = 0;
+    foreach (walker_wait_count[i]) walker_wait_count[i] = 0;
+    walker_lookups = 0;
+    walker_worst = -1;
+    walker_worst_bank = -1;
+    walker_worst_lanes = 0;
+    walker_worst_scrubs = 0;
+    walker_worst_time = 0.0;
+    walker_window = 0;
+    window_lookups = 0;
+    window_worst = -1;
     foreach (monitor_reports[k]) monitor_reports[k] = 0;
     foreach (monitor_misses[k]) monitor_misses[k] = 0;
     monitor_clear();
@@ -1943,6 +1965,53 @@ module dojran_cap_tb;
     end
   end
 
+  // A lookup waits from the first cycle in which the walker's request reaches its bank's arbiter, unmasked,
+  // until the cycle of its grant, so a lookup granted at once waits 0 cycles.
+  wire walker_asking = dut.u_flow_table.look_valid & ~dut.u_flow_table.look_busy;
+  wire [2:0] walker_bank = dut.u_flow_table.look_hash[2:0];
+  wire [79:0] bank_grants = dut.u_flow_table.bank_grant;
+
+  bit walker_asked;
+  int walker_cycles;
+  int walker_lane_grants;
+  int walker_scrub_grants;
+
+  always @(posedge core_clk) begin : walker_monitor
+    logic [9:0] grant;
+    if (!core_rst_n || model == null || !model.checks_armed || !walker_asking) begin
+      walker_asked = 0;
+    end else begin
+      grant = bank_grants[10 * int'(walker_bank) +: 10];
+      if (!walker_asked) begin
+        walker_asked = 1;
+        walker_cycles = 0;
+        walker_lane_grants = 0;
+        walker_scrub_grants = 0;
+      end
+      if (grant[8]) begin
+        walker_lookups++;
+        walker_wait_count[walker_cycles < 255 ? walker_cycles : 255]++;
+        if (walker_cycles > walker_worst) begin
+          walker_worst = walker_cycles;
+          walker_worst_bank = walker_bank;
+          walker_worst_lanes = walker_lane_grants;
+          walker_worst_scrubs = walker_scrub_grants;
+          walker_worst_time = $realtime;
+        end
+        if (walker_window) begin
+          window_lookups++;
+          if (walker_cycles > window_worst) window_worst = walker_cycles;
+        end
+        if ($test$plusargs("trace_flow")) $display("%10.3f ns  TRACE walker lookup in bank %0d granted after %0d cycles", $realtime, walker_bank, walker_cycles);
+        walker_asked = 0;
+      end else begin
+        walker_cycles++;
+        if (|grant[7:0]) walker_lane_grants++;
+        if (grant[9]) walker_scrub_grants++;
+      end
+    end
+  end
+
   function automatic int held_now();
     int held = 0;
     for (int lane = 0; lane < LANES; lane++) for (int c = 0; c < contexts; c++) held += writer_busy[lane][c];
@@ -1974,6 +2043,11 @@ module dojran_cap_tb;
     line = "";
     for (int lane = 0; lane < LANES; lane++) line = {line, $sformatf(" %0d", second_loads[lane])};
     $display("SECOND_ENTRY loads by lane:%s", line);
+    line = "";
+    for (int i = 0; i < 255; i++) if (walker_wait_count[i] > 0) line = {line, $sformatf(" %0d:%0d", i, walker_wait_count[i])};
+    if (walker_wait_count[255] > 0) line = {line, $sformatf(" 255+:%0d", walker_wait_count[255])};
+    $display("WALKER_WAIT worst %0d cycles (bank %0d, granted at %.1f ns after %0d lane grants and %0d scrubber grants), %0d lookups, %0d in the run's load windows with the worst %0d; counts by cycles:%s",
+             walker_worst, walker_worst_bank, walker_worst_time, walker_worst_lanes, walker_worst_scrubs, walker_lookups, window_lookups, window_worst, line);
   endfunction
 
   // resets
@@ -3613,6 +3687,103 @@ module dojran_cap_tb;
     if (least_latency != 5) model.fail_final($sformatf("the least flow response took %0d core edges, where an uncontended one takes 5", least_latency));
   endtask
 
+  // all eight lanes keep one bank loaded with 46-byte aborted packets while triggers on the bank's flows wait
+  task automatic run_walker_wait();
+    localparam int PACKETS = 84;
+    int bank = (seed + 5) % 8;
+    real offsets[4][LANES] = '{'{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0},
+                               '{0.0, 3.0, 6.0, 9.0, 12.0, 15.0, 18.0, 21.0},
+                               '{0.0, 2.0, 4.0, 6.0, 8.0, 10.0, 12.0, 14.0},
+                               '{10.0, 0.0, 22.0, 4.0, 16.0, 6.0, 18.0, 12.0}};
+    Flow own[LANES][$];
+    Flow lookups[$];
+    Flow chains[$];
+    real window_from[4];
+    real window_to[4];
+    int window_walks[4];
+    longint start_low = -1;
+    longint start_high = -1;
+    longint end_low = -1;
+    longint end_high = -1;
+    longint accept_high = -1;
+    int timed = 0;
+    int lookups_seen = 0;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 3; k++) begin
+        own[lane].push_back(model.new_flow_in_bank(bank));
+        chains.push_back(own[lane][k]);
+      end
+    for (int i = 0; i < 16; i++) lookups.push_back(model.new_flow_in_bank(bank));
+    model.note($sformatf("walker wait in bank %0d: %0d flows loaded, %0d looked up", bank, chains.size(), lookups.size()));
+
+    // four rounds, the lanes' first packets shifted as in the offsets above
+    keep_walker_busy(lookups, chains, 20);
+    for (int round = 0; round < 4; round++) begin
+      Packet first[LANES];
+      Packet last[LANES];
+      real start = $realtime + 10.0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        first[lane] = model.build_packet(lane, model.short_flow_spec(own[lane][0], 46));
+        send_at(first[lane], edge_at_or_after(lane, start + offsets[round][lane]));
+        for (int k = 1; k < PACKETS; k++) begin
+          last[lane] = model.build_packet(lane, model.short_flow_spec(own[lane][k % 3], 46));
+          model.send_now(last[lane]);
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) while (!first[lane].started) #1;
+      walker_window = 1;
+      wait_all_idle();
+      walker_window = 0;
+      window_from[round] = 0.0;
+      window_to[round] = $realtime;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (first[lane].t_start > window_from[round]) window_from[round] = first[lane].t_start;
+        if (last[lane].t_end < window_to[round]) window_to[round] = last[lane].t_end;
+      end
+      if (window_to[round] - window_from[round] < 2000.0 * period_ns)
+        model.fail($sformatf("bench: round %0d loaded the bank from all eight lanes for only %.1f ns", round, window_to[round] - window_from[round]));
+    end
+    walker_busy = 0;
+    wait_walks(20000.0);
+
+    // a closed packet at the head of every loaded flow, so each chain exports one descriptor
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (own[lane][k]) model.send_now(model.build_packet(lane, model.flow_spec(own[lane][k], 60)));
+    final_checks(chains);
+
+    // trigger latencies at the pins for the walks taken while every lane loaded the bank
+    // A trigger taken during a walk waits for that walk's end record, so each walk is timed from the later of
+    // its acceptance and the end record ahead of it as well as from its acceptance alone.
+    foreach (window_walks[round]) window_walks[round] = 0;
+    foreach (model.walks_done[i]) begin
+      Walk w = model.walks_done[i];
+      bit loaded = 0;
+      longint free_cycle = w.accept_cycle;
+      if (i > 0 && model.walks_done[i - 1].last_cycle > free_cycle) free_cycle = model.walks_done[i - 1].last_cycle;
+      foreach (window_from[round])
+        if (w.t_accept >= window_from[round] && w.t_accept <= window_to[round]) begin
+          window_walks[round]++;
+          loaded = 1;
+        end
+      if (!loaded) continue;
+      timed++;
+      if (w.first_cycle - w.accept_cycle > accept_high) accept_high = w.first_cycle - w.accept_cycle;
+      if (start_low < 0 || w.first_cycle - free_cycle < start_low) start_low = w.first_cycle - free_cycle;
+      if (w.first_cycle - free_cycle > start_high) start_high = w.first_cycle - free_cycle;
+      if (w.records.size() != 0 || w.reason != 4) continue;
+      lookups_seen++;
+      if (end_low < 0 || w.last_cycle - free_cycle < end_low) end_low = w.last_cycle - free_cycle;
+      if (w.last_cycle - free_cycle > end_high) end_high = w.last_cycle - free_cycle;
+    end
+    $display("TRIGGER_LATENCY %0d walks taken under load (rounds %0d, %0d, %0d, %0d); from the later of the trigger and the end record ahead: start record's first word after %0d to %0d cycles, end record of the %0d walks with no bucket after %0d to %0d; from the trigger alone: start record after at most %0d",
+             timed, window_walks[0], window_walks[1], window_walks[2], window_walks[3], start_low, start_high, lookups_seen, end_low, end_high, accept_high);
+    foreach (window_walks[round])
+      if (window_walks[round] < 20) model.fail($sformatf("only %0d walks taken in round %0d while every lane loaded the bank", window_walks[round], round));
+    if (MONITOR_BUILT && window_lookups < 80) model.fail($sformatf("the walker's bank grants were seen for only %0d lookups under load", window_lookups));
+  endtask
+
   // same-flow packets of two lanes, the later lane first in the bank's round-robin order, while six lanes wait
   task automatic run_cross_lane_order();
     int bank = (seed + 2) % 8;
@@ -4518,7 +4689,7 @@ module dojran_cap_tb;
     model.check_crc();
 
     watchdog_ns = test_name == "lap" ? 80000.0 : test_name == "lane_reset" || test_name == "clock_stop" ? 60000.0 : 30000.0;
-    if (test_name == "flow_contention" || test_name == "cross_lane_order" || test_name == "runt_laps" || test_name == "lap_boundary") watchdog_ns = 150000.0;
+    if (test_name == "flow_contention" || test_name == "walker_wait" || test_name == "cross_lane_order" || test_name == "runt_laps" || test_name == "lap_boundary") watchdog_ns = 150000.0;
     if (test_name == "order_boundary") watchdog_ns = 250000.0;
     if (test_name == "open_two" || test_name == "open_second" || test_name == "second_entry") watchdog_ns = 250000.0;
     fork
@@ -4551,6 +4722,7 @@ module dojran_cap_tb;
       "unaligned": run_unaligned();
       "clock_stop": run_clock_stop();
       "flow_contention": run_flow_contention();
+      "walker_wait": run_walker_wait();
       "cross_lane_order": run_cross_lane_order();
       "open_two": run_open_two();
       "open_second": run_open_second();
