@@ -247,7 +247,11 @@ Their rows follow V5.
    * - A walker lookup now waits behind every lane request of its bank. The writer model's analysis puts the longest wait at about 216 cycles with eight lanes sending 46-byte flow packets into one bank, where release 1.3's round robin served it after at most eight lane requests and a clear.
      - minor
      - Kept: the requirements bound no trigger latency, and the lanes' load leaves the bank free for 3 of every 27 cycles on average. The wait delays one walk, not a packet.
-     - Derived only; the flow-table unit bench checks that a waiting lookup takes the first cycle that the lanes leave. Not simulated at eight lanes.
+     - The flow-table unit bench checks that a waiting lookup takes the first cycle that the lanes leave. The top bench's ``walker_wait`` measured 24 cycles at worst with eight lanes in one bank, and the 27-cycle spacing bounds it at 24 cycles behind the lanes and one of the scrubber (Models document); the 216 cycles counted more lane work than the spacing allows.
+   * - The walker sends a trigger's start record and raises its lookup in the same cycle, and the lookup can then wait up to 24 cycles behind lane requests. A lane's head write in that wait is seen by the walk, and the packet's descriptor can be written before the walker reaches it, so the walk would export a closed packet stored after its start record. The Interface says that a head written before the lookup is an open packet, and the top bench accepts heads only until the start record left. Found from the walker's RTL while measuring the wait; not simulated.
+     - minor, open
+     - To settle in the closure of release 2.0: either state the window in the Interface as ending at the lookup's read, up to 25 cycles after the start record, and widen the bench's window to match, or take the lookup before the start record. No walk failed on it.
+     - ``walker_wait`` (31 walks of loaded flows under load, none failed); no directed case.
    * - Stale text: a 46-bit decrement (now 45), a lap wrap of 73 years (nine at the fastest lap), no row for a scrubber clear against a trigger lookup, floorplan figures rounded off the 0.432 um grid.
      - minor
      - Corrected; the outline figures are those of the floorplan script.

@@ -172,7 +172,10 @@ Release 1.3's worst response of 11 edges adds a lookup won in the round robin (o
 In revision 2.0 a lookup waits behind every lane request.
 The model's lanes may request again as soon as their open entry has cleared, so they can hold the bank for as long as they keep requesting, and a run with a lookup bound of 12 edges failed that way.
 The model checks instead that a lookup takes the first cycle that the lanes leave.
-In the chip a lane's requests are at least 27 core cycles apart, so eight lanes of one bank can keep it busy for about 8 x 3 / (1 - 24/27) = 216 cycles, and a lookup can wait that long; this figure is derived and was not run.
+In the chip a lane's requests are at least 27 core cycles apart, so eight lanes bring at most 24 cycles of work into a bank in any 27 cycles, and a busy stretch of the bank ends within 24 cycles of its start.
+A lookup therefore waits at most 24 cycles behind the lanes, and one cycle more when the scrubber takes the first free cycle.
+An earlier edition of this document gave about 216 cycles, from a busy period of 8 x 3 / (1 - 24/27), which counts lane work arriving during the wait beyond what the 27-cycle spacing allows.
+The top bench's run ``walker_wait``, with eight lanes of 46-byte flow packets back to back in one bank and a lookup always waiting, measured 24 cycles at worst (tests/top_rev2/README.rst).
 Release 1.3 served a lookup within its round robin, at most eight lane requests and a clear after it asked.
 
 Each check was run once on a bad input and fails on it.

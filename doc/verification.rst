@@ -235,6 +235,9 @@ It reaches the entry only at a start phase and cycle parity found with the probe
 The second entries of lanes 0 to 6 are loaded by no run.
 From the writer's RTL, two data words of one packet in successive FIFO entries (the 32-byte word and the end word of a 34-byte packet) can hold a descriptor five cycles, which would hold an entry 9 edges against the Specification's 8; no run was made to show it.
 Two entries per lane still suffice then, because a lane's third response comes at least 33 cycles after its first.
+The top bench's run ``walker_wait`` sends 46-byte flow packets back to back from all eight lanes into one bank with a lookup always waiting; in a build with ``INTERNAL_CHECKS`` the walker waited 24 cycles at worst behind eight lane grants, against the Models document's bound of 24 and one scrubber cycle.
+One seed was run, and the arrangement of a scrubber grant ahead of the lookup was not searched for.
+The walker raises its lookup in the cycle that it sends the start record, so a lookup that waits reads the bucket up to about 24 cycles later, while the bench accepts heads only until the start record left (Design review, section Revision 2.0); no walk failed on it, with 31 walks of loaded flows under load.
 Top mutants 0, 20, 98 and 108 change only aborted runts' fields, a FIFO entry written half a lane cycle early with the same data, a drop count that stays zero at depth 6, and the stored bytes of aborted descriptors, which no port shows (tests/top_rev2/README.rst).
 
 The bench does not cover scan shift, because ``scan_en`` stays low and the RTL has no chains; the shift simulations of both levels cover them on the netlists.
