@@ -444,7 +444,7 @@ The width follows from the partition: each partition stands in a slot of one pit
 The height stacks, from the south edge, the margin, four rows of lift that hold the lane ports' buffers under the lane pins, the partition, the cell band, the ring banks and a north band of at least 64.8 um; the floorplan script then grows the north band until the placed design fills 52% of the core.
 The partition's outline is chosen for the top's aspect: at its area of about 6,000 um2, 95.04 um of width gives the 105.84 um pitch at which a die of 52% utilization comes out nearest 3.5:1 on the lane-pin grid (3.44:1; 94.18 um gives 3.42:1).
 The outlines were derived again at revision 2.0's first synthesis, because its four writer contexts grow the partition from 15,550 to 17,950 cells.
-Release 1.3's partition was 92.45 x 56.16 um (5,192 um2) and its die 826.4 x 236.25 um (195,241 um2), under the locked limits of 5,240 and 197,000 um2, which revision 2.0's outlines exceed (listed in signoff/pending until the RTL freeze).
+The die-area goals are these outlines at the RTL freeze with 1% for late fixes, 6,065 um2 for the partition and 210,920 um2 for the die.
 
 Neighbouring bank pairs leave 19.44 um between them.
 Such a gap is wide enough for rows, and an early run with rows there placed a fifth of the top's cells in the gaps, whose nets reached their neighbours only over the banks and ran up to four times their distance on global routes.

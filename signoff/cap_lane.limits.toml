@@ -27,7 +27,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline at the 58% starting utilization (86.40 x 59.94 um at RTL freeze), with 1% for late fixes
+# outline at the 58% starting utilization (95.04 x 63.18 um at revision 2.0's RTL freeze), with 1% for late fixes
 [[goal]]
 figure = "die_area_um2"
-max = 5240
+max = 6065

@@ -66,7 +66,7 @@ load_ff = 5
 figure = "bench_export_rate_pct"
 min = 97
 
-# outline at the 52% starting utilization (194,944 um2 at RTL freeze), with 1% for late fixes
+# outline at the 52% starting utilization (847.152 x 246.51 um, 208,831 um2, at revision 2.0's RTL freeze), with 1% for late fixes
 [[goal]]
 figure = "die_area_um2"
-max = 197000
+max = 210920
