@@ -125,7 +125,7 @@ Revision 2.0 changes the architecture, so it was reviewed as the plan was, in it
      - ``tests/review_eco1/run.sh``, group ``clock_stop``, ideal and skewed synchronizers: "later PKT_DISCARDED read 65536, expected 65535" and "later LANE_STATUS[31:16] read 16, expected 15" on release 1.1 (listed as ``review_eco1`` in signoff/pending); ``count_restart_tb`` test ``clock_stop`` and ``tests/review_eco2/run.sh`` group ``stop_edges`` pass on release 1.2.
    * - The lane clock, stopped before a lane reset, runs again while the pin is still low for only two or three rising edges. The restart is not held and one count is added at a wrap. With four or more running edges the counts are kept.
      - minor
-     - Fixed in release 1.2 by the restart flag. The Interface states the least reset as four rising edges of ``lane_fclk``, which stops of the clock may separate, and that the counts hold for a reset of fewer edges as well.
+     - Fixed in release 1.2 by the restart flag. The Interface states the least reset as four rising edges of ``lane_fclk``, which stops of the clock may separate, and gives no rule for a shorter one.
      - group ``clock_stop``: "clock_stopped_restarted_during ... running 2: later PKT_DISCARDED read 65536, expected 65535" on release 1.1; ``count_restart_tb`` tests ``stop_before`` and ``least_edges`` and review group ``short_reset`` pass on release 1.2.
    * - A lane reset arrives while the acknowledge is still high from the core side's own request, in the handshake that follows any reset. The core side starts the hold from its copy of the pin, ahead of the lane side's reset, so a packet discarded in the lane cycle before the pin fell is not counted. Release 1.0 counts it.
      - moderate
@@ -249,9 +249,9 @@ Their rows follow V5.
      - Kept: the requirements bound no trigger latency, and the lanes' load leaves the bank free for 3 of every 27 cycles on average. The wait delays one walk, not a packet.
      - The flow-table unit bench checks that a waiting lookup takes the first cycle that the lanes leave. The top bench's ``walker_wait`` measured 24 cycles at worst with eight lanes in one bank, and the 27-cycle spacing bounds it at 24 cycles behind the lanes and one of the scrubber (Models document); the 216 cycles counted more lane work than the spacing allows.
    * - The walker sends a trigger's start record and raises its lookup in the same cycle, and the lookup can then wait up to 24 cycles behind lane requests. A lane's head write in that wait is seen by the walk, and the packet's descriptor can be written before the walker reaches it, so the walk would export a closed packet stored after its start record. The Interface says that a head written before the lookup is an open packet, and the top bench accepts heads only until the start record left. Found from the walker's RTL while measuring the wait; not simulated.
-     - minor, open
-     - To settle in the closure of release 2.0: either state the window in the Interface as ending at the lookup's read, up to 25 cycles after the start record, and widen the bench's window to match, or take the lookup before the start record. No walk failed on it.
-     - ``walker_wait`` (31 walks of loaded flows under load, none failed); no directed case.
+     - minor
+     - No design change. The Interface states the window as ending at the lookup's read, at most 25 core cycles after the start record leaves the export port, and a head written before that read is walked, open or closed.
+     - ``walker_wait`` (31 walks of loaded flows under load, none failed); the bench still accepts heads only until the start record left, short of the Interface's window, and no directed case was run.
    * - Stale text: a 46-bit decrement (now 45), a lap wrap of 73 years (nine at the fastest lap), no row for a scrubber clear against a trigger lookup, floorplan figures rounded off the 0.432 um grid.
      - minor
      - Corrected; the outline figures are those of the floorplan script.

@@ -9,6 +9,7 @@ Conventions
 -----------
 
 A core cycle is one period of ``core_clk`` (941 ps). A lane cycle is one period of ``lane_fclk`` (2 ns).
+Each ``lane_fclk`` runs at 500.5 MHz (500 MHz + 0.1%) or slower, and may stop.
 The counts that cross from the lane clock to ``core_clk`` need ``core_clk`` to run faster than ``lane_fclk``, as it does at these periods.
 Bytes are numbered in the order in which they arrive on a lane.
 In every 256-bit word, byte k occupies bits [8k+7:8k], as on an AXI4-Stream data bus.
@@ -175,8 +176,9 @@ A clock that runs for 27 lane cycles after the last half-word of every packet th
 Five-tuple and flow hash
 ------------------------
 
-The parser accepts the Ethernet header, zero, one or two VLAN tags (TPID 0x8100 or 0x88A8), then IPv4 (EtherType 0x0800, any header length) or IPv6 (EtherType 0x86DD, fixed header only), then TCP (6) or UDP (17).
+The parser accepts the Ethernet header, zero, one or two VLAN tags (TPID 0x8100 or 0x88A8), then IPv4 (EtherType 0x0800, with or without options) or IPv6 (EtherType 0x86DD, fixed header only), then TCP (6) or UDP (17).
 Only such packets have a flow.
+The IP version field is not checked, and an IPv4 header length below 5 gives no flow.
 An IPv4 packet with a non-zero fragment offset has no flow, because it carries no transport header; a first fragment (offset zero) is parsed as usual.
 An IPv6 packet whose next header is not TCP or UDP has no flow.
 The rule engine must apply the same rules.
@@ -256,7 +258,7 @@ Packet descriptor, stored at the packet's reserved ring word and exported as the
    * - [102:71]
      - hash (zero without a flow)
    * - [103]
-     - back-pointer valid
+     - back-pointer valid (bits [163:104] are not defined when it is 0)
    * - [106:104]
      - back-pointer lane
    * - [115:107]
@@ -272,6 +274,7 @@ Packet descriptor, stored at the packet's reserved ring word and exported as the
    * - [255:242]
      - zero
 
+Header bytes that a packet shorter than 8 lane bytes does not carry read as zero in the timestamp and ``wire_len`` fields.
 Data words follow the descriptor at the next positions of the same sub-ring and hold the lane bytes as they arrived, the lane header included.
 The last data word has ``exp_tkeep`` high for its valid bytes only, and its bytes beyond ``stored_bytes`` are not defined.
 A data word whose position the lane has written again by the time it is read leaves with ``exp_tkeep`` all low, and its data bits are not defined.
@@ -296,8 +299,10 @@ Trigger port
 ------------
 
 A trigger is taken when ``trig_valid`` and ``trig_ready`` are high at a rising edge of ``core_clk``.
+``trig_valid`` may fall, and ``trig_hash`` and ``trig_tuple`` may change, before the trigger is taken.
 The port holds up to two triggers (a skid buffer), and ``trig_ready`` comes from a flop.
 ``trig_ready`` is low during core reset and until the flow table's clear sweep has ended.
+It rises at the 259th rising edge of ``core_clk`` after the first one that samples ``core_rst_n`` high, so a trigger can first be taken at the 260th.
 
 One trigger is walked at a time, in the order of arrival.
 The walker looks up the bucket of ``trig_hash``.
@@ -324,7 +329,7 @@ It carries one register access, in the first eight bytes after the EtherType:
    * - byte
      - field
    * - 0
-     - operation: 0x01 write, 0x02 read; any other value is ignored
+     - operation: 0x01 write, 0x02 read; any other value is ignored, and the packet still counts in ``CFG_PACKETS``
    * - 1
      - tag, returned in the read response
    * - 2 to 3
@@ -335,7 +340,7 @@ It carries one register access, in the first eight bytes after the EtherType:
 Any lane's configuration packet may address any register.
 Accesses are carried out in the order in which they reach the top; between lanes the order is free.
 A write takes effect before any later access from the same lane.
-The top holds up to eight read responses, counting reads in progress.
+The top holds up to eight read responses, counting reads in progress and responses that the export port has not yet taken.
 A read that finds them all taken is dropped and counted in ``CFG_READ_DROPS``; no response is sent for it.
 The decoder never holds up the lane's crossing FIFO.
 
@@ -407,7 +412,7 @@ Counters are reset by ``core_rst_n`` and wrap.
      - ``WALK_LIMIT``
      - RW
      - 1024
-     - bits [15:0] the most packets exported by one walk; 0 means no limit
+     - bits [15:0] the most packets exported by one walk; 0 means no limit. A write during a walk applies from the walk's next exported packet, and a walk that has already reached the new limit ends after that packet.
    * - 0x0808
      - ``STATUS``
      - R
@@ -447,6 +452,7 @@ Resets
 ``core_rst_n`` resets all core-clock logic of the top and of every partition, including each sub-ring's write pointer and lap, the walker, the trigger port and the registers.
 After it, a sweep clears all 2,048 buckets in 256 core cycles.
 Until the sweep ends, ``trig_ready`` and the partitions' ``flow_ready`` stay low, and every lane discards whole packets, counting them in ``PKT_DISCARDED``.
+A packet whose first half-word is sampled while ``core_rst_n`` is low may or may not count in ``PKT_DISCARDED``.
 A core reset also resets each lane's crossing FIFO on both sides.
 
 ``lane_rst_n[i]`` resets lane i's lane-clock logic and, through a synchronized copy, its FIFO read side and parser.
@@ -461,7 +467,7 @@ A packet that the lane discards counts in ``PKT_DISCARDED`` when its first half-
 A packet whose first half-word is sampled from F-1 to R is not counted.
 From R+1 until the core side runs again, the lane discards every packet that starts, and each one counts.
 Drops are counted up to F+1 and again once the core side runs, and the lane makes no crossing-FIFO entry after F+1 until then.
-These counts hold whatever the lane clock does around a reset: it may stop at any edge of the reset or before it, the pin may rise while it is stopped, and a reset of fewer than four edges still neither steps nor loses a count.
+These counts hold whatever the lane clock does around a reset: it may stop at any edge of the reset or before it, and the pin may rise while it is stopped.
 They hold as well for a lane reset in any phase of the core side's handshake that follows every reset, and for a lane reset that overlaps a core reset in either order, the counts then starting from zero at the core reset.
 
 A lane reset closes every packet on the lane that the writer has not yet stored, and each such packet counts in ``PKT_STORED``.
@@ -502,7 +508,7 @@ Ordering on shared resources
      - lane requests in order of arrival at the flow table, in lane order within one cycle; the walker and the scrubber, alternately, only in cycles that no lane request waits for; each lane request is an atomic read-modify-write, and the later one returns the earlier one's head as its back-pointer
    * - flow bucket
      - a lane's head update and a trigger lookup
-     - the lookup sees the bucket either before or after the update; if after, the new head is an open packet and is passed by its back-pointer
+     - the lookup reads the bucket at most 25 core cycles after the trigger start record leaves the export port. A head written before that read is walked, open or closed, and one written after it is not.
    * - flow bucket
      - the scrubber and a lane update
      - the arbiter serializes them; a lane's head write to the bucket between the scrubber's read and its clear cancels the clear, so the scrubber clears a bucket only if its link is still lapped when it writes
@@ -517,7 +523,7 @@ Ordering on shared resources
      - the hop either passes it as open or reads the written descriptor, never neither
    * - export
      - a walk record and a read response
-     - a read response waits for the end of the current record
+     - a read response waits for the end of the record that the export stage has begun, which is the record on the port or the next one
    * - configuration
      - accesses from several lanes
      - served one per cycle in round-robin order; the order between lanes is free
@@ -588,7 +594,7 @@ The ``core_rst_n`` pin of the partition is a synchronous reset in the ``core_clk
    * - ``reg_req_valid``, ``reg_req_write``, ``reg_req_addr[7:0]``, ``reg_req_wdata[31:0]``
      - in
      - 42
-     - access to this lane's registers, at most one per cycle
+     - access to this lane's registers, at most one per cycle. A read returns every write sampled before it.
    * - ``reg_rsp_valid``, ``reg_rsp_rdata[31:0]``
      - out
      - 33

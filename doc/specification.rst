@@ -233,8 +233,9 @@ Configuration
 
 The configuration block holds one pending register per lane and serves one access per cycle in round-robin order, so it never holds up a lane.
 It reaches a lane's registers over that lane's ``reg_`` port, whose fixed latency means an access always completes, also while the lane's clock is stopped.
-Read responses wait in a queue of eight entries, counting reads in progress, and enter export only between records.
-A read that finds the queue full is dropped and counted in ``CFG_READ_DROPS``, which each response also carries, so software can see the loss from any later response.
+Read responses wait in a queue of eight entries and enter export only between records.
+A read holds one of the eight places from its service until the export port has taken its response, so a response in the skid or output register still holds one.
+A read that finds all eight held is dropped and counted in ``CFG_READ_DROPS``, which each response also carries, so software can see the loss from any later response.
 
 Cycle budgets
 -------------

@@ -194,4 +194,4 @@ Its words go to the export unit with credits.
 
 ``cap_export`` (north edge, under the export pins): the walker queue (16 words), the read response path, record-boundary arbitration, and the output and skid registers.
 
-``cap_config``: the lanes' ``cfg_`` requests, one pending register per lane, round-robin service of one access per cycle, the ``reg_`` master of each lane, the top's registers and the read response queue (eight entries, counting reads in progress).
+``cap_config``: the lanes' ``cfg_`` requests, one pending register per lane, round-robin service of one access per cycle, the ``reg_`` master of each lane, the top's registers and the read response queue (eight places, held from a read's service until the export port takes its response).

@@ -95,7 +95,7 @@ Every run has a watchdog, and ends with ``BENCH PASS``, or with an error and ``B
      - a chain of twelve short packets exported whole, every short packet followed by a runt exported, the scratch values and ignored codes exactly, the write pointer after the lane reset and ``PKT_DISCARDED`` of 0 on every lane, every read in capture mode answered, a trigger on an unused flow ends with reason 4, ``WALK_LIMIT`` of 3 ends a walk with reason 3, and 0 removes the limit
    * - ``config``
      - reads of every lane and top register from other lanes, unmapped addresses, writes from any lane, writes to read-only and unmapped registers, ignored operation codes, a burst of 16 reads with ``exp_tready`` held low, all-ones, all-zero, random and complemented data written to every scratch register from every lane with zero, one and two tags and read back
-     - response records, scratch values and ``CFG_PACKETS`` of every lane exactly, eight to ten reads held in the stall, ``CFG_READ_DROPS`` and the responses' drop count equal to the reads dropped
+     - response records, scratch values and ``CFG_PACKETS`` of every lane exactly, eight reads answered in the stall (the check accepts eight to ten), ``CFG_READ_DROPS`` and the responses' drop count equal to the reads dropped
    * - ``backpressure``
      - random traffic of five flows, ten triggers, random ``exp_tready`` and a 300 ns stall
      - export stability and all walks
