@@ -82,8 +82,10 @@ place-dojran_cap: build/dojran_cap/place.odb
 early-cap_lane: build/cap_lane/place.odb
 	$(SIGNOFF) run signoff/cap_lane.toml --early build/cap_lane/place.def --out build/signoff/cap_lane.early
 
-early-dojran_cap: build/dojran_cap/synth.v
-	$(SIGNOFF) run signoff/dojran_cap.toml --early build/dojran_cap/synth.v --out build/signoff/dojran_cap.early
+# placed top, with the placed partition's views in place of the final ones
+early-dojran_cap: build/dojran_cap/place.def $(partition_views)
+	$(SIGNOFF) run signoff/dojran_cap.toml --early build/dojran_cap/place.def -D partition_views=build/cap_lane \
+		--out build/signoff/dojran_cap.early
 
 check-floorplan: build/cap_lane/place.odb build/dojran_cap/place.odb
 	$(PYTHON_EXE) scripts/check_floorplan.py cap_lane build/cap_lane/place.def

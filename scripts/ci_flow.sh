@@ -22,4 +22,5 @@ sh scripts/gate.sh equiv_cap_lane make -j1 THREADS=4 equiv-cap_lane
 # Each gets a folder of its own, cleared first so that no old verdict stands.
 rm -rf build/signoff/cap_lane.early build/signoff/dojran_cap.early
 ${SIGNOFF:-signoff} run signoff/cap_lane.toml --early build/cap_lane/place.def --out build/signoff/cap_lane.early -j 8
-${SIGNOFF:-signoff} run signoff/dojran_cap.toml --early build/dojran_cap/synth.v --out build/signoff/dojran_cap.early -j 8
+${SIGNOFF:-signoff} run signoff/dojran_cap.toml --early build/dojran_cap/place.def -D partition_views=build/cap_lane \
+    --out build/signoff/dojran_cap.early -j 8

@@ -2,6 +2,10 @@ include = "signoff/dojran_cap.limits.toml"
 design = "design.json"
 patience = 3
 
+# the partition's final views, or its placed ones in the early check (-D partition_views=build/cap_lane)
+[vars]
+partition_views = "build/cap_lane/views"
+
 [files]
 synth = "build/dojran_cap/synth.v"
 def = "build/dojran_cap/final.def"
@@ -31,9 +35,9 @@ reason = "scan flops are swapped after the floorplan and the chains are stitched
 
 [[macro]]
 name = "cap_lane"
-lef = "build/cap_lane/views/cap_lane.lef"
+lef = "$partition_views/cap_lane.lef"
 gds = "build/cap_lane/final.gds"
-lib = { slow = "build/cap_lane/views/cap_lane_SS.lib", typical = "build/cap_lane/views/cap_lane_TT.lib", fast = "build/cap_lane/views/cap_lane_FF.lib" }
+lib = { slow = "$partition_views/cap_lane_SS.lib", typical = "$partition_views/cap_lane_TT.lib", fast = "$partition_views/cap_lane_FF.lib" }
 
 [[timing.clock]]
 name = "core_clk_neighbours"
