@@ -378,12 +378,14 @@ Resets
 
 Functional flops use a synchronous reset from a ``cap_reset_sync`` of their domain, so every chain flop is a plain scan flop.
 The top synchronizes ``core_rst_n`` once and drives each partition's ``core_rst_n`` pin from a flop.
-Each partition synchronizes its raw ``lane_rst_n`` in the lane domain, and a synchronized copy in the core domain resets its FIFO read side and parser.
+Each partition synchronizes its raw ``lane_rst_n`` in the lane domain, and a synchronized copy in the core domain stops its core side and resets its parser.
 
 The crossing FIFO is reset as one unit by a four-phase handshake.
 After any reset, the core side raises a request into the lane domain.
 The lane side holds its write side in reset while the request or its own lane reset is high, and returns an acknowledge that is high while it is in reset.
 The core side waits for the acknowledge to rise, which shows that the lane clock ran while in reset, drops its request, waits for the acknowledge to fall, and only then lets its read side run.
+A reset that stops the core side can come while the lane side is still writing, as a core reset in mid-packet or a lane reset that reaches the core side while the lane clock is stopped.
+The read side then keeps its pointer and pops every entry unread until the acknowledge rises, and is reset only then, so that no write meets a reset read pointer and counts as a drop.
 While a lane clock is stopped the core side stays in reset and accepts nothing, and its registers still answer, because they and the ``reg_`` port are reset by ``core_rst_n`` alone.
 
 A lane reset also cuts packets that the lane side has accepted but whose first word the writer has not yet taken, because that word is still in the gearbox, the FIFO or the parser.

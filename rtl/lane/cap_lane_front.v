@@ -88,6 +88,7 @@ reg          request;
 reg          lane_cut;
 reg  [3:0]   taken_count;
 reg  [3:0]   early_count;
+reg          read_run;
 
 // lane clock side
 cap_lane_capture u_capture (
@@ -206,8 +207,8 @@ cap_lane_fifo #(
     .write_full   (write_full),
     .scan_en      (scan_en),
     .read_clk     (core_clk),
-    .read_rst_n   (core_run),
-    .read_enable  (fifo_pop),
+    .read_rst_n   (core_run || read_run),
+    .read_enable  (fifo_pop || !core_run),
     .read_data    ({fifo_req, fifo_cut, fifo_eop, fifo_sop, fifo_bytes, fifo_data}),
     .read_valid   (fifo_valid)
 );
@@ -284,6 +285,17 @@ always @(posedge core_clk) begin
             end
         endcase
     end
+end
+
+// read side of the crossing
+// A core reset, or a lane reset that reaches this side first, stops the core side while the lane side
+// may still write. The read side then pops and drops every entry, and is reset only once the acknowledge
+// shows the write side held in reset, so that no write meets a reset read pointer and counts as a drop.
+always @(posedge core_clk) begin
+    if (acknowledge_core)
+        read_run <= 1'b0;
+    else if (core_run)
+        read_run <= 1'b1;
 end
 
 wire [15:0] drop_core = gray_to_binary({12'd0, drop_gray_core});

@@ -150,8 +150,10 @@ wire [1:0] mark_target = first_context(mark_match);
 wire [13:0] good_bytes = length[0] ? {half_odd, 1'b1} : {half_even, 1'b0};
 wire        size_match = count[0] ? count[13:1] == half_odd : count[13:1] == half_even;
 wire        good = !cut && length_ok && size_match;
-wire        end_take = ending && run;
-wire        abort = !run && in_packet && holds_context;
+// an end registered in the cycle that the lane reset reaches the writer is still taken, since the
+// packet's last word was taken while the lane ran
+wire        end_take = ending;
+wire        abort = !run && in_packet && holds_context && !ending;
 
 assign end_valid = end_take;
 assign end_good = good;
