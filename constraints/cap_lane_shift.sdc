@@ -1,11 +1,14 @@
 set scan_period 10000
 
 # clocks
-# In shift mode the top's core mux delivers scan_clk on the core_clk pin, so scan_clk has both ports as sources.
-create_clock -name scan_clk -period $scan_period [get_ports {scan_clk core_clk}]
+# In shift mode the top's core mux delivers the scan clock on the core_clk pin, and the lane mux passes
+# scan_clk to the lane-clock registers. The two groups reach it through different trees, about 90 ps
+# apart at the typical corner, so each group's ports count from the mean arrival of its own tree.
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+create_clock -name scan_clk_core -period $scan_period [get_ports core_clk]
 
-set_clock_uncertainty -setup 30 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks {scan_clk scan_clk_core}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_core}]
 
 # shift mode: every flop on scan_clk, every flop shifting
 set_case_analysis 1 [get_ports scan_mode]
@@ -25,46 +28,51 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# scan chains
-set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max [expr {0.4 * $scan_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max [expr {0.4 * $scan_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# ports, by the group of registers that each reaches
+# Functional ports are held by the tester during shift. A port that reaches both groups gets a delay
+# against each clock.
+set lane_outside [at_mean_arrival scan_clk]
+set core_outside [at_mean_arrival scan_clk_core]
+set lane_group [all_registers -clock scan_clk]
+set core_group [all_registers -clock scan_clk_core]
 
-# functional ports, held by the tester
-set functional_inputs [get_ports {core_rst_n lane_rst_n lane_id[*] lane_data[*] lane_frame ring_phase flow_ready flow_rsp_* reg_req_*}]
-set functional_outputs [get_ports {ring_wr_* ring_wptr[*] flow_req_* cfg_req_* reg_rsp_*}]
-set_input_delay {*}$outside -max [expr {0.4 * $scan_period}] $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
-set_output_delay {*}$outside -max [expr {0.4 * $scan_period}] $functional_outputs
-set_output_delay {*}$outside -min 0 $functional_outputs
-
-# lane-clock and core-clock registers
-# In shift mode the two groups reach scan_clk through different trees, hundreds of picoseconds apart.
-# With scan_en high no flop captures its functional input, and no chain crosses between the groups,
-# so the functional paths between them are cut both ways.
-proc clock_sinks {port} {
-    set found {}
-    set pins [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"]
-    while {[llength $pins]} {
-        set next {}
-        foreach pin $pins {
-            set cell [get_cells -of_objects $pin]
-            if {[get_property $pin is_register_clock]} {
-                lappend found $cell
-            } else {
-                foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-                    lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"]
-                }
-            }
-        }
-        set pins $next
-    }
-    return [lsort -unique $found]
+proc group_names {cells} { lsort -unique [lmap cell $cells { get_full_name $cell }] }
+set lane_names [group_names $lane_group]
+set core_names [group_names $core_group]
+proc reaches {names cells} {
+    foreach cell $cells { if {[lsearch -exact -sorted $names [get_full_name $cell]] >= 0} { return 1 } }
+    return 0
 }
-set lane_registers [clock_sinks scan_clk]
-set core_registers [clock_sinks core_clk]
-set_false_path -from $lane_registers -to $core_registers
-# Same as above, the other way.
-set_false_path -from $core_registers -to $lane_registers
+
+set input_ports [get_ports {scan_in[*] core_rst_n lane_rst_n lane_id[*] lane_data[*] lane_frame ring_phase flow_ready flow_rsp_* reg_req_*}]
+foreach port $input_ports {
+    set reached [get_fanout -from $port -endpoints_only -only_cells]
+    set add {}
+    foreach {names outside} [list $lane_names $lane_outside $core_names $core_outside] {
+        if {![reaches $names $reached]} continue
+        set_input_delay {*}$outside -max [expr {0.4 * $scan_period}] {*}$add $port
+        set_input_delay {*}$outside -min 0 -add_delay $port
+        set add -add_delay
+    }
+    if {$add eq ""} { error "input [get_full_name $port] reaches no register in shift mode" }
+}
+
+set output_ports [get_ports {scan_out[*] ring_wr_* ring_wptr[*] flow_req_* cfg_req_* reg_rsp_*}]
+foreach port $output_ports {
+    set sources [get_fanin -to $port -startpoints_only -only_cells]
+    set add {}
+    foreach {names outside} [list $lane_names $lane_outside $core_names $core_outside] {
+        if {![reaches $names $sources]} continue
+        set_output_delay {*}$outside -max [expr {0.4 * $scan_period}] {*}$add $port
+        set_output_delay {*}$outside -min 0 -add_delay $port
+        set add -add_delay
+    }
+    if {$add eq ""} { error "output [get_full_name $port] is driven by no register in shift mode" }
+}
+
+# hold between the groups
+# With scan_en high every flop loads its scan input and no chain crosses between the groups, so no
+# functional path between them is captured, and the tester holds the functional ports. A port that
+# reaches both groups keeps its hold check against its own group's clock.
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks scan_clk_core]
+set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks scan_clk]

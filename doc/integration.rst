@@ -286,7 +286,7 @@ Test mode
 
 Each ``cap_clock_mux`` (one after the ``core_clk`` pin and one at each partition's ``lane_fclk`` pin) passes ``scan_clk`` while ``scan_mode`` is high.
 Chains keep to one clock domain and edge, and none ends on a synchronizer's first stage.
-A partition's lane-clock and core-clock flops reach ``scan_clk`` through different trees, hundreds of picoseconds apart, so no chain crosses between them and the shift constraints cut the functional paths between the two groups.
+A partition's lane-clock and core-clock flops reach ``scan_clk`` through different trees, about 90 ps apart at the typical corner, so no chain crosses between them, and the partition's shift constraints time the core-clock flops on a clock of their own (``scan_clk_core`` on the ``core_clk`` pin) with hold between the two clocks cut.
 The kit's scan flops have only an inverted output, so every stage inverts the shifted bit.
 The order of the flops in each chain is written by the stitching step to ``build/cap_lane/scan_chains.txt`` and ``build/dojran_cap/scan_chains.txt``.
 

@@ -401,8 +401,9 @@ In functional mode every flop runs on its own clock.
 In shift mode ``scan_mode`` and ``scan_en`` are high and every flop runs on ``scan_clk``.
 Chains are kept within one clock domain and edge, and no chain ends on a synchronizer's first stage.
 Clock gates take ``scan_en`` on their test input.
-A partition's lane-clock and core-clock registers reach ``scan_clk`` through different trees, hundreds of picoseconds apart, and no chain crosses between them.
-The shift constraints therefore cut the functional paths between the two groups, because with ``scan_en`` high no flop captures its functional input.
+A partition's lane-clock and core-clock registers reach ``scan_clk`` through different trees, about 90 ps apart at the typical corner, and no chain crosses between them.
+The partition's shift constraints therefore give the core-clock registers a clock of their own on the ``core_clk`` pin (``scan_clk_core``, with the scan clock's period and uncertainty), so that each port counts from the mean arrival of the group it reaches.
+Hold between the two clocks is cut, because with ``scan_en`` high no flop captures its functional input, and the tester holds the functional ports.
 
 Floorplan
 ---------

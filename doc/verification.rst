@@ -241,8 +241,9 @@ The walker raises its lookup in the cycle that it sends the start record, so a l
 Top mutants 0, 20, 98 and 108 change only aborted runts' fields, a FIFO entry written half a lane cycle early with the same data, a drop count that stays zero at depth 6, and the stored bytes of aborted descriptors, which no port shows (tests/top_rev2/README.rst).
 
 The bench does not cover scan shift, because ``scan_en`` stays low and the RTL has no chains; the shift simulations of both levels cover them on the netlists.
-The shift constraints cut the functional paths between a partition's lane-clock and core-clock registers, which lie in one clock, ``scan_clk``, in shift mode.
-The shift simulations are the assertion behind that cut: they shift random patterns in runs of 1 to 32 cycles, so the functional logic behind every flop toggles, and a flop that captured its functional input with ``scan_en`` high would break the pattern that leaves its chain.
+The partition's shift constraints cut hold between its lane-clock registers (``scan_clk``) and its core-clock registers (``scan_clk_core``).
+The shift simulations support that cut: they shift random patterns in runs of 1 to 32 cycles, so the functional logic behind every flop toggles, and a flop that captured its functional input with ``scan_en`` high would break the pattern that leaves its chain.
+They hold the functional input ports constant, as the tester does.
 
 In release 1.2's partition configuration, the extended traffic bench leaves mutants 94 and 96 alive, both in the parser: 94 (``item_sop`` losing its value while ``word_valid`` is low) changes ``item_sop`` only in cycles where every reader is qualified by ``item_valid`` low, and 96 (``item_word`` stuck at one) adds tuple writes only at mark-only entries, whose positions the newest packet's next word rewrites before its flow or hash is used.
 With the bench of run 19, which sent no configuration packets and never raised ``scan_mode``, mutants 1, 13, 19, 25, 91, 93, 94, 96 and 97 survived; the extension catches the other seven.

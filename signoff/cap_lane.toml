@@ -22,6 +22,14 @@ model = ["tb/models/fakeram7_256x256.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# In shift mode the core-clock registers take the scan clock through the core_clk pin, under a clock of
+# their own; it is held to the scan clock's period and uncertainty.
+[[timing.clock]]
+name = "scan_clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
