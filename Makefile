@@ -38,7 +38,7 @@ unit_logs = build/ci/unit
 unit_gates = fifo front front_depth3 model lane lane_early_cut walker export flow_table \
 	count_reset count_reset_core review_eco1 \
 	count_restart traffic_resets traffic_clock_stops traffic_count_wrap traffic_runt_after_config review_eco2 \
-	stale_type traffic_short_packets review_eco3 flow_latency discard_exact spacing top_rev2
+	stale_type traffic_short_packets review_eco3 flow_latency discard_exact spacing top_rev2 reset_order
 
 unit:
 	rm -rf $(unit_logs)
@@ -49,6 +49,7 @@ unit:
 		$(gate) review_eco1 bash tests/review_eco1/run.sh; \
 		$(gate) flow_latency bash tests/flow_latency/run.sh; \
 		$(gate) discard_exact env PLATFORM_DIR=$(PLATFORM_DIR) bash tests/bench/run.sh discard_exact; \
+		$(gate) reset_order bash tests/lane/run.sh order; \
 	} & { \
 		$(gate) review_eco3 bash tests/review_eco3/run.sh; \
 		$(gate) fifo bash tests/fifo/run.sh; \

@@ -81,4 +81,4 @@ reason = "the raw lane reset pin runs through its port buffer to the partition's
 [[extra_bench]]
 top = "dojran_cap_tb"
 files = ["tb/dojran_cap_tb.sv"]
-plusargs = ["+test=flow_runt", "+test=odd_abort", "+test=unaligned", "+test=clock_stop", "+test=discard_exact", "+test=cross_lane_order", "+test=runt_laps", "+test=second_entry"]
+plusargs = ["+test=flow_runt", "+test=odd_abort", "+test=unaligned", "+test=clock_stop", "+test=discard_exact", "+test=cross_lane_order", "+test=runt_laps", "+test=second_entry", "+test=reset_after_end", "+test=core_reset_status"]

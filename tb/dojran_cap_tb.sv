@@ -180,6 +180,7 @@ module dojran_cap_tb;
     logic [31:0] hash;
     logic [295:0] tuple;
     int limit;
+    int export_limits[$];
     int epoch;
     real t_accept;
     longint accept_cycle;
@@ -293,6 +294,7 @@ module dojran_cap_tb;
     int reset_cycles;
     int release_cycles;
     bit ready_seen;
+    bit ready_low_seen;
     real t_ready;
     real t_core_release;
     bit prev_valid;
@@ -316,6 +318,10 @@ module dojran_cap_tb;
     bit either_settled[$];
     int either_swapped;
     string walk_reasons[$];
+
+    // WALK_LIMIT in the cycle before each export's descriptor check, from the probe in walker order
+    bit limit_probe;
+    int limit_queue[$];
 
     // reporting
 
@@ -1270,6 +1276,14 @@ module dojran_cap_tb;
       return closed + DESCRIPTOR_LATENCY_NS > w.t_accept;
     endfunction
 
+    // a walk ends at the first export whose check saw the limit reached in the cycle before it
+    function bit limit_reached(Walk w, int exported);
+      int limit = w.limit;
+      if (exported == 0) return 0;
+      if (w.export_limits.size() >= exported) limit = w.export_limits[exported - 1];
+      return limit != 0 && exported >= limit;
+    endfunction
+
     function bit counts_match(Walk w, int exported, int open_fixed, int aborted_fixed, int flexible);
       return w.exported == exported && w.open_passed >= open_fixed && w.aborted_passed >= aborted_fixed &&
              w.open_passed + w.aborted_passed == open_fixed + aborted_fixed + flexible;
@@ -1286,7 +1300,10 @@ module dojran_cap_tb;
       int index = 0;
       int records = w.records.size();
 
-      if (head == null || !same_tag(head.hash, w.hash)) begin
+      // in two steps, since the simulator may evaluate both sides of an or without side effects
+      bit headless = head == null;
+      if (!headless) headless = !same_tag(head.hash, w.hash);
+      if (headless) begin
         if (records == 0 && w.reason == 4 && counts_match(w, 0, 0, 0, 0)) return 1;
         why = "head none: expected reason 4 with nothing passed";
         return 0;
@@ -1296,9 +1313,9 @@ module dojran_cap_tb;
         Packet p;
         Record r;
         bit at_end = index == records;
-        if (w.limit != 0 && exported == w.limit && at_end && w.reason == 3 && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
+        if (limit_reached(w, exported) && at_end && w.reason == 3 && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
         if (link == null || link_may_be_null) begin
-          if (at_end && (w.reason == 0 || (w.reason == 3 && exported == w.limit)) && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
+          if (at_end && (w.reason == 0 || (w.reason == 3 && limit_reached(w, exported))) && counts_match(w, exported, open_fixed, aborted_fixed, flexible)) return 1;
           if (link == null) begin
             why = $sformatf("chain ends after %0d exported, walk shows %0d records, reason %0d, open %0d, aborted %0d (expected open+aborted %0d)",
                             exported, records, w.reason, w.open_passed, w.aborted_passed, open_fixed + aborted_fixed + flexible);
@@ -1312,8 +1329,8 @@ module dojran_cap_tb;
         if (!at_end) begin
           r = w.records[index];
           if (r.words[0][13:11] == p.lane && {r.words[0][70:23], r.words[0][22:14]} == 57'(p.pos)) begin
-            if (w.limit != 0 && exported == w.limit) begin
-              why = $sformatf("packet %0d exported beyond the walk limit %0d", p.id, w.limit);
+            if (limit_reached(w, exported)) begin
+              why = $sformatf("packet %0d exported beyond the walk limit %0d", p.id, w.export_limits.size() >= exported ? w.export_limits[exported - 1] : w.limit);
               return 0;
             end
             if (p.hash != w.hash) begin
@@ -1477,6 +1494,10 @@ module dojran_cap_tb;
             r.lap_possible.push_back(record_lap[i]);
           end
           if (walk_current != null) walk_current.records.push_back(r);
+          if (limit_probe && walk_current != null) begin
+            if (limit_queue.size() == 0) fail("bench: a packet record that the limit probe saw no descriptor check for");
+            else walk_current.export_limits.push_back(limit_queue.pop_front());
+          end
           packet_records_seen++;
         end
         8'h03: begin
@@ -1531,6 +1552,8 @@ module dojran_cap_tb;
 
     function void monitor_edge();
       core_cycle++;
+      // a reset shorter than the top's synchronizer leaves trig_ready high for a few cycles after the release
+      if (s_trig_ready === 1'b0) ready_low_seen = 1;
       if (!s_core_rst_n) begin
         reset_cycles++;
         release_cycles = 0;
@@ -1548,7 +1571,7 @@ module dojran_cap_tb;
       release_cycles++;
       if (!checks_armed) return;
 
-      if (s_trig_ready === 1'b1 && !ready_seen) begin
+      if (s_trig_ready === 1'b1 && !ready_seen && ready_low_seen) begin
         ready_seen = 1;
         t_ready = $realtime;
         note($sformatf("trig_ready after %0d cycles", release_cycles));
@@ -1824,6 +1847,12 @@ module dojran_cap_tb;
   bit walker_window;
   int window_lookups;
   int window_worst;
+  int limit_checks;
+  int limit_changes;
+  int limit_landed;
+  int limit_decisive;
+  real limit_change_time;
+  logic [15:0] limit_previous;
 
   function automatic void monitor_fail(int kind, string message);
     monitor_misses[kind]++;
@@ -1868,6 +1897,11 @@ module dojran_cap_tb;
     walker_window = 0;
     window_lookups = 0;
     window_worst = -1;
+    limit_checks = 0;
+    limit_changes = 0;
+    limit_landed = 0;
+    limit_decisive = 0;
+    limit_change_time = 0.0;
     foreach (monitor_reports[k]) monitor_reports[k] = 0;
     foreach (monitor_misses[k]) monitor_misses[k] = 0;
     monitor_clear();
@@ -1880,6 +1914,9 @@ module dojran_cap_tb;
                                     dut.u_lane3.flow_rsp_valid, dut.u_lane2.flow_rsp_valid, dut.u_lane1.flow_rsp_valid, dut.u_lane0.flow_rsp_valid};
   wire [15:0] writer_busy[LANES];
   wire [31:0] open_valid = 32'(dut.u_open_packets.open_valid);
+
+  // the design takes a core reset two to three edges after the pin, and a short one ends there as late
+  wire design_reset = !core_rst_n || !dut.rst_n || !(&dut.lane_core_rst_n);
 
   assign writer_busy[0] = 16'(dut.u_lane0.u_writer.busy);
   assign writer_busy[1] = 16'(dut.u_lane1.u_writer.busy);
@@ -1900,7 +1937,7 @@ module dojran_cap_tb;
   always @(posedge core_clk) begin : flow_monitor
     int latency;
     monitor_edge++;
-    if (!core_rst_n || model == null || !model.checks_armed) begin
+    if (design_reset || model == null || !model.checks_armed) begin
       monitor_clear();
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1978,7 +2015,7 @@ module dojran_cap_tb;
 
   always @(posedge core_clk) begin : walker_monitor
     logic [9:0] grant;
-    if (!core_rst_n || model == null || !model.checks_armed || !walker_asking) begin
+    if (design_reset || model == null || !model.checks_armed || !walker_asking) begin
       walker_asked = 0;
     end else begin
       grant = bank_grants[10 * int'(walker_bank) +: 10];
@@ -2010,6 +2047,40 @@ module dojran_cap_tb;
         if (grant[9]) walker_scrub_grants++;
       end
     end
+  end
+
+  // A write lands in the cycle before a check when WALK_LIMIT at the walker differs between that cycle and
+  // the check; it decides the check when the two values give a different end for the export being checked.
+  wire walker_check_export = dut.u_walker.check_export;
+  wire [15:0] walker_limit = dut.u_walker.walk_limit;
+  wire [15:0] walker_exported = dut.u_walker.exported_count;
+
+  always @(posedge core_clk) begin : limit_monitor
+    int next;
+    bit hit_before;
+    bit hit_now;
+    if (design_reset || model == null) begin
+      if (model != null) model.limit_queue.delete();
+    end else begin
+      if (walker_limit !== limit_previous) begin
+        limit_changes++;
+        limit_change_time = $realtime;
+      end
+      if (walker_check_export === 1'b1) begin
+        if (model.limit_probe) model.limit_queue.push_back(int'(limit_previous));
+        limit_checks++;
+        if (walker_limit !== limit_previous) begin
+          next = int'(walker_exported) + 1;
+          hit_before = limit_previous != 0 && next >= int'(limit_previous);
+          hit_now = walker_limit != 0 && next >= int'(walker_limit);
+          limit_landed++;
+          if (hit_before != hit_now) limit_decisive++;
+          if ($test$plusargs("trace_flow"))
+            $display("%10.3f ns  TRACE WALK_LIMIT %0d to %0d in the cycle before the check of export %0d", $realtime, limit_previous, walker_limit, next);
+        end
+      end
+    end
+    limit_previous = walker_limit;
   end
 
   function automatic int held_now();
@@ -2076,6 +2147,7 @@ module dojran_cap_tb;
     model.last_drops_field = 0;
     model.drops_expected = 0;
     model.ready_seen = 0;
+    model.ready_low_seen = 0;
   endfunction
 
   task automatic set_modes(int mode);
@@ -4571,6 +4643,231 @@ module dojran_cap_tb;
                                  lapped, cleared, idle_ns));
   endtask
 
+  // lane resets just after the end of a packet whose request has left
+  task automatic run_reset_after_end();
+    int lane = 3;
+    int via = 5;
+    Flow chains[$];
+    Packet trials[$];
+    int closed = 0;
+    int cut = 0;
+    int exported = 0;
+    int aborted_seen = 0;
+    Walk last[$];
+    model.ready_mode = READY_HIGH;
+    for (int i = 0; i < 4; i++) chains.push_back(model.new_flow_alone());
+
+    for (int trial = 0; trial < 41; trial++) begin
+      real offset = 11.0 + 0.2 * trial;
+      Packet p = model.build_packet(lane, model.flow_spec(chains[trial % 4], 92 + trial % 12));
+      longint w;
+      longint full;
+      checkpoint_t c;
+      model.send(p);
+      while (!p.started) #0.5;
+      wait_until(p.t_start + 23 * model.lane_period[lane] + offset);
+      if (!p.ended || !p.linked) model.fail($sformatf("bench: packet %0d not ended at the pins or its request not left at the reset", p.id));
+      lane_reset_assert(lane);
+      model.lane_synced[lane] = 0;
+      #(6 * model.lane_period[lane]);
+      lane_reset_release(lane);
+      while (model.lane_mode[lane] != MODE_STORE) #5;
+
+      // every word stored means the last one, with the end, was taken, so the packet must be closed
+      read_pointer(lane, via, w);
+      full = p.pos + 1 + model.words_of(p.stored_bytes);
+      if (w == full) begin
+        closed++;
+      end else if (w > p.pos && w < full) begin
+        cut++;
+        p.aborted = 1;
+        model.note($sformatf("packet %0d of %0d lane bytes cut %.1f ns after its 24th edge with %0d of %0d words", p.id, p.bytes.size(), offset,
+                             w - p.pos - 1, full - p.pos - 1));
+      end else begin
+        model.fail($sformatf("lane %0d write pointer %0d after packet %0d at %0d of %0d words", lane, w, p.id, p.pos, full - p.pos - 1));
+      end
+      model.lane_wptr[lane] = w;
+      model.lane_synced[lane] = 1;
+      if (w > model.lane_hi[lane]) model.lane_hi[lane] = w;
+      c.t = $realtime;
+      c.wptr = w;
+      model.lane_checkpoints[lane].push_back(c);
+      trials.push_back(p);
+      if (trial % 10 == 9) begin
+        foreach (chains[i]) void'(model.trigger_flow(chains[i]));
+        wait_walks(4000.0);
+      end
+    end
+
+    #SETTLE_NS;
+    foreach (chains[i]) void'(model.trigger_flow(chains[i]));
+    foreach (chains[i]) last.push_back(model.trigger_flow(chains[i]));
+    wait_walks(8000.0);
+    foreach (last[i]) begin
+      exported += last[i].exported;
+      aborted_seen += last[i].aborted_passed;
+    end
+    read_counters_exact(0, "PKT_STORED");
+    read_counters_exact(2, "PKT_ABORTED");
+    $display("RESET_AFTER_END %0d of %0d packets kept every word, %0d were cut before their last word; the last walks exported %0d and passed %0d aborted",
+             closed, trials.size(), cut, exported, aborted_seen);
+    if (closed == 0) model.fail_final("bench: every packet of the sweep was cut before its end, so no reset came after an end");
+  endtask
+
+  // core resets of 1 to 40 cycles with every lane inside a 400-byte packet, then each lane's drop count
+  task automatic run_core_reset_status();
+    int lengths[12] = '{1, 40, 8, 25, 3, 33, 16, 40, 2, 12, 30, 6};
+    Flow chains[$];
+    int reads = 0;
+    int clean = 0;
+    string lines = "";
+    model.ready_mode = READY_HIGH;
+    for (int i = 0; i < 4; i++) chains.push_back(model.new_flow_alone());
+
+    for (int trial = 0; trial < 12; trial++) begin
+      int target = trial % LANES;
+      real delay = 20.0 + 60.0 * trial / 11.0;
+      real start = $realtime + 60.0;
+      Packet long_packets[LANES];
+      Access status[LANES];
+      int dirty = 0;
+
+      // the long packets start 2.5 ns apart from the target lane on, and odd lanes send a short packet right ahead
+      for (int lane = 0; lane < LANES; lane++) begin
+        real rise = edge_at_or_after(lane, start + 2.5 * ((lane + LANES - target) % LANES));
+        if (lane % 2) begin
+          Packet short_packet = model.build_packet(lane, model.plain_spec(60 + lane));
+          send_at(short_packet, rise - ((short_packet.bytes.size() + 3) / 4 + 1) * model.lane_period[lane]);
+          long_packets[lane] = model.build_packet(lane, model.plain_spec(392));
+          model.send_now(long_packets[lane]);
+        end else begin
+          long_packets[lane] = model.build_packet(lane, model.flow_spec(chains[lane / 2], 392));
+          send_at(long_packets[lane], rise);
+        end
+      end
+      while (!long_packets[target].started) #0.5;
+      wait_until(long_packets[target].t_start + delay);
+      for (int lane = 0; lane < LANES; lane++)
+        if (model.lane_current[lane] != long_packets[lane]) model.fail($sformatf("bench: lane %0d not inside its long packet at the core reset", lane));
+      core_reset_assert();
+      repeat (lengths[trial] - 1) @(negedge core_clk);
+      core_reset_release();
+      model.note($sformatf("core reset of %0d cycles %.1f ns into lane %0d's long packet", lengths[trial], delay, target));
+      wait_ready();
+      wait_lanes_idle(3000.0);
+
+      // the lanes run again, then idle
+      for (int lane = 0; lane < LANES; lane++) begin
+        model.send(model.build_packet(lane, model.flow_spec(chains[(lane + trial) % 4], 60 + 8 * lane)));
+        model.send(model.build_packet(lane, model.plain_spec(400)));
+      end
+      wait_lanes_idle(3000.0);
+      #SETTLE_NS;
+      for (int lane = 0; lane < LANES; lane++) status[lane] = model.config_read((lane + 1) % LANES, 16'(256 * lane));
+      for (int lane = 0; lane < LANES; lane++) begin
+        wait_access(status[lane], 3000.0);
+        reads++;
+        if (status[lane].responded && status[lane].read_data === 32'h00000003) clean++;
+        else dirty++;
+      end
+      lines = {lines, $sformatf(" %0d", dirty)};
+      for (int lane = 0; lane < LANES; lane++) resync(lane, (lane + 2) % LANES);
+      foreach (chains[i]) void'(model.trigger_flow(chains[i]));
+      wait_walks(4000.0);
+    end
+    read_counters_exact(0, "PKT_STORED");
+    $display("CORE_RESET_STATUS %0d of %0d LANE_STATUS reads 0x00000003 after 12 core resets; lanes off by trial:%s", clean, reads, lines);
+  endtask
+
+  // WALK_LIMIT writes from lane 4 that land at the walker one core cycle later in each trial against the walk's checks
+  task automatic run_walk_limit_writes();
+    localparam int CONFIG_LANE = 4;
+    int values[12] = '{6, 2, 5, 1, 4, 6, 3, 1, 5, 3, 2, 4};
+    Flow chains[2];
+    int limit = 1024;
+    int latency_cycles;
+    int offsets = 48;
+    int passes = 6;
+    int old_ends = 0;
+    int new_ends = 0;
+    int mixed = 0;
+    real period = period_ns;
+    model.ready_mode = READY_HIGH;
+    require_monitor();
+    if (!MONITOR_BUILT) return;
+    model.limit_probe = 1;
+
+    // two chains of seven closed packets over lanes 0 to 3, each of two to four data words
+    foreach (chains[i]) chains[i] = model.new_flow_alone();
+    for (int k = 0; k < 7; k++)
+      foreach (chains[i]) model.send(model.build_packet((k + 2 * i) % 4, model.flow_spec(chains[i], model.rand_range(60, 120))));
+    wait_lanes_idle(3000.0);
+    #SETTLE_NS;
+
+    // the latency from the write's first half-word to the walker's limit, in core cycles
+    begin
+      int changes = limit_changes;
+      real start;
+      Access a;
+      model.push_idle(CONFIG_LANE, 10);
+      start = model.projected_start(CONFIG_LANE, 0);
+      a = model.config_write(CONFIG_LANE, 16'h0804, 32'd3);
+      while (limit_changes == changes && $realtime < start + 2000.0) #1;
+      if (limit_changes == changes) model.fail("WALK_LIMIT write never reached the walker");
+      latency_cycles = int'((limit_change_time - start) / period);
+      limit = 3;
+      model.note($sformatf("WALK_LIMIT reaches the walker %0d core cycles after the write's first half-word", latency_cycles));
+      #SETTLE_NS;
+    end
+
+    // the checks of a walk lie from about 10 to 45 cycles after its trigger
+    // each pass pairs the offsets with other values
+    for (int trial = 0; trial < passes * offsets; trial++) begin
+      int value = values[(trial + 5 * (trial / offsets)) % 12];
+      int lead = trial % offsets - 2;
+      real start;
+      real landing;
+      Walk w;
+      Access a;
+      bit seen_new;
+      int ended_by;
+      model.push_idle(CONFIG_LANE, 60);
+      start = model.projected_start(CONFIG_LANE, 0);
+      landing = start + latency_cycles * period;
+      a = model.config_write(CONFIG_LANE, 16'h0804, 32'(value));
+      wait_until(landing - lead * period - 0.5 * period);
+      w = model.trigger_flow(chains[trial % 2]);
+      wait_walk(w, 4000.0);
+      while (limit_previous != value && $realtime < landing + 2000.0) #1;
+      if (limit_previous != value) model.fail($sformatf("WALK_LIMIT %0d never reached the walker", value));
+
+      // the limits seen by the checks go from the old value to the new one at most once
+      seen_new = 0;
+      ended_by = -1;
+      foreach (w.export_limits[k]) begin
+        if (w.export_limits[k] != limit && w.export_limits[k] != value)
+          model.fail($sformatf("walk %0d check %0d saw WALK_LIMIT %0d, the write changed it from %0d to %0d", w.number, k + 1, w.export_limits[k], limit, value));
+        if (seen_new && w.export_limits[k] != value) model.fail($sformatf("walk %0d saw WALK_LIMIT go back to %0d", w.number, w.export_limits[k]));
+        if (w.export_limits[k] == value && value != limit) seen_new = 1;
+      end
+      if (w.export_limits.size() > 0) begin
+        int last = w.export_limits[w.export_limits.size() - 1];
+        if (limit == value) mixed++;
+        else if (last == limit) old_ends++;
+        else if (w.export_limits[0] == value) new_ends++;
+        else mixed++;
+      end
+      limit = value;
+      #100;
+    end
+
+    $display("WALK_LIMIT_WRITES %0d writes, %0d export checks, %0d writes landed in the cycle before a check and %0d of them changed its end; walks under the old limit %0d, the new %0d, across the write %0d",
+             passes * offsets + 1, limit_checks, limit_landed, limit_decisive, old_ends, new_ends, mixed);
+    if (limit_landed == 0) model.fail_final("no WALK_LIMIT write landed in the cycle before a descriptor check");
+    if (limit_decisive == 0) model.fail_final("no WALK_LIMIT write in the cycle before a check changed the walk's end");
+    model.limit_probe = 0;
+  endtask
+
   // setup
 
   task automatic start_run();
@@ -4691,6 +4988,7 @@ module dojran_cap_tb;
     watchdog_ns = test_name == "lap" ? 80000.0 : test_name == "lane_reset" || test_name == "clock_stop" ? 60000.0 : 30000.0;
     if (test_name == "flow_contention" || test_name == "walker_wait" || test_name == "cross_lane_order" || test_name == "runt_laps" || test_name == "lap_boundary") watchdog_ns = 150000.0;
     if (test_name == "order_boundary") watchdog_ns = 250000.0;
+    if (test_name == "reset_after_end" || test_name == "core_reset_status" || test_name == "walk_limit_writes") watchdog_ns = 150000.0;
     if (test_name == "open_two" || test_name == "open_second" || test_name == "second_entry") watchdog_ns = 250000.0;
     fork
       begin
@@ -4730,6 +5028,9 @@ module dojran_cap_tb;
       "runt_laps": run_runt_laps();
       "order_boundary": run_order_boundary();
       "lap_boundary": run_lap_boundary();
+      "reset_after_end": run_reset_after_end();
+      "core_reset_status": run_core_reset_status();
+      "walk_limit_writes": run_walk_limit_writes();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -107,6 +107,43 @@ if [ "${1:-}" = traffic ]; then
     exit $status
 fi
 
+# lane and core resets against an end just taken and the crossing FIFO's two sides (run.sh order [+test=NAME])
+if [ "${1:-}" = order ]; then
+    shift
+    tests=$(echo "$*" | tr ' ' '\n' | sed -n 's/^+test=//p')
+    tests=${tests:-end_then_reset config_end_then_reset core_reset_drop stop_reset_drop}
+    for depth in ${ORDER_DEPTHS:-4 5 6}; do
+        dir=${BUILD_DIR:-$root/build/l2-order}/$(echo "$rtl_dir" | tr '/' '_')_depth$depth
+        mkdir -p "$dir"
+        echo "order: RTL $rtl_dir, FIFO_DEPTH $depth"
+        if ! verilator --binary --timing -j 4 --assert -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+            -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module reset_order_tb -DFIFO_DEPTH=$depth -Mdir "$dir/order" \
+            "$root/tests/lane/reset_order_tb.sv" $sources $cell_models > "$dir/order.build.log" 2>&1; then
+            echo "order: FAIL (build, see $dir/order.build.log)"
+            status=1
+            continue
+        fi
+        for test in $tests; do
+            log=$dir/order_$test.log
+            started=$(date +%s.%N)
+            timeout 600 "$dir/order/Vreset_order_tb" +test=$test > "$log" 2>&1
+            code=$?
+            wall=$(awk -v start="$started" -v end="$(date +%s.%N)" 'BEGIN { printf "%.1f", end - start }')
+            last=$(grep -E '^(PASS|FAIL):' "$log" | tail -1)
+            grep -E "^(end taken one cycle|end taken one cycle before the lane reset with|flow packets stored closed|configuration accesses carried|core resets:|core resets: cases by|lane resets in a clock stop)" "$log"
+            if [ $code -eq 0 ] && [ "${last%%,*}" = "PASS: $test" ]; then
+                echo "order $test depth $depth: PASS (wall ${wall} s, see $log)"
+            else
+                echo "${last:-no result line}"
+                grep -E ' FAIL ' "$log" | head -12
+                echo "order $test depth $depth: FAIL (exit $code, wall ${wall} s, see $log)"
+                status=1
+            fi
+        done
+    done
+    exit $status
+fi
+
 # short first words behind packets that leave chosen bytes in the gearbox (run.sh stale)
 if [ "${1:-}" = stale ]; then
     shift
