@@ -29,6 +29,17 @@ foreach port [get_ports {exp_tdata[*] exp_tkeep[*] exp_tlast exp_tvalid trig_rea
 }
 foreach net $port_paths { $net setDoNotTouch 1 }
 
+# neighbours' paths out of the setup repair
+# This session times the neighbours' clock at the slow corner's arrival at every corner, so the trigger and
+# export ports' setup paths read up to 90 ps worse here than at sign-off (run 28's trial: land_valid -41.7 ps
+# here, +48.2 ps at sign-off, SS). The repair goes by the worst end and stopped on them, leaving real misses
+# inside the block, so their setup is left to sign-off in this stage.
+proc neighbours_setup {command} {
+    $command -setup -from [concat $::trigger_inputs $::export_inputs]
+    $command -setup -to [get_clocks core_clk_neighbours]
+}
+if {$mode eq "func"} { neighbours_setup set_false_path }
+
 # repair on extracted wires
 # Each round is routed and extracted again. Hold is aimed 5 ps past zero, so that fill and the final
 # extraction don't take the last ends back over. In shift mode the aim is 20 ps: the partition's view
@@ -37,6 +48,7 @@ foreach net $port_paths { $net setDoNotTouch 1 }
 set hold_margin [expr {$mode eq "shift" ? 20 : 5}]
 repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 foreach net $port_paths { $net setDoNotTouch 0 }
+if {$mode eq "func"} { neighbours_setup unset_path_exceptions }
 
 # input hold against the mean arrival
 # The inputs' budgets count from the register nearest the mean core_clk arrival. This session picked that
@@ -85,7 +97,7 @@ if {$mode eq "func"} {
     # With one latency for both corners, inputs launched at the FF arrival would read hold misses at SS
     # and be padded at the cost of their setup, so this round sees no input from the neighbours at all.
     set_false_path -from $neighbours
-    set_false_path -setup -to $neighbours
+    neighbours_setup set_false_path
     repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 }
 

@@ -24,8 +24,10 @@ if {$step eq "global"} {
     # repair on global routes
     # By sizing alone: here the design repair took the routes around the macros for long wires and
     # put in 89,749 buffers, and setup repair with its cell moves placed the die anew.
+    # The margin covers sign-off's extraction, which read a walker path 9.6 ps below the flow's final
+    # report on the same layout.
     global_route -start_incremental
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_placing_again -sequence size
+    repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_placing_again -sequence size
 
     # The export ports' wires are kept out of hold repair, as after the tree.
     set block [ord::get_db_block]

@@ -294,6 +294,9 @@ set die [$block getDieArea]
 set columns 8
 set column_width [expr {double([$die dx]) / $columns}]
 set leaf_size 32
+set branch_size 12
+# database units: 40 um
+set branch_height [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set column_buffers {}
 for {set column 0} {$column < $columns} {incr column} {
     set members {}
@@ -320,6 +323,35 @@ for {set column 0} {$column < $columns} {incr column} {
         if {min(int($x / $column_width), $columns - 1) == $column} { lappend pins $iterm }
     }
     if {![llength $leaves] && ![llength $pins]} continue
+
+    # branches of at most 12 leaves within 40 um of height
+    # One column buffer driving a hundred leaves along the die's height left leaf inputs over the slew
+    # limit after routing, even with the repair's buffers on the net, and so did a branch of 12 leaves
+    # spread over the partitions' rows.
+    set groups {}
+    set group {}
+    foreach leaf $leaves {
+        set y [lindex [centre $leaf] 1]
+        if {[llength $group] == $branch_size || ([llength $group] && $y - [lindex [centre [lindex $group 0]] 1] > $branch_height)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $leaf
+    }
+    if {[llength $group]} { lappend groups $group }
+    set branches {}
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap leaf $group { lindex [centre $leaf] 0 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap leaf $group { lindex [centre $leaf] 1 }]] / [llength $group]}]
+        set name scan_enable_branch_${column}_[llength $branches]
+        set branch [add_buffer BUFx12f_ASAP7_75t_R ${name}_buffer [list [expr {int($x)}] [expr {int($y)}]]]
+        set net [odb::dbNet_create $block $name]
+        [$branch findITerm Y] connect $net
+        foreach leaf $group { [$leaf findITerm A] connect $net }
+        lappend branches $branch
+    }
+    set leaves $branches
+
     set places [concat [lmap leaf $leaves { centre $leaf }] [lmap iterm $pins { lrange [$iterm getAvgXY] 1 2 }]]
     set x [expr {[tcl::mathop::+ {*}[lmap p $places { lindex $p 0 }]] / [llength $places]}]
     set y [expr {[tcl::mathop::+ {*}[lmap p $places { lindex $p 1 }]] / [llength $places]}]
