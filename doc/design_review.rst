@@ -256,5 +256,25 @@ Their rows follow V5.
      - minor
      - Corrected; the outline figures are those of the floorplan script.
      - Text.
+   * - A lane reset whose core-side copy stops the writer in the cycle after it took a packet's last word drops the registered end, and the context closes as aborted with every byte counted and no flow, although the Interface (Resets) stores a packet whose end was taken as its length decides. At the top every later walk of the flow passes such a packet as aborted. The configuration decoder takes the same end.
+     - serious
+     - The writer takes a registered end whatever the lane reset does, and aborts only a packet whose end is not registered; a configuration packet whose end was taken is carried out.
+     - ``reset_order`` gate, ``end_then_reset`` (43 of 330 cases per depth failed before the fix); top bench ``reset_after_end`` (5 of 17 whole packets stored aborted before).
+   * - A core reset in mid-packet resets the crossing FIFO's read side at once, while the lane side goes on writing until the request raised after the release has crossed. Writes whose index is a depth ahead of the reset read pointer are judged full and counted in ``LANE_STATUS[31:16]``, which the Interface keeps at zero for depths 4 to 6. A lane reset that reaches the core side while the lane clock is stopped gives the same order.
+     - moderate
+     - The read side keeps its pointer and drops every entry while the core side is stopped, and is reset only once the acknowledge shows the write side in reset (Specification, Resets).
+     - ``reset_order`` gate, ``core_reset_drop`` and ``stop_reset_drop`` (11 to 30 cases per depth failed before the fix); top bench ``core_reset_status`` (8 of 96 reads before).
+   * - The walker's assertion ``limit_ahead`` compared the limit registered a cycle ahead with the limit of the check cycle, so it fired on a ``WALK_LIMIT`` write in the cycle before a descriptor check, which is legal. The walks were right.
+     - minor
+     - The assertion compares with the limit of the cycle before the check; the Interface states when a write during a walk applies.
+     - Top bench ``walk_limit_writes`` (the assertion fired before the fix; 20 of 289 writes land in the cycle before a check).
+   * - The Interface said that a lane reset of fewer than four edges neither steps nor loses a count. With one or two edges the lane side leaves reset before the core side's run flag has crossed back, and a 2-byte runt sampled at R+1 is neither stored nor counted.
+     - minor
+     - The clause is deleted: such a reset is below the Interface's least reset of four edges, and the Specification (Resets) says why four are needed.
+     - Text.
+   * - In shift mode a partition's lane-clock registers reach the scan clock about 90 ps after its core-clock registers (typical corner, run 28's trial), and the ports counted from the register nearest the mean of both groups, which fell in either group by corner. A new layout missed shift hold at TT by 33 ps on ``scan_in``, ``lane_rst_n`` and ``lane_data`` against a core-clock reference.
+     - moderate
+     - The partition's shift constraints time the core-clock registers on a clock of their own on the ``core_clk`` pin, and each port counts from the mean of the group it reaches (Specification, Modes).
+     - Sign-off of the partition, run 28.
 
 .. _Back end closure: ../runs/back_end_closure.rst

@@ -487,6 +487,6 @@ Revision 2.0
 Releases 1.1 to 1.3 were engineering changes made on the routed databases of release 1.0: the count restart of the discard and drop counts (1.1 and 1.2), the ``reg_`` access in the first cycle after ``core_rst_n`` rises (1.2), and the type decode of a short first word (1.3).
 Revision 2.0 writes them into the units that they patched (see Count restarts and the parser paragraph of Core clock side), and adds the writer's four contexts, the flow table's arrival-order arbitration and single-write clears, three lap bits in the bucket and two open-packet entries per lane.
 It is synthesized and laid out at both levels from its RTL.
-Its RTL is frozen on commit 279cca1, after the first full passes of both levels (runs index, section Revision 2.0).
+Its RTL was frozen on commit 279cca1, after the first full passes of both levels (runs index, section Revision 2.0), and three faults found after the freeze were mended on commit f26b773 and laid out anew (Design review, section Revision 2.0).
 The figures of the engineering changes' layouts are kept in the Release notes.
 
