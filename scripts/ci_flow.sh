@@ -15,7 +15,7 @@ done
 # a tree that holds the released layouts keeps its stamps. CI counts this part at eight threads.
 # Each make runs one step at a time, so that the jobserver of a calling make adds none.
 make -j1 THREADS=4 TOP_THREADS=8 place-cap_lane views-cap_lane place-dojran_cap
-make -j1 check-floorplan
+sh scripts/gate.sh check-floorplan make -j1 check-floorplan
 sh scripts/gate.sh equiv_cap_lane make -j1 THREADS=4 equiv-cap_lane
 
 # the runs of make early-cap_lane and early-dojran_cap, with their cores given
