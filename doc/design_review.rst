@@ -251,7 +251,7 @@ Their rows follow V5.
    * - The walker sends a trigger's start record and raises its lookup in the same cycle, and the lookup can then wait up to 24 cycles behind lane requests. A lane's head write in that wait is seen by the walk, and the packet's descriptor can be written before the walker reaches it, so the walk would export a closed packet stored after its start record. The Interface says that a head written before the lookup is an open packet, and the top bench accepts heads only until the start record left. Found from the walker's RTL while measuring the wait; not simulated.
      - minor
      - No design change. The Interface states the window as ending at the lookup's read, at most 25 core cycles after the start record leaves the export port, and a head written before that read is walked, open or closed.
-     - ``walker_wait`` (31 walks of loaded flows under load, none failed); the bench still accepts heads only until the start record left, short of the Interface's window, and no directed case was run.
+     - ``walker_wait`` (31 walks of loaded flows under load, none failed); ``late_head`` (32 heads written between the start record and the lookup read, each taken by its walk).
    * - Stale text: a 46-bit decrement (now 45), a lap wrap of 73 years (nine at the fastest lap), no row for a scrubber clear against a trigger lookup, floorplan figures rounded off the 0.432 um grid.
      - minor
      - Corrected; the outline figures are those of the floorplan script.

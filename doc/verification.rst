@@ -40,7 +40,7 @@ Where the outcome depends on timing, the bench accepts exactly the outcomes the 
    * - case
      - accepted
    * - trigger lookup
-     - any head that the bucket held from 80 ns before the trigger was taken until the start record left
+     - any head that the bucket held from 80 ns before the trigger was taken until 25 core cycles after the start record left; with ``INTERNAL_CHECKS``, exactly the last head written before the walker's lookup read
    * - open packet
      - passed without export if its end or its request was less than 150 ns before the trigger was taken, or it had not ended
    * - aborted packet
@@ -95,7 +95,7 @@ Every run has a watchdog, and ends with ``BENCH PASS``, or with an error and ``B
      - a chain of twelve short packets exported whole, every short packet followed by a runt exported, the scratch values and ignored codes exactly, the write pointer after the lane reset and ``PKT_DISCARDED`` of 0 on every lane, every read in capture mode answered, a trigger on an unused flow ends with reason 4, ``WALK_LIMIT`` of 3 ends a walk with reason 3, and 0 removes the limit
    * - ``config``
      - reads of every lane and top register from other lanes, unmapped addresses, writes from any lane, writes to read-only and unmapped registers, ignored operation codes, a burst of 16 reads with ``exp_tready`` held low, all-ones, all-zero, random and complemented data written to every scratch register from every lane with zero, one and two tags and read back
-     - response records, scratch values and ``CFG_PACKETS`` of every lane exactly, eight reads answered in the stall (the check accepts eight to ten), ``CFG_READ_DROPS`` and the responses' drop count equal to the reads dropped
+     - response records, scratch values and ``CFG_PACKETS`` of every lane exactly, exactly eight reads answered in the stall, ``CFG_READ_DROPS`` and the responses' drop count equal to the reads dropped
    * - ``backpressure``
      - random traffic of five flows, ten triggers, random ``exp_tready`` and a 300 ns stall
      - export stability and all walks
@@ -237,7 +237,9 @@ From the writer's RTL, two data words of one packet in successive FIFO entries (
 Two entries per lane still suffice then, because a lane's third response comes at least 33 cycles after its first.
 The top bench's run ``walker_wait`` sends 46-byte flow packets back to back from all eight lanes into one bank with a lookup always waiting; in a build with ``INTERNAL_CHECKS`` the walker waited 24 cycles at worst behind eight lane grants, against the Models document's bound of 24 and one scrubber cycle.
 One seed was run, and the arrangement of a scrubber grant ahead of the lookup was not searched for.
-The walker raises its lookup in the cycle that it sends the start record, so a lookup that waits reads the bucket up to about 24 cycles later, while the bench accepts heads only until the start record left (Design review, section Revision 2.0); no walk failed on it, with 31 walks of loaded flows under load.
+The walker raises its lookup in the cycle that it sends the start record, so a lookup that waits behind lane requests reads the bucket after the start record has left, at most 20 cycles after it in the top bench's runs with ``INTERNAL_CHECKS``, against the Interface's 25.
+The bench accepts heads requested up to those 25 cycles after the start record at the pins, and in a build with that define it walks exactly from the last head written before the read.
+The top bench's run ``late_head`` lands 32 heads between the start record and the read, and each of them is taken by its walk.
 Top mutants 0, 20, 98 and 108 change only aborted runts' fields, a FIFO entry written half a lane cycle early with the same data, a drop count that stays zero at depth 6, and the stored bytes of aborted descriptors, which no port shows (tests/top_rev2/README.rst).
 
 The bench does not cover scan shift, because ``scan_en`` stays low and the RTL has no chains; the shift simulations of both levels cover them on the netlists.

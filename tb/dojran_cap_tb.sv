@@ -10,6 +10,9 @@ module dojran_cap_tb;
   localparam real DESCRIPTOR_LATENCY_NS = 150.0;
   localparam real SETTLE_NS = 300.0;
 
+  // a trigger's lookup reads its bucket at most this many core cycles after the start record has left
+  localparam int LOOKUP_WINDOW_CYCLES = 25;
+
   // same-bucket requests from two lanes closer than this have no defined order, so the bench never makes them
   localparam real REQUEST_GUARD_NS = 6.5;
 
@@ -145,6 +148,8 @@ module dojran_cap_tb;
     int start_cycle;
     bit linked;
     real t_request;
+    bit written;
+    real t_written;
     Packet bp;
     bit bp_null_allowed;
     bit link_optional;
@@ -186,6 +191,9 @@ module dojran_cap_tb;
     longint accept_cycle;
     real t_start_record;
     real t_end_record;
+    bit lookup_seen;
+    real t_lookup;
+    Packet head;
     longint first_cycle;
     longint last_cycle;
     longint transfers_before;
@@ -322,6 +330,16 @@ module dojran_cap_tb;
     // WALK_LIMIT in the cycle before each export's descriptor check, from the probe in walker order
     bit limit_probe;
     int limit_queue[$];
+
+    // lookup reads in walker order and the edge of each head write, from the bucket probe
+    bit lookup_probe;
+    real lookup_reads[$];
+    real core_period;
+    int heads_written;
+    int heads_unmatched;
+    real lookup_latest = -1.0e9;
+    real head_latency_low = 1.0e9;
+    real head_latency_high = -1.0e9;
 
     // reporting
 
@@ -896,6 +914,24 @@ module dojran_cap_tb;
       linked.push_back(p);
     endfunction
 
+    // A head write is matched to the newest linked packet of its lane, hash and ring address, among the
+    // last 256 requests, which reach back far further than any write can lag its request.
+    function void head_written(int lane, logic [31:0] hash, logic [8:0] address, real t);
+      int first = linked.size() > 256 ? linked.size() - 256 : 0;
+      heads_written++;
+      for (int i = linked.size() - 1; i >= first; i--) begin
+        Packet p = linked[i];
+        if (p.epoch != epoch || p.lane != lane || p.hash != hash || p.written || 9'(p.pos) != address) continue;
+        p.written = 1;
+        p.t_written = t;
+        if (t - p.t_request < head_latency_low) head_latency_low = t - p.t_request;
+        if (t - p.t_request > head_latency_high) head_latency_high = t - p.t_request;
+        return;
+      end
+      heads_unmatched++;
+      fail($sformatf("bench: a head write of lane %0d (hash %08h, address %0d) that no linked packet accounts for", lane, hash, address));
+    endfunction
+
     function void lane_rise(int lane, slot_t s, real t);
       Packet p;
       if (s.first) packet_start(packets[s.id], t);
@@ -1373,23 +1409,33 @@ module dojran_cap_tb;
       return 0;
     endfunction
 
+    // At the pins a head requested before the trigger less the flow latency must be walked, one requested up to
+    // the lookup's window after the start record may be, and a later one must not. With the bucket probe the
+    // head is exactly the last one written before the lookup read.
     function bit walk_allowed(Walk w, output string head);
       Packet candidates[$];
       Packet previous = null;
       bit none_possible = 0;
       string why;
       real low = w.t_accept - FLOW_LATENCY_NS;
+      real high = w.t_start_record + LOOKUP_WINDOW_CYCLES * core_period + 0.001;
       walk_reasons.delete();
+      w.head = null;
 
       foreach (linked[i]) begin
         Packet p = linked[i];
         if (p.epoch != epoch || p.hash[10:0] != w.hash[10:0]) continue;
-        if (p.t_request < low) previous = p;
-        else if (p.t_request <= w.t_start_record) candidates.push_back(p);
+        if (w.lookup_seen) begin
+          if (p.written && p.t_written < w.t_lookup && (previous == null || p.t_written > previous.t_written)) previous = p;
+        end else if (p.t_request < low) begin
+          previous = p;
+        end else if (p.t_request <= high) begin
+          candidates.push_back(p);
+        end
       end
       if (previous == null) none_possible = 1;
       else candidates.push_front(previous);
-      foreach (candidates[i]) if (possibly_lapped(candidates[i]) || candidates[i].link_optional) none_possible = 1;
+      foreach (candidates[i]) if (possibly_lapped(candidates[i]) || (candidates[i].link_optional && !w.lookup_seen)) none_possible = 1;
 
       if (none_possible) begin
         if (walk_from(w, null, why)) begin
@@ -1401,11 +1447,24 @@ module dojran_cap_tb;
       foreach (candidates[i]) begin
         if (walk_from(w, candidates[i], why)) begin
           head = $sformatf("packet %0d", candidates[i].id);
+          w.head = candidates[i];
           return 1;
         end
         walk_reasons.push_back($sformatf("from packet %0d: %s", candidates[i].id, why));
       end
       return 0;
+    endfunction
+
+    // every walk that the lookup read allows must also lie inside the window seen at the pins
+    function void check_pin_window(Walk w);
+      Packet head = w.head;
+      string text;
+      if (!w.lookup_seen) return;
+      w.lookup_seen = 0;
+      if (!walk_allowed(w, text))
+        fail($sformatf("walk %0d from the head at its lookup read lies outside the window at the pins", w.number));
+      w.lookup_seen = 1;
+      w.head = head;
     endfunction
 
     function void settle_pairs(Walk w);
@@ -1420,6 +1479,7 @@ module dojran_cap_tb;
       string reasons[$];
       if (walk_allowed(w, head)) begin
         settle_pairs(w);
+        check_pin_window(w);
         walk_passed(w, head);
         return;
       end
@@ -1434,6 +1494,7 @@ module dojran_cap_tb;
           either_newer[i] = older;
           either_swapped++;
           settle_pairs(w);
+          check_pin_window(w);
           note($sformatf("walk %0d shows packet %0d chained after packet %0d", w.number, older.id, newer.id));
           walk_passed(w, head);
           return;
@@ -1514,6 +1575,18 @@ module dojran_cap_tb;
           w.reason = w0[74:72];
           w.t_end_record = $realtime;
           w.last_cycle = core_cycle;
+          if (lookup_probe) begin
+            if (lookup_reads.size() == 0) begin
+              fail($sformatf("bench: walk %0d ended without a lookup read seen by the probe", w.number));
+            end else begin
+              w.t_lookup = lookup_reads.pop_front();
+              w.lookup_seen = 1;
+              if (w.t_lookup - w.t_start_record > lookup_latest) lookup_latest = w.t_lookup - w.t_start_record;
+              if (w.t_lookup > w.t_start_record + LOOKUP_WINDOW_CYCLES * core_period + 0.001)
+                fail($sformatf("walk %0d read its bucket %.1f core cycles after the start record left, beyond the %0d allowed",
+                               w.number, (w.t_lookup - w.t_start_record) / core_period, LOOKUP_WINDOW_CYCLES));
+            end
+          end
           w.transfers = transfers_total - w.transfers_before;
           if (w.exported != w.records.size()) fail($sformatf("walk %0d end record counts %0d packets, %0d were exported", w.number, w.exported, w.records.size()));
           check_walk(w);
@@ -2049,6 +2122,26 @@ module dojran_cap_tb;
     end
   end
 
+  // The walker reads its bucket at the edge that ends its grant cycle, and a lane's head lands at the edge that
+  // ends its write cycle. The bank grants nothing in a write cycle, so the two never share an edge.
+  wire [63:0] head_write_lanes = {dut.u_flow_table.g_bank[7].write_lane, dut.u_flow_table.g_bank[6].write_lane,
+                                  dut.u_flow_table.g_bank[5].write_lane, dut.u_flow_table.g_bank[4].write_lane,
+                                  dut.u_flow_table.g_bank[3].write_lane, dut.u_flow_table.g_bank[2].write_lane,
+                                  dut.u_flow_table.g_bank[1].write_lane, dut.u_flow_table.g_bank[0].write_lane};
+  wire [255:0] head_hashes = dut.u_flow_table.request_hash;
+  wire [71:0] head_addresses = dut.u_flow_table.request_addr;
+
+  always @(posedge core_clk) begin : bucket_monitor
+    if (design_reset || model == null) begin
+      if (model != null) model.lookup_reads.delete();
+    end else if (model.checks_armed) begin
+      if (walker_asking && bank_grants[10 * int'(walker_bank) + 8]) model.lookup_reads.push_back($realtime);
+      for (int bank = 0; bank < 8; bank++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (head_write_lanes[8 * bank + lane]) model.head_written(lane, head_hashes[32 * lane +: 32], head_addresses[9 * lane +: 9], $realtime);
+    end
+  end
+
   // A write lands in the cycle before a check when WALK_LIMIT at the walker differs between that cycle and
   // the check; it decides the check when the two values give a different end for the export being checked.
   wire walker_check_export = dut.u_walker.check_export;
@@ -2119,6 +2212,10 @@ module dojran_cap_tb;
     if (walker_wait_count[255] > 0) line = {line, $sformatf(" 255+:%0d", walker_wait_count[255])};
     $display("WALKER_WAIT worst %0d cycles (bank %0d, granted at %.1f ns after %0d lane grants and %0d scrubber grants), %0d lookups, %0d in the run's load windows with the worst %0d; counts by cycles:%s",
              walker_worst, walker_worst_bank, walker_worst_time, walker_worst_lanes, walker_worst_scrubs, walker_lookups, window_lookups, window_worst, line);
+    if (model.walks_done.size() > 0)
+      $display("LOOKUP_READ at most %.1f core cycles after the start record left (%0d allowed); %0d head writes, %0d unmatched, landing %.1f to %.1f ns after their request points at the pins",
+               model.lookup_latest / model.core_period, LOOKUP_WINDOW_CYCLES, model.heads_written, model.heads_unmatched,
+               model.head_latency_low, model.head_latency_high);
   endfunction
 
   // resets
@@ -2715,8 +2812,7 @@ module dojran_cap_tb;
     answered = 0;
     foreach (burst[i]) if (burst[i].responded) answered++;
     model.note($sformatf("%0d of 16 reads answered with export held", answered));
-    if (answered < 8) model.fail($sformatf("only %0d reads held while export was stalled, eight expected", answered));
-    if (answered > 10) model.fail($sformatf("%0d reads answered while export was stalled, at most eight held", answered));
+    if (answered != 8) model.fail($sformatf("%0d reads answered after export was stalled, where exactly eight are held", answered));
     for (int i = 0; i < LANES; i++) begin
       while (model.reads_pending[i].size() > 0 && model.reads_pending[i][0].droppable) begin
         void'(model.reads_pending[i].pop_front());
@@ -3856,6 +3952,103 @@ module dojran_cap_tb;
     if (MONITOR_BUILT && window_lookups < 80) model.fail($sformatf("the walker's bank grants were seen for only %0d lookups under load", window_lookups));
   endtask
 
+  // Every lane loads one bank, so a lookup waits behind the lanes, and one lane sends a closed packet of a new flow
+  // inside its burst. The trigger on that flow comes 2 ns before to 23 ns after the packet's request point at the
+  // pins, one core cycle later in each trial, four times over.
+  task automatic run_late_head();
+    localparam int TRIALS = 112;
+    localparam int OFFSETS = 28;
+    localparam int BURST = 14;
+    int bank = (seed + 3) % 8;
+    Flow own[LANES][$];
+    Flow chains[$];
+    Packet heads[$];
+    Walk walks[$];
+    int early = 0;
+    int late = 0;
+    int after = 0;
+    int taken = 0;
+    real request_low = 1.0e9;
+    real request_high = -1.0e9;
+    model.ready_mode = READY_HIGH;
+    scan_clock_on = 1;
+    require_monitor();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 3; k++) begin
+        own[lane].push_back(model.new_flow_in_bank(bank));
+        chains.push_back(own[lane][k]);
+      end
+    model.note($sformatf("late head in bank %0d", bank));
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int lane = (trial + trial / OFFSETS) % LANES;
+      real offset = -2.0 + (trial % OFFSETS) * period_ns;
+      Flow f = model.new_flow_in_bank(bank);
+      Packet head = model.build_packet(lane, model.flow_spec(f, 60));
+      real start;
+      real request_point;
+      wait_all_idle();
+      #20;
+      start = $realtime + 10.0;
+
+      // every lane loads the bank, and the trial's lane sends the flow's packet inside its burst
+      for (int other = 0; other < LANES; other++) begin
+        send_at(model.build_packet(other, model.short_flow_spec(own[other][0], 46)), edge_at_or_after(other, start + 1.5 * other));
+        if (other == lane) begin
+          short_burst(other, own[other], BURST / 2, 0);
+          model.send_now(head);
+          short_burst(other, own[other], BURST / 2, 0);
+        end else begin
+          short_burst(other, own[other], BURST + 1, 0);
+        end
+      end
+
+      while (!head.started) #1;
+      request_point = head.t_start + 24 * model.lane_period[lane];
+      wait_until(request_point + offset);
+      walks.push_back(model.trigger_flow(f));
+      heads.push_back(head);
+      chains.push_back(f);
+      wait_walks(20000.0);
+    end
+
+    // classify each trial by where its head landed against the start record and the lookup read
+    foreach (walks[i]) begin
+      Walk w = walks[i];
+      Packet head = heads[i];
+      if (!MONITOR_BUILT) break;
+      if (!w.done || !w.lookup_seen) begin
+        model.fail($sformatf("bench: trial %0d has no finished walk with a lookup read", i));
+        continue;
+      end
+      if (!head.written || head.t_written > w.t_lookup) begin
+        after++;
+        continue;
+      end
+      if (head.t_written <= w.t_start_record) begin
+        early++;
+        continue;
+      end
+      late++;
+      if (head.t_request - w.t_start_record < request_low) request_low = head.t_request - w.t_start_record;
+      if (head.t_request - w.t_start_record > request_high) request_high = head.t_request - w.t_start_record;
+      if (w.head == head && w.reason == 0 && w.exported + w.open_passed == 1) taken++;
+      else model.fail($sformatf("trial %0d: packet %0d landed %.1f core cycles after the start record and %.1f before the lookup read, and walk %0d did not take it (exported %0d, open %0d, reason %0d)",
+                                i, head.id, (head.t_written - w.t_start_record) / period_ns, (w.t_lookup - head.t_written) / period_ns,
+                                w.number, w.exported, w.open_passed, w.reason));
+      if ($test$plusargs("trace_flow"))
+        $display("TRACE trial %0d: head %.1f cycles after the start record, lookup %.1f cycles after it, request at the pins %.1f ns after the start record",
+                 i, (head.t_written - w.t_start_record) / period_ns, (w.t_lookup - w.t_start_record) / period_ns, head.t_request - w.t_start_record);
+    end
+    $display("LATE_HEAD %0d trials: head written before the start record left in %0d, between it and the lookup read in %0d (%0d walked), after the read in %0d; requests of the late heads %.1f to %.1f ns after the start record at the pins",
+             TRIALS, early, late, taken, after, request_low, request_high);
+    if (late == 0) model.fail("no head of the triggered flow landed between the start record and the lookup read");
+
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (own[lane][k]) model.send_now(model.build_packet(lane, model.flow_spec(own[lane][k], 60)));
+    final_checks(chains);
+  endtask
+
   // same-flow packets of two lanes, the later lane first in the bank's round-robin order, while six lanes wait
   task automatic run_cross_lane_order();
     int bank = (seed + 2) % 8;
@@ -4979,6 +5172,8 @@ module dojran_cap_tb;
     model.debug_plans = $test$plusargs("debug_plans");
     model.tag_top = $test$plusargs("bucket_1v3") ? 27 : 26;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    model.core_period = period_ns;
+    model.lookup_probe = MONITOR_BUILT;
     model.rng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hD1B54A32D192ED03);
     if (model.rng_state == 0) model.rng_state = 1;
     $display("test %s, seed %0d, core period %.3f ns, bucket tag hash[%0d:11], port monitor %s", test_name, seed, period_ns, model.tag_top,
@@ -4986,7 +5181,7 @@ module dojran_cap_tb;
     model.check_crc();
 
     watchdog_ns = test_name == "lap" ? 80000.0 : test_name == "lane_reset" || test_name == "clock_stop" ? 60000.0 : 30000.0;
-    if (test_name == "flow_contention" || test_name == "walker_wait" || test_name == "cross_lane_order" || test_name == "runt_laps" || test_name == "lap_boundary") watchdog_ns = 150000.0;
+    if (test_name == "flow_contention" || test_name == "walker_wait" || test_name == "late_head" || test_name == "cross_lane_order" || test_name == "runt_laps" || test_name == "lap_boundary") watchdog_ns = 150000.0;
     if (test_name == "order_boundary") watchdog_ns = 250000.0;
     if (test_name == "reset_after_end" || test_name == "core_reset_status" || test_name == "walk_limit_writes") watchdog_ns = 150000.0;
     if (test_name == "open_two" || test_name == "open_second" || test_name == "second_entry") watchdog_ns = 250000.0;
@@ -5021,6 +5216,7 @@ module dojran_cap_tb;
       "clock_stop": run_clock_stop();
       "flow_contention": run_flow_contention();
       "walker_wait": run_walker_wait();
+      "late_head": run_late_head();
       "cross_lane_order": run_cross_lane_order();
       "open_two": run_open_two();
       "open_second": run_open_second();

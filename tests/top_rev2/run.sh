@@ -7,7 +7,7 @@ out=${1:?name an output folder}
 shift
 runs=("$@")
 [ ${#runs[@]} -gt 0 ] || runs=(flow_contention cross_lane_order open_two runt_laps order_boundary lap_boundary second_entry walker_wait
-    reset_after_end core_reset_status walk_limit_writes)
+    late_head reset_after_end core_reset_status walk_limit_writes)
 cells=${PLATFORM_DIR:-${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7}/verilog/stdcell
 rtl=${RTL_DIR:-rtl}
 mkdir -p "$out"
@@ -31,7 +31,7 @@ for run in "${runs[@]}"; do
     start=$(date +%s)
     timeout 900 "$out/obj/bench" +test="$test" "${extra[@]}" ${BENCH_ARGS:-} +period_ns=0.941 > "$log" 2>&1 || status=$?
     seconds=$(( $(date +%s) - start ))
-    grep -E 'ERROR|Error|FLOW_RESPONSE|HELD|OPEN_TWO|ORDER_BOUNDARY|LAP_BOUNDARY|SECOND_ENTRY|WALKER_WAIT|TRIGGER_LATENCY|RESET_AFTER_END|CORE_RESET_STATUS|WALK_LIMIT_WRITES' "$log" | head -30 || true
+    grep -E 'ERROR|Error|FLOW_RESPONSE|HELD|OPEN_TWO|ORDER_BOUNDARY|LAP_BOUNDARY|SECOND_ENTRY|WALKER_WAIT|TRIGGER_LATENCY|LATE_HEAD|LOOKUP_READ|RESET_AFTER_END|CORE_RESET_STATUS|WALK_LIMIT_WRITES' "$log" | head -30 || true
     if [ "$status" -ne 0 ] || ! grep -qx 'BENCH PASS' "$log"; then
         echo "$run: FAIL (exit $status, $seconds s)"
         failed=1
