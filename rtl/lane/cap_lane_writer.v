@@ -408,8 +408,17 @@ always @(posedge clk) begin
 end
 
 `ifndef SYNTHESIS
+// a random power-up state is not judged before the first reset
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
+always @(posedge clk)
+    if (rst_n === 1'b0)
+        reset_seen <= 1'b1;
+
 always @(posedge clk) begin
-    if (rst_n === 1'b1) begin
+    if (reset_seen && rst_n === 1'b1) begin
         assert (!(allocate && !context_free))
             else $error("packet started with every descriptor context busy");
         assert (!(request_valid && !response_valid && waiting_count == 2'd2))

@@ -261,9 +261,20 @@ module cap_config (
                        entry_lane[head_index],
                        8'h04};
 
+`ifndef SYNTHESIS
+    // a random power-up state is not judged before the first reset
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst_n === 1'b0)
+            reset_seen <= 1'b1;
+
     // protocol checks
-    take_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> !(rsp_take && !rsp_valid));
-    held_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> held_count <= 4'd8);
-    lane_answers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && track_valid[2] |-> reg_rsp_valid != 8'd0);
+    take_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> !(rsp_take && !rsp_valid));
+    held_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> held_count <= 4'd8);
+    lane_answers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && track_valid[2] |-> reg_rsp_valid != 8'd0);
+`endif
 
 endmodule

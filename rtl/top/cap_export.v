@@ -129,7 +129,18 @@ module cap_export (
 
     assign rsp_sent = ready_held & response_offered;
 
+`ifndef SYNTHESIS
+    // a random power-up state is not judged before the first reset
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst_n === 1'b0)
+            reset_seen <= 1'b1;
+
     // protocol checks
-    queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> !(wk_valid && queue_count == 4'd8));
+    queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> !(wk_valid && queue_count == 4'd8));
+`endif
 
 endmodule

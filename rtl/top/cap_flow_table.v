@@ -392,7 +392,18 @@ module cap_flow_table (
         look_lap <= expand_lap(look_bucket_lap, pointer_lap[look_bucket_lane], pointer_below[look_bucket_lane]);
     end
 
+`ifndef SYNTHESIS
+    // a random power-up state is not judged before the first reset
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst_n === 1'b0)
+            reset_seen <= 1'b1;
+
     // the request registers feed the head write and the response, so a lane's next request must wait for both
-    one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (lane_req_valid & (request_valid | lane_stage1 | lane_stage2)) == 8'd0);
+    one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (lane_req_valid & (request_valid | lane_stage1 | lane_stage2)) == 8'd0);
+`endif
 
 endmodule

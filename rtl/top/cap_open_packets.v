@@ -28,6 +28,17 @@ module cap_open_packets (
 genvar i;
 genvar k;
 
+`ifndef SYNTHESIS
+// a random power-up state is not judged before the first reset
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
+always @(posedge clk)
+    if (rst_n === 1'b0)
+        reset_seen <= 1'b1;
+`endif
+
 generate
     for (i = 0; i < 8; i = i + 1) begin : g_lane
 
@@ -63,8 +74,10 @@ generate
             end
         end
 
+`ifndef SYNTHESIS
         // a lane has at most two packets between flow response and descriptor write
-        entry_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_rsp_valid[i] |-> !(&open_valid[2*i+1:2*i]));
+        entry_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) lane_rsp_valid[i] |-> !(&open_valid[2*i+1:2*i]));
+`endif
 
     end
 endgenerate

@@ -68,8 +68,18 @@ wire take_bank1 = read_pending & ~phase;
 always @(posedge clk)
     col_data <= ({256{take_bank0}} & bank0_rdata) | ({256{take_bank1}} & bank1_rdata);
 
+`ifndef SYNTHESIS
+// a random power-up state is not judged before the first reset
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
+always @(posedge clk)
+    if (rst_n === 1'b0)
+        reset_seen <= 1'b1;
+
 // a write outside its slot would meet the read of that bank, or be dropped when there is none
-// assertions start two edges after reset is seen high, so that a random power-up state is not judged
-write_in_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> !(wr_valid && wr_addr[0] == phase));
+write_in_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> !(wr_valid && wr_addr[0] == phase));
+`endif
 
 endmodule

@@ -574,20 +574,31 @@ always @(posedge clk) begin
     end
 end
 
+`ifndef SYNTHESIS
+// a random power-up state is not judged before the first reset
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
+always @(posedge clk)
+    if (rst_n === 1'b0)
+        reset_seen <= 1'b1;
+
 // the narrowed compares and the registered hash compare and back-pointer rely on these
-check_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && check && issue_valid && !issue_desc |-> issue_index != 10'd0 && issue_index <= 10'd3);
-limit_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && check_export |-> limit_hit == ($past(walk_limit) != 16'd0 && exported_next >= {1'b0, $past(walk_limit)}));
-pass_hash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && pass |-> pass_hash_ok == (open_hash[5*{issue_lane, issue_entry} +: 5] == trigger_hash[31:27]));
-pass_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && pass |-> pass_bp_valid == open_bp_valid[{issue_lane, issue_entry}] && pass_bp_hot == open_bp_hot[8*{issue_lane, issue_entry} +: 8] && pass_bp_addr == open_bp_addr[9*{issue_lane, issue_entry} +: 9] && pass_bp_lap == open_bp_lap[48*{issue_lane, issue_entry} +: 48]);
-one_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_link |-> candidate_match != 2'b11);
+check_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && check && issue_valid && !issue_desc |-> issue_index != 10'd0 && issue_index <= 10'd3);
+limit_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && check_export |-> limit_hit == ($past(walk_limit) != 16'd0 && exported_next >= {1'b0, $past(walk_limit)}));
+pass_hash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && pass |-> pass_hash_ok == (open_hash[5*{issue_lane, issue_entry} +: 5] == trigger_hash[31:27]));
+pass_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && pass |-> pass_bp_valid == open_bp_valid[{issue_lane, issue_entry}] && pass_bp_hot == open_bp_hot[8*{issue_lane, issue_entry} +: 8] && pass_bp_addr == open_bp_addr[9*{issue_lane, issue_entry} +: 9] && pass_bp_lap == open_bp_lap[48*{issue_lane, issue_entry} +: 48]);
+one_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) take_link |-> candidate_match != 2'b11);
 
 // the window match needs every open packet less than a lap behind its lane's pointer
 genvar held;
 
 generate
     for (held = 0; held < 16; held = held + 1) begin : g_recent
-        open_recent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) open_valid[held] |-> wptr[57*(held/2) +: 9] != open_addr[9*held +: 9]);
+        open_recent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) open_valid[held] |-> wptr[57*(held/2) +: 9] != open_addr[9*held +: 9]);
     end
 endgenerate
+`endif
 
 endmodule
