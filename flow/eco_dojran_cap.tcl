@@ -46,6 +46,15 @@ if {$mode eq "func"} { neighbours_setup set_false_path }
 # is written from its functional constraints, and flat timing read its scan inputs 5 to 10 ps worse
 # than the view did, while shift setup has hundreds of picoseconds to spare.
 set hold_margin [expr {$mode eq "shift" ? 20 : 5}]
+
+# scan inputs
+# Flat timing read the chain heads behind the scan_in pins up to 25 ps worse than this round, which sees
+# the partitions through their views and picks its own reference register (run 28's layouts: -1.7 ps at FF
+# into u_lane7's parser, and -5.4 ps into u_open_packets once the partitions padded their own scan inputs).
+# Those pins reach only the first flop of each chain, so they get 20 ps more hold here.
+if {$mode eq "shift"} {
+    set_input_delay {*}$::outside -min -20 -add_delay [get_ports {scan_in[*]}]
+}
 repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 foreach net $port_paths { $net setDoNotTouch 0 }
 if {$mode eq "func"} { neighbours_setup unset_path_exceptions }

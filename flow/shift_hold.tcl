@@ -16,6 +16,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners $build/shift_before.txt
 
+# scan inputs of the partition
+# Flat timing of the top read the chains' entry into the partitions about 22 ps worse than the top did
+# through this partition's view (run 28: -1.7 ps at FF into u_parser.word_data[19]), so the partition keeps
+# 25 ps more hold on its scan inputs than their budget asks. They reach only the first flop of each chain.
+if {$level eq "cap_lane"} {
+    foreach port [get_ports {scan_in[*]}] {
+        set reached [get_fanout -from $port -endpoints_only -only_cells]
+        set outside [expr {[reaches $::lane_names $reached] ? $::lane_outside : $::core_outside}]
+        set_input_delay {*}$outside -min -25 -add_delay $port
+    }
+}
+
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
