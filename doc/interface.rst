@@ -473,6 +473,7 @@ They hold as well for a lane reset in any phase of the core side's handshake tha
 A lane reset closes every packet on the lane that the writer has not yet stored, and each such packet counts in ``PKT_STORED``.
 A packet whose first word the core side has taken but whose end it has not is stored as aborted with the words taken so far.
 A packet whose end it has taken is stored as its length decides, closed or aborted.
+A configuration packet whose end it has taken is carried out.
 Either packet keeps its flow if its flow request has left, and has none otherwise.
 
 A packet accepted at the pins whose first word the core side has not taken is stored as a descriptor alone.

@@ -242,6 +242,12 @@ The bench accepts heads requested up to those 25 cycles after the start record a
 The top bench's run ``late_head`` lands 32 heads between the start record and the read, and each of them is taken by its walk.
 Top mutants 0, 20, 98 and 108 change only aborted runts' fields, a FIFO entry written half a lane cycle early with the same data, a drop count that stays zero at depth 6, and the stored bytes of aborted descriptors, which no port shows (tests/top_rev2/README.rst).
 
+The reset-order test (``tests/lane/run.sh order``, gate ``reset_order``) drives one partition at ``FIFO_DEPTH`` 4, 5 and 6 at its pins.
+``end_then_reset`` sweeps a lane reset in 100 ps steps from 0.2 to 1.2 ns after edges 20 to 24 of a 68-byte and edges 28 to 32 of a 100-byte flow packet, counts by a probe the cases in which the writer took the end one cycle before the reset stopped it, and checks each descriptor, data word, pointer and counter at the pins.
+``core_reset_drop`` sends core resets of 1 to 40 cycles into a 400-byte packet and ``stop_reset_drop`` lane resets during a lane clock stop, and both read ``LANE_STATUS`` and later packets.
+``config_end_then_reset`` takes a configuration packet through the same sweep.
+The top bench's runs ``reset_after_end``, ``core_reset_status`` and ``walk_limit_writes`` take the same three cases at the top, the last one with a WALK_LIMIT write swept one cycle at a time against the walks' descriptor checks, and every test of this paragraph failed on the RTL of commit 274f251 (run record Revision 2.0 faults after the freeze).
+
 The bench does not cover scan shift, because ``scan_en`` stays low and the RTL has no chains; the shift simulations of both levels cover them on the netlists.
 The partition's shift constraints cut hold between its lane-clock registers (``scan_clk``) and its core-clock registers (``scan_clk_core``).
 The shift simulations support that cut: they shift random patterns in runs of 1 to 32 cycles, so the functional logic behind every flop toggles, and a flop that captured its functional input with ``scan_en`` high would break the pattern that leaves its chain.

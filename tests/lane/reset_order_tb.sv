@@ -224,8 +224,14 @@ always @(negedge core_clk)
 // own names, so a build with PINS_ONLY cannot tell whether the sweep reached the case.
 bit end_hit = 1'b0;
 bit config_hit = 1'b0;
+bit config_end = 1'b0;
 
 `ifndef PINS_ONLY
+// configuration packet's end taken, with the lane running or not
+always @(negedge core_clk)
+    if (core_rst_n && dut.u_writer.ending && dut.u_config.config_packet)
+        config_end = 1'b1;
+
 always @(negedge core_clk)
     if (core_rst_n && dut.u_writer.ending && !dut.u_writer.run) begin
         if (dut.u_writer.holds_context)
@@ -516,6 +522,8 @@ int flow_hits = 0;
 int closed_cases = 0;
 int config_carried = 0;
 int config_hit_carried = 0;
+int config_ends = 0;
+int config_end_carried = 0;
 
 task automatic end_then_reset_case(input bit configuration, input int wire_len, input int rising, input int tenths);
     string name = $sformatf("%s of %0d lane bytes, lane_rst_n %0d.%0d ns after edge %0d",
@@ -537,6 +545,7 @@ task automatic end_then_reset_case(input bit configuration, input int wire_len, 
     accesses.delete();
     end_hit = 1'b0;
     config_hit = 1'b0;
+    config_end = 1'b0;
     fork
         send_packet(data);
         begin
@@ -571,7 +580,9 @@ task automatic end_then_reset_case(input bit configuration, input int wire_len, 
         expect_value({name, ": ring_wptr"}, ring_wptr, {57'(position + 1 + (stored_bytes + 31) / 32)});
         expect_counts(name, base, 1, !closed, 0);
     end else begin
-        // never stored; if carried out, exactly its own access and counted once
+        // Never stored. A packet whose end was taken, also in the cycle that the lane reset stops the decoder,
+        // is carried out as exactly its own access and counted once, and one whose end was not is dropped.
+        int carried_out = accesses.size();
         end_hits += config_hit;
         expect_value({name, ": ring writes"}, ring_writes.sum(), 0);
         expect_value({name, ": ring_wptr"}, ring_wptr, {57'(position)});
@@ -579,13 +590,21 @@ task automatic end_then_reset_case(input bit configuration, input int wire_len, 
         if (accesses.size() == 1)
             expect_value({name, ": access"}, {accesses[0].write, accesses[0].tag, accesses[0].address, accesses[0].data},
                          {1'b1, 8'(serial - 1), 16'h0314, scratch});
-        expect_counts(name, base, 0, 0, accesses.size());
+`ifndef PINS_ONLY
+        carried_out = config_end;
+        expect_value($sformatf("%s: accesses out with the end %s", name,
+                               config_end ? string'("taken") : string'("not taken")), accesses.size(), config_end);
+`endif
+        expect_counts(name, base, 0, 0, carried_out);
         config_carried += accesses.size();
+        config_ends += config_end;
+        if (config_end)
+            config_end_carried += accesses.size();
         if (config_hit)
             config_hit_carried += accesses.size();
 `ifndef PINS_ONLY
-        $display("%0t NOTE %s: end taken the cycle before the lane reset stopped the decoder %s, access %s", $time,
-                 name, config_hit ? string'("yes") : string'("no"),
+        $display("%0t NOTE %s: end taken %s, the cycle before the lane reset stopped the decoder %s, access %s", $time,
+                 name, config_end ? string'("yes") : string'("no"), config_hit ? string'("yes") : string'("no"),
                  accesses.size() > 0 ? string'("carried out") : string'("not carried out"));
 `endif
     end
@@ -615,8 +634,8 @@ task automatic end_then_reset_sweep(input bit configuration);
     expect_true("a PINS_ONLY build cannot tell whether the sweep reaches the case", 1'b0);
 `endif
     if (configuration)
-        $display("configuration accesses carried out: %0d of %0d cases, %0d of the %0d in which the end was taken the cycle before",
-                 config_carried, end_cases, config_hit_carried, end_hits);
+        $display("configuration accesses carried out: %0d of %0d cases, %0d of the %0d in which the end was taken, %0d of the %0d in which the end was taken the cycle before",
+                 config_carried, end_cases, config_end_carried, config_ends, config_hit_carried, end_hits);
 endtask
 
 // core reset in the middle of a 400-byte packet: core_rst_n low 'halves' half-nanoseconds after the packet's first half-word
