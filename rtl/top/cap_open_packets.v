@@ -28,17 +28,6 @@ module cap_open_packets (
 genvar i;
 genvar k;
 
-`ifndef SYNTHESIS
-// a random power-up state is not judged before the first reset
-reg reset_seen;
-
-initial reset_seen = 1'b0;
-
-always @(posedge clk)
-    if (rst_n === 1'b0)
-        reset_seen <= 1'b1;
-`endif
-
 generate
     for (i = 0; i < 8; i = i + 1) begin : g_lane
 
@@ -73,13 +62,27 @@ generate
                 end
             end
         end
-
-`ifndef SYNTHESIS
-        // a lane has at most two packets between flow response and descriptor write
-        entry_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) lane_rsp_valid[i] |-> !(&open_valid[2*i+1:2*i]));
-`endif
-
     end
 endgenerate
+
+`ifndef SYNTHESIS
+// a random power-up state is not judged before the first reset
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
+always @(posedge clk)
+    if (rst_n === 1'b0)
+        reset_seen <= 1'b1;
+
+// a lane has at most two packets between flow response and descriptor write
+genvar checked;
+
+generate
+    for (checked = 0; checked < 8; checked = checked + 1) begin : g_checks
+        entry_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) lane_rsp_valid[checked] |-> !(&open_valid[2*checked+1:2*checked]));
+    end
+endgenerate
+`endif
 
 endmodule
