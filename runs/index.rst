@@ -331,6 +331,39 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 0
      - 6,005 outline
      - `Revision 2.0 closure`_
+   * - 28
+     - both, revision 2.0
+     - make signoff on a clean checkout of 534e53d, the mended RTL: cap_lane SIGNOFF FAIL on its goals check alone (both die-area goals met, the pending rows matched nothing); dojran_cap stopped by hand after 28 of its checks with gatesim failing (a writer assertion before the first reset); floorplan check (partition 55.0%) and flat shift hold (-1.7 ps at FF) failed
+     - 17,200 and 47,456 at synthesis
+     - partition +44.9, top +10.1 (sign-off)
+     -
+     - partition +7.8, top +7.4 and shift +1.7 (FF, sign-off); flat shift -1.7
+     - 0
+     - 0
+     - 6,005 and 208,831 outlines
+     - `Revision 2.0 faults after the freeze`_
+   * - 29
+     - both, revision 2.0
+     - make signoff on a clean checkout of a811c83 (assertions wait for reset, scan inputs padded): cap_lane SIGNOFF PASS; the top's run was stopped on a design-check failure (a SYNTHESIS guard in cap_open_packets) and run again as run 30; own checks pass, the floorplan check open as listed
+     - 17,200 and 47,456 at synthesis
+     - partition +33.8 (sign-off), top +5.7 flat
+     -
+     - partition +7.4 (FF, shift), flat shift +8.0
+     - 0
+     - 0
+     - 6,005 and 208,831 outlines
+     - `Revision 2.0 faults after the freeze`_
+   * - 30
+     - dojran_cap, revision 2.0
+     - sign-off of the top again on run 29's layouts, at commit 69c9a11: SIGNOFF PASS, its levels check reading the partition's PASS of run 31
+     - 47,456 at synthesis
+     - top +3.1 (sign-off)
+     -
+     - top +10.9 functional, +12.4 shift (FF, sign-off)
+     - 0
+     - 0
+     - 208,831 outline
+     - `Revision 2.0 faults after the freeze`_
 
 Release runs
 ------------
@@ -399,6 +432,7 @@ Its levels check failed at first, because the working tree's partition report ca
 .. _ECO 3 on the routed databases: eco3_layout.rst
 .. _Revision 2.0 first pass: rev2_first_pass.rst
 .. _Revision 2.0 closure: rev2_closure.rst
+.. _Revision 2.0 faults after the freeze: rev2_faults.rst
 
 Revision 2.0
 ------------
@@ -407,3 +441,4 @@ Revision 2.0's RTL is frozen on commit 279cca1, whose design files run 25 laid o
 The first full pass (run 23) and the review of the change asked for two RTL changes, both in the flow table's timing (runs 23 and 24), and run 25 asked for none; its open items are layout work for the closure of release 2.0.
 Later RTL changes need a reason from a report, a review or a failing test.
 Run 26, the first ``make signoff`` of revision 2.0 on a clean checkout, needed no RTL change: the top's hold misses of run 25 were closed in the scripted ECO stage, and both levels are open only on the locked die-area goals, which are release 1.3's outlines.
+After run 26, three faults found against the Interface were mended in the RTL (commit f26b773) and both levels were laid out anew in runs 28 and 29, with the locked die-area goals now at the freeze's outlines.
