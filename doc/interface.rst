@@ -427,7 +427,7 @@ Counters are reset by ``core_rst_n`` and wrap.
      - ``EXPORT_PACKETS``
      - R
      - 0
-     - packet records exported
+     - packet records exported, counted when the walker takes the packet for export, so the count can run ahead of the export port by the records in its queue
    * - 0x0814
      - ``CFG_READ_DROPS``
      - R
@@ -455,7 +455,7 @@ Until the sweep ends, ``trig_ready`` and the partitions' ``flow_ready`` stay low
 A packet whose first half-word is sampled while ``core_rst_n`` is low may or may not count in ``PKT_DISCARDED``.
 A core reset also resets each lane's crossing FIFO on both sides.
 
-``lane_rst_n[i]`` resets lane i's lane-clock logic and, through a synchronized copy, its FIFO read side and parser.
+``lane_rst_n[i]`` resets lane i's lane-clock logic, and a synchronized copy in the core domain stops its core side and resets its parser; the FIFO read side is reset once the acknowledge shows the write side in reset.
 It leaves the sub-ring's write pointer and lap, the lane's registers and its ``reg_`` port alone.
 ``lane_rst_n`` must be held low for at least four rising edges of ``lane_fclk``.
 At power-up these four edges come before ``core_rst_n`` rises, since the lane side passes its first edges before it has taken the reset.
