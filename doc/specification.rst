@@ -415,8 +415,8 @@ Floorplan
      - size
      - derivation
    * - partition
-     - 95.04 x 63.18 um
-     - about 3,480 um2 of placed cells, scan flops and taps at 58% utilization on 234 rows of 0.27 um; 1,760 sites (110 lane-pin pitches of 0.864 um) wide, so that eight partitions and their channels span a top of about 3.5:1; 6,005 um2
+     - 95.04 x 59.94 um
+     - about 3,300 um2 of placed cells, scan flops, taps and repair buffers at 58% utilization on 222 rows of 0.27 um; 1,760 sites (110 lane-pin pitches of 0.864 um) wide, so that eight partitions and their channels span a top of about 3.5:1; 5,697 um2
    * - partition pitch
      - 105.84 um
      - partition width and a 10.8 um channel, on the 0.432 um grid common to the sites and the M3 and M5 tracks, so that the top's wires meet the partitions' pins and straps on track
@@ -436,8 +436,8 @@ Floorplan
      - 8.36 x 42 um
      - fakeram7_256x32
    * - die
-     - 847.152 x 246.51 um (3.44:1)
-     - across: seven pitches, one partition and 5.616 um at each end (half a channel, rounded up to the 0.432 um grid); up: a 2.16 um margin, a 2.16 um lift, 63.18 um partitions, a 15.12 um cell band, 84 um banks and a 79.89 um north band that includes the top margin of 2.16 um, sized for 52% utilization; 208,831 um2
+     - 847.152 x 240.84 um (3.52:1)
+     - across: seven pitches, one partition and 5.616 um at each end (half a channel, rounded up to the 0.432 um grid); up: a 2.16 um margin, a 2.16 um lift, 59.94 um partitions, a 15.12 um cell band, 84 um banks and a 77.46 um north band that includes the top margin of 2.16 um, sized for 52% utilization; 204,028 um2
 
 The partitions sit in a row along the south edge, with the lanes' pins in lane order facing the MAC.
 Above them runs a band of standard-cell rows at least 14 um tall.

@@ -6,10 +6,12 @@ read_constraints
 
 # outline
 # 95.04 um wide (1,760 sites, 110 lane-pin pitches of 0.864 um), so that eight partitions and their
-# channels span a top of about 3.5:1; 234 rows of 0.27 um bring the placed partition with its scan
-# flops and taps to 58% at a FIFO depth of 6, on 6,005 um2.
+# channels span a top of about 3.5:1. The height is derived from the placed cell area: 17,200 cells at
+# synthesis, with scan flops, taps and placement's repair buffers, filled 55.0% of 234 rows (3,303 um2),
+# so 222 rows of 0.27 um bring the partition to 58% at a FIFO depth of 6, on 5,697 um2; an even count
+# keeps the top's rows above the partition in their order.
 set die_width 95.04
-set die_height [expr {234 * 0.27}]
+set die_height [expr {222 * 0.27}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
@@ -69,7 +71,29 @@ foreach port [concat [get_ports {scan_clk scan_mode scan_en}] [lsort -dictionary
     place_pin -pin_name [get_full_name $port] -layer M4 -location [list 0 $west_y] -force_to_die_boundary
     set west_y [expr {$west_y + $lane_pitch}]
 }
-set_io_pin_constraint -pin_names [get_ports {scan_out*}] -region right:*
+# The east group stands at the same pitch about the middle of the east edge. The strap pair nearest that
+# edge reaches over it, and its via stacks put M3 and M4 pads on the rails there, so each output takes
+# the M4 track nearest its slot that stands at least 0.1 um clear of every rail: the pin placer, free
+# on that edge, put one on a rail's track, and the router left four end-of-line faults against the pad.
+set rail_pitch 0.27
+set rail_clear 0.1
+set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set clear_tracks {}
+foreach y [$tracks getGridY] {
+    set y [ord::dbu_to_microns $y]
+    set off [expr {fmod($y, $rail_pitch)}]
+    if {min($off, $rail_pitch - $off) >= $rail_clear} { lappend clear_tracks $y }
+}
+set outputs [lsort -dictionary [get_ports {scan_out*}]]
+set east_y [expr {$die_height / 2 - $lane_pitch * ([llength $outputs] - 1) / 2}]
+foreach port $outputs {
+    set best [lindex $clear_tracks 0]
+    foreach y $clear_tracks {
+        if {abs($y - $east_y) < abs($best - $east_y)} { set best $y }
+    }
+    place_pin -pin_name [get_full_name $port] -layer M4 -location [list $die_width $best] -force_to_die_boundary
+    set east_y [expr {$east_y + $lane_pitch}]
+}
 
 place_pins -hor_layers M4 -ver_layers M3 {*}$closed
 

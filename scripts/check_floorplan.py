@@ -14,7 +14,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 HALO = 1.08
 
 TARGETS = {
-    "cap_lane": {"utilization": 58.0, "die": (95.04, 63.18), "die_area_max": 6010, "signal_top": "M5", "supply_top": "M5"},
+    "cap_lane": {"utilization": 58.0, "die": (95.04, 59.94), "die_area_max": 6010, "signal_top": "M5", "supply_top": "M5"},
     "dojran_cap": {"utilization": 52.0, "aspect": (3.4, 3.6), "pitch": 105.84, "channel_max": 12.0, "die_area_max": 209000,
                    "signal_top": "M7", "supply_top": "M9"},
 }
