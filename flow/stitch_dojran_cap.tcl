@@ -294,6 +294,9 @@ set die [$block getDieArea]
 set columns 8
 set column_width [expr {double([$die dx]) / $columns}]
 set leaf_size 32
+# database units: 10 um and 40 um
+set leaf_band [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set leaf_span [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set branch_size 12
 # database units: 40 um
 set branch_height [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -304,10 +307,32 @@ for {set column 0} {$column < $columns} {incr column} {
         lassign [centre [$iterm getInst]] x y
         if {min(int($x / $column_width), $columns - 1) == $column} { lappend members [list $x $y $iterm] }
     }
-    set members [lsort -integer -index 1 $members]
+    # Leaves take their loads along bands of 10 um of height, in x order within a band, and a leaf ends at
+    # 32 loads or where its loads would span more than 40 um either way. Taken by height alone, 32 at a
+    # time, one leaf in the cell band over the partitions, where flops stand in a few rows across the
+    # whole column, spread over 100 um and left 433 ps of slew at SS against the limit of 320, and others
+    # spanned 90 by 95 um; the tree's nets are constant in the timing modes, so no later repair sees them.
+    set members [lsort -integer -index 0 $members]
+    set members [lmap m $members { linsert $m end [expr {[lindex $m 1] / $leaf_band}] }]
+    set members [lsort -integer -index 3 $members]
+    set groups {}
+    set group {}
+    foreach member $members {
+        lassign $member x y
+        if {[llength $group]} {
+            set xs [concat [lmap m $group { lindex $m 0 }] $x]
+            set ys [concat [lmap m $group { lindex $m 1 }] $y]
+            if {[llength $group] == $leaf_size || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $leaf_span
+                || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $leaf_span} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $member
+    }
+    if {[llength $group]} { lappend groups $group }
     set leaves {}
-    for {set first 0} {$first < [llength $members]} {incr first $leaf_size} {
-        set group [lrange $members $first [expr {$first + $leaf_size - 1}]]
+    foreach group $groups {
         set x [expr {[tcl::mathop::+ {*}[lmap m $group { lindex $m 0 }]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap m $group { lindex $m 1 }]] / [llength $group]}]
         set name scan_enable_leaf_${column}_[llength $leaves]
