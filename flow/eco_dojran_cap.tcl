@@ -55,7 +55,12 @@ set hold_margin [expr {$mode eq "shift" ? 20 : 5}]
 if {$mode eq "shift"} {
     set_input_delay {*}$::outside -min -20 -add_delay [get_ports {scan_in[*]}]
 }
-repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# In the functional round the repair also reroutes late nets that went round obstacles and moves the
+# clocks of late registers once only a narrow miss is left: on the layout with the partitions of 222 rows
+# the rounds stopped at -23.3 ps at SS (wptr to u_walker.credits[3], a bank's read to a scrub address),
+# and the new ways for 83 late nets that went round took that to -14.0 ps, which the next round closed.
+set finish_args [expr {$mode eq "func" ? "-all_gains" : ""}]
+repair_routed_timing {*}$finish_args -setup_margin 5 -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 foreach net $port_paths { $net setDoNotTouch 0 }
 if {$mode eq "func"} { neighbours_setup unset_path_exceptions }
 
