@@ -78,6 +78,12 @@ if {$mode eq "func"} {
     foreach corner $corners {
         read_spef -corner $corner $build/eco_inputs.spef
     }
+    # The constraints are read again on the extracted wires, so that the reference register is picked
+    # from them: the one picked on the routed estimates stood 33.9 ps after the mean at SS once the
+    # repair had moved late registers' clocks, and the pad of that gap's size put two more hold buffers
+    # on exp_tready, whose setup then missed by 1.0 ps in flat timing.
+    read_constraints
+    set_propagated_clock [all_clocks]
     set input_pad 0.0
     set pad_report [open $build/eco_inputs.txt w]
     puts $pad_report [format "%-6s %12s %12s %12s" corner launch_ps mean_ps gap_ps]
