@@ -1,0 +1,78 @@
+# release 1.2 at the top, release 1.1's routed top with the twice changed partition
+eco2_start_top = build/dojran_cap_eco1
+eco2_start_views = build/cap_lane_eco1/views
+eco2_start_view_files = $(foreach corner,SS TT FF,$(eco2_start_views)/cap_lane_$(corner).lib) $(eco2_start_views)/cap_lane.lef
+eco2_partition_views = $(eco2_partition)/views
+eco2_top_env = LEVEL=dojran_cap BUILD_DIR=$(eco2_top) THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DIR=$(eco2_partition_views) \
+	SDC=constraints/dojran_cap_func.sdc ROUTING_LAYERS=$(routing_layers_dojran_cap) RELEASED_DIR=$(eco2_start_top)
+
+# swap of the partition's abstract
+# Release 1.1's top and the partition are read here and never made, as for release 1.1.
+eco2_swap_inputs = $(eco2_start_top)/final.odb $(eco2_start_top)/final.def $(eco2_partition_view_files)
+
+$(eco2_top)/.eco.stamp: FORCE
+	$(call eco_inputs,$(eco2_swap_inputs),flow/eco_top_dojran_cap.tcl flow/corners.tcl flow/corners_dojran_cap.tcl flow/checks.tcl \
+		constraints/dojran_cap_func.sdc,dojran_cap eco2 $(TOP_THREADS))
+
+$(eco2_top)/final.odb: $(eco2_top)/.eco.stamp
+	$(eco2_top_env) ECO_STEP=swap $(call layout,$(TOP_THREADS)) flow/eco_top_dojran_cap.tcl > $(eco2_top)/eco.log 2>&1 || { tail -20 $(eco2_top)/eco.log; exit 1; }
+	cat $(eco2_top)/eco_swap.txt
+
+$(eco2_top)/final.def $(eco2_top)/final.v $(eco2_top)/final.spef $(eco2_top)/eco_swap.txt: $(eco2_top)/final.odb
+
+# layout stream with the ECO partition's layout
+$(eco2_top)/.gds.stamp: $(eco2_top)/final.def FORCE
+	$(call eco_inputs,$(eco2_partition)/final.gds $(eco2_partition_views)/cap_lane.lef,$(eco2_top)/final.def flow/gds_dojran_cap.py,gds)
+
+$(eco2_top)/final.gds: $(eco2_top)/.gds.stamp
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) flow/gds_dojran_cap.py $(eco2_top)/final.def $@ dojran_cap \
+		$(eco2_partition_views)/cap_lane.lef $(eco2_partition)/final.gds > $(eco2_top)/gds.log 2>&1 || { tail -20 $(eco2_top)/gds.log; exit 1; }
+
+# picture
+$(eco2_top)/.picture.stamp: $(eco2_top)/final.def FORCE
+	$(call eco_inputs,$(eco2_partition_views)/cap_lane.lef,$(eco2_top)/final.def flow/picture.py,picture)
+
+$(eco2_top)/final.png: $(eco2_top)/.picture.stamp
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) flow/picture.py $(eco2_top)/final.def $@ --width 1600 --lef $(eco2_partition_views)/cap_lane.lef \
+		--clock core_clk > $(eco2_top)/picture.log 2>&1 || { tail -20 $(eco2_top)/picture.log; exit 1; }
+
+# the top's own views, one corner a session
+$(eco2_top)/.views_%.stamp: $(eco2_top)/final.odb FORCE
+	$(call eco_inputs,$(eco2_partition_view_files),$(eco2_top)/final.odb flow/views.tcl flow/corners_dojran_cap.tcl constraints/dojran_cap_func.sdc,views $*)
+
+$(eco2_top)/views/dojran_cap_%.lib: $(eco2_top)/.views_%.stamp
+	$(eco2_top_env) CORNERS=$* $(call layout,$(TOP_THREADS)) flow/views.tcl > $(eco2_top)/views_$*.log 2>&1 || { tail -20 $(eco2_top)/views_$*.log; exit 1; }
+
+$(eco2_top)/views/dojran_cap.lef: $(eco2_top)/views/dojran_cap_SS.lib
+
+eco2_top_views = $(foreach corner,SS TT FF,$(eco2_top)/views/dojran_cap_$(corner).lib) $(eco2_top)/views/dojran_cap.lef
+
+# timing against release 1.1's top, one mode and corner a session
+$(eco2_top)/timing/.released_%.stamp: FORCE
+	$(call eco_inputs,$(eco2_start_top)/final.odb $(eco2_start_top)/final.spef $(eco2_start_view_files),$(eco_timing_scripts),released $*)
+
+$(eco2_top)/timing/released_%.txt: $(eco2_top)/timing/.released_%.stamp
+	$(eco2_top_env) PARTITION_DIR=$(eco2_start_views) SDC=constraints/dojran_cap_$(call eco_mode,$*).sdc CORNERS=$(call eco_corner,$*) \
+		ECO_STEP=timing TIMING_TOP=$(eco2_start_top) TIMING_NAME=released TIMING_MODE=$(call eco_mode,$*) \
+		$(call layout,$(TOP_THREADS)) flow/eco_top_dojran_cap.tcl > $(eco2_top)/timing/released_$*.log 2>&1 || { tail -20 $(eco2_top)/timing/released_$*.log; exit 1; }
+
+$(eco2_top)/timing/.compare_%.stamp: $(eco2_top)/final.odb $(eco2_top)/final.spef $(eco2_top)/timing/released_%.txt FORCE
+	$(call eco_inputs,$(eco2_partition_view_files),$(eco2_top)/final.odb $(eco2_top)/final.spef $(eco2_top)/timing/released_$*.txt $(eco_timing_scripts),eco $*)
+
+$(eco2_top)/timing/compare_%.txt: $(eco2_top)/timing/.compare_%.stamp
+	$(eco2_top_env) SDC=constraints/dojran_cap_$(call eco_mode,$*).sdc CORNERS=$(call eco_corner,$*) \
+		ECO_STEP=timing TIMING_TOP=$(eco2_top) TIMING_NAME=eco TIMING_MODE=$(call eco_mode,$*) \
+		$(call layout,$(TOP_THREADS)) flow/eco_top_dojran_cap.tcl > $(eco2_top)/timing/eco_$*.log 2>&1 || { tail -20 $(eco2_top)/timing/eco_$*.log; exit 1; }
+
+$(eco2_top)/eco_timing.txt: $(foreach run,$(eco_timing_runs),$(eco2_top)/timing/compare_$(run).txt)
+	awk 'FNR > 1 || NR == 1' $^ > $@
+	cat $@
+
+# targets
+.PHONY: eco-dojran_cap_eco2 gds-dojran_cap_eco2 views-final-dojran_cap_eco2 picture-dojran_cap_eco2 timing-dojran_cap_eco2 dojran_cap_eco2
+eco-dojran_cap_eco2: $(eco2_top)/final.odb
+gds-dojran_cap_eco2: $(eco2_top)/final.gds
+views-final-dojran_cap_eco2: $(eco2_top_views)
+picture-dojran_cap_eco2: $(eco2_top)/final.png
+timing-dojran_cap_eco2: $(eco2_top)/eco_timing.txt
+dojran_cap_eco2: eco-dojran_cap_eco2 gds-dojran_cap_eco2 views-final-dojran_cap_eco2 picture-dojran_cap_eco2 timing-dojran_cap_eco2
