@@ -364,6 +364,28 @@ Area is the placed standard-cell area, macros and partitions aside.
      - 0
      - 208,831 outline
      - `Revision 2.0 faults after the freeze`_
+   * - 31
+     - cap_lane, revision 2.0
+     - sign-off of the partition again at commit a04f470 (shift constraints for a scan port that reaches no register), on a layout byte-equal to run 29's: SIGNOFF PASS
+     - 17,200 at synthesis
+     - +33.8 (sign-off)
+     -
+     - +7.4 (FF, shift, sign-off)
+     - 0
+     - 0
+     - 6,005 outline
+     - `Revision 2.0 faults after the freeze`_
+   * - 32
+     - both, revision 2.0
+     - make signoff on a clean checkout of cc7eabf (partition outline of 222 rows, bounded scan-enable leaves, ECO repair of late nets and clocks, constraints read again before the inputs' hold pad): cap_lane and dojran_cap SIGNOFF PASS, all ten own checks pass
+     - 17,200 and 47,456 at synthesis
+     - partition +40.7, top +10.8 (sign-off); +10.0 flat
+     - +203.0 flat
+     - partition +9.5, top +6.4 (FF, sign-off); flat +10.1, neighbours +6.1, shift +9.9
+     - 0
+     - 0
+     - 5,697 and 204,028 outlines
+     - `Revision 2.0 sign-off`_
 
 Release runs
 ------------
@@ -433,6 +455,7 @@ Its levels check failed at first, because the working tree's partition report ca
 .. _Revision 2.0 first pass: rev2_first_pass.rst
 .. _Revision 2.0 closure: rev2_closure.rst
 .. _Revision 2.0 faults after the freeze: rev2_faults.rst
+.. _Revision 2.0 sign-off: rev2_signoff.rst
 
 Revision 2.0
 ------------
@@ -442,3 +465,4 @@ The first full pass (run 23) and the review of the change asked for two RTL chan
 Later RTL changes need a reason from a report, a review or a failing test.
 Run 26, the first ``make signoff`` of revision 2.0 on a clean checkout, needed no RTL change: the top's hold misses of run 25 were closed in the scripted ECO stage, and both levels are open only on the locked die-area goals, which are release 1.3's outlines.
 After run 26, three faults found against the Interface were mended in the RTL (commit f26b773) and both levels were laid out anew in runs 28 and 29, with the locked die-area goals now at the freeze's outlines.
+Run 32, ``make signoff`` on a clean checkout of commit cc7eabf, with the partition's outline derived again from the mended cell count, printed SIGNOFF PASS at both levels, and every project check passed.
